@@ -1,0 +1,381 @@
+Alloa-CFR specification
+=======================
+
+Alloa-CFR is a crest factor reduction engine for the signal generator of an amplifier tester, in IHP SG13G2 at
+122.88 MHz. It takes one complex sample (16-bit I and Q, two's complement, full scale ±32,767) in every cycle of
+``clk``, lowers the waveform's peak-to-average ratio in four identical peak-cancellation stages, clips what is left,
+and hands the sample to the predistorter exactly 1,145 cycles later. The design has two levels: four copies of the
+hardened partition ``cfr_stage`` placed in a row, and the top ``cfr_top``, which holds the input gain, the final
+clipper, the event counters, the first node of the register ring and everything between the partitions.
+
+The ports, registers, ring packets and reset behaviour are specified in the interface specification (Alloa-CFR
+interface). This document gives the function, the arithmetic, the pipeline and the physical plan.
+
+Data path
+---------
+
+Every cycle is a sample slot. A slot whose valid bit is low is an empty slot: its I and Q are zero at every register
+of the chain, and its valid bit travels with it. Nothing in the chain stalls and no port has back-pressure, so the
+chain latency is a count of register stages and never depends on the data or the configuration.
+
+.. table:: Register stages from ``smp_in_*`` to ``smp_out_*``
+
+   ===================================  ========  ==========================================================
+   Segment                              Stages    Registers
+   ===================================  ========  ==========================================================
+   Input gain                           4         input register, multiplier (2), launch register
+   Hop, top to stage 0                  1         ``u_hop0``, next to stage 0's west edge
+   Stage 0 to stage 3                   4 x 280   pins to pins, both port registers included
+   Hops between stages                  3 x 1     ``u_hop1`` to ``u_hop3``, one in each channel
+   Hop, stage 3 to top                  1         ``u_hop4``, next to stage 3's east edge
+   Clipper                              16        input register to output register (``smp_out_*``)
+   Chain                                1,145     the specification's limit is 1,150
+   ===================================  ========  ==========================================================
+
+A sample captured by the input register at rising edge *k* of ``clk`` is captured by the output register at edge
+*k* + 1,144 and is seen on ``smp_out_*`` from then until edge *k* + 1,145. The chain latency is 1,145 cycles. A hop,
+port register to port register, is two cycles: the sending partition's output register, the station, and the
+receiving partition's input register.
+
+The observation bus of the predistorter is a separate path of exactly four register stages from ``obs_in`` to
+``obs_out``, one 72-bit station (``cfr_obs_station``) in each partition, halfway across its logic band. Its latency
+is four cycles.
+
+Number formats
+--------------
+
+.. table:: Formats
+
+   ===============  =========  ====================================================================
+   Quantity         Format     Notes
+   ===============  =========  ====================================================================
+   I, Q samples     s16        symmetric, ±32,767; 0x8000 never appears in a valid I
+   Gain             u16 Q2.14  0x4000 is unity
+   Threshold T, Tc  u16        1 to 32,767
+   Pulse tap        s16 Q1.15  I in bits 31:16 of a table word, Q in bits 15:0
+   Error e          s16        same scale as the samples
+   Power P          u31        I² + Q², at most 2,147,352,578
+   ===================================================================================================
+
+Every rounding adds half an LSB and shifts right arithmetically (round half up). Every saturation is symmetric to
+±32,767. The shorthand ``sat(v)`` below is ``min(max(v, -32767), 32767)`` and ``>>>`` is an arithmetic right shift.
+
+Input gain
+----------
+
+``cfr_input_gain`` multiplies I and Q by the gain register (``GAIN``): ``y = sat((x * g + 2^13) >>> 14)``. The input
+register zeroes I and Q of an empty slot. The multiplier's operands are the input register and the gain register as
+they stand in the same cycle, so a gain write takes effect from one sample to the next, with no partial sample.
+
+Stage partition
+---------------
+
+A stage takes the sample through its input port register and then two ways. The delay line writes it into the
+two-port SRAM and returns it 277 cycles after the input register held it. In parallel the detector qualifies peaks,
+the error former computes the peak error for every slot, the arbiter hands qualified peaks to the allocators, and
+each allocator plays its copy of the cancellation pulse, scaled by the peak's error, so that the pulse's centre tap
+meets the peak sample at the subtractor.
+
+Look-ahead pipeline
+~~~~~~~~~~~~~~~~~~~
+
+Times are in cycles after the input port register holds sample *n* (t0). Every multiplier in the stage and in the
+top is ``cfr_mult``: operands from registers at *t*, partial products registered at *t* + 1 and the product at
+*t* + 2. A synthesis of one 16 x 16 multiplier at the slow corner (1.08 V, 125 C) with Yosys and ABC, timed in
+OpenSTA with a 5% late derate, needed 8.9 ns in one cycle and 7.5 ns for the slower half of a two-cycle split into
+two 16 x 8 products, against a period of 8.138 ns. Three partial products (6, 5 and 5 bits of one operand) in the
+first cycle and their sum in the second arrived at 7.1 ns before placement, which is the split used.
+
+.. table:: Stage pipeline for sample *n*
+
+   ==========  ===========================================================================================
+   Cycle       Register contents
+   ==========  ===========================================================================================
+   t0          input port register: valid, I, Q (zero when empty)
+   t1, t2      squarers: partial products, then I² and Q²
+   t3          P = I² + Q²
+   t4          normaliser: s, idx, m16 (see the reciprocal square root)
+   t5          table: Y0, C3; B = T x m16 first cycle
+   t6          B; A = T x Y0 first cycle; C3 delayed
+   t7          A; D = (B >> 16) x C3 first cycle
+   t8          D; A delayed; window comparisons of P[n] against P[n-4] to P[n+4] and T²
+   t9          K = A + (A >> 1) - D, clamped at 0; qualified-peak flag q
+   t10         f = 65,536 - min(K >> (15 - s), 65,535)
+   t11, t12    error multiplier: partial products, then I x f and Q x f
+   t13         e = (x f + 2^15) >>> 16
+   t14         q and e at the arbiter; the grant is decided in this cycle
+   t15         queue entry written, evt_peak and evt_overflow registers
+   t15 + j     SRAM address register holds tap j, for j from 255 - C to 255 + C
+   t16 + j     SRAM read; DOUT valid at the end of the cycle
+   t17 + j     tap capture register at the macro's DOUT pins, no logic between; e of the pulse beside it
+   t18 + j     complex multiplier, partial products
+   t19 + j     the four real products
+   t20 + j     sums: h_I e_I - h_Q e_Q and h_I e_Q + h_Q e_I
+   t21 + j     allocator product ``p = sat((sum + 2^14) >>> 15)``
+   t22 + j     canceller: sum of the allocators' products
+   t277        delay line capture register holds sample *n*
+   t278        difference ``sat(x - sum)``, zero for an empty slot
+   t279        output port register
+   ==========  ===========================================================================================
+
+Tap *j* of the pulse for the peak at sample *n* meets sample *n* - 255 + *j* at the canceller (cycle *t22 + j* in the
+peak's time is cycle t277 in that sample's time). The centre tap, *j* = 255, meets the peak itself. For C = 255 the
+first product reaches the subtractor 22 cycles after the peak's input register, which is the look-ahead the delay
+line provides. The stage's latency is therefore 280 register stages, pin to pin.
+
+Peak detector
+~~~~~~~~~~~~~
+
+``cfr_peak_detect`` forms P = I² + Q² for every slot (zero for an empty slot) and qualifies sample *n* as a peak when
+all of these hold:
+
+- P[n] > T², with T² formed by a ``cfr_mult`` from the threshold register;
+- P[n] > P[n - k] for k = 1 to W;
+- P[n] >= P[n + k] for k = 1 to W.
+
+The earlier sample wins a tie. W is the window register (1 to 4). The comparisons always use P[n - 4] to P[n + 4], so
+the decision is taken at one fixed depth whatever W is. After a reset the history holds P = 0.
+
+Reciprocal square root and error former
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cfr_error_form`` computes, for every slot, ``e = x (1 - T / |x|)``, speculatively: only a qualified peak uses it.
+``cfr_rsqrt`` holds the normaliser and the table and ``cfr_error_form`` the rest. All quantities are unsigned
+integers unless noted.
+
+1. Normalise. z is the number of leading zeros of P as a 32-bit word, s = min(z >> 1, 15), and
+   M = (P << 2s) mod 2^32. For P >= 1, M >= 2^30. idx = M >> 26 (6 bits) and m16 = M >> 16.
+2. Table. Y0 = round(2^15 / sqrt((idx + 0.5) / 64)) and C3 = round(Y0³ / 2^31) for idx = 16 to 63; entries 0 to 15,
+   which only P = 0 reaches, hold 0. Y0 is 16 bits (at most 64,535) and C3 is 17 bits (at most 125,157). Y0 / 2^15 is
+   the first estimate y0 of 1 / sqrt(m), m = M / 2^32, and C3 / 2^15 is y0³ / 2.
+3. Newton step, folded into the threshold. One step gives y1 = 1.5 y0 - m y0³ / 2, so
+   T y1 = (A + A / 2 - D) / 2^15 with A = T x Y0, B = T x m16 and D = (B >> 16) x C3. K = A + (A >> 1) - D, clamped at 0.
+4. Ratio. Since 1 / sqrt(P) = y1 2^(s - 16), the ratio T / |x| in Q0.16 is g = min(K >> (15 - s), 65,535).
+5. Error. f = 65,536 - g (17 bits) and e = (x f + 2^15) >>> 16 for I and Q. |e| < |x|, so e needs no saturation.
+
+Folding the threshold into the Newton step removes two multipliers from the serial path: the table lookup runs
+beside B, and only D waits for a product. The error is ready at t13.
+
+For T = 10,000 and x = (20,000, 0): z = 3, s = 1, idx = 23, m16 = 24,414, Y0 = 54,076, C3 = 73,635,
+A = 540,760,000, B = 244,140,000, D = 3,725 x 73,635 = 274,290,375, K = 536,849,625, g = 32,766 (exactly 32,768),
+f = 32,770 and e = (10,001, 0), one LSB from the exact 10,000. The reference model prints this case.
+
+Allocator arbiter
+~~~~~~~~~~~~~~~~~
+
+``cfr_alloc_arbiter`` sees the qualified-peak flag and e at t14. Allocator *a* is free when both hold:
+
+- its last grant was decided at least 2C + 1 cycles before (an age counter, reset to 511 and saturating there);
+- fewer than three of its queue entries are occupied.
+
+When the stage is enabled, a qualified peak goes to the lowest-numbered free allocator, using the flags as they stand
+in that cycle, and the grant updates them for the next cycle. A qualified peak with no free allocator is passed on
+uncancelled. ``evt_peak`` is a one-cycle pulse for every qualified peak of an enabled stage and ``evt_overflow`` one
+for every such peak that found no free allocator. A disabled stage grants nothing and raises no event.
+
+Allocator
+~~~~~~~~~
+
+``cfr_allocator`` holds a queue of three granted pulses (e and the grant's time), the single-port SRAM with its copy
+of the pulse table, a tap counter and one pipelined complex multiplier. A queue entry is occupied from the cycle
+after its grant until the cycle in which its last tap's address is registered. For the peak granted in cycle t14 of
+sample *n*, tap *j* is in the address register at t15 + *j*, for *j* from 255 - C to 255 + C, so the pulse starts
+255 - C cycles after the queue entry is written (for C = 255, in the same cycle). Grants of one allocator are at least
+2C + 1 cycles apart and each pulse has 2C + 1 taps, so its pulses never overlap and one multiplier serves them. The e
+of each pulse travels down the address, read and multiply pipeline beside its tap, so a pulse that starts in the cycle
+after another ends is scaled by its own error.
+
+Three entries cover every C from 51 to 255. An entry is occupied for 256 + C cycles after its grant, and grants come
+at most every 2C + 1 cycles, so at most ceil((256 + C) / (2C + 1)) entries are needed: 3 at C = 51 (307 against 103,
+so the fourth grant, 309 cycles after the first, finds the first entry free) and 2 at C = 255. C = 50 would need a
+fourth entry, which is why the HALFLEN register refuses values under 51.
+
+The product is ``p = sat((h e + 2^14) >>> 15)`` for the real and imaginary parts, with h the tap and e the error, and
+zero in cycles with no tap.
+
+Canceller
+~~~~~~~~~
+
+``cfr_canceller`` adds the allocators' products (t22 + *j*), subtracts the sum from the delayed sample and saturates
+(t278), and drives the output port register (t279). An empty slot leaves as an empty slot, with zero I and Q, whatever
+the pulse held at that position.
+
+Delay line
+~~~~~~~~~~
+
+``cfr_delay_line`` writes the input register's sample into port A of the two-port SRAM one cycle later, and reads it
+back through port B into a capture register at the macro's DOUT pins at t277. The write and read addresses come from
+one counter and differ by exactly 274 (mod 512) in every cycle, so the two ports never meet on one address. The word
+is ``{I, Q}``, with an empty slot written as I = 0x8000 and decoded back to an empty slot after the capture register.
+After a reset, a fill flag holds the read side at empty slots until the first word written after the reset comes back
+(277 cycles), so stale or random SRAM words never leave as samples. The delay line is therefore a pure 277-cycle delay
+of a history that is empty at reset.
+
+Stage control
+~~~~~~~~~~~~~
+
+T, W, C and the pulse table are written only while the stage is disabled (``CTRL.enable`` = 0). Such a write is posted
+into one clk-side holding register, which is applied once both allocators' queues are empty, so queued pulses finish
+with the C and table they started with. A table write goes to both pulse copies in the same cycle. While a posted
+write waits, another write of T, W, C or the table, and any write that sets ``enable``, is refused. Clearing
+``enable`` is accepted at any time. A disabled stage grants no new peaks, lets queued pulses finish, and passes
+samples with the same latency. Every stage leaves reset disabled, since its pulse copies keep whatever they held.
+
+Observation station
+~~~~~~~~~~~~~~~~~~~
+
+``cfr_obs_station`` is one 72-bit register, reset to zero. It does not look at the data.
+
+Top
+---
+
+.. table:: Units of the top
+
+   ======================================  ======================  ===============================================
+   Unit                                    Module                  Place
+   ======================================  ======================  ===============================================
+   Input register, gain, launch register   ``cfr_input_gain``      west zone
+   Hop stations (5)                        ``cfr_hop_station``     west zone, three channels, east zone
+   Hard clipper                            ``cfr_clipper``         east zone
+   Peak and overflow counters              ``cfr_counters``        west zone, event stations in the south strip
+   Ring node 0 and top registers           ``cfr_ring_node``,      west zone
+                                           ``cfr_top_regs``
+   Reset synchronisers and distribution    ``cfr_reset_sync``      south strip
+   ======================================  ======================  ===============================================
+
+Clipper
+~~~~~~~
+
+``cfr_clipper`` limits |y| to Tc. It uses ``cfr_error_form`` with Tc in place of T, so its error is ready 13 cycles
+after its input register, and in the next cycle it forms ``sat(y - e)`` when the clipper is enabled and P > Tc²,
+else y. Since y - e = y Tc / |y|, the output lies on the circle of radius Tc within the arithmetic's error. The
+output register is the top's ``smp_out_*`` register. Tc is written only while the clipper is disabled.
+
+Counters
+~~~~~~~~
+
+Each stage's ``evt_peak`` and ``evt_overflow`` are registered once by an event station under the partition, in the
+south strip, and counted by ``cfr_counters`` in eight 32-bit counters that wrap. A write of ``SNAPSHOT`` copies all
+eight counters into snapshot registers in one cycle, and the ring reads the snapshots.
+
+Register ring
+-------------
+
+The ring runs on ``ring_clk`` from ``ring_in_*`` on the south edge through node 0 in the top's west zone, then the
+nodes of stages 0 to 3, to ``ring_out_*``. Each node is a ``cfr_ring_node``: a deframer, a forward buffer, one packet
+slot, a serialiser, and the crossing of the slot's access into the ``clk`` domain. The packet format, the status
+codes and the accepted spacing are in the interface specification.
+
+Each node decrements the hop count of every packet it passes on and executes the packet whose hop count arrives at
+zero, so node *k* (node 0 the top, node *k* + 1 stage *k*) executes hop count *k* and the four partitions stay
+identical with no strap. A node that cannot take a packet for itself passes it on with its status set to refused.
+
+The slot's access crosses into the ``clk`` domain by a four-phase handshake. The ring side holds operation, address
+and write data in ring-domain registers with no reset and raises ``req``; the clk side synchronises it in a
+``cfr_sync``, samples the held fields once the synchronised request is high, performs the access, loads its response
+(status and read data) into clk-domain holding registers and raises ``ack``; the ring side synchronises ``ack``,
+samples the response and drops ``req``; the clk side drops ``ack``; the ring side waits for ``ack`` low. The clk
+side's synchroniser of ``req`` has no reset, so after a reset of the clk domain it still shows the request as it
+stands. The clk side serves a request only if it has seen ``req`` low since its reset ended; a request that was
+already high answers as refused and has no effect.
+
+Clocks, resets and modes
+------------------------
+
+.. table:: Clocks
+
+   ============  =========  ===========================  ============================
+   Clock         Mode       Period                       Source
+   ============  =========  ===========================  ============================
+   ``clk``       func       8.138 ns                     south edge pin
+   ``ring_clk``  func       20.0 ns, asynchronous        south edge pin
+   both          shift      40.0 ns                      the same pins, from the tester
+   ============  =========  ===========================  ============================
+
+``rst_n`` and ``ring_rst_n`` are asynchronous inputs of the top. Each goes to a ``cfr_reset_sync``: a two-flop
+synchroniser whose flops the pin clears asynchronously, then one retiming register for each destination (the top
+and the four partitions), also cleared by the pin. The scan_mode bypass sits after the retiming registers, so that in
+scan mode every destination's reset comes straight from the pin and shifted data never resets a partition. In
+function mode every partition and the top assert reset as soon as the pin falls and leave it at the same edge, the
+third rising edge at which the pin is high. A partition's ``rst_n`` and ``ring_rst_n`` are therefore synchronous
+inputs, timed as such.
+
+The modes are ``func`` (``scan_en`` = 0, ``scan_mode`` = 0) and ``shift`` (both 1). Every flip-flop is a scan flop.
+Each partition has three chains on ``clk`` and one on ``ring_clk``, and the top one on each clock, each chain on its
+own top-level port. No chain mixes clocks, so no lock-up latch is needed. Every register bank with an enable is
+clocked through ``cfr_clock_gate``, a wrapper of ``sg13g2_slgcp_1`` whose test enable is ``scan_en``. Every
+synchroniser is a ``cfr_sync``.
+
+Memories
+--------
+
+.. table:: SRAMs
+
+   ====================================  ==================================  =================  =========================
+   Instance                              Macro                               Size (um)          Use
+   ====================================  ==================================  =================  =========================
+   ``u_delay.u_sram.u_macro``            ``RM_IHPSG13_2P_512x32_c2_bm_bist``  685.49 x 219.77    port A writes, B reads
+   ``gen_alloc[n].u_alloc.u_sram.        ``RM_IHPSG13_1P_512x32_c2_bm_bist``  416.64 x 191.34    pulse copy
+   u_macro`` (n = 0, 1)
+   ====================================  ==================================  =================  =========================
+
+The wrappers ``cfr_sram_dp512x32`` and ``cfr_sram_sp512x32`` tie the BIST inputs off and A_DLY and B_DLY to 1. At the
+slow corner the macros' clock-to-DOUT is 6.45 to 6.7 ns, about 7.0 ns with the 5% derate, against the 8.138 ns period
+less 0.25 ns of uncertainty and a scan flop's setup, so DOUT goes straight into a capture register placed at the pins.
+The macros' input hold at the slow corner is 0.85 to 0.92 ns, so their clock pins are tapped from the tree about
+0.7 ns ahead of the flops that drive them (0.3 ns at the fast corner).
+
+Size
+----
+
+ALLOCATORS is 2 in every stage, which gives the twelve SRAMs. The stage holds 16 multipliers (two squarers, T², five
+in the error former and eight in the two complex multipliers), which dominate its area. The planned
+sizes are 17,000 cells a stage and 13,000 at the top in the plan, and 34,000 and 26,000 in the locked limits; the
+first synthesis of each level is reported in the README and the run records, and the planned size is corrected here
+if it is far off.
+
+Floorplan
+---------
+
+The die is a long rectangle. The four partitions sit in a row along its north side, unmirrored, with plain channels of
+at most 40 um between them. The west and east zones hold the top's logic at the two ends, and a south strip of about
+80 um carries the clock trunks, resets, scan and the event stations to the partitions' south edges.
+
+Inside a partition the three SRAMs stand in one row along the north edge with their pins facing south: allocator 0
+and allocator 1 from the west and the delay line at the east end. The logic band below flows west to east: the input
+port register and detector at the west, the error former and the complex multipliers under their allocators' SRAMs,
+and the canceller and output register under the delay line at the east, where the delayed samples and the products
+meet. The observation bus crosses the logic band as a feedthrough with its station halfway.
+
+The SRAM row is 416.64 + 416.64 + 685.49 = 1,518.8 um of macros. Their area is 2 x 79,720 + 150,650 = 310,090 um².
+At the starting utilisation of 52% (cells and macros over the core) the core is (cell area + 310,090) / 0.52; the
+flow computes the outline from the first synthesis, and the run records give the result.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the registers. The top's are the specification's limits: 3.3 ns on
+sample inputs, 3.7 ns on sample outputs, 4.4 ns on the observation bus and 10 ns on the ring, with a ``sg13g2_buf_4``
+driver and 15 fF on every port. The partition has one set of budgets, which holds in all four placements.
+
+.. table:: Partition port budgets (maximum external delay; the minimum is 0)
+
+   ======================================  ==========  ========  =========================================================
+   Ports                                   Clock       Budget    Reason
+   ======================================  ==========  ========  =========================================================
+   ``smp_in_*``                            clk         4.0 ns    a hop station less than 100 um away drives it
+   ``smp_out_*``                           clk         4.0 ns    a hop station less than 100 um away captures it
+   ``obs_in``                              clk         5.0 ns    stage 3's comes from the top pin (4.4 ns) and under
+                                                                 0.6 ns of east-zone wire
+   ``obs_out``                             clk         5.0 ns    stage 0's drives the top pin (4.4 ns) through the west zone
+   ``ring_in_*``, ``ring_out_*``           ring_clk    10.0 ns   node to node with no station, so the two budgets add
+                                                                 up to the 20 ns period
+   ``evt_peak``, ``evt_overflow``          clk         4.0 ns    event station under the partition
+   ``rst_n``                               clk         3.0 ns    retiming register in the south strip
+   ``ring_rst_n``                          ring_clk    8.0 ns    retiming register in the south strip
+   scan ports                              shift       12.0 ns   tester timing, as at the top
+   ======================================  ==========  ========  =========================================================
+
+Between two partitions the observation bus has 8.138 - 0.25 = 7.89 ns for the sending partition's inside (at most
+8.138 - 0.25 - 5.0 = 2.89 ns), the channel, and the receiving partition's inside (at most 2.89 ns), which leaves
+2.1 ns for the channel.
