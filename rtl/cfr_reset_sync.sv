@@ -1,0 +1,45 @@
+// Reset synchroniser and distribution
+
+module cfr_reset_sync #(
+  parameter integer DESTINATIONS = 5
+) (
+  input  logic                    clk,
+  input  logic                    pin_rst_n,
+  input  logic                    scan_mode,
+  output logic [DESTINATIONS-1:0] rst_n
+);
+
+  logic                    synced_n;
+  logic [DESTINATIONS-1:0] retimed_n;
+
+  // Synchronise the release
+  cfr_sync u_sync (
+    .clk   (clk),
+    .rst_n (pin_rst_n),
+    .d     (1'b1),
+    .q     (synced_n)
+  );
+
+  // Retime once for each destination
+  always_ff @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
+      retimed_n <= '0;
+    end else begin
+      retimed_n <= {DESTINATIONS{synced_n}};
+    end
+  end
+
+  // Take the pin directly in scan mode, after the retiming registers, so that shifted data never resets a destination
+  assign rst_n = scan_mode ? {DESTINATIONS{pin_rst_n}} : retimed_n;
+
+`ifndef SYNTHESIS
+  always_comb begin
+    if (scan_mode) begin
+      scan_follows_pin: assert (rst_n == {DESTINATIONS{pin_rst_n}});
+    end else begin
+      release_together: assert (rst_n == {DESTINATIONS{rst_n[0]}});
+    end
+  end
+`endif
+
+endmodule
