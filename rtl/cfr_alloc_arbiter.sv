@@ -1,0 +1,83 @@
+// Allocator arbiter
+
+module cfr_alloc_arbiter #(
+  parameter integer ALLOCATORS = 2
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  enable,
+  input  logic [7:0]            halflen,
+  input  logic                  peak,
+  input  logic [ALLOCATORS-1:0] queue_full,
+  output logic [ALLOCATORS-1:0] grant,
+  output logic                  evt_peak,
+  output logic                  evt_overflow
+);
+
+  logic [9*ALLOCATORS-1:0] age;
+  logic [ALLOCATORS-1:0]   free;
+  logic                    request;
+
+  assign request = enable & peak;
+
+  for (genvar a = 0; a < ALLOCATORS; a++) begin : gen_age
+    logic [8:0] count;
+
+    // Count the cycles since the last grant, saturating at 511
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= 9'd511;
+      end else if (grant[a]) begin
+        count <= 9'd1;
+      end else begin
+        count <= count + {8'd0, ~&count};
+      end
+    end
+
+    assign age[9*a +: 9] = count;
+
+    // Free once the last grant is at least 2C + 1 cycles old and the queue has room
+    assign free[a] = (count > {halflen, 1'b0}) & ~queue_full[a];
+  end
+
+  // Grant the lowest free allocator
+  always_comb begin
+    logic taken;
+    taken = 1'b0;
+    for (integer a = 0; a < ALLOCATORS; a = a + 1) begin
+      grant[a] = request & free[a] & ~taken;
+      taken = taken | free[a];
+    end
+  end
+
+  // Register the events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      evt_peak <= 1'b0;
+      evt_overflow <= 1'b0;
+    end else begin
+      evt_peak <= request;
+      evt_overflow <= request & ~|free;
+    end
+  end
+
+  // Check that a grant goes only to a free allocator, never past a lower free one,
+  // and only for a peak of an enabled stage
+  for (genvar a = 0; a < ALLOCATORS; a++) begin : gen_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      grant[a] |-> enable && peak && !queue_full[a]
+                   && ({1'b0, age[9*a +: 9]} >= {1'b0, halflen, 1'b1}));
+
+    for (genvar b = 0; b < a; b++) begin : gen_lower
+      assert property (@(posedge clk) disable iff (!rst_n)
+        grant[a] |-> queue_full[b] || ({1'b0, age[9*b +: 9]} < {1'b0, halflen, 1'b1}));
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0(grant));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (enable && peak && (free != '0)) |-> (grant != '0));
+
+endmodule
