@@ -196,8 +196,9 @@ zero in cycles with no tap.
 Canceller
 ~~~~~~~~~
 
-``cfr_canceller`` adds the allocators' products (t22 + *j*), subtracts the sum from the delayed sample and saturates
-(t278), and drives the output port register (t279). An empty slot leaves as an empty slot, with zero I and Q, whatever
+``cfr_canceller`` adds the allocators' products at full width (t22 + *j*, 17 bits for two allocators), subtracts the
+sum from the delayed sample and saturates once (t278), and drives the output port register (t279). The sum itself is
+not saturated: x = 10,000 against a sum of 50,000 gives -32,767. An empty slot leaves as an empty slot, with zero I and Q, whatever
 the pulse held at that position.
 
 Delay line
@@ -220,6 +221,14 @@ with the C and table they started with. A table write goes to both pulse copies 
 write waits, another write of T, W, C or the table, and any write that sets ``enable``, is refused. Clearing
 ``enable`` is accepted at any time. A disabled stage grants no new peaks, lets queued pulses finish, and passes
 samples with the same latency. Every stage leaves reset disabled, since its pulse copies keep whatever they held.
+
+Thresholds from stage to stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A peak that one stage leaves less than one LSB above T is qualified again by a later stage with the same T. Its
+error rounds to zero, yet it holds an allocator for 2C + 1 cycles and can make a real peak overflow. On the workload
+signal with T = 11,500 in all four stages, 10 of 19 grants of stage 1 had e = 0, and almost all of those of stages 2
+and 3. Set each stage's threshold a little above the previous one's (the workload case raises it by 20 a stage).
 
 Observation station
 ~~~~~~~~~~~~~~~~~~~
