@@ -1,0 +1,82 @@
+// Look-ahead delay line
+
+module cfr_delay_line (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        in_valid,
+  input  logic [15:0] in_i,
+  input  logic [15:0] in_q,
+  output logic        out_valid,
+  output logic [15:0] out_i,
+  output logic [15:0] out_q
+);
+
+  logic [8:0]  write_addr;
+  logic [8:0]  read_addr;
+  logic [31:0] write_data;
+  logic [31:0] read_data;
+  logic [31:0] captured;
+  logic        filled;
+
+  // Step both addresses from one counter. The read address trails the write
+  // address by 274, which with the write and read registers gives 277 cycles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_addr <= 9'd0;
+      read_addr <= 9'd238;
+    end else begin
+      write_addr <= write_addr + 9'd1;
+      read_addr <= write_addr + 9'd239;
+    end
+  end
+
+  // Register the word for port A. An empty slot arrives with I = 0, so setting
+  // bit 15 alone writes the empty-slot code 0x8000.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_data <= 32'd0;
+    end else begin
+      write_data <= {in_i[15] | ~in_valid, in_i[14:0], in_q};
+    end
+  end
+
+  cfr_sram_dp512x32 u_sram (
+    .clk(clk),
+    .write_enable(1'b1),
+    .write_addr(write_addr),
+    .write_data(write_data),
+    .read_enable(1'b1),
+    .read_addr(read_addr),
+    .read_data(read_data)
+  );
+
+  // Capture port B at the macro's pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      captured <= 32'd0;
+    end else begin
+      captured <= read_data;
+    end
+  end
+
+  // Hold the output empty for 277 cycles after reset. The first write after
+  // reset stores the data register's reset value, which is not the empty code,
+  // so the flag opens only with the read after that word.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filled <= 1'b0;
+    end else begin
+      filled <= filled | (write_addr == 9'd276);
+    end
+  end
+
+  // Decode the empty-slot code
+  assign out_valid = filled & (captured[31:16] != 16'h8000);
+  assign out_i = captured[31:16];
+  assign out_q = captured[15:0];
+
+  // Check that the two ports never meet
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (write_addr != read_addr) && (9'(write_addr - read_addr) == 9'd274));
+
+endmodule
