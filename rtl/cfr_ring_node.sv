@@ -193,6 +193,8 @@ module cfr_ring_node (
           end
         end
         SLOT_REQUEST: begin
+          // Wait for the answer once the request is up, even across a clk reset. The clk side may already have
+          // left that reset and be serving it, so only its answer tells whether the access took place.
           if (ack_sync) begin
             slot_state <= SLOT_SEND;
             req <= 1'b0;
@@ -201,12 +203,6 @@ module cfr_ring_node (
               2'b10: slot_status <= STATUS_ERROR;
               default: slot_status <= STATUS_REFUSED;
             endcase
-          end else if (!ready_sync) begin
-            // Give up once the clk side is seen in reset. A late answer to this request can only come within a few
-            // clk cycles, long before the slot can raise its next request.
-            slot_state <= SLOT_SEND;
-            slot_status <= STATUS_REFUSED;
-            req <= 1'b0;
           end
         end
         SLOT_SEND: begin
