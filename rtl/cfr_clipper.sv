@@ -3,6 +3,7 @@
 module cfr_clipper (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [15:0] in_i,
   input  logic [15:0] in_q,
@@ -23,7 +24,14 @@ module cfr_clipper (
   logic                        square_q_unused;
   logic [30:0]                 square_i;
   logic [30:0]                 square_q;
-  logic [31:0]                 thresh_square;
+  logic [15:0]                 square_base;
+  logic [15:0]                 square_bits;
+  logic [4:0]                  square_count;
+  logic [29:0]                 thresh_square;
+  logic                        square_restart;
+  logic                        square_busy;
+  logic                        base_gated_clk;
+  logic                        square_gated_clk;
   logic [30:0]                 power;
   logic                        over;
   logic [OVER_STAGES-1:0]      over_pipe;
@@ -51,7 +59,7 @@ module cfr_clipper (
     end
   end
 
-  // Square I and Q (t2) and the threshold
+  // Square I and Q (t2)
   cfr_mult #(
     .A_WIDTH  (16),
     .B_WIDTH  (16),
@@ -78,18 +86,48 @@ module cfr_clipper (
     .p     ({square_q_unused, square_q})
   );
 
-  cfr_mult #(
-    .A_WIDTH  (16),
-    .B_WIDTH  (16),
-    .A_SIGNED (0),
-    .B_SIGNED (0)
-  ) u_square_thresh (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .a     (clip_thresh),
-    .b     (clip_thresh),
-    .p     (thresh_square)
+  // Square Tc serially, MSB first, whenever it changes. Tc is written only while the clipper is disabled, and the
+  // ring cannot deliver the enable within the 16 cycles this takes, so a full multiplier is not needed here.
+  assign square_restart = clip_thresh != square_base;
+  assign square_busy = square_count != 5'd0;
+
+  cfr_clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (square_restart),
+    .test_enable (scan_en),
+    .gated_clk   (base_gated_clk)
   );
+
+  always_ff @(posedge base_gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_base <= 16'd0;
+    end else begin
+      square_base <= clip_thresh;
+    end
+  end
+
+  cfr_clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (square_restart | square_busy),
+    .test_enable (scan_en),
+    .gated_clk   (square_gated_clk)
+  );
+
+  always_ff @(posedge square_gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_bits <= 16'd0;
+      square_count <= 5'd0;
+      thresh_square <= 30'd0;
+    end else if (square_restart) begin
+      square_bits <= clip_thresh;
+      square_count <= 5'd16;
+      thresh_square <= 30'd0;
+    end else begin
+      square_bits <= {square_bits[14:0], 1'b0};
+      square_count <= square_count - 5'd1;
+      thresh_square <= {thresh_square[28:0], 1'b0} + (square_bits[15] ? {14'd0, square_base} : 30'd0);
+    end
+  end
 
   // Sum the power (t3) and compare it with Tc squared (t4)
   always_ff @(posedge clk or negedge rst_n) begin
@@ -98,7 +136,7 @@ module cfr_clipper (
       over <= 1'b0;
     end else begin
       power <= square_i + square_q;
-      over <= {1'b0, power} > thresh_square;
+      over <= power > {1'b0, thresh_square};
     end
   end
 
@@ -169,5 +207,9 @@ module cfr_clipper (
       out_q <= diff_q;
     end
   end
+
+`ifndef SYNTHESIS
+  square_ready_when_enabled: assert property (@(posedge clk) clip_enable |-> !square_busy && !square_restart);
+`endif
 
 endmodule

@@ -20,12 +20,15 @@ module cfr_reset_sync #(
     .q     (synced_n)
   );
 
-  // Retime once for each destination
-  always_ff @(posedge clk or negedge pin_rst_n) begin
-    if (!pin_rst_n) begin
-      retimed_n <= '0;
-    end else begin
-      retimed_n <= {DESTINATIONS{synced_n}};
+  // Retime once for each destination. The keep attribute stops synthesis from merging the identical registers.
+  for (genvar destination = 0; destination < DESTINATIONS; destination++) begin : gen_retime
+    (* keep *)
+    always_ff @(posedge clk or negedge pin_rst_n) begin
+      if (!pin_rst_n) begin
+        retimed_n[destination] <= 1'b0;
+      end else begin
+        retimed_n[destination] <= synced_n;
+      end
     end
   end
 
