@@ -64,20 +64,19 @@ module cfr_alloc_arbiter #(
   // Check that a grant goes only to a free allocator, never past a lower free one,
   // and only for a peak of an enabled stage
   for (genvar a = 0; a < ALLOCATORS; a++) begin : gen_check
-    assert property (@(posedge clk) disable iff (!rst_n)
-      grant[a] |-> enable && peak && !queue_full[a]
-                   && ({1'b0, age[9*a +: 9]} >= {1'b0, halflen, 1'b1}));
+    grant_to_free: assert property (@(posedge clk) disable iff (!rst_n)
+      !grant[a] || (enable && peak && !queue_full[a] && ({1'b0, age[9*a +: 9]} >= {1'b0, halflen, 1'b1})));
 
     for (genvar b = 0; b < a; b++) begin : gen_lower
-      assert property (@(posedge clk) disable iff (!rst_n)
-        grant[a] |-> queue_full[b] || ({1'b0, age[9*b +: 9]} < {1'b0, halflen, 1'b1}));
+      grant_to_lowest: assert property (@(posedge clk) disable iff (!rst_n)
+        !grant[a] || queue_full[b] || ({1'b0, age[9*b +: 9]} < {1'b0, halflen, 1'b1}));
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  one_grant: assert property (@(posedge clk) disable iff (!rst_n)
     $onehot0(grant));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
-    (enable && peak && (free != '0)) |-> (grant != '0));
+  peak_granted_when_free: assert property (@(posedge clk) disable iff (!rst_n)
+    !(enable && peak && (free != '0)) || (grant != '0));
 
 endmodule

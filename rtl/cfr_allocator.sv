@@ -309,16 +309,16 @@ module cfr_allocator (
   endfunction
 
   // Check that the error beside each tap is the error of the slot whose tap it is
-  assert property (@(posedge clk) disable iff (!rst_n)
-    tap_valid[0] |->
-      (occupied[0] && (stamps[8:0] + address + 9'd1 == now) && (errors[31:0] == tap_error[31:0]))
-      || (occupied[1] && (stamps[17:9] + address + 9'd1 == now) && (errors[63:32] == tap_error[31:0]))
-      || (occupied[2] && (stamps[26:18] + address + 9'd1 == now) && (errors[95:64] == tap_error[31:0])));
+  tap_error_of_slot: assert property (@(posedge clk) disable iff (!rst_n)
+    !tap_valid[0]
+    || (occupied[0] && (stamps[8:0] + address + 9'd1 == now) && (errors[31:0] == tap_error[31:0]))
+    || (occupied[1] && (stamps[17:9] + address + 9'd1 == now) && (errors[63:32] == tap_error[31:0]))
+    || (occupied[2] && (stamps[26:18] + address + 9'd1 == now) && (errors[95:64] == tap_error[31:0])));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
-    tap_valid[2] |-> (tap_error[95:64] == $past(tap_error[31:0], 2)) && $past(tap_valid[0], 2));
+  tap_error_carried: assert property (@(posedge clk) disable iff (!rst_n)
+    !tap_valid[2] || ($past(tap_valid[0], 2) && (tap_error[95:64] == $past(tap_error[31:0], 2))));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  no_table_access_under_taps: assert property (@(posedge clk) disable iff (!rst_n)
     !(fire && (tbl_we || tbl_re)));
 
 endmodule

@@ -76,7 +76,7 @@ module cfr_delay_line (
   assign out_q = captured[15:0];
 
   // Check that the two ports never meet
-  assert property (@(posedge clk) disable iff (!rst_n)
+  ports_apart: assert property (@(posedge clk) disable iff (!rst_n)
     (write_addr != read_addr) && (9'(write_addr - read_addr) == 9'd274));
 
 endmodule
