@@ -1,0 +1,142 @@
+# Alloa-CFR build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+PROJECT_DIR := $(CURDIR)
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+
+.PHONY: all
+all: flow
+
+# =============================================================================
+# Physical flow: ORFS synthesis, then the flow's own OpenROAD stages
+# =============================================================================
+
+FLOW := build/flow
+ORFS_WORK := $(PROJECT_DIR)/$(FLOW)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2
+
+# RTL by level, from the design files; STUB=1 takes the development stub under build/flow/stub instead
+ifeq ($(STUB),1)
+STUB_RTL := $(addprefix rtl/,cfr_sync.sv cfr_reset_sync.sv cfr_clock_gate.sv cfr_mult.sv cfr_ring_node.sv cfr_stage_regs.sv)
+RTL_cfr_stage := $(STUB_RTL) $(FLOW)/stub/cfr_wrappers.sv $(FLOW)/stub/cfr_stage.sv
+RTL_cfr_top := $(STUB_RTL) $(FLOW)/stub/cfr_wrappers.sv $(FLOW)/stub/cfr_stage.sv $(FLOW)/stub/cfr_top.sv
+else
+RTL_cfr_stage := $(shell jq -r '.files[]' designs/cfr_stage.json 2>/dev/null)
+RTL_cfr_top := $(shell jq -r '.files[]' designs/cfr_top.json 2>/dev/null)
+endif
+
+# The platform lists sg13g2_slgcp_1 as dont_use; the RTL instantiates it in cfr_clock_gate
+ORFS_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# Stages in order; each saves build/flow/NAME/STAGE.odb and restarts from the first whose inputs changed
+STAGES := 1_floorplan 2_macros 3_pins 4_tapcells 5_scan_replace 6_pdn 7_global_place 8_scan_stitch 9_detail_place
+STAGE_SCRIPTS := flow/scripts/load.tcl flow/scripts/tracks.tcl
+
+define LEVEL
+# Synthesis through ORFS
+$(FLOW)/$(1)/synth.v: $$(RTL_$(1)) flow/synth.mk flow/$(1)/config.mk sdc/$(1).sdc
+	@mkdir -p $(FLOW)/$(1)/logs $(FLOW)/$(1)/reports
+	rm -rf $(ORFS_RESULTS)/$(1)
+	$$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
+	  PROJECT_DIR=$(PROJECT_DIR) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) \
+	  RTL_FILES="$$(addprefix $(PROJECT_DIR)/,$$(RTL_$(1)))" DONT_USE_CELLS="$(ORFS_DONT_USE)" \
+	  $(ORFS_RESULTS)/$(1)/base/1_2_yosys.v > $(FLOW)/$(1)/logs/0_synth.log 2>&1
+	cp $(ORFS_WORK)/reports/ihp-sg13g2/$(1)/base/synth_stat.txt $(FLOW)/$(1)/reports/synth_stat.txt
+	cp $(ORFS_RESULTS)/$(1)/base/1_2_yosys.v $$@
+
+$(FLOW)/$(1)/1_floorplan.odb: $(FLOW)/$(1)/synth.v flow/scripts/floorplan.tcl flow/$(1)/outline.tcl \
+                              flow/$(1)/settings.tcl sdc/$(1).sdc $(STAGE_SCRIPTS) $(2)
+	$$(call run_stage,$(1),floorplan,NETLIST=$(PROJECT_DIR)/$(FLOW)/$(1)/synth.v)
+
+$(FLOW)/$(1)/2_macros.odb: $(FLOW)/$(1)/1_floorplan.odb flow/scripts/macros.tcl flow/$(1)/macros.tcl flow/$(1)/settings.tcl
+	$$(call run_stage,$(1),macros)
+
+$(FLOW)/$(1)/3_pins.odb: $(FLOW)/$(1)/2_macros.odb flow/scripts/pins.tcl flow/$(1)/pins.tcl flow/$(1)/settings.tcl
+	$$(call run_stage,$(1),pins)
+
+$(FLOW)/$(1)/4_tapcells.odb: $(FLOW)/$(1)/3_pins.odb flow/scripts/tapcells.tcl flow/$(1)/settings.tcl
+	$$(call run_stage,$(1),tapcells)
+
+$(FLOW)/$(1)/5_scan_replace.odb: $(FLOW)/$(1)/4_tapcells.odb flow/scripts/scan_replace.tcl
+	$$(call run_stage,$(1),scan_replace)
+
+$(FLOW)/$(1)/6_pdn.odb: $(FLOW)/$(1)/5_scan_replace.odb flow/scripts/pdn.tcl flow/$(1)/pdn.tcl flow/$(1)/settings.tcl
+	$$(call run_stage,$(1),pdn)
+
+$(FLOW)/$(1)/7_global_place.odb: $(FLOW)/$(1)/6_pdn.odb flow/scripts/global_place.tcl flow/$(1)/settings.tcl sdc/$(1).sdc
+	$$(call run_stage,$(1),global_place)
+
+$(FLOW)/$(1)/8_scan_stitch.odb: $(FLOW)/$(1)/7_global_place.odb flow/scripts/scan_stitch.tcl flow/$(1)/settings.tcl
+	$$(call run_stage,$(1),scan_stitch)
+
+$(FLOW)/$(1)/9_detail_place.odb: $(FLOW)/$(1)/8_scan_stitch.odb flow/scripts/detail_place.tcl sdc/$(1).sdc
+	$$(call run_stage,$(1),detail_place)
+
+.PHONY: $(1)-synth $(1)-place $(1)-clean
+$(1)-synth: $(FLOW)/$(1)/synth.v
+$(1)-place: $(FLOW)/$(1)/9_detail_place.odb
+$(1)-clean:
+	rm -rf $(FLOW)/$(1) $(ORFS_RESULTS)/$(1)
+endef
+
+# One stage in its own openroad session, logged beside its database
+define run_stage
+	@mkdir -p $(FLOW)/$(1)/logs $(FLOW)/$(1)/reports
+	@echo "== $(1) $(2)"
+	DESIGN=$(1) BUILD_DIR=$(PROJECT_DIR)/$(FLOW)/$(1) PROJECT_DIR=$(PROJECT_DIR) FLOW_DIR=$(PROJECT_DIR)/flow \
+	  NUM_CORES=$(NUM_CORES) $(3) $(OPENROAD) flow/scripts/$(2).tcl > $(FLOW)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -20 $(FLOW)/$(1)/logs/$(2).log; exit 1; }
+	@grep -E '^(Outline|Saved|[a-z_]+:) ' $(FLOW)/$(1)/logs/$(2).log || true
+endef
+
+# The top is placed with the partition's abstract
+STAGE_ABSTRACT := $(FLOW)/cfr_stage/abstract/cfr_stage.lef $(FLOW)/cfr_stage/abstract/cfr_stage_slow.lib \
+                  $(FLOW)/cfr_stage/abstract/cfr_stage_fast.lib
+
+$(eval $(call LEVEL,cfr_stage,))
+$(eval $(call LEVEL,cfr_top,$(STAGE_ABSTRACT)))
+
+# Partition abstract: LEF, and Liberty with one corner loaded in each session
+$(FLOW)/cfr_stage/abstract/cfr_stage.lef: $(FLOW)/cfr_stage/9_detail_place.odb flow/scripts/abstract.tcl
+	$(call run_stage,cfr_stage,abstract,VIEW=lef)
+$(FLOW)/cfr_stage/abstract/cfr_stage_%.lib: $(FLOW)/cfr_stage/9_detail_place.odb flow/scripts/abstract.tcl sdc/cfr_stage.sdc
+	$(call run_stage,cfr_stage,abstract,VIEW=$*)
+
+.PHONY: flow abstract
+flow: cfr_stage-place cfr_top-place
+abstract: $(STAGE_ABSTRACT)
+
+# =============================================================================
+# Flow checks for CI: the partition through scan stitching, its checks, and the early sign-off of each level
+# =============================================================================
+
+.PHONY: ci-flow flow-checks early
+ci-flow: flow-checks early
+
+flow-checks: $(FLOW)/cfr_stage/8_scan_stitch.odb
+	$(call run_stage,cfr_stage,checks,STAGE_DB=8_scan_stitch)
+	DESIGN=cfr_stage PROJECT_DIR=$(PROJECT_DIR) $(OPENROAD) scripts/flow/check_floorplan.tcl \
+	  $(FLOW)/cfr_stage/8_scan_stitch.odb
+
+early: $(FLOW)/cfr_stage/8_scan_stitch.odb $(FLOW)/cfr_top/synth.v
+	signoff run signoff/cfr_stage.toml --early $(FLOW)/cfr_stage/8_scan_stitch.odb
+	signoff run signoff/cfr_top.toml --early $(FLOW)/cfr_top/synth.v
+
+# =============================================================================
+# Models (make model) and benches (make bench)
+# =============================================================================
+
+# =============================================================================
+# Housekeeping
+# =============================================================================
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW)/cfr_stage $(FLOW)/cfr_top $(ORFS_WORK)

@@ -1,0 +1,34 @@
+# Stage partition settings
+
+# Floorplan
+set utilization 0.52
+set die_margin_x 10.08
+set die_margin_y 11.34
+set sram_edge_gap 40.0
+set sram_gap 20.0
+set macro_halo 10.0
+set sram_order {
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+}
+set sram_orientation R0
+
+# Routing layers: Metal1 for cell pins only
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+set supply_pin_layer TopMetal1
+
+# Pins by edge
+set pin_edges {
+  west  {smp_in_* ring_in_* obs_out*}
+  east  {smp_out_* ring_out_* obs_in*}
+  south {clk ring_clk rst_n ring_rst_n scan_* evt_*}
+}
+
+# Scan chains by clock
+set scan_chains {clk 3 ring_clk 1}
+set scan_first_port 0
+
+# Placement
+set place_density 0.62

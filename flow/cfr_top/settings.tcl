@@ -1,0 +1,31 @@
+# Top settings
+
+# Floorplan
+set stage_count 4
+set channel_width 40.0
+set macro_halo 4.0
+set south_strip 80.0
+set zone_utilization 0.45
+set min_zone_width 120.0
+set die_margin_x 10.08
+set die_margin_y 11.34
+set stage_orientation R0
+
+# Routing layers: signals below TopMetal1, which carries power with TopMetal2
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set supply_pin_layer TopMetal2
+
+# Pins by edge
+set pin_edges {
+  west  {smp_in_* obs_out*}
+  east  {smp_out_* obs_in*}
+  south {clk ring_clk rst_n ring_rst_n scan_* ring_in_* ring_out_*}
+}
+
+# Scan chains by clock
+set scan_chains {clk 1 ring_clk 1}
+set scan_first_port 16
+
+# Placement
+set place_density 0.55

@@ -1,0 +1,25 @@
+# Repair and detailed placement stage
+
+source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/$design/settings.tcl
+load_stage 8_scan_stitch
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# Buffer the ports and repair slew, capacitance and fanout
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+report_placement repair_design
+
+# Repair setup at the slow corner, then legalize again
+repair_timing -setup -skip_last_gasp -max_passes 5
+detailed_placement
+check_placement -verbose
+optimize_mirroring
+
+global_connect
+report_placement detail_place
+report_checks -path_delay max -group_path_count 10 -format end > $build/reports/setup_endpoints.txt
+report_checks -path_delay max -fields {fanout capacitance slew} -digits 3 > $build/reports/setup_worst_path.txt
+save_stage 9_detail_place

@@ -1,0 +1,110 @@
+# Session setup for the flow stages
+
+set design $::env(DESIGN)
+set build $::env(BUILD_DIR)
+set project $::env(PROJECT_DIR)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set abstract_dir $project/build/flow/cfr_stage/abstract
+
+set_thread_count $::env(NUM_CORES)
+
+# Read timing views, slow and fast
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach master $sram_masters {
+  read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
+  read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+if {$design eq "cfr_top"} {
+  read_liberty -corner slow $abstract_dir/cfr_stage_slow.lib
+  read_liberty -corner fast $abstract_dir/cfr_stage_fast.lib
+}
+
+# Read the database of the previous stage, or the physical views for the first one
+proc read_physical {} {
+  global platform sram_dir sram_masters design abstract_dir
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  foreach master $sram_masters { read_lef $sram_dir/lef/$master.lef }
+  if {$design eq "cfr_top"} { read_lef $abstract_dir/cfr_stage.lef }
+}
+
+proc read_constraints {} {
+  global project design
+
+  # Keep the platform's exclusions, less sg13g2_slgcp_1, which the RTL instantiates in cfr_clock_gate
+  set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+  set ::env(SIGNOFF_MODE) func
+  read_sdc $project/sdc/$design.sdc
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+proc load_stage {name} {
+  global build
+  read_db $build/$name.odb
+  read_constraints
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+  puts "Saved $build/$name.odb"
+}
+
+# Report slow-corner setup and the utilization after a placement step
+proc report_placement {label} {
+  global build
+  estimate_parasitics -placement
+  set wns [sta::worst_slack_cmd max]
+  set tns [sta::total_negative_slack_cmd max]
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / 1e6}]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight] / 1e6}]
+  }
+  set report [open $build/reports/$label.txt w]
+  puts $report [format "wns_ns %.3f" [expr {$wns * 1e9}]]
+  puts $report [format "tns_ns %.3f" [expr {$tns * 1e9}]]
+  puts $report [format "utilization_pct %.2f" [expr {100.0 * $used / $core_area}]]
+  puts $report [format "instances %d" [llength [$block getInsts]]]
+  close $report
+  puts "$label: [exec cat $build/reports/$label.txt]"
+}
+
+# Area that placement will hold, in um2: cells with flops at their scan size, and macros
+proc placeable_area {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set scan_twin {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+                 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+  set cells 0.0
+  set flops 0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $scan_twin [$master getName]]} {
+      set master [$db findMaster [dict get $scan_twin [$master getName]]]
+      incr flops
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  return [dict create cells $cells macros $macros flops $flops instances [llength [$block getInsts]]]
+}
+
+# Snap a length in um down to a multiple of a step
+proc snap {length step} {
+  return [expr {floor($length / $step + 1e-6) * $step}]
+}

@@ -1,0 +1,131 @@
+# Top constraints
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
+if {$mode ni {func shift}} { error "cfr_top.sdc: unknown mode $mode" }
+
+# Stop on a query that matches nothing, which would otherwise widen an exception to every path
+proc must_match {what objects} {
+  if {![llength $objects]} { error "cfr_top.sdc: no $what found" }
+  return $objects
+}
+
+# Clocks
+if {$mode eq "func"} {
+  create_clock -name clk -period 8.138 [get_ports clk]
+  create_clock -name ring_clk -period 20.0 [get_ports ring_clk]
+} else {
+  create_clock -name clk -period 40.0 [get_ports clk]
+  create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+}
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Hold the test pins at the mode's values: low in func, high in shift
+set test_level [expr {$mode eq "func" ? 0 : 1}]
+set_case_analysis $test_level [get_ports {scan_en scan_mode}]
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set at_clk [at_mean_arrival clk]
+set at_ring [at_mean_arrival ring_clk]
+
+# Scan ports by clock: three clk chains and one ring_clk chain a partition, then the top's own two
+set clk_scan_in {}
+set clk_scan_out {}
+set ring_scan_in {}
+set ring_scan_out {}
+foreach chain {0 1 2 4 5 6 8 9 10 12 13 14 16} {
+  lappend clk_scan_in "scan_in\[$chain\]"
+  lappend clk_scan_out "scan_out\[$chain\]"
+}
+foreach chain {3 7 11 15 17} {
+  lappend ring_scan_in "scan_in\[$chain\]"
+  lappend ring_scan_out "scan_out\[$chain\]"
+}
+
+# Ports by clock
+set clk_inputs [get_ports [concat smp_in_* obs_in* scan_en scan_mode $clk_scan_in]]
+set clk_outputs [get_ports [concat smp_out_* obs_out* $clk_scan_out]]
+set ring_inputs [get_ports [concat ring_in_* $ring_scan_in]]
+set ring_outputs [get_ports [concat ring_out_* $ring_scan_out]]
+set_input_delay {*}$at_clk -min 0.0 $clk_inputs
+set_output_delay {*}$at_clk -min 0.0 $clk_outputs
+set_input_delay {*}$at_ring -min 0.0 $ring_inputs
+set_output_delay {*}$at_ring -min 0.0 $ring_outputs
+
+# Shift budgets: tester timing on every port, the reset pins included
+if {$mode eq "shift"} {
+  set_input_delay {*}$at_clk -max 12.0 $clk_inputs
+  set_output_delay {*}$at_clk -max 12.0 $clk_outputs
+  set_input_delay {*}$at_ring -max 12.0 $ring_inputs
+  set_output_delay {*}$at_ring -max 12.0 $ring_outputs
+  set_input_delay {*}$at_clk -min 0.0 [get_ports rst_n]
+  set_input_delay {*}$at_clk -max 12.0 [get_ports rst_n]
+  set_input_delay {*}$at_ring -min 0.0 [get_ports ring_rst_n]
+  set_input_delay {*}$at_ring -max 12.0 [get_ports ring_rst_n]
+}
+
+# Func budgets: sample stream from the upconverter and to the predistorter
+if {$mode eq "func"} {
+  set_input_delay {*}$at_clk -max 3.3 [get_ports smp_in_*]
+  set_output_delay {*}$at_clk -max 3.7 [get_ports smp_out_*]
+}
+
+# Func budgets: observation bus, whose far ends lie across the die
+if {$mode eq "func"} {
+  set_input_delay {*}$at_clk -max 4.4 [get_ports obs_in*]
+  set_output_delay {*}$at_clk -max 4.4 [get_ports obs_out*]
+}
+
+# Func budgets: register ring and the test ports
+if {$mode eq "func"} {
+  set_input_delay {*}$at_ring -max 10.0 [get_ports ring_in_*]
+  set_output_delay {*}$at_ring -max 10.0 [get_ports ring_out_*]
+  set_input_delay {*}$at_clk -max 4.4 [get_ports [concat scan_en scan_mode $clk_scan_in]]
+  set_output_delay {*}$at_clk -max 4.4 [get_ports $clk_scan_out]
+  set_input_delay {*}$at_ring -max 4.4 [get_ports $ring_scan_in]
+  set_output_delay {*}$at_ring -max 4.4 [get_ports $ring_scan_out]
+}
+
+# Asynchronous resets in func: each pin clears its synchroniser and retiming registers at once and is released
+# through the synchroniser, so its delay is bounded to one period of its clock and has no hold check.
+if {$mode eq "func"} {
+  set_max_delay -ignore_clock_latency 8.138 -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
+  set_max_delay -ignore_clock_latency 20.0 -from [get_ports ring_rst_n]
+  set_false_path -hold -from [get_ports ring_rst_n]
+}
+
+# Crossings between clk and ring_clk in ring node 0
+set sync_first_stages [must_match "synchroniser first stage" [get_pins {*sync.meta*/D}]]
+set ring_held [must_match "ring-side held field" [get_cells {*.slot_word*}]]
+set clk_held [must_match "clk-side held answer" [get_cells {*.response_code* *.response_data*}]]
+
+# Bound the request, acknowledge and ready signals into their synchronisers to one clk period, so that each
+# settles within the synchroniser's first cycle. The clocks are asynchronous, so a hold check means nothing.
+set_max_delay -ignore_clock_latency 8.138 -to $sync_first_stages
+set_false_path -hold -to $sync_first_stages
+
+# The ring side holds operation, address and data still from before it raises the request until the acknowledge
+# falls, and the clk side samples them only after the synchronised request. One clk period bounds their skew to the
+# request, which the synchroniser delays by at least one clk period more.
+set_max_delay -ignore_clock_latency 8.138 -from $ring_held -to [get_clocks clk]
+set_false_path -hold -from $ring_held -to [get_clocks clk]
+
+# The clk side holds status and read data still from before it raises the acknowledge until the request falls,
+# and the ring side samples them only after the synchronised acknowledge: the same bound in the other direction.
+set_max_delay -ignore_clock_latency 8.138 -from $clk_held -to [get_clocks ring_clk]
+set_false_path -hold -from $clk_held -to [get_clocks ring_clk]
