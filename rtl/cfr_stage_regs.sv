@@ -188,10 +188,11 @@ module cfr_stage_regs (
     end
   end
 
-  // Apply the posted write to the register in force
+  // Apply the posted write to the register in force. These gates also open during reset, so that simulators that
+  // start with the reset already low still load the non-zero reset values through a clock edge.
   cfr_clock_gate u_thresh_gate (
     .clk         (clk),
-    .enable      (post_apply & (post_target == TARGET_THRESH)),
+    .enable      ((post_apply & (post_target == TARGET_THRESH)) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (thresh_gated_clk)
   );
@@ -206,7 +207,7 @@ module cfr_stage_regs (
 
   cfr_clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (post_apply & (post_target == TARGET_WINDOW)),
+    .enable      ((post_apply & (post_target == TARGET_WINDOW)) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (window_gated_clk)
   );
@@ -221,7 +222,7 @@ module cfr_stage_regs (
 
   cfr_clock_gate u_halflen_gate (
     .clk         (clk),
-    .enable      (post_apply & (post_target == TARGET_HALFLEN)),
+    .enable      ((post_apply & (post_target == TARGET_HALFLEN)) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (halflen_gated_clk)
   );

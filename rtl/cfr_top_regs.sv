@@ -117,10 +117,11 @@ module cfr_top_regs (
     end
   end
 
-  // Gain
+  // Gain. This gate and the threshold's also open during reset, so that simulators that start with the reset
+  // already low still load the non-zero reset values through a clock edge.
   cfr_clock_gate u_gain_gate (
     .clk         (clk),
-    .enable      (gain_write),
+    .enable      (gain_write | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (gain_gated_clk)
   );
@@ -136,7 +137,7 @@ module cfr_top_regs (
   // Clipper threshold
   cfr_clock_gate u_clip_thresh_gate (
     .clk         (clk),
-    .enable      (clip_thresh_write),
+    .enable      (clip_thresh_write | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (clip_thresh_gated_clk)
   );
