@@ -299,12 +299,15 @@ module cfr_ring_node (
   end
 
   for (genvar entry = 0; entry < FIFO_ENTRIES; entry++) begin : gen_fifo
+    logic       entry_load;
     logic       entry_gated_clk;
     logic [8:0] entry_word;
 
+    assign entry_load = fifo_push & (fifo_wr_ptr == entry);
+
     cfr_clock_gate u_entry_gate (
       .clk         (ring_clk),
-      .enable      (fifo_push & (fifo_wr_ptr == entry)),
+      .enable      (entry_load),
       .test_enable (scan_en),
       .gated_clk   (entry_gated_clk)
     );
