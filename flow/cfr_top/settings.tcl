@@ -2,7 +2,7 @@
 
 # Floorplan
 set stage_count 4
-set channel_width 40.0
+set channel_width 39.84
 set macro_halo 4.0
 set south_strip 80.0
 set zone_utilization 0.45

@@ -10,17 +10,19 @@ set abstract_dir $project/build/flow/cfr_stage/abstract
 
 set_thread_count $::env(NUM_CORES)
 
-# Read timing views, slow and fast
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach master $sram_masters {
-  read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
-  read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+# Read timing views, slow and fast unless a session asks for one corner
+set corners {slow fast}
+if {[info exists ::env(CORNERS)]} { set corners $::env(CORNERS) }
+set corner_libs {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
 }
-if {$design eq "cfr_top"} {
-  read_liberty -corner slow $abstract_dir/cfr_stage_slow.lib
-  read_liberty -corner fast $abstract_dir/cfr_stage_fast.lib
+define_corners {*}$corners
+foreach corner $corners {
+  lassign [dict get $corner_libs $corner] cells sram_corner
+  read_liberty -corner $corner $platform/lib/$cells.lib
+  foreach master $sram_masters { read_liberty -corner $corner $sram_dir/lib/${master}_$sram_corner.lib }
+  if {$design eq "cfr_top"} { read_liberty -corner $corner $abstract_dir/cfr_stage_$corner.lib }
 }
 
 # Read the database of the previous stage, or the physical views for the first one

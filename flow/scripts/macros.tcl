@@ -12,6 +12,11 @@ set core_ly [expr {[$core yMin] / double($dbu)}]
 set core_ux [expr {[$core xMax] / double($dbu)}]
 set core_uy [expr {[$core yMax] / double($dbu)}]
 
+if {$design eq "cfr_top"} {
+  set stage_master [[ord::get_db] findMaster cfr_stage]
+  set stage_width [expr {[$stage_master getWidth] / double($dbu)}]
+  set stage_height [expr {[$stage_master getHeight] / double($dbu)}]
+}
 source $::env(FLOW_DIR)/$design/macros.tcl
 
 # Fix the macros where they stand
