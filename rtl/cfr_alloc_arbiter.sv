@@ -22,6 +22,7 @@ module cfr_alloc_arbiter #(
 
   for (genvar a = 0; a < ALLOCATORS; a++) begin : gen_age
     logic [8:0] count;
+    logic       aged;
 
     // Count the cycles since the last grant, saturating at 511
     always_ff @(posedge clk or negedge rst_n) begin
@@ -36,8 +37,19 @@ module cfr_alloc_arbiter #(
 
     assign age[9*a +: 9] = count;
 
+    // Register the age test a cycle ahead, to keep the compare out of the grant
+    // path: the age reaches 2C + 1 in the next cycle when it is 2C now. C only
+    // changes while the stage is disabled, at least a cycle before any grant.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        aged <= 1'b1;
+      end else begin
+        aged <= ~grant[a] & (count >= {halflen, 1'b0});
+      end
+    end
+
     // Free once the last grant is at least 2C + 1 cycles old and the queue has room
-    assign free[a] = (count > {halflen, 1'b0}) & ~queue_full[a];
+    assign free[a] = aged & ~queue_full[a];
   end
 
   // Grant the lowest free allocator

@@ -20,10 +20,9 @@ module cfr_error_form (
   logic [31:0]  a_product;
   logic [16:0]  c3_delayed;
   logic [32:0]  d_product;
-  logic [31:0]  a_delayed;
+  logic [32:0]  a_scaled;
   logic [19:0]  shift_pipe;
   logic [3:0]   k_shift;
-  logic [32:0]  a_sum;
   logic [33:0]  k_difference;
   logic [32:0]  k;
   logic [32:0]  k_shifted;
@@ -87,15 +86,16 @@ module cfr_error_form (
     .p(d_product)
   );
 
-  // Delay c3, A and the shift to meet their partners
+  // Delay c3 and the shift to meet their partners, and A as A + A / 2, which
+  // takes the first addition of the Newton step out of the cycle of K
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       c3_delayed <= 17'd0;
-      a_delayed <= 32'd0;
+      a_scaled <= 33'd0;
       shift_pipe <= 20'd0;
     end else begin
       c3_delayed <= c3;
-      a_delayed <= a_product;
+      a_scaled <= {1'b0, a_product} + {2'b00, a_product[31:1]};
       shift_pipe <= {shift_pipe[15:0], shift};
     end
   end
@@ -103,8 +103,7 @@ module cfr_error_form (
   assign k_shift = shift_pipe[19:16];
 
   // Apply the Newton step: K = A + A / 2 - D, clamped at zero
-  assign a_sum = {1'b0, a_delayed} + {2'b00, a_delayed[31:1]};
-  assign k_difference = {1'b0, a_sum} - {1'b0, d_product};
+  assign k_difference = {1'b0, a_scaled} - {1'b0, d_product};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
