@@ -209,7 +209,7 @@ module cfr_clipper (
   end
 
 `ifndef SYNTHESIS
-  square_ready_when_enabled: assert property (@(posedge clk) clip_enable |-> !square_busy && !square_restart);
+  square_ready_when_enabled: assert property (@(posedge clk) !clip_enable || (!square_busy && !square_restart));
 `endif
 
 endmodule

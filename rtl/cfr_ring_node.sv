@@ -443,21 +443,21 @@ module cfr_ring_node (
 
 `ifndef SYNTHESIS
   // Ring side
-  held_fields_stable: assert property (@(posedge ring_clk) req |-> $stable(slot_word));
-  request_after_ack_low: assert property (@(posedge ring_clk) $rose(req) |-> !$past(ack_sync));
-  fifo_no_overflow: assert property (@(posedge ring_clk) fifo_push && !fifo_pop |-> fifo_count < FIFO_DEPTH);
-  fifo_no_underflow: assert property (@(posedge ring_clk) fifo_pop |-> fifo_count != 4'd0);
-  own_between_packets: assert property (@(posedge ring_clk) own_start |-> fifo_empty && !pass_open && !pass_valid);
-  request_low_while_sending: assert property (@(posedge ring_clk) slot_state == SLOT_SEND |-> !req);
+  held_fields_stable: assert property (@(posedge ring_clk) !req || $stable(slot_word));
+  request_after_ack_low: assert property (@(posedge ring_clk) !$rose(req) || !$past(ack_sync));
+  fifo_no_overflow: assert property (@(posedge ring_clk) !fifo_push || fifo_pop || fifo_count < FIFO_DEPTH);
+  fifo_no_underflow: assert property (@(posedge ring_clk) !fifo_pop || fifo_count != 4'd0);
+  own_between_packets: assert property (@(posedge ring_clk) !own_start || (fifo_empty && !pass_open && !pass_valid));
+  request_low_while_sending: assert property (@(posedge ring_clk) slot_state != SLOT_SEND || !req);
 
   // Clk side
-  ack_only_with_request: assert property (@(posedge clk) $rose(ack) |-> $past(req_sync));
-  access_one_cycle: assert property (@(posedge clk) acc_valid |=> !acc_valid);
-  access_inside_open: assert property (@(posedge clk) acc_valid |-> access_open);
-  done_inside_open: assert property (@(posedge clk) acc_done |-> access_open);
-  access_fields_stable: assert property (@(posedge clk) access_open && $past(access_open)
-                                         |-> $stable({acc_write, acc_addr, acc_wdata}));
-  stale_without_access: assert property (@(posedge clk) stale |-> !start && !access_open);
+  ack_only_with_request: assert property (@(posedge clk) !$rose(ack) || $past(req_sync));
+  access_one_cycle: assert property (@(posedge clk) !$past(acc_valid) || !acc_valid);
+  access_inside_open: assert property (@(posedge clk) !acc_valid || access_open);
+  done_inside_open: assert property (@(posedge clk) !acc_done || access_open);
+  access_fields_stable: assert property (@(posedge clk) !access_open || !$past(access_open)
+                                         || $stable({acc_write, acc_addr, acc_wdata}));
+  stale_without_access: assert property (@(posedge clk) !stale || (!start && !access_open));
 `endif
 
 endmodule

@@ -238,10 +238,10 @@ module cfr_stage_regs (
 `ifndef SYNTHESIS
   never_enabled_while_pending: assert property (@(posedge clk) !(enable && post_pending));
   no_effect_unless_done: assert property (@(posedge clk)
-    acc_valid && acc_status != STATUS_DONE |-> !accept_post && !enable_write && !read_start);
-  table_write_when_idle: assert property (@(posedge clk) tbl_we |-> !alloc_busy && !enable);
-  table_read_when_idle: assert property (@(posedge clk) tbl_re |-> !alloc_busy && !enable);
-  one_access_at_a_time: assert property (@(posedge clk) acc_valid |-> read_wait == 3'd0 && !tbl_re);
+    !acc_valid || acc_status == STATUS_DONE || (!accept_post && !enable_write && !read_start));
+  table_write_when_idle: assert property (@(posedge clk) !tbl_we || (!alloc_busy && !enable));
+  table_read_when_idle: assert property (@(posedge clk) !tbl_re || (!alloc_busy && !enable));
+  one_access_at_a_time: assert property (@(posedge clk) !acc_valid || (read_wait == 3'd0 && !tbl_re));
 `endif
 
 endmodule

@@ -152,9 +152,9 @@ module cfr_top_regs (
 
 `ifndef SYNTHESIS
   no_effect_unless_done: assert property (@(posedge clk)
-    acc_valid && acc_status != STATUS_DONE |-> !clip_enable_write && !gain_write && !clip_thresh_write &&
-                                               !snapshot_write);
-  threshold_only_while_disabled: assert property (@(posedge clk) clip_thresh_write |-> !clip_enable);
+    !acc_valid || acc_status == STATUS_DONE ||
+    (!clip_enable_write && !gain_write && !clip_thresh_write && !snapshot_write));
+  threshold_only_while_disabled: assert property (@(posedge clk) !clip_thresh_write || !clip_enable);
 `endif
 
 endmodule
