@@ -119,6 +119,7 @@ module cfr_allocator (
       end
     endcase
   end
+
   assign head_tap = now - head_stamp;
 
   // Issue tap j of a pulse granted in cycle g in cycle g + j, for j from 255 - C
