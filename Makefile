@@ -49,7 +49,8 @@ $(FLOW)/$(1)/synth.v: $$(RTL_$(1)) flow/synth.mk flow/$(1)/config.mk sdc/$(1).sd
 	  RTL_FILES="$$(addprefix $(PROJECT_DIR)/,$$(RTL_$(1)))" DONT_USE_CELLS="$(ORFS_DONT_USE)" \
 	  $(ORFS_RESULTS)/$(1)/base/1_2_yosys.v > $(FLOW)/$(1)/logs/0_synth.log 2>&1
 	cp $(ORFS_WORK)/reports/ihp-sg13g2/$(1)/base/synth_stat.txt $(FLOW)/$(1)/reports/synth_stat.txt
-	cp $(ORFS_RESULTS)/$(1)/base/1_2_yosys.v $$@
+	@# Drop the black box's parameters, which OpenSTA's netlist reader refuses
+	perl -0pe 's/\b(cfr_stage) #\(.*?\)\s*\)\s*(\S+) \(/$$$$1 $$$$2 (/gs' $(ORFS_RESULTS)/$(1)/base/1_2_yosys.v > $$@
 
 $(FLOW)/$(1)/1_floorplan.odb: $(FLOW)/$(1)/synth.v flow/scripts/floorplan.tcl flow/$(1)/outline.tcl \
                               flow/$(1)/settings.tcl sdc/$(1).sdc $(STAGE_SCRIPTS) $(2)
@@ -73,7 +74,7 @@ $(FLOW)/$(1)/6_pdn.odb: $(FLOW)/$(1)/5_scan_replace.odb flow/scripts/pdn.tcl flo
 $(FLOW)/$(1)/7_global_place.odb: $(FLOW)/$(1)/6_pdn.odb flow/scripts/global_place.tcl flow/$(1)/settings.tcl sdc/$(1).sdc
 	$$(call run_stage,$(1),global_place)
 
-$(FLOW)/$(1)/8_scan_stitch.odb: $(FLOW)/$(1)/7_global_place.odb flow/scripts/scan_stitch.tcl flow/$(1)/settings.tcl
+$(FLOW)/$(1)/8_scan_stitch.odb: $(FLOW)/$(1)/7_global_place.odb flow/scripts/scan_stitch.tcl flow/scripts/netlist.tcl flow/$(1)/settings.tcl
 	$$(call run_stage,$(1),scan_stitch)
 
 $(FLOW)/$(1)/9_detail_place.odb: $(FLOW)/$(1)/8_scan_stitch.odb flow/scripts/detail_place.tcl sdc/$(1).sdc
