@@ -94,6 +94,8 @@ define run_stage
 	DESIGN=$(1) BUILD_DIR=$(PROJECT_DIR)/$(FLOW)/$(1) PROJECT_DIR=$(PROJECT_DIR) FLOW_DIR=$(PROJECT_DIR)/flow \
 	  NUM_CORES=$(NUM_CORES) $(3) $(OPENROAD) flow/scripts/$(2).tcl > $(FLOW)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -20 $(FLOW)/$(1)/logs/$(2).log; exit 1; }
+	@! grep -E 'WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(FLOW)/$(1)/logs/$(2).log \
+	  || { echo "$(1) $(2): a constraint names nothing"; exit 1; }
 	@grep -E '^(Outline|Saved|[a-z_]+:) ' $(FLOW)/$(1)/logs/$(2).log || true
 endef
 
@@ -119,12 +121,23 @@ abstract: $(STAGE_ABSTRACT)
 # =============================================================================
 
 .PHONY: ci-flow flow-checks early
-ci-flow: flow-checks early
+ci-flow: flow-checks flow-check-fails early
 
 flow-checks: $(FLOW)/cfr_stage/8_scan_stitch.odb
-	$(call run_stage,cfr_stage,checks,STAGE_DB=8_scan_stitch)
-	DESIGN=cfr_stage PROJECT_DIR=$(PROJECT_DIR) $(OPENROAD) scripts/flow/check_floorplan.tcl \
-	  $(FLOW)/cfr_stage/8_scan_stitch.odb
+	$(call run_stage,cfr_stage,checks,STAGE_DB=8_scan_stitch CHECK_MODE=func)
+	$(call run_stage,cfr_stage,checks,STAGE_DB=8_scan_stitch CHECK_MODE=shift)
+	set -o pipefail; DESIGN=cfr_stage PROJECT_DIR=$(PROJECT_DIR) CHECK_DB=$(FLOW)/cfr_stage/8_scan_stitch.odb \
+	  $(OPENROAD) scripts/flow/check_floorplan.tcl | grep -v '^\[INFO ODB'
+
+# The floorplan check must fail on a copy with a moved, mirrored SRAM
+.PHONY: flow-check-fails
+flow-check-fails: $(FLOW)/cfr_stage/8_scan_stitch.odb
+	@mkdir -p $(FLOW)/scratch
+	CHECK_SOURCE=$(FLOW)/cfr_stage/8_scan_stitch.odb CHECK_DB=$(FLOW)/scratch/moved_macro.odb \
+	  $(OPENROAD) tests/cases/flow/moved_macro.tcl | grep -v '^\[INFO ODB'
+	! DESIGN=cfr_stage PROJECT_DIR=$(PROJECT_DIR) CHECK_DB=$(FLOW)/scratch/moved_macro.odb \
+	  $(OPENROAD) scripts/flow/check_floorplan.tcl > $(FLOW)/scratch/moved_macro.log 2>&1
+	grep -E '^(FAIL|Floorplan check)' $(FLOW)/scratch/moved_macro.log
 
 early: $(FLOW)/cfr_stage/8_scan_stitch.odb $(FLOW)/cfr_top/synth.v
 	signoff run signoff/cfr_stage.toml --early $(FLOW)/cfr_stage/8_scan_stitch.odb

@@ -33,17 +33,18 @@ foreach inst $stages {
   }
 }
 
-# Ring in and the top's own chains under the west zone, ring out under the east zone
-set west_x [expr {[[lindex $stages 0] getBBox] xMin] / double($dbu) / 2}]
-set east_x [expr {([[lindex $stages end] getBBox] xMax] / double($dbu) + $die_ux) / 2}]
+# Ring in and the top's ring_clk chain under the west zone, where ring node 0 stands; the clk chain enters
+# there and leaves under the east zone, where its stitching ends; ring out under the east zone
+set west_x [expr {[[[lindex $stages 0] getBBox] xMin] / double($dbu) / 2}]
+set east_x [expr {([[[lindex $stages end] getBBox] xMax] / double($dbu) + $die_ux) / 2}]
 set pitch 4.8
-set south_west [bits {ring_in_valid ring_in_first ring_in_data* scan_in[16] scan_out[16] scan_in[17] scan_out[17]}]
+set south_west [bits {ring_in_valid ring_in_first ring_in_data* scan_in[16] scan_in[17] scan_out[17]}]
 set x [expr {round(($west_x - ([llength $south_west] - 1) * $pitch / 2) / 0.48) * 0.48}]
 foreach pin $south_west {
   edge_pin $pin south $x
   set x [expr {$x + $pitch}]
 }
-set south_east [bits {ring_out_valid ring_out_first ring_out_data*}]
+set south_east [bits {ring_out_valid ring_out_first ring_out_data* scan_out[16]}]
 set x [expr {round(($east_x - ([llength $south_east] - 1) * $pitch / 2) / 0.48) * 0.48}]
 foreach pin $south_east {
   edge_pin $pin south $x

@@ -53,16 +53,22 @@ dict for {inst clock} $domain_of {
 }
 puts "Synchroniser first stages: $first_stages"
 
-# Order units in columns, alternately up and down, so that a chain starts and ends near the south edge
+# Order units in columns, alternately up and down, the last one downward, so that a chain ends near the
+# south edge at the east end of its stripe
 proc serpentine {units column_width} {
-  set keyed {}
+  set columns {}
   foreach unit $units {
     lassign [centre [lindex $unit 0]] x y
-    set column [expr {int($x / $column_width)}]
-    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $unit]
+    dict lappend columns [expr {int($x / $column_width)}] [list $y $unit]
   }
+  set indices [lsort -integer [dict keys $columns]]
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lappend ordered [lindex $item 2] }
+  set downward [expr {[llength $indices] % 2}]
+  foreach index $indices {
+    set column [lsort -integer -index 0 {*}[expr {$downward ? "-decreasing" : ""}] [dict get $columns $index]]
+    foreach item $column { lappend ordered [lindex $item 1] }
+    set downward [expr {!$downward}]
+  }
   return $ordered
 }
 
