@@ -101,7 +101,7 @@ endef
 
 # The top is placed with the partition's abstract
 STAGE_ABSTRACT := $(FLOW)/cfr_stage/abstract/cfr_stage.lef $(FLOW)/cfr_stage/abstract/cfr_stage_slow.lib \
-                  $(FLOW)/cfr_stage/abstract/cfr_stage_fast.lib
+                  $(FLOW)/cfr_stage/abstract/cfr_stage_fast.lib $(FLOW)/cfr_stage/abstract/cfr_stage_typ.lib
 
 $(eval $(call LEVEL,cfr_stage,))
 $(eval $(call LEVEL,cfr_top,$(STAGE_ABSTRACT)))

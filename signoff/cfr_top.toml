@@ -22,4 +22,4 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "cfr_stage"
 lef = "build/flow/cfr_stage/abstract/cfr_stage.lef"
-lib = { slow = "build/flow/cfr_stage/abstract/cfr_stage_slow.lib", fast = "build/flow/cfr_stage/abstract/cfr_stage_fast.lib" }
+lib = { slow = "build/flow/cfr_stage/abstract/cfr_stage_slow.lib", fast = "build/flow/cfr_stage/abstract/cfr_stage_fast.lib", typical = "build/flow/cfr_stage/abstract/cfr_stage_typ.lib" }
