@@ -112,7 +112,14 @@ $(FLOW)/cfr_stage/abstract/cfr_stage.lef: $(FLOW)/cfr_stage/9_detail_place.odb f
 $(FLOW)/cfr_stage/abstract/cfr_stage_%.lib: $(FLOW)/cfr_stage/9_detail_place.odb flow/scripts/abstract.tcl sdc/cfr_stage.sdc
 	$(call run_stage,cfr_stage,abstract,VIEW=$*)
 
-.PHONY: flow abstract
+# Layout pictures of the placed levels for the run records
+runs/%_placed.png: $(FLOW)/%/9_detail_place.odb scripts/flow/layout_boxes.tcl scripts/flow/layout_png.py
+	PICTURE_DB=$< PICTURE_BOXES=$(FLOW)/$*/reports/layout_boxes.txt $(OPENROAD) scripts/flow/layout_boxes.tcl | tail -1
+	klayout -zz -r scripts/flow/layout_png.py -rd boxes_file=$(FLOW)/$*/reports/layout_boxes.txt -rd png_file=$@ -rd pic_width=$(if $(filter cfr_top,$*),2000,1200)
+
+.PHONY: flow abstract pictures
+pictures: runs/cfr_stage_placed.png runs/cfr_top_placed.png
+
 flow: cfr_stage-place cfr_top-place
 abstract: $(STAGE_ABSTRACT)
 

@@ -1,0 +1,28 @@
+Runs
+====
+
+Each row is one run of the physical flow (``make flow``) that decided something. Setup slack is read at the slow
+corner (1.08 V, 125 C) in ``func`` with 5% derates and 0.25 ns of uncertainty, with ideal clocks and placement
+parasitics. Hold, global-route overflow and DRC are not measured before clock tree synthesis and routing, so those
+columns stay empty until a run reaches them. Area is the die, with the utilisation of cells and macros over the core.
+
+.. table::
+
+   ============================  ===========  ========  =======  ======  ========  =====  =================================
+   Run                           Stage        WNS (ns)  TNS (ns)  Hold   Overflow  DRC    Area
+   ============================  ===========  ========  =======  ======  ========  =====  =================================
+   `stage_grid`_                 power grid   --        --       --      --        --     development netlist, stopped
+   `stage_first`_                placement    +0.076    0.000    --      --        --     1659 x 1024 um, 53.2%
+   `flow_supplies`_              placement    +0.076    0.000    --      --        --     3,374 supply pins found open
+   `top_scan_exit`_ (before)     placement    -0.862    --       --      --        --     7487 x 1130 um, 86.8%
+   `top_scan_exit`_ (after)      placement    -0.111    -0.145   --      --        --     7487 x 1130 um, 86.8%
+   `stage_first`_ (RTL ca8db91)  placement    +0.475    0.000    --      --        --     1659 x 1024 um, 53.1%
+   ============================  ===========  ========  =======  ======  ========  =====  =================================
+
+.. _stage_grid: stage_grid.rst
+.. _stage_first: stage_first.rst
+.. _flow_supplies: flow_supplies.rst
+.. _top_scan_exit: top_scan_exit.rst
+
+Pictures of the placed levels: ``cfr_stage_placed.png`` and ``cfr_top_placed.png`` (``make pictures``; cells blue,
+macros ochre, supply stripes on the top metal layers red).

@@ -1,0 +1,26 @@
+# Boxes of a placed level for its layout picture: die, cells, macros and top-layer supply stripes
+
+read_db $::env(PICTURE_DB)
+set block [ord::get_db_block]
+set boxes [open $::env(PICTURE_BOXES) w]
+
+proc put {kind box} {
+  global boxes
+  puts $boxes "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+
+put die [$block getDieArea]
+foreach inst [$block getInsts] {
+  put [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}] [$inst getBBox]
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      if {[[$box getTechLayer] getName] in {TopMetal1 TopMetal2}} { put stripe $box }
+    }
+  }
+}
+close $boxes
+puts "Saved $::env(PICTURE_BOXES)"
