@@ -376,7 +376,8 @@ module cfr_ring_node (
     .q     (req_sync)
   );
 
-  // Serve a request only after seeing it low since reset; answer a stale one refused
+  // Serve a request only after seeing it low since reset. A request seen during the reset, or still unanswered
+  // when it ends, is stale and answered refused without an access.
   assign start = req_sync & req_seen_low & ~ack & ~access_open;
   assign stale = req_sync & ~req_seen_low & ~ack;
   assign respond = (access_open & acc_done) | stale;
@@ -387,14 +388,18 @@ module cfr_ring_node (
       req_seen_low <= 1'b0;
       access_open <= 1'b0;
       acc_valid <= 1'b0;
-      ack <= 1'b0;
     end else begin
       clk_ready <= 1'b1;
       req_seen_low <= req_seen_low | ~req_sync;
       access_open <= start | (access_open & ~acc_done);
       acc_valid <= start;
-      ack <= req_sync & (ack | respond);
     end
+  end
+
+  // Keep the acknowledge and the answer out of rst_n, so that a transfer that the clk side has answered completes
+  // with that answer across a clk reset. The acknowledge still falls with the request.
+  always_ff @(posedge clk) begin
+    ack <= req_sync & (ack | respond);
   end
 
   // Sample the held fields once the request is seen
@@ -417,9 +422,7 @@ module cfr_ring_node (
     end
   end
 
-  // Hold the answer for the ring side. The code resets to refused (00) and differs from done (01) and error (10) in
-  // one bit, so that a clk reset under a ring-side sample gives either the answer or refused. The data has no reset
-  // for the same reason.
+  // Hold the answer for the ring side: done 01, error 10, refused 00
   cfr_clock_gate u_response_gate (
     .clk         (clk),
     .enable      (respond),
@@ -427,17 +430,8 @@ module cfr_ring_node (
     .gated_clk   (response_gated_clk)
   );
 
-  always_ff @(posedge response_gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      response_code <= 2'b00;
-    end else if (stale) begin
-      response_code <= 2'b00;
-    end else begin
-      response_code <= {acc_status == STATUS_ERROR, acc_status == STATUS_DONE};
-    end
-  end
-
   always_ff @(posedge response_gated_clk) begin
+    response_code <= stale ? 2'b00 : {acc_status == STATUS_ERROR, acc_status == STATUS_DONE};
     response_data <= acc_rdata;
   end
 
