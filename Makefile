@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 PROJECT_DIR := $(CURDIR)
 NUM_CORES ?= 8
+export NUM_CORES
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 
@@ -124,30 +125,40 @@ flow: cfr_stage-place cfr_top-place
 abstract: $(STAGE_ABSTRACT)
 
 # =============================================================================
-# Flow checks for CI: the partition through scan stitching, its checks, and the early sign-off of each level
+# Flow checks for CI: the partition through placement, its checks, and the early sign-off of each level
 # =============================================================================
 
 .PHONY: ci-flow flow-checks early
 ci-flow: flow-checks flow-check-fails early
 
-flow-checks: $(FLOW)/cfr_stage/8_scan_stitch.odb
-	$(call run_stage,cfr_stage,checks,STAGE_DB=8_scan_stitch CHECK_MODE=func)
-	$(call run_stage,cfr_stage,checks,STAGE_DB=8_scan_stitch CHECK_MODE=shift)
-	set -o pipefail; DESIGN=cfr_stage PROJECT_DIR=$(PROJECT_DIR) CHECK_DB=$(FLOW)/cfr_stage/8_scan_stitch.odb \
+flow-checks: $(FLOW)/cfr_stage/9_detail_place.odb
+	$(call run_stage,cfr_stage,checks,STAGE_DB=9_detail_place CHECK_MODE=func)
+	$(call run_stage,cfr_stage,checks,STAGE_DB=9_detail_place CHECK_MODE=shift)
+	set -o pipefail; DESIGN=cfr_stage PROJECT_DIR=$(PROJECT_DIR) CHECK_DB=$(FLOW)/cfr_stage/9_detail_place.odb \
 	  $(OPENROAD) scripts/flow/check_floorplan.tcl | grep -v '^\[INFO ODB'
 
-# The floorplan check must fail on a copy with a moved, mirrored SRAM
+# The checks must fail on bad inputs: constraints without budgets, a name that matches nothing, a moved SRAM
 .PHONY: flow-check-fails
-flow-check-fails: $(FLOW)/cfr_stage/8_scan_stitch.odb
+flow-check-fails: $(FLOW)/cfr_stage/9_detail_place.odb
 	@mkdir -p $(FLOW)/scratch
-	CHECK_SOURCE=$(FLOW)/cfr_stage/8_scan_stitch.odb CHECK_DB=$(FLOW)/scratch/moved_macro.odb \
+	@echo "== checks on bad inputs, each expected to fail"
+	! DESIGN=cfr_stage BUILD_DIR=$(PROJECT_DIR)/$(FLOW)/cfr_stage PROJECT_DIR=$(PROJECT_DIR) FLOW_DIR=$(PROJECT_DIR)/flow \
+	  STAGE_DB=9_detail_place CHECK_MODE=func CHECK_SDC=tests/cases/flow/clocks_only.sdc \
+	  $(OPENROAD) flow/scripts/checks.tcl > $(FLOW)/scratch/clocks_only.log 2>&1
+	grep -m3 -A3 'FAIL constraints' $(FLOW)/scratch/clocks_only.log
+	DESIGN=cfr_stage BUILD_DIR=$(PROJECT_DIR)/$(FLOW)/cfr_stage PROJECT_DIR=$(PROJECT_DIR) FLOW_DIR=$(PROJECT_DIR)/flow \
+	  STAGE_DB=9_detail_place CHECK_MODE=func CHECK_SDC=tests/cases/flow/unmatched_name.sdc \
+	  $(OPENROAD) flow/scripts/checks.tcl > $(FLOW)/scratch/unmatched_name.log 2>&1 || true
+	grep -E 'WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(FLOW)/scratch/unmatched_name.log
+	CHECK_SOURCE=$(FLOW)/cfr_stage/9_detail_place.odb CHECK_DB=$(FLOW)/scratch/moved_macro.odb \
 	  $(OPENROAD) tests/cases/flow/moved_macro.tcl | grep -v '^\[INFO ODB'
 	! DESIGN=cfr_stage PROJECT_DIR=$(PROJECT_DIR) CHECK_DB=$(FLOW)/scratch/moved_macro.odb \
 	  $(OPENROAD) scripts/flow/check_floorplan.tcl > $(FLOW)/scratch/moved_macro.log 2>&1
 	grep -E '^(FAIL|Floorplan check)' $(FLOW)/scratch/moved_macro.log
+	@echo "== checks on bad inputs failed as expected"
 
-early: $(FLOW)/cfr_stage/8_scan_stitch.odb $(FLOW)/cfr_top/synth.v
-	signoff run signoff/cfr_stage.toml --early $(FLOW)/cfr_stage/8_scan_stitch.odb
+early: $(FLOW)/cfr_stage/9_detail_place.odb $(FLOW)/cfr_top/synth.v $(STAGE_ABSTRACT)
+	signoff run signoff/cfr_stage.toml --early $(FLOW)/cfr_stage/9_detail_place.odb
 	signoff run signoff/cfr_top.toml --early $(FLOW)/cfr_top/synth.v
 
 # =============================================================================

@@ -27,7 +27,7 @@ the clipper is disabled, would remove it. That is an RTL change and was not made
    Figure                   Before      After
    =======================  ==========  ==========
    WNS (ns)                 -0.862      -0.111
-   TNS (ns)                 --          -0.145
+   TNS (ns)                 not kept    -0.145
    violating endpoints      2           2
    utilisation (die)        86.8%       86.8%
    =======================  ==========  ==========

@@ -7,7 +7,9 @@ set failures 0
 # Read the constraints in the mode under test, counting names that match nothing
 set ::env(SIGNOFF_MODE) $::env(CHECK_MODE)
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-read_sdc $project/sdc/$design.sdc
+set sdc_file $project/sdc/$design.sdc
+if {[info exists ::env(CHECK_SDC)]} { set sdc_file $::env(CHECK_SDC) }
+read_sdc $sdc_file
 source $platform/setRC.tcl
 
 # Check the constraints: every endpoint constrained, no clock missing
