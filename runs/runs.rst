@@ -17,12 +17,18 @@ columns stay empty until a run reaches them. Area is the die, with the utilisati
    `top_scan_exit`_ (before)     placement    -0.862    --       --      --        --     7487 x 1130 um, 86.8%
    `top_scan_exit`_ (after)      placement    -0.111    -0.145   --      --        --     7487 x 1130 um, 86.8%
    `stage_first`_ (RTL ca8db91)  placement    +0.475    0.000    --      --        --     1659 x 1024 um, 53.1%
+   stage, RTL abba249            placement    +0.075    0.000    --      --        --     1659 x 1024 um, 53.1%
+   top, RTL abba249              placement    -0.022    -0.022   --      --        --     7487 x 1130 um, 86.8%
    ============================  ===========  ========  =======  ======  ========  =====  =================================
 
 .. _stage_grid: stage_grid.rst
 .. _stage_first: stage_first.rst
 .. _flow_supplies: flow_supplies.rst
 .. _top_scan_exit: top_scan_exit.rst
+
+The last two rows are the current state (``make flow``): the partition synthesises to 45,202 cells and the top,
+with the four partitions as black boxes, to 23,170, ABC buffers and ties included. The top's one miss is the clipper
+threshold path of `top_scan_exit`_.
 
 Pictures of the placed levels: ``cfr_stage_placed.png`` and ``cfr_top_placed.png`` (``make pictures``; cells blue,
 macros ochre, supply stripes on the top metal layers red).
