@@ -14,14 +14,14 @@ PDK_ROOT ?= /opt/pdk
 all: flow
 
 # =============================================================================
-# Physical flow: ORFS synthesis, then the flow's own OpenROAD stages
+# Physical flow, ORFS synthesis and the flow's own OpenROAD stages
 # =============================================================================
 
 FLOW := build/flow
 ORFS_WORK := $(PROJECT_DIR)/$(FLOW)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2
 
-# RTL by level, from the design files; STUB=1 takes the development stub under build/flow/stub instead
+# RTL of each level from its design file, or with STUB=1 the development stub under build/flow/stub
 ifeq ($(STUB),1)
 STUB_RTL := $(addprefix rtl/,cfr_sync.sv cfr_reset_sync.sv cfr_clock_gate.sv cfr_mult.sv cfr_ring_node.sv cfr_stage_regs.sv)
 RTL_cfr_stage := $(STUB_RTL) $(FLOW)/stub/cfr_wrappers.sv $(FLOW)/stub/cfr_stage.sv
@@ -31,12 +31,12 @@ RTL_cfr_stage := $(shell jq -r '.files[]' designs/cfr_stage.json 2>/dev/null)
 RTL_cfr_top := $(shell jq -r '.files[]' designs/cfr_top.json 2>/dev/null)
 endif
 
-# The platform lists sg13g2_slgcp_1 as dont_use; the RTL instantiates it in cfr_clock_gate
+# Take sg13g2_slgcp_1 off the platform's dont_use list, because the RTL instantiates it in cfr_clock_gate
 ORFS_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-# Stages in order; each saves build/flow/NAME/STAGE.odb and restarts from the first whose inputs changed
+# Stages in order. Each saves build/flow/NAME/STAGE.odb, so make restarts from the first whose inputs changed.
 STAGES := 1_floorplan 2_macros 3_pins 4_tapcells 5_scan_replace 6_pdn 7_global_place 8_scan_stitch 9_detail_place
 STAGE_SCRIPTS := flow/scripts/load.tcl flow/scripts/tracks.tcl
 
@@ -107,7 +107,7 @@ STAGE_ABSTRACT := $(FLOW)/cfr_stage/abstract/cfr_stage.lef $(FLOW)/cfr_stage/abs
 $(eval $(call LEVEL,cfr_stage,))
 $(eval $(call LEVEL,cfr_top,$(STAGE_ABSTRACT)))
 
-# Partition abstract: LEF, and Liberty with one corner loaded in each session
+# Partition abstract, with one corner loaded in each Liberty session
 $(FLOW)/cfr_stage/abstract/cfr_stage.lef: $(FLOW)/cfr_stage/9_detail_place.odb flow/scripts/abstract.tcl
 	$(call run_stage,cfr_stage,abstract,VIEW=lef)
 $(FLOW)/cfr_stage/abstract/cfr_stage_%.lib: $(FLOW)/cfr_stage/9_detail_place.odb flow/scripts/abstract.tcl sdc/cfr_stage.sdc
@@ -125,7 +125,7 @@ flow: cfr_stage-place cfr_top-place
 abstract: $(STAGE_ABSTRACT)
 
 # =============================================================================
-# Flow checks for CI: the partition through placement, its checks, and the early sign-off of each level
+# Flow checks for CI, from the partition's placement to the early sign-off of each level
 # =============================================================================
 
 .PHONY: ci-flow flow-checks early

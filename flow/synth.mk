@@ -18,7 +18,7 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ABC_CLOCK_PERIOD_IN_PS = 8138
 
-# The default ABC script gives slow logic on this kit; the area script maps for delay
+# Use the area script, which maps for delay and gives faster logic than the default on this kit
 export ABC_AREA = 1
 
 # Flatten, so that every instance is named by its dotted RTL path (u_delay.u_sram.u_macro) in the

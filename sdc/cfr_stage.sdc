@@ -34,7 +34,7 @@ set_timing_derate -late 1.05 -net_delay
 set test_level [expr {$mode eq "func" ? 0 : 1}]
 set_case_analysis $test_level [get_ports {scan_en scan_mode}]
 
-# Drivers and loads; the abstract views are written without drivers, which would count into every arc
+# Drivers and loads. The abstract views are written without drivers, which write_timing_model counts into every arc.
 if {![info exists ::abstract_view]} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
@@ -44,7 +44,7 @@ source /opt/signoff/sdc.tcl
 set at_clk [at_mean_arrival clk]
 set at_ring [at_mean_arrival ring_clk]
 
-# Ports by clock; scan chain 3 runs on ring_clk
+# Ports by clock, with scan chain 3 on ring_clk
 set clk_inputs [get_ports {smp_in_* obs_in* rst_n scan_en scan_mode scan_in[0] scan_in[1] scan_in[2]}]
 set clk_outputs [get_ports {smp_out_* obs_out* evt_* scan_out[0] scan_out[1] scan_out[2]}]
 set ring_inputs [get_ports {ring_in_* ring_rst_n scan_in[3]}]
@@ -81,7 +81,7 @@ if {$mode eq "func"} {
   set_input_delay {*}$at_clk -max 4.0 [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2]}]
 }
 
-# Func budgets: register ring on ring_clk; node to node, the two budgets share the period
+# Func budgets: register ring, node to node, where the two budgets share the period
 if {$mode eq "func"} {
   set_input_delay {*}$at_ring -max 10.0 [get_ports {ring_in_* scan_in[3]}]
   set_output_delay {*}$at_ring -max 10.0 $ring_outputs

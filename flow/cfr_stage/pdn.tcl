@@ -1,4 +1,6 @@
-# Stage partition grid: rails joined by TopMetal1, which carries the supply pins
+# Stage partition grid
+
+# Join the rails from TopMetal1, which carries the supply pins
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins

@@ -1,4 +1,6 @@
-# Top grid: rails joined by TopMetal1 outside the partitions, TopMetal2 across the die with the supply pins
+# Top grid
+
+# Join the rails from TopMetal1 outside the partitions, and TopMetal1 from TopMetal2 across the die
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins

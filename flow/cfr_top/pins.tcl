@@ -33,8 +33,8 @@ foreach inst $stages {
   }
 }
 
-# Ring in and the top's ring_clk chain under the west zone, where ring node 0 stands; the clk chain enters
-# there and leaves under the east zone, where its stitching ends; ring out under the east zone
+# Put ring in and the top's ring_clk chain under the west zone, where ring node 0 stands. The clk chain enters
+# there too and leaves under the east zone, where its stitching ends, beside ring out.
 set west_x [expr {[[[lindex $stages 0] getBBox] xMin] / double($dbu) / 2}]
 set east_x [expr {([[[lindex $stages end] getBBox] xMax] / double($dbu) + $die_ux) / 2}]
 set pitch 4.8

@@ -1,4 +1,6 @@
-# Partition abstract: the LEF, or the Liberty view of one corner with only that corner loaded
+# Partition abstract
+
+# Write the LEF, or the Liberty view of one corner with only that corner loaded
 
 if {$::env(VIEW) ne "lef"} { set ::env(CORNERS) $::env(VIEW) }
 source $::env(FLOW_DIR)/scripts/load.tcl

@@ -1,4 +1,4 @@
-# Flow checks on a placed database: constraints, macros and supplies
+# Flow checks
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 read_db $build/$::env(STAGE_DB).odb

@@ -13,7 +13,7 @@ read_constraints
 repair_tie_fanout -separation 0 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 0 sg13g2_tiehi/L_HI
 
-# Remove the synthesis buffers; placement repair adds back those that timing needs
+# Remove the synthesis buffers, which repair puts back where timing needs them
 remove_buffers
 
 # Size the outline from the synthesized area

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/$design/settings.tcl
 load_stage 5_scan_replace
 
-# Supplies of the cells and SRAMs; VDDARRAY joins VDD
+# Connect the supplies of cells and SRAMs, VDDARRAY to VDD
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}

@@ -5,7 +5,7 @@ load_stage 4_tapcells
 
 scan_replace
 
-# Count flops by master; none may stay without scan
+# Count flops by master and stop on any without scan
 set counts {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]

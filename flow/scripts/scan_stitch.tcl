@@ -1,4 +1,4 @@
-# Scan stitching stage: chains by clock and by location
+# Scan stitching stage
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/$design/settings.tcl

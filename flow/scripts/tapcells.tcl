@@ -1,4 +1,6 @@
-# Row cutting stage; the kit has no tap or end cells
+# Row cutting stage
+
+# The kit has no tap or end cells, so this stage only clears the macros' halos
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/$design/settings.tcl

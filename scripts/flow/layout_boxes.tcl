@@ -1,4 +1,6 @@
-# Boxes of a placed level for its layout picture: die, cells, macros and top-layer supply stripes
+# Layout picture boxes
+
+# Write the die, cells, macros and top-layer supply stripes of a placed level
 
 read_db $::env(PICTURE_DB)
 set block [ord::get_db_block]
