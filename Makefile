@@ -27,8 +27,9 @@ STUB_RTL := $(addprefix rtl/,cfr_sync.sv cfr_reset_sync.sv cfr_clock_gate.sv cfr
 RTL_cfr_stage := $(STUB_RTL) $(FLOW)/stub/cfr_wrappers.sv $(FLOW)/stub/cfr_stage.sv
 RTL_cfr_top := $(STUB_RTL) $(FLOW)/stub/cfr_wrappers.sv $(FLOW)/stub/cfr_stage.sv $(FLOW)/stub/cfr_top.sv
 else
-RTL_cfr_stage := $(shell jq -r '.files[]' designs/cfr_stage.json 2>/dev/null)
-RTL_cfr_top := $(shell jq -r '.files[]' designs/cfr_top.json 2>/dev/null)
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+RTL_cfr_stage := $(call design_files,designs/cfr_stage.json)
+RTL_cfr_top := $(call design_files,designs/cfr_top.json)
 endif
 
 # Take sg13g2_slgcp_1 off the platform's dont_use list, because the RTL instantiates it in cfr_clock_gate
