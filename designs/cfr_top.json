@@ -50,7 +50,26 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "cfr_top_tb",
+    "files": ["tb/cfr_top_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=thresholds",
+      "+test=c51",
+      "+test=c255",
+      "+test=gain_clip",
+      "+test=regs",
+      "+test=posted",
+      "+test=reset_clk",
+      "+test=reset_ring",
+      "+test=reset_both"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": null,
   "macros": [
