@@ -244,8 +244,10 @@ module cfr_ring_node (
     slot_word <= slot_next;
   end
 
-  // Send the own packet only between passing packets
-  assign own_start = (slot_state == SLOT_SEND) & ~send_active & fifo_empty & ~pass_valid & ~pass_open;
+  // Send the own packet only between passing packets, once the forward buffer is empty. A passing packet whose
+  // first byte arrives in that cycle waits in the buffer, so that back-to-back traffic cannot hold the answer
+  // back for ever, and the buffer's nine bytes drain again in the gap that the next taken packet leaves.
+  assign own_start = (slot_state == SLOT_SEND) & ~send_active & fifo_empty & ~pass_open;
   assign own_out = own_start | send_active;
   assign own_first = own_start;
 
@@ -441,7 +443,7 @@ module cfr_ring_node (
   request_after_ack_low: assert property (@(posedge ring_clk) !$rose(req) || !$past(ack_sync));
   fifo_no_overflow: assert property (@(posedge ring_clk) !fifo_push || fifo_pop || fifo_count < FIFO_DEPTH);
   fifo_no_underflow: assert property (@(posedge ring_clk) !fifo_pop || fifo_count != 4'd0);
-  own_between_packets: assert property (@(posedge ring_clk) !own_start || (fifo_empty && !pass_open && !pass_valid));
+  own_between_packets: assert property (@(posedge ring_clk) !own_start || (fifo_empty && !pass_open));
   request_low_while_sending: assert property (@(posedge ring_clk) slot_state != SLOT_SEND || !req);
 
   // Clk side
