@@ -38,9 +38,9 @@ module cfr_reset_sync #(
 `ifndef SYNTHESIS
   always_comb begin
     if (scan_mode) begin
-      scan_follows_pin: assert (rst_n == {DESTINATIONS{pin_rst_n}});
+      scan_follows_pin: assert (rst_n === {DESTINATIONS{pin_rst_n}});
     end else begin
-      release_together: assert (rst_n == {DESTINATIONS{rst_n[0]}});
+      release_together: assert (rst_n === {DESTINATIONS{rst_n[0]}});
     end
   end
 `endif
