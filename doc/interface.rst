@@ -101,17 +101,25 @@ done, with the status set, and for a read that completed with the register value
    0x03    error           not carried out: unknown address, read-only register, value out of range or bad op
    ======  ==============  ===================================================================================
 
-A refused or erroneous packet has no effect and keeps the data bytes it was sent with.
+A refused or erroneous packet has no effect and keeps the data bytes it was sent with. Where two outcomes apply, a
+busy slot or a clk side in reset gives refused whatever the rest of the packet holds; otherwise a value out of range
+or an unknown address gives error before any write rule is looked at. Range checks apply to the whole 32-bit data
+word (``THRESH`` = 0x00010005 is an error); ``CTRL``, ``CLIP_CTRL`` and ``GAIN`` take their fields and ignore the
+other bits.
 
 Slot and spacing
 ~~~~~~~~~~~~~~~~
 
-A node has one packet slot. A packet for the node is taken into the slot when the slot is free; otherwise it passes
-on refused. The slot is busy from the packet's last byte until the node has sent the packet on, about 30 ``ring_clk``
-cycles when the ring carries nothing else. A node sends its own packet only between passing packets, which always
-have priority.
+A node has one packet slot. A packet for the node is taken into the slot when the slot is free and the node's clk
+side is out of reset; otherwise it passes on refused. Both are decided at the packet's first byte. The slot is busy
+from the packet's last byte until the node has sent the packet on, about 14 ``ring_clk`` cycles when the ring carries
+nothing else. Passing packets go through a node in two ``ring_clk`` cycles. A passing packet is never interrupted:
+the node sends its own packet at the next packet boundary, and a passing packet that starts meanwhile waits in a
+nine-byte forward buffer. A refused packet can therefore leave ahead of the packet held in the slot, so answers may
+leave a node out of the order in which the packets arrived, while execution keeps that order.
 
-Packets whose first bytes are at least 64 ``ring_clk`` cycles apart are never refused for a busy slot. A posted write
+Packets whose first bytes are at least 64 ``ring_clk`` cycles apart, each sent with no idle cycle between its bytes,
+are never refused for a busy slot. A posted write
 (see below) can still be refused if another posted write of the same stage waits. Once a stage is disabled and its
 allocators are idle, a posted write is applied within four ``clk`` cycles of its crossing, so a table load at the
 64-cycle spacing is never refused. Packets sent closer than that may be refused, and software sends every refused
@@ -129,17 +137,17 @@ Registers of the top (hop count 0)
 
 .. table:: Top registers (32-bit, clk domain)
 
-   =================  ==========  ======  ===========  ===========================================================
-   Name               Address     Access  Reset        Contents
-   =================  ==========  ======  ===========  ===========================================================
-   ``ID``             0x0000      R       0x43465231   constant
-   ``CLIP_CTRL``      0x0001      RW      0            bit 0: clipper enable
-   ``GAIN``           0x0002      RW      0x00004000   bits 15:0: input gain, Q2.14
-   ``CLIP_T``         0x0003      RW      32,767       bits 15:0: clipper threshold Tc, 1 to 32,767
-   ``SNAPSHOT``       0x0004      W       \-           any write copies all eight counters; reads as 0
-   ``PEAK_COUNT``     0x0010+k    R       0            snapshot of stage k's peak counter, k = 0 to 3
-   ``OVERFLOW_COUNT`` 0x0018+k    R       0            snapshot of stage k's overflow counter, k = 0 to 3
-   =================  ==========  ======  ===========  ===========================================================
+   ====================  ==========  ======  ===========  ===========================================================
+   Name                  Address     Access  Reset        Contents
+   ====================  ==========  ======  ===========  ===========================================================
+   ``ID``                0x0000      R       0x43465231   constant
+   ``CLIP_CTRL``         0x0001      RW      0            bit 0: clipper enable
+   ``GAIN``              0x0002      RW      0x00004000   bits 15:0: input gain, Q2.14
+   ``CLIP_T``            0x0003      RW      32,767       bits 15:0: clipper threshold Tc, 1 to 32,767
+   ``SNAPSHOT``          0x0004      W       \-           any write copies all eight counters; reads as 0
+   ``PEAK_COUNT``        0x0010+k    R       0            snapshot of stage k's peak counter, k = 0 to 3
+   ``OVERFLOW_COUNT``    0x0018+k    R       0            snapshot of stage k's overflow counter, k = 0 to 3
+   ====================  ==========  ======  ===========  ===========================================================
 
 Write rules and outcomes:
 
@@ -149,8 +157,8 @@ Write rules and outcomes:
 - ``CLIP_CTRL`` can be written at any time. The clipper applies the new enable from the next sample on.
 - A counter snapshot and an event in the same cycle: the snapshot holds the count before that event, and the event is
   in the next snapshot. Counters wrap at 2^32 and are cleared only by reset.
-- Writing a read-only register, or reading ``SNAPSHOT``, is not an error for ``SNAPSHOT`` (it reads 0); writing ``ID``
-  or a counter is an error.
+- ``SNAPSHOT`` reads as 0. Writing ``ID`` or a counter is an error.
+- The snapshot is taken at the counters, which count the events one cycle after the event stations register them.
 
 Registers of a stage (hop count k + 1)
 --------------------------------------
@@ -190,15 +198,19 @@ Resets
    ==============  ==========================  ==================  ==========================================================
    Reset           Minimum length              Release             What it does alone
    ==============  ==========================  ==================  ==========================================================
-   ``rst_n``       4 ``clk`` cycles            3rd ``clk`` edge    clears every clk-domain register: the sample pipelines (the
+   ``rst_n``       4 ``clk`` cycles            3rd ``clk`` edge    clears the clk-domain registers: the sample pipelines (the
                                                with the pin high   chain holds empty slots), the configuration (stages and
                                                                    clipper disabled, reset values above), posted writes,
                                                                    queued pulses, counters and the observation stations. The
-                                                                   SRAM contents stay. A ring transfer whose crossing
-                                                                   overlaps the reset is refused and has no effect, or, if the
-                                                                   clk side had already answered, completes with that answer.
+                                                                   SRAM contents stay, and so do the crossing's acknowledge
+                                                                   and answer registers. A ring transfer that the clk side
+                                                                   had answered before the reset completes with that
+                                                                   answer; one that it sees during or right after the reset
+                                                                   is answered refused and has no effect. A posted write
+                                                                   answered done but not yet applied is lost.
    ``ring_rst_n``  4 ``ring_clk`` cycles       3rd ``ring_clk``    clears every ring-domain register except the held address
-                                               edge with the pin   and data: partial packets, forward buffers and slots are
+                                               edge with the pin   and data, the forward buffer's storage and the ring side's
+                                                                   synchronisers: partial packets, forward buffers and slots are
                                                high                dropped, and packets on the ring are lost. A crossing in
                                                                    flight ends cleanly: the clk side sees the request fall and
                                                                    drops its acknowledge. A write that the clk side had

@@ -55,7 +55,7 @@ Number formats
    Pulse tap        s16 Q1.15  I in bits 31:16 of a table word, Q in bits 15:0
    Error e          s16        same scale as the samples
    Power P          u31        I² + Q², at most 2,147,352,578
-   ===================================================================================================
+   ===============  =========  ====================================================================
 
 Every rounding adds half an LSB and shifts right arithmetically (round half up). Every saturation is symmetric to
 ±32,767. The shorthand ``sat(v)`` below is ``min(max(v, -32767), 32767)`` and ``>>>`` is an arithmetic right shift.
@@ -320,13 +320,13 @@ Memories
 
 .. table:: SRAMs
 
-   ====================================  ==================================  =================  =========================
-   Instance                              Macro                               Size (um)          Use
-   ====================================  ==================================  =================  =========================
-   ``u_delay.u_sram.u_macro``            ``RM_IHPSG13_2P_512x32_c2_bm_bist``  685.49 x 219.77    port A writes, B reads
-   ``gen_alloc[n].u_alloc.u_sram.        ``RM_IHPSG13_1P_512x32_c2_bm_bist``  416.64 x 191.34    pulse copy
-   u_macro`` (n = 0, 1)
-   ====================================  ==================================  =================  =========================
+   ===========================================  ======================================  ===============  ======================
+   Instance                                     Macro                                   Size (um)        Use
+   ===========================================  ======================================  ===============  ======================
+   ``u_delay.u_sram.u_macro``                   ``RM_IHPSG13_2P_512x32_c2_bm_bist``     685.49 x 219.77  port A writes, B reads
+   ``gen_alloc[0].u_alloc.u_sram.u_macro``      ``RM_IHPSG13_1P_512x32_c2_bm_bist``     416.64 x 191.34  pulse copy
+   ``gen_alloc[1].u_alloc.u_sram.u_macro``      ``RM_IHPSG13_1P_512x32_c2_bm_bist``     416.64 x 191.34  pulse copy
+   ===========================================  ======================================  ===============  ======================
 
 The wrappers ``cfr_sram_dp512x32`` and ``cfr_sram_sp512x32`` tie the BIST inputs off and A_DLY and B_DLY to 1. At the
 slow corner the macros' clock-to-DOUT is 6.45 to 6.7 ns, about 7.0 ns with the 5% derate, against the 8.138 ns period
