@@ -139,7 +139,7 @@ the decision is taken at one fixed depth whatever W is. After a reset the histor
 Reciprocal square root and error former
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``cfr_error_form`` computes, for every slot, ``e = x (1 - T / |x|)``, speculatively: only a qualified peak uses it.
+``cfr_error_form`` computes, for every slot, ``e = x (1 - T / abs(x))``, speculatively: only a qualified peak uses it.
 ``cfr_rsqrt`` holds the normaliser and the table and ``cfr_error_form`` the rest. All quantities are unsigned
 integers unless noted.
 
@@ -150,8 +150,8 @@ integers unless noted.
    the first estimate y0 of 1 / sqrt(m), m = M / 2^32, and C3 / 2^15 is y0³ / 2.
 3. Newton step, folded into the threshold. One step gives y1 = 1.5 y0 - m y0³ / 2, so
    T y1 = (A + A / 2 - D) / 2^15 with A = T x Y0, B = T x m16 and D = (B >> 16) x C3. K = A + (A >> 1) - D, clamped at 0.
-4. Ratio. Since 1 / sqrt(P) = y1 2^(s - 16), the ratio T / |x| in Q0.16 is g = min(K >> (15 - s), 65,535).
-5. Error. f = 65,536 - g (17 bits) and e = (x f + 2^15) >>> 16 for I and Q. |e| < |x|, so e needs no saturation.
+4. Ratio. Since 1 / sqrt(P) = y1 2^(s - 16), the ratio T / abs(x) in Q0.16 is g = min(K >> (15 - s), 65,535).
+5. Error. f = 65,536 - g (17 bits) and e = (x f + 2^15) >>> 16 for I and Q. abs(e) < abs(x), so e needs no saturation.
 
 Folding the threshold into the Newton step removes two multipliers from the serial path: the table lookup runs
 beside B, and only D waits for a product. The error is ready at t13.
@@ -255,9 +255,9 @@ Top
 Clipper
 ~~~~~~~
 
-``cfr_clipper`` limits |y| to Tc. It uses ``cfr_error_form`` with Tc in place of T, so its error is ready 13 cycles
+``cfr_clipper`` limits abs(y) to Tc. It uses ``cfr_error_form`` with Tc in place of T, so its error is ready 13 cycles
 after its input register, and in the next cycle it forms ``sat(y - e)`` when the clipper is enabled and P > Tc²,
-else y. Since y - e = y Tc / |y|, the output lies on the circle of radius Tc within the arithmetic's error. The
+else y. Since y - e = y Tc / abs(y), the output lies on the circle of radius Tc within the arithmetic's error. The
 output register is the top's ``smp_out_*`` register. Tc is written only while the clipper is disabled.
 
 Counters
