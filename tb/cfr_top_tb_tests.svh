@@ -7,6 +7,7 @@
   logic [56:0] vector_cfg[0:MAX_CFG-1];
   logic [32:0] vector_count[0:7];
   logic [32:0] vector_len[0:0];
+  logic [32:0] vector_writes[0:0];
 
   // Unwritten entries keep their top bit set, so short or missing files are seen
   task automatic load_vectors(input string name, output int slots, output int writes);
@@ -19,7 +20,9 @@
     for (int i = 0; i < MAX_CFG; i++) vector_cfg[i] = {1'b1, 56'd0};
     for (int i = 0; i < 8; i++) vector_count[i] = {1'b1, 32'd0};
     vector_len[0] = {1'b1, 32'd0};
+    vector_writes[0] = {1'b1, 32'd0};
     $readmemh({base, ".len"}, vector_len);
+    $readmemh({base, ".ncfg"}, vector_writes);
     $readmemh({base, ".cfg"}, vector_cfg);
     $readmemh({base, ".in"}, vector_in);
     $readmemh({base, ".out"}, vector_out);
@@ -41,6 +44,9 @@
     for (int i = 0; i < 8; i++) if (vector_count[i][32]) fail($sformatf("%s.cnt holds fewer than 8 words", base));
     while (writes < MAX_CFG && !vector_cfg[writes][56]) writes = writes + 1;
     if (writes == 0) fail($sformatf("%s.cfg is missing or empty", base));
+    if (vector_writes[0][32]) fail($sformatf("%s.ncfg is missing or empty", base));
+    else if (vector_writes[0][31:0] != 32'(writes)) fail($sformatf("%s.cfg holds %0d writes, %s.ncfg says %0d", base,
+                                                                  writes, name, vector_writes[0][31:0]));
   endtask
 
   // Send the writes of a .cfg file, resending every refused packet
@@ -246,6 +252,7 @@
 
   logic [7:0]  check_status[$];
   logic [31:0] check_data[$];
+  bit          checks_pipelined = 0;
 
   function automatic void checks_clear();
     batch_clear();
@@ -278,9 +285,11 @@
     end
     batch_defaults();
     batch_resend = 0;
+    batch_ordered = !checks_pipelined;
     batch_spacing = 64;
     batch_gap = 55;
     ring_run_batch(what);
+    checks_pipelined = 0;
     for (int i = 0; i < batch_request.size(); i++) begin
       reply = batch_reply[i];
       request = batch_request[i];
@@ -393,6 +402,19 @@
     check_read(0, REG_CLIP_T, 32'd777);
     check_write(0, REG_CLIP_T, 32'd32767, ST_DONE);
     run_checks("CLIP_T while enabled");
+
+    // Packets to one node run in arrival order: each read follows its write 64 cycles later,
+    // without waiting for the write's reply
+    check_write(0, REG_GAIN, 32'h2468, ST_DONE);
+    check_read(0, REG_GAIN, 32'h2468);
+    check_write(0, REG_GAIN, 32'h4000, ST_DONE);
+    check_read(0, REG_GAIN, 32'h4000);
+    check_write(2, REG_WINDOW, 32'd3, ST_DONE);
+    check_read(2, REG_WINDOW, 32'd3);
+    check_write(2, REG_WINDOW, 32'd4, ST_DONE);
+    check_read(2, REG_WINDOW, 32'd4);
+    checks_pipelined = 1;
+    run_checks("read right after write");
 
     // Stages: reset values, write and read back, errors
     unknown_stage = '{16'h0004, 16'h0005, 16'h00ff, 16'h0fff, 16'h1200, 16'h1fff, 16'h2000, 16'hffff};
@@ -855,6 +877,7 @@
     run_checks("registers after the ring reset");
 
     // A first byte at the 3rd edge after the release is dropped with its packet
+    note("packet begun at the 3rd ring_clk edge after a 4-cycle ring reset");
     ring_reset_then_packet(4, 3, make_packet(0, OP_WRITE, REG_CLIP_T, 32'd1111));
     collect_replies(400, replies);
     if (replies.size() != 0) fail($sformatf("packet begun at the 3rd ring_clk edge after the reset came back as %s",
@@ -862,6 +885,7 @@
     expect_read(0, REG_CLIP_T, 32'd12345, "CLIP_T after a packet at the 3rd edge");
 
     // A first byte at the 4th edge is accepted
+    note("packet begun at the 4th ring_clk edge after a 4-cycle ring reset");
     ring_reset_then_packet(4, 4, make_packet(0, OP_WRITE, REG_CLIP_T, 32'd2222));
     collect_replies(400, replies);
     if (replies.size() != 1 || replies[0].status != ST_DONE || replies[0].addr != REG_CLIP_T) begin
@@ -892,12 +916,16 @@
     int          round_trip;
     int          tap;
     int          outcomes[0:2][0:3];
+    int          landed[0:2];
     string       variant_name[0:2];
     watchdog_ns = 6.0e6;
     variant_name[0] = "rst_n";
     variant_name[1] = "ring_rst_n";
     variant_name[2] = "both resets";
-    for (int v = 0; v < 3; v++) for (int o = 0; o < 4; o++) outcomes[v][o] = 0;
+    for (int v = 0; v < 3; v++) begin
+      landed[v] = 0;
+      for (int o = 0; o < 4; o++) outcomes[v][o] = 0;
+    end
 
     // Random start: the pins stay high, samples and ring bytes are random, nothing is judged
     rst_n = 1'b1;
@@ -1010,11 +1038,13 @@
           fail($sformatf("%s at offset %0d: table write answered status %0h", variant_name[variant], offset,
                          replies[0].status));
         end
+        if (value == new_value) landed[variant]++;
         known[tap] = value;
         tap = (tap + 1) % TAPS;
       end
-      note($sformatf("%s: %0d lost, %0d refused, %0d done, %0d other", variant_name[variant], outcomes[variant][0],
-                     outcomes[variant][1], outcomes[variant][2], outcomes[variant][3]));
+      note($sformatf("%s: %0d lost, %0d refused, %0d done, %0d other; the write landed %0d times",
+                     variant_name[variant], outcomes[variant][0], outcomes[variant][1], outcomes[variant][2],
+                     outcomes[variant][3], landed[variant]));
     end
 
     // Afterwards the design works as after any reset
