@@ -363,6 +363,17 @@
     check_read(0, REG_SNAPSHOT, 32'h0);
     run_checks("top write and read back");
 
+    // Bits outside a field are ignored
+    check_write(0, REG_GAIN, 32'hffff_2345, ST_DONE);
+    check_read(0, REG_GAIN, 32'h2345);
+    check_write(0, REG_CLIP_CTRL, 32'hffff_fffe, ST_DONE);
+    check_read(0, REG_CLIP_CTRL, 32'h0);
+    check_write(0, REG_CLIP_CTRL, 32'h8000_0001, ST_DONE);
+    check_read(0, REG_CLIP_CTRL, 32'h1);
+    check_write(0, REG_CLIP_CTRL, 32'h0, ST_DONE);
+    check_write(0, REG_GAIN, 32'h4000, ST_DONE);
+    run_checks("bits outside the fields");
+
     // Top: errors, which leave the registers unchanged
     check_write(0, REG_ID, 32'h12345678, ST_ERROR);
     check_read(0, REG_ID, ID_VALUE);
@@ -393,9 +404,11 @@
     check_read(0, REG_GAIN, 32'h4000);
     run_checks("hop counts of no node");
 
-    // Top: CLIP_T only while the clipper is disabled
+    // Top: CLIP_T only while the clipper is disabled; a value out of range is an error first
     check_write(0, REG_CLIP_CTRL, 32'h1, ST_DONE);
     check_write(0, REG_CLIP_T, 32'd777, ST_REFUSED);
+    check_write(0, REG_CLIP_T, 32'd0, ST_ERROR);
+    check_write(0, REG_CLIP_T, 32'h0001_0005, ST_ERROR);
     check_read(0, REG_CLIP_T, 32'd12345);
     check_write(0, REG_CLIP_CTRL, 32'h0, ST_DONE);
     check_write(0, REG_CLIP_T, 32'd777, ST_DONE);
@@ -485,10 +498,16 @@
       check_write(hop, REG_HALFLEN, 32'd60, ST_REFUSED);
       check_write(hop, REG_TABLE + 16'd255, 32'hdead_beef, ST_REFUSED);
       check_add(hop, OP_READ, REG_TABLE + 16'd0, 32'h0000_7777, ST_REFUSED, 32'h0);
+      check_write(hop, REG_THRESH, 32'd0, ST_ERROR);
+      check_write(hop, REG_THRESH, 32'h0001_0005, ST_ERROR);
+      check_write(hop, REG_HALFLEN, 32'd50, ST_ERROR);
+      check_write(hop, REG_TABLE + 16'h0200, 32'h1, ST_ERROR);
+      check_write(hop, REG_CTRL, 32'hffff_ffff, ST_DONE);
+      check_read(hop, REG_CTRL, 32'h1);
       check_read(hop, REG_THRESH, 32'(5000 + k));
       check_read(hop, REG_WINDOW, 32'(1 + k % 4));
       check_read(hop, REG_HALFLEN, 32'(100 + k));
-      check_write(hop, REG_CTRL, 32'h0, ST_DONE);
+      check_write(hop, REG_CTRL, 32'hffff_fffe, ST_DONE);
       check_read(hop, REG_CTRL, 32'h0);
       check_read(hop, REG_TABLE + 16'd255, table_copy[k][255]);
     end
