@@ -80,7 +80,7 @@ module cfr_allocator (
 
     cfr_clock_gate u_gate (
       .clk(clk),
-      .enable(load[s]),
+      .enable(load[s] | ~rst_n),
       .test_enable(scan_en),
       .gated_clk(slot_clk)
     );
@@ -178,7 +178,7 @@ module cfr_allocator (
 
   cfr_clock_gate u_wdata_gate (
     .clk(clk),
-    .enable(tbl_we),
+    .enable(tbl_we | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(wdata_clk)
   );

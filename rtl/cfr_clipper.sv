@@ -93,7 +93,7 @@ module cfr_clipper (
 
   cfr_clock_gate u_base_gate (
     .clk         (clk),
-    .enable      (square_restart),
+    .enable      (square_restart | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (base_gated_clk)
   );
@@ -108,7 +108,7 @@ module cfr_clipper (
 
   cfr_clock_gate u_square_gate (
     .clk         (clk),
-    .enable      (square_restart | square_busy),
+    .enable      (square_restart | square_busy | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (square_gated_clk)
   );
@@ -140,11 +140,12 @@ module cfr_clipper (
     end
   end
 
-  // Form the error for every slot (t13)
+  // Form the error for every slot (t13). The error former takes Tc from the local copy, which sits in the east
+  // zone beside it, rather than from the register block across the die.
   cfr_error_form u_error_form (
     .clk    (clk),
     .rst_n  (rst_n),
-    .thresh (clip_thresh),
+    .thresh (square_base),
     .power  (power),
     .x_i    (y_i),
     .x_q    (y_q),
@@ -209,7 +210,7 @@ module cfr_clipper (
   end
 
 `ifndef SYNTHESIS
-  square_ready_when_enabled: assert property (@(posedge clk) !clip_enable || (!square_busy && !square_restart));
+  square_ready_when_enabled: assert property (@(posedge clk) disable iff (!rst_n) !clip_enable || (!square_busy && !square_restart));
 `endif
 
 endmodule

@@ -37,7 +37,7 @@ module cfr_counters (
 
     cfr_clock_gate u_count_gate (
       .clk         (clk),
-      .enable      (event_bits[counter]),
+      .enable      (event_bits[counter] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (count_gated_clk)
     );
@@ -56,7 +56,7 @@ module cfr_counters (
   // Copy all eight counters at once; an event in the snapshot cycle is in the next snapshot
   cfr_clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      (snapshot),
+    .enable      (snapshot | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (snapshot_gated_clk)
   );

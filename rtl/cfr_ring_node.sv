@@ -407,7 +407,7 @@ module cfr_ring_node (
   // Sample the held fields once the request is seen
   cfr_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (start),
+    .enable      (start | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (capture_gated_clk)
   );
@@ -439,21 +439,21 @@ module cfr_ring_node (
 
 `ifndef SYNTHESIS
   // Ring side
-  held_fields_stable: assert property (@(posedge ring_clk) !req || $stable(slot_word));
-  request_after_ack_low: assert property (@(posedge ring_clk) !$rose(req) || !$past(ack_sync));
-  fifo_no_overflow: assert property (@(posedge ring_clk) !fifo_push || fifo_pop || fifo_count < FIFO_DEPTH);
-  fifo_no_underflow: assert property (@(posedge ring_clk) !fifo_pop || fifo_count != 4'd0);
-  own_between_packets: assert property (@(posedge ring_clk) !own_start || (fifo_empty && !pass_open));
-  request_low_while_sending: assert property (@(posedge ring_clk) slot_state != SLOT_SEND || !req);
+  held_fields_stable: assert property (@(posedge ring_clk) disable iff (!ring_rst_n) !req || $stable(slot_word));
+  request_after_ack_low: assert property (@(posedge ring_clk) disable iff (!ring_rst_n) !$rose(req) || !$past(ack_sync));
+  fifo_no_overflow: assert property (@(posedge ring_clk) disable iff (!ring_rst_n) !fifo_push || fifo_pop || fifo_count < FIFO_DEPTH);
+  fifo_no_underflow: assert property (@(posedge ring_clk) disable iff (!ring_rst_n) !fifo_pop || fifo_count != 4'd0);
+  own_between_packets: assert property (@(posedge ring_clk) disable iff (!ring_rst_n) !own_start || (fifo_empty && !pass_open));
+  request_low_while_sending: assert property (@(posedge ring_clk) disable iff (!ring_rst_n) slot_state != SLOT_SEND || !req);
 
   // Clk side
-  ack_only_with_request: assert property (@(posedge clk) !$rose(ack) || $past(req_sync));
-  access_one_cycle: assert property (@(posedge clk) !$past(acc_valid) || !acc_valid);
-  access_inside_open: assert property (@(posedge clk) !acc_valid || access_open);
-  done_inside_open: assert property (@(posedge clk) !acc_done || access_open);
-  access_fields_stable: assert property (@(posedge clk) !access_open || !$past(access_open)
+  ack_only_with_request: assert property (@(posedge clk) disable iff (!rst_n) !$rose(ack) || $past(req_sync));
+  access_one_cycle: assert property (@(posedge clk) disable iff (!rst_n) !$past(acc_valid) || !acc_valid);
+  access_inside_open: assert property (@(posedge clk) disable iff (!rst_n) !acc_valid || access_open);
+  done_inside_open: assert property (@(posedge clk) disable iff (!rst_n) !acc_done || access_open);
+  access_fields_stable: assert property (@(posedge clk) disable iff (!rst_n) !access_open || !$past(access_open)
                                          || $stable({acc_write, acc_addr, acc_wdata}));
-  stale_without_access: assert property (@(posedge clk) !stale || (!start && !access_open));
+  stale_without_access: assert property (@(posedge clk) disable iff (!rst_n) !stale || (!start && !access_open));
 `endif
 
 endmodule

@@ -171,7 +171,7 @@ module cfr_stage_regs (
 
   cfr_clock_gate u_post_gate (
     .clk         (clk),
-    .enable      (post_load),
+    .enable      (post_load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (post_gated_clk)
   );
@@ -236,12 +236,12 @@ module cfr_stage_regs (
   end
 
 `ifndef SYNTHESIS
-  never_enabled_while_pending: assert property (@(posedge clk) !(enable && post_pending));
-  no_effect_unless_done: assert property (@(posedge clk)
+  never_enabled_while_pending: assert property (@(posedge clk) disable iff (!rst_n) !(enable && post_pending));
+  no_effect_unless_done: assert property (@(posedge clk) disable iff (!rst_n)
     !acc_valid || acc_status == STATUS_DONE || (!accept_post && !enable_write && !read_start));
-  table_write_when_idle: assert property (@(posedge clk) !tbl_we || (!alloc_busy && !enable));
-  table_read_when_idle: assert property (@(posedge clk) !tbl_re || (!alloc_busy && !enable));
-  one_access_at_a_time: assert property (@(posedge clk) !acc_valid || (read_wait == 3'd0 && !tbl_re));
+  table_write_when_idle: assert property (@(posedge clk) disable iff (!rst_n) !tbl_we || (!alloc_busy && !enable));
+  table_read_when_idle: assert property (@(posedge clk) disable iff (!rst_n) !tbl_re || (!alloc_busy && !enable));
+  one_access_at_a_time: assert property (@(posedge clk) disable iff (!rst_n) !acc_valid || (read_wait == 3'd0 && !tbl_re));
 `endif
 
 endmodule

@@ -151,10 +151,10 @@ module cfr_top_regs (
   end
 
 `ifndef SYNTHESIS
-  no_effect_unless_done: assert property (@(posedge clk)
+  no_effect_unless_done: assert property (@(posedge clk) disable iff (!rst_n)
     !acc_valid || acc_status == STATUS_DONE ||
     (!clip_enable_write && !gain_write && !clip_thresh_write && !snapshot_write));
-  threshold_only_while_disabled: assert property (@(posedge clk) !clip_thresh_write || !clip_enable);
+  threshold_only_while_disabled: assert property (@(posedge clk) disable iff (!rst_n) !clip_thresh_write || !clip_enable);
 `endif
 
 endmodule
