@@ -166,6 +166,31 @@ early: $(FLOW)/cfr_stage/9_detail_place.odb $(FLOW)/cfr_top/synth.v $(STAGE_ABST
 # Models (make model) and benches (make bench)
 # =============================================================================
 
+CHECKS := build/ci
+
+# Check the reference model and that the committed vectors are what it generates
+.PHONY: model
+model:
+	python3 model/check_model.py
+	python3 model/gen_vectors.py --check
+
+# Run the testbench on the RTL at both levels, with the lock and mutants, through signoff
+.PHONY: bench bench-mutants fourstate
+bench:
+	signoff run signoff/cfr_top.toml --only lock,design,bench --out $(CHECKS)/bench_top
+	signoff run signoff/cfr_stage.toml --only lock,design,bench --out $(CHECKS)/bench_stage
+
+bench-mutants:
+	signoff run signoff/cfr_top.toml --only mutants --out $(CHECKS)/mutants_top
+
+# Show that no output of the top is unknown after reset
+fourstate:
+	tb/fourstate/run.sh $(CHECKS)/fourstate
+
+# The test command of the README
+.PHONY: ci
+ci: model bench bench-mutants fourstate ci-flow
+
 # =============================================================================
 # Housekeeping
 # =============================================================================
