@@ -338,10 +338,12 @@ Size
 ----
 
 ALLOCATORS is 2 in every stage, which gives the twelve SRAMs. The stage holds 16 multipliers (two squarers, T², five
-in the error former and eight in the two complex multipliers), which dominate its area. The planned
-sizes are 17,000 cells a stage and 13,000 at the top in the plan, and 34,000 and 26,000 in the locked limits; the
-first synthesis of each level is reported in the README and the run records, and the planned size is corrected here
-if it is far off.
+in the error former and eight in the two complex multipliers) of about 1,500 cells each in SG13G2, which has no
+full-adder cell, so they are about four fifths of its logic. The first synthesis in the flow (ORFS with the area ABC
+script, RTL commit f85ab20) gave 36,377 cells a stage without buffers and ties (45,064 with them) and 21,992 at the top
+(23,078), against the first plan's 17,000 and 13,000. The planned size is therefore 34,000 cells a stage and 26,000
+at the top, the figures in the sign-off limits, and the first synthesis lies within the 1.5 times that sign-off
+allows. The stage's cell area was about 453,000 um² at that synthesis, against the 300,000 um² first estimated.
 
 Floorplan
 ---------
@@ -356,9 +358,13 @@ port register and detector at the west, the error former and the complex multipl
 and the canceller and output register under the delay line at the east, where the delayed samples and the products
 meet. The observation bus crosses the logic band as a feedthrough with its station halfway.
 
-The SRAM row is 416.64 + 416.64 + 685.49 = 1,518.8 um of macros. Their area is 2 x 79,720 + 150,650 = 310,090 um².
-At the starting utilisation of 52% (cells and macros over the core) the core is (cell area + 310,090) / 0.52; the
-flow computes the outline from the first synthesis, and the run records give the result.
+The SRAM row is 416.64 + 416.64 + 685.49 = 1,518.8 um of macros, and with 20 um between macros and 40 um at each
+side the partition's core is 1,639.2 um wide. The macros' area is 2 x 79,720 + 150,650 = 310,090 um². At the starting
+utilisation of 52% (cells, counted at their scan size, and macros over the core) the core is
+(cell area + 310,090) / 0.52, which the flow computes from the synthesized netlist: 1,639.2 x 1,001.7 um (51.97%),
+and a partition outline of 1,659.36 x 1,024.38 um. The die holds the four partitions with 39.84 um channels, west and
+east zones of about 355 um and a south strip of 83.16 um: 7,487.04 x 1,130.22 um. These figures come from the flow run
+on RTL commit abba249 (see the run records).
 
 Port budgets
 ------------
