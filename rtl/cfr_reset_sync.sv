@@ -39,10 +39,12 @@ module cfr_reset_sync #(
   always_comb begin
     if (scan_mode) begin
       scan_follows_pin: assert (rst_n === {DESTINATIONS{pin_rst_n}});
-    end else begin
-      release_together: assert (rst_n === {DESTINATIONS{rst_n[0]}});
     end
   end
+
+  // Check the release only while the pin is high, since the destinations start unrelated before the first reset
+  release_together: assert property (@(posedge clk) disable iff (!pin_rst_n)
+    scan_mode || (rst_n == {DESTINATIONS{rst_n[0]}}));
 `endif
 
 endmodule
