@@ -1,0 +1,117 @@
+#!/bin/bash
+# Flat timing across both levels, both modes and both corners
+# Usage: scripts/checks/flat_timing.sh OUT_DIR EXPORT_DIR [SDC]
+set -o pipefail
+
+out=$1
+export_dir=$2
+sdc=${3:-sdc/cfr_top.sdc}
+here=$(cd "$(dirname "$0")" && pwd)
+
+fail() {
+  echo "FAIL flat timing: $*"
+  exit 1
+}
+
+[ -n "$out" ] && [ -n "$export_dir" ] || fail "usage: flat_timing.sh OUT_DIR EXPORT_DIR [SDC]"
+command -v sta > /dev/null || fail "no sta"
+[ -s "$sdc" ] || fail "missing $sdc"
+mkdir -p "$out"
+
+# Take sign-off's extracted views when a whole run of each level is newer than the database that the export read
+signoff_view() {
+  local level=$1 corner=$2
+  ls build/signoff/$level/parasitics/$corner*.spef 2> /dev/null
+}
+source_of_views=export
+for level in cfr_stage cfr_top; do
+  netlist=build/signoff/$level/layout/final.v
+  database=$(sed -n 's/^database //p' "$export_dir/$level.info" 2> /dev/null)
+  if [ ! -s "$netlist" ] || [ "$(signoff_view $level slow | wc -l)" != 1 ] || [ "$(signoff_view $level fast | wc -l)" != 1 ]; then
+    source_of_views=export
+    break
+  fi
+  if [ -n "$database" ] && [ "$database" -nt "$netlist" ]; then
+    echo "flat timing: sign-off's views of $level are older than $database, so they are not used"
+    source_of_views=export
+    break
+  fi
+  source_of_views=signoff
+done
+
+if [ "$source_of_views" = signoff ]; then
+  stage_netlist=build/signoff/cfr_stage/layout/final.v
+  top_netlist=build/signoff/cfr_top/layout/final.v
+  note="extracted by sign-off's whole runs (build/signoff/NAME/parasitics)"
+  tree=1
+else
+  for file in cfr_stage.v cfr_top.v cfr_stage.info cfr_top.info; do
+    [ -s "$export_dir/$file" ] || fail "missing $export_dir/$file"
+  done
+  stage_netlist=$export_dir/cfr_stage.v
+  top_netlist=$export_dir/cfr_top.v
+  note=$(sed -n 's/^parasitics //p' "$export_dir/cfr_top.info")
+  [ "$note" = "$(sed -n 's/^parasitics //p' "$export_dir/cfr_stage.info")" ] || fail "the two levels' parasitics differ in kind"
+  tree=$(( $(sed -n 's/^clock_tree_built //p' "$export_dir/cfr_stage.info") && \
+           $(sed -n 's/^clock_tree_built //p' "$export_dir/cfr_top.info") ))
+fi
+echo "flat timing: netlists $stage_netlist and $top_netlist"
+echo "flat timing: parasitics $note"
+case "$note" in
+  estimated*) echo "flat timing: NOTE these parasitics are estimated from placement, not extracted" ;;
+esac
+
+# Run each mode and corner in its own single-threaded sta session, four at once
+rm -f "$out"/*.txt "$out"/*.log "$out"/*.txt.*
+pids=()
+for mode in func shift; do
+  for corner in slow fast; do
+    if [ "$source_of_views" = signoff ]; then
+      stage_spef=$(signoff_view cfr_stage $corner)
+      top_spef=$(signoff_view cfr_top $corner)
+    else
+      stage_spef=$export_dir/cfr_stage_$corner.spef
+      top_spef=$export_dir/cfr_top_$corner.spef
+    fi
+    [ -s "$stage_spef" ] && [ -s "$top_spef" ] || fail "missing $corner parasitics"
+    CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_REPORT=$out/${mode}_$corner.txt CHECK_SDC=$sdc \
+      STAGE_NETLIST=$stage_netlist TOP_NETLIST=$top_netlist STAGE_SPEF=$stage_spef TOP_SPEF=$top_spef \
+      CHECK_PARASITICS_NOTE="$note" CLOCK_TREE_BUILT=$tree \
+      sta -no_init -no_splash -threads 1 -exit "$here/flat_timing.tcl" > "$out/${mode}_$corner.log" 2>&1 &
+    pids+=($!)
+  done
+done
+echo "flat timing: four sessions started"
+for pid in "${pids[@]}"; do wait "$pid"; done
+
+# Collect the figures
+failures=0
+summary=$out/summary.txt
+echo "mode corner check all sample_chain observation ring events" > "$summary"
+for mode in func shift; do
+  for corner in slow fast; do
+    log=$out/${mode}_$corner.log
+    report=$out/${mode}_$corner.txt
+    grep -E "^(FAIL|flat timing)" "$log"
+    if ! grep -q "^flat timing $mode $corner: PASS$" "$log"; then
+      grep -q "^FAIL flat timing $mode $corner" "$log" || { tail -5 "$log"; echo "FAIL flat timing $mode $corner did not finish"; }
+      failures=$((failures + 1))
+    fi
+    [ -s "$report" ] || continue
+    for check in setup hold; do
+      echo "$mode $corner $check $(for bus in all sample_chain observation ring events; do
+        awk -v bus=$bus -v check=$check '$1 == bus && $2 == check { print $3 }' "$report"; done | tr '\n' ' ')"
+    done >> "$summary"
+  done
+done
+{
+  echo "netlists $stage_netlist $top_netlist"
+  echo "parasitics $note"
+  echo "clock_tree_built $tree"
+  echo "sdc $sdc"
+} > "$out/source.txt"
+echo "flat timing: worst slack in ns, over all paths and over those through each bus's partition pins"
+column -t "$summary"
+echo "flat timing: summary in $summary, views in $out/source.txt"
+[ $failures -eq 0 ] || fail "$failures of 4 mode and corner runs failed"
+echo "flat timing: PASS"
