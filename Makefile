@@ -198,3 +198,101 @@ ci: model bench bench-mutants fourstate ci-flow
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW)/cfr_stage $(FLOW)/cfr_top $(ORFS_WORK)
+
+# =============================================================================
+# Project checks on the placed or routed levels: scan shift, flat timing, hops and stations
+# =============================================================================
+
+CHECK_BUILD := build/checks
+CHECK_THREADS := 4
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CHECK_CELLS := $(CHECK_BUILD)/cells/sg13g2_cells.v
+CHECK_MODELS := --cells $(CHECK_CELLS) --cells scripts/checks/sg13g2_slgcp_1.v \
+                --macros $(SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v --macros $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+CHECK_EXPORTS := check-export-cfr_stage check-export-cfr_top
+
+# Each level's last database in stage order, unless CHECK_DB_cfr_stage or CHECK_DB_cfr_top names one
+last_db = $(shell ls $(FLOW)/$(1)/[0-9]*_*.odb 2> /dev/null | sort -V | tail -1)
+CHECK_DB_cfr_stage ?= $(call last_db,cfr_stage)
+CHECK_DB_cfr_top ?= $(call last_db,cfr_top)
+
+# auto extracts parasitics from a routed database and estimates them from placement before routing
+CHECK_PARASITICS ?= auto
+
+# Netlist and parasitics of each level from its database. The flow's databases are read as they stand and never
+# rebuilt from here; an export is redone when its database, its script or the parasitics setting changed.
+define check_export
+.PHONY: check-export-$(1)
+check-export-$(1):
+	@mkdir -p $(CHECK_BUILD)/export
+	@test -n "$(CHECK_DB_$(1))" || { echo "FAIL no database of $(1) under $(FLOW)/$(1)"; exit 1; }
+	@info=$(CHECK_BUILD)/export/$(1).info; \
+	if grep -qx "database $(CHECK_DB_$(1))" $$$$info 2> /dev/null && grep -qx "requested $(CHECK_PARASITICS)" $$$$info && \
+	   [ $$$$info -nt $(CHECK_DB_$(1)) ] && [ $$$$info -nt scripts/checks/export.tcl ]; then \
+	  echo "export: $(1) is current with $(CHECK_DB_$(1))"; \
+	else \
+	  echo "export: $(1) from $(CHECK_DB_$(1))"; \
+	  DESIGN=$(1) CHECK_DB=$(CHECK_DB_$(1)) CHECK_OUT=$(CHECK_BUILD)/export CHECK_PARASITICS=$(CHECK_PARASITICS) \
+	    PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+	    openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/checks/export.tcl \
+	    > $(CHECK_BUILD)/export/$(1).log 2>&1 || { tail -20 $(CHECK_BUILD)/export/$(1).log; exit 1; }; \
+	  grep '^export:' $(CHECK_BUILD)/export/$(1).log; \
+	fi
+endef
+$(foreach level,cfr_stage cfr_top,$(eval $(call check_export,$(level))))
+
+# Cell models from the Liberty functions. Liberty gives the clock gates none, so sg13g2_slgcp_1 has its own model.
+$(CHECK_CELLS): $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+	! grep -q '^module sg13g2_slgcp_1' $@
+
+.PHONY: checks scan-shift flat-timing hops checks-fail
+checks: scan-shift hops flat-timing
+
+# Shift through every chain of each level, the top with its four partitions linked in
+scan-shift: $(CHECK_EXPORTS) $(CHECK_CELLS)
+	CHECK_CELLS=$(CHECK_CELLS) CHECK_THREADS=$(CHECK_THREADS) scripts/checks/scan_shift.sh cfr_stage \
+	  $(CHECK_BUILD)/scan_shift/cfr_stage $(CHECK_BUILD)/export/cfr_stage.v
+	CHECK_CELLS=$(CHECK_CELLS) CHECK_THREADS=$(CHECK_THREADS) scripts/checks/scan_shift.sh cfr_top \
+	  $(CHECK_BUILD)/scan_shift/cfr_top $(CHECK_BUILD)/export/cfr_stage.v $(CHECK_BUILD)/export/cfr_top.v
+
+# Time both levels flat in both modes at the slow and fast corners
+flat-timing: $(CHECK_EXPORTS)
+	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) scripts/checks/flat_timing.sh $(CHECK_BUILD)/flat_timing $(CHECK_BUILD)/export
+
+# Count the registers on every top-level bus path
+hops: $(CHECK_EXPORTS) $(CHECK_CELLS)
+	@mkdir -p $(CHECK_BUILD)/hops
+	python3 scripts/checks/hops.py --netlist $(CHECK_BUILD)/export/cfr_stage.v --netlist $(CHECK_BUILD)/export/cfr_top.v \
+	  $(CHECK_MODELS) --places cfr_stage=$(CHECK_BUILD)/export/cfr_stage.places \
+	  --places cfr_top=$(CHECK_BUILD)/export/cfr_top.places --report $(CHECK_BUILD)/hops/hops.txt
+
+# The checks must fail on bad inputs: a flop left out of a chain, resets without the scan_mode bypass, bypassed
+# stations and a setup uncertainty that no path meets
+BAD := $(CHECK_BUILD)/bad
+checks-fail: $(CHECK_EXPORTS) $(CHECK_CELLS)
+	@mkdir -p $(BAD)
+	@echo "== project checks on bad inputs, each expected to fail"
+	python3 tests/cases/checks/mutate_netlist.py skip-flop $(CHECK_BUILD)/export/cfr_stage.v $(BAD)/skip_flop.v
+	! CHECK_CELLS=$(CHECK_CELLS) scripts/checks/scan_shift.sh cfr_stage $(BAD)/skip_flop $(BAD)/skip_flop.v \
+	  > $(BAD)/skip_flop.log 2>&1
+	grep -E '^FAIL (chain|scan)' $(BAD)/skip_flop.log
+	python3 tests/cases/checks/mutate_netlist.py reset-without-bypass $(CHECK_BUILD)/export/cfr_top.v $(BAD)/no_bypass.v
+	! CHECK_CELLS=$(CHECK_CELLS) CHECK_THREADS=$(CHECK_THREADS) scripts/checks/scan_shift.sh cfr_top $(BAD)/no_bypass \
+	  $(CHECK_BUILD)/export/cfr_stage.v $(BAD)/no_bypass.v > $(BAD)/no_bypass.log 2>&1
+	grep -E '^FAIL chain [0-9]+:' $(BAD)/no_bypass.log
+	grep -E '^FAIL u_stage[0-3].(ring_)?rst_n was asserted' $(BAD)/no_bypass.log
+	python3 tests/cases/checks/mutate_netlist.py bypass-station $(CHECK_BUILD)/export/cfr_top.v $(BAD)/hop_bypass.v \
+	  'u_hop2.out_i[3]$$_DFF_PN0_'
+	python3 tests/cases/checks/mutate_netlist.py bypass-station $(CHECK_BUILD)/export/cfr_stage.v $(BAD)/obs_bypass.v \
+	  'u_obs.obs_out[5]$$_DFF_PN0_'
+	! python3 scripts/checks/hops.py --netlist $(BAD)/obs_bypass.v --netlist $(BAD)/hop_bypass.v $(CHECK_MODELS) \
+	  --places cfr_stage=$(CHECK_BUILD)/export/cfr_stage.places --places cfr_top=$(CHECK_BUILD)/export/cfr_top.places \
+	  --report $(BAD)/hops.txt > $(BAD)/hops.log 2>&1
+	grep -E '^FAIL hop 2 i\[3\]' $(BAD)/hops.log
+	grep -E '^FAIL observation \[5\]' $(BAD)/hops.log
+	! FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) scripts/checks/flat_timing.sh $(BAD)/flat_timing $(CHECK_BUILD)/export \
+	  tests/cases/checks/setup_uncertainty.sdc > $(BAD)/flat_timing.log 2>&1
+	grep -E '^FAIL flat timing shift (slow|fast): setup' $(BAD)/flat_timing.log
+	@echo "== project checks on bad inputs failed as expected"
