@@ -58,21 +58,24 @@ def bypass_station(text, name):
 
 
 def skip_flop(text):
-    """Leave one flop out of its chain: the flop after it shifts from the flop before it."""
+    """Leave one flop out of its chain: the flop after it shifts from the flop before it, and it from itself."""
     q_owner = {}
     flops = []
     for match, instance, pins in instances(text):
         if "SCD" in pins:
-            q_owner[pins["Q"].strip()] = (instance, pins)
+            q_owner[pins["Q"].strip()] = (match, instance, pins)
             flops.append((match, instance, pins))
     for match, instance, pins in flops:
         previous = q_owner.get(pins["SCD"].strip())
-        if previous is None or previous[0] == instance:
+        if previous is None or previous[1] == instance:
             continue
-        skipped, skipped_pins = previous
-        block = replace_pin(match.group(0), "SCD", skipped_pins["SCD"])
-        print(f"mutate: {instance} shifts from {skipped_pins['SCD'].strip()}, leaving {skipped} out of its chain")
-        return text[:match.start()] + block + text[match.end():]
+        skipped_match, skipped, skipped_pins = previous
+        edits = [(match, replace_pin(match.group(0), "SCD", skipped_pins["SCD"])),
+                 (skipped_match, replace_pin(skipped_match.group(0), "SCD", skipped_pins["Q"]))]
+        for edited, block in sorted(edits, key=lambda edit: -edit[0].start()):
+            text = text[:edited.start()] + block + text[edited.end():]
+        print(f"mutate: {instance} shifts from {skipped_pins['SCD'].strip()}, and {skipped} from itself, out of its chain")
+        return text
     sys.exit("mutate: no scan flop fed straight from another")
 
 
