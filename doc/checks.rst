@@ -1,0 +1,130 @@
+Alloa-CFR project checks
+========================
+
+The sign-off command judges each level on its own. Three checks of the project's own cover what it leaves out:
+shifting through every scan chain, timing both levels flat, and counting the registers on every top-level bus.
+They read the flow's databases as they stand and never rebuild them, and they write everything under
+``build/checks``.
+
+Running the checks
+------------------
+
+Run all three with ``make -k checks``, or one of them with ``make scan-shift``, ``make hops`` or ``make flat-timing``.
+Each prints its progress, ends with a PASS line, and exits non-zero with a line beginning ``FAIL`` when a figure is
+off or when it cannot run (a missing tool, file or record, a crash or an unread report).
+
+By default the checks read each level's last database in stage order under ``build/flow/NAME``. You can name
+another one, for example ``make checks CHECK_DB_cfr_stage=build/flow/cfr_stage/9_detail_place.odb``. The export
+step (``scripts/checks/export.tcl``, in OpenROAD) writes the level's netlist with ``write_verilog``, the places of its
+clocked cells, and its parasitics at the slow and fast corners. It extracts the parasitics with the platform's
+nominal rules (``rcx_patterns.rules``) once the database is routed, and estimates them from placement before that,
+and it records which in ``build/checks/export/NAME.info``. It also records whether the level has a clock tree. An
+export is redone when its database, its script or ``CHECK_PARASITICS`` (``auto``, ``estimate`` or ``extract``)
+changes.
+
+``make checks-fail`` shows each check failing on a bad input. The bad netlists are written from the exported ones by
+``tests/cases/checks/mutate_netlist.py``, and the bad constraints are in ``tests/cases/checks/setup_uncertainty.sdc``.
+
+.. table:: Bad inputs and the failures they give
+
+   =========================================  =============  ==================================================
+   Bad input                                  Check          Failure
+   =========================================  =============  ==================================================
+   one flop of chain 0 left out               scan shift     chain 0 has 1,139 flops, the flow stitched 1,140
+   partitions reset from the retiming         scan shift     chains 0 to 15 come back wrong, and every
+   registers, without the scan_mode bypass                   partition's ``rst_n`` and ``ring_rst_n`` is asserted
+   hop station ``u_hop2`` bit I[3] passed by  hops           hop 2 reaches stage 2 without a register
+   observation station bit 5 passed by        hops           ``obs_out[5]`` is reached after 0 registers
+   setup uncertainty of 45 ns                 flat timing    negative setup slack in shift at both corners
+   =========================================  =============  ==================================================
+
+Scan shift
+----------
+
+``scripts/checks/scan_shift.sh`` runs once for the partition and once for the top, with the partition's netlist
+linked into the top's four ``cfr_stage`` instances, so that all 18 chains of the top shift together.
+
+The chain tracer (``scripts/checks/scan_chains.py``) follows each chain in the netlist from ``scan_in[k]`` through
+the flops' ``SCD`` pins, buffers and inverters to ``scan_out[k]``. It fails on a break, a fork, a loop, a chain that
+ends on another port, a chain on more than one clock, or a scan flop on no chain, and it compares each chain's clock,
+length, first and last flop with the flow's record (``build/flow/NAME/reports/scan_chains.txt``).
+
+The testbench (``scripts/checks/scan_shift_tb.sv``) is built in Verilator with cell models that Yosys writes from
+the Liberty functions (``read_liberty``), the kit's SRAM models, and a model of ``sg13g2_slgcp_1`` of the project's
+own (``scripts/checks/sg13g2_slgcp_1.v``), since Liberty gives the clock gates no function. It holds
+``scan_mode`` and ``scan_en`` high and both reset pins inactive, toggles ``clk`` and ``ring_clk`` together at 40 ns
+from a random start state, and shifts a pseudo-random pattern into every chain for the longest chain's length plus
+600 cycles. Each ``scan_out`` must give its pattern back after exactly the traced length. When it does not, the
+testbench searches for the delay that fits and reports it.
+
+At the top the testbench also covers the case of the design review in which shifted data reset a partition. It
+watches the ten reset retiming registers of ``cfr_reset_sync`` (five on each clock) and counts the cycles in which
+each held a shifted 0, and it samples every partition's ``rst_n`` and ``ring_rst_n`` in every cycle. The check fails
+if a retiming register never held a 0 or a partition's reset was ever asserted.
+
+.. table:: Chains in the run of ``make -k checks`` at commit aabeece
+
+   ===================  ==============  ===================  =======================================================
+   Level                Chains          Lengths              Result
+   ===================  ==============  ===================  =======================================================
+   ``cfr_stage``        4               1,140, 1,140,        every chain intact, at its traced length, as stitched
+                                        1,141 on ``clk``,
+                                        192 on ``ring_clk``
+   ``cfr_top``, flat    18              4 x the partition's  every chain intact, at its traced length; the retiming
+                                        four; 2,482 on       registers held a shifted 0 in 931 to 1,436 cycles each
+                                        ``clk`` and 199 on   and no partition reset was asserted
+                                        ``ring_clk``
+   ===================  ==============  ===================  =======================================================
+
+The top's chains hold 17,133 flops. The Verilator build of the flat top takes about 80 s with four threads and the
+shift itself well under a second.
+
+Hops and stations
+-----------------
+
+``scripts/checks/hops.py`` links the two exported netlists flat and traces every bit with the scan enable low, so
+scan data, clock, reset and gate pins are not followed. It requires the following.
+
+- Each sample-chain hop passes exactly one register between the sending port register (the launch register of
+  ``cfr_input_gain`` for hop 0) and the receiving port register (the clipper's input register for hop 4). The
+  station stands in the top, and for hops 1 to 3 in its own channel.
+- The observation bus passes exactly four registers from ``obs_in`` to ``obs_out``, one in each partition from
+  stage 3 to stage 0, and reaches nothing else.
+- Each ring link is driven by the previous node's output register through buffers alone.
+- Each partition's event output is driven by a register and reaches exactly one station in the top.
+
+It prints every path with its registers and their places. The run of ``make -k checks`` at commit aabeece found all
+165 sample-chain paths, 72 observation paths, 50 ring paths and 8 event paths as planned. The bus plan gives the
+places.
+
+Flat timing
+-----------
+
+``scripts/checks/flat_timing.sh`` runs ``scripts/checks/flat_timing.tcl`` in four single-threaded ``sta`` sessions,
+one for each mode (``func``, ``shift``) and corner (slow 1.08 V 125 C, fast 1.32 V -40 C). Each session reads the
+corner's cell and SRAM Liberty, both netlists, links ``cfr_top`` with its four partition copies, reads the top's
+parasitics and the partition's for each copy (``read_spef -path u_stageK``), and reads the committed
+``sdc/cfr_top.sdc`` in the mode. The top's constraints name only the top's own clock-domain crossings, so the
+script gives each partition copy the same crossing bounds that ``sdc/cfr_stage.sdc`` writes (one clk period into
+each synchroniser and on the held fields, with no hold check). It fails when a driver with loads has no parasitics.
+Clocks are propagated only once both levels have a clock tree, and stay ideal before that.
+
+The script takes sign-off's extracted views in place of the export when a whole sign-off run of each level has
+left ``build/signoff/NAME/layout/final.v`` and one SPEF for each corner under ``build/signoff/NAME/parasitics``,
+newer than the database that the export read. ``build/checks/flat_timing/source.txt`` names the views of the run.
+
+It reports the worst setup and hold slack over all paths, with the endpoint, and over the paths through each bus's
+partition pins, and it fails on any negative slack. The figures of the run of ``make -k checks`` at commit aabeece
+are in the bus plan. That run rests on estimated parasitics and ideal clocks, and fails on -0.022 ns of setup in
+the top's clipper and on the SRAM input hold inside the partitions (-0.591 ns slow, -0.241 ns fast).
+
+What is not covered
+-------------------
+
+- The checks have run only on placed databases. The extraction branch of the export and the switch to sign-off's
+  views have not run yet, because neither level was routed.
+- The SPEF of the extraction branch is the same for both corners, from the platform's nominal rules. Sign-off's own
+  runs extract slow and fast separately and are the views to use for the final figures.
+- The shift simulation has no delays, so it shows the chains' connections and clocking, not shift timing, which
+  flat timing covers in ``shift``.
+- The scan shift check exercises shift only. Capture and the test patterns themselves are not simulated.
