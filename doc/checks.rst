@@ -121,8 +121,9 @@ the top's clipper and on the SRAM input hold inside the partitions (-0.591 ns sl
 What is not covered
 -------------------
 
-- The checks have run only on placed databases. The extraction branch of the export and the switch to sign-off's
-  views have not run yet, because neither level was routed.
+- The recorded runs are on placed databases. The extraction branch of the export has run once, on a copy of a
+  routed partition database with the top still placed, where flat timing read both kinds of parasitics and said so.
+  The switch to sign-off's views has not run yet, because no whole sign-off run exists.
 - The SPEF of the extraction branch is the same for both corners, from the platform's nominal rules. Sign-off's own
   runs extract slow and fast separately and are the views to use for the final figures.
 - The shift simulation has no delays, so it shows the chains' connections and clocking, not shift timing, which

@@ -50,15 +50,21 @@ else
   done
   stage_netlist=$export_dir/cfr_stage.v
   top_netlist=$export_dir/cfr_top.v
-  note=$(sed -n 's/^parasitics //p' "$export_dir/cfr_top.info")
-  [ "$note" = "$(sed -n 's/^parasitics //p' "$export_dir/cfr_stage.info")" ] || fail "the two levels' parasitics differ in kind"
+  stage_note=$(sed -n 's/^parasitics //p' "$export_dir/cfr_stage.info")
+  top_note=$(sed -n 's/^parasitics //p' "$export_dir/cfr_top.info")
+  [ -n "$stage_note" ] && [ -n "$top_note" ] || fail "the export records no parasitics"
+  if [ "$stage_note" = "$top_note" ]; then
+    note=$stage_note
+  else
+    note="of cfr_stage $stage_note, of cfr_top $top_note"
+  fi
   tree=$(( $(sed -n 's/^clock_tree_built //p' "$export_dir/cfr_stage.info") && \
            $(sed -n 's/^clock_tree_built //p' "$export_dir/cfr_top.info") ))
 fi
 echo "flat timing: netlists $stage_netlist and $top_netlist"
 echo "flat timing: parasitics $note"
 case "$note" in
-  estimated*) echo "flat timing: NOTE these parasitics are estimated from placement, not extracted" ;;
+  *estimated*) echo "flat timing: NOTE parasitics estimated from placement stand in for extracted ones" ;;
 esac
 
 # Run each mode and corner in its own single-threaded sta session, four at once
