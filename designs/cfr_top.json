@@ -63,6 +63,7 @@
       "+test=c51",
       "+test=c255",
       "+test=gain_clip",
+      "+test=saturation",
       "+test=regs",
       "+test=posted",
       "+test=reset_clk",

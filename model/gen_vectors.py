@@ -223,7 +223,12 @@ def peak_slot(rng, low, high):
     return polar(rng.uniform(low, high), rng.uniform(-math.pi, math.pi))
 
 
-# Case: C = 51, grants exactly 2C + 1 apart and overflows
+# Case: C = 51, grants exactly 2C + 1 apart and overflows, in every stage
+# The thresholds fall from stage to stage, so every stage cancels the peaks that the
+# one before left at its own threshold, and sees the same pattern of grants.
+CASCADE_51 = [24000, 20000, 16000, 12000]
+
+
 def case_c51():
     rng = random.Random(1003)
     count = 2300
@@ -236,33 +241,67 @@ def case_c51():
     peaks += [1600, 1620, 1640]
     peaks += [1900, 1910, 1900 + span - 1, 1900 + span + 3]
     for position in peaks:
-        samples[position] = peak_slot(rng, 17000, 23000)
+        samples[position] = peak_slot(rng, 26000, 31000)
 
-    table = pulse_table(51, "hann")
-    stages = [
-        stage(True, 10000, 2, 51, table),
-        stage(True, 15000, 4, 51, table),
-        disabled_stage(),
-        disabled_stage(),
-    ]
+    windows = [2, 4, 1, 3]
+    tables = [pulse_table(51, "hann"), pulse_table(51, 6.0), pulse_table(51, "hann"), pulse_table(51, 3.0)]
+    stages = [stage(True, t, w, 51, table) for t, w, table in zip(CASCADE_51, windows, tables)]
     config = model.ChainConfig(stages, gain=model.UNITY_GAIN)
     return config, samples
 
 
-# Case: C = 255, back-to-back pulses on each allocator
+# Case: C = 255, back-to-back pulses on each allocator, in every stage
+CASCADE_255 = [16000, 13000, 10000, 7000]
+
+
 def case_c255():
     rng = random.Random(1004)
     count = 3000
     samples = background(rng, count, 300)
     span = 2 * 255 + 1
     for k in range(5):
-        samples[280 + span * k] = peak_slot(rng, 17000, 26000)
-        samples[280 + span * k + 137] = peak_slot(rng, 17000, 26000)
+        samples[280 + span * k] = peak_slot(rng, 21000, 30000)
+        samples[280 + span * k + 137] = peak_slot(rng, 21000, 30000)
     for position in range(700, 704):
         samples[position] = empty_with_garbage(rng)
 
-    stages = [stage(True, 9000, 4, 255, pulse_table(255, 3.0))] + [disabled_stage() for _ in range(3)]
+    windows = [4, 2, 3, 1]
+    stages = [stage(True, t, w, 255, pulse_table(255, 3.0)) for t, w in zip(CASCADE_255, windows)]
     config = model.ChainConfig(stages, gain=0x3A5E)
+    return config, samples
+
+
+# Case: products and differences beyond full scale in stage 2
+# Taps of full magnitude and errors close to full scale drive each allocator's
+# product past +-32,767, and two overlapping pulses drive the canceller's
+# difference past it too. The other stages are disabled and pass the samples on.
+def extreme_table(rng, halflen):
+    levels = (32767, -32767, -32768, 30000, -30000)
+    table = [None] * model.TAPS
+    for tap in range(model.CENTRE_TAP - halflen, model.CENTRE_TAP + halflen + 1):
+        table[tap] = (rng.choice(levels), rng.choice(levels))
+    table[model.CENTRE_TAP] = (model.FULL_SCALE, 0)
+    return table
+
+
+def case_saturation():
+    rng = random.Random(1006)
+    count = 1800
+    samples = background(rng, count, 600)
+    corners = [(1, 32767, 32767), (1, -32767, 32767), (1, -32767, -32767), (1, 32767, -32767)]
+    position = 120
+    for k in range(8):
+        samples[position] = corners[k % 4]
+        samples[position + 20] = corners[(k + 1) % 4]
+        position += 140
+    for _ in range(4):
+        samples[position] = (1, rng.choice((1, -1)) * rng.randint(28000, 32767),
+                             rng.choice((1, -1)) * rng.randint(28000, 32767))
+        position += 60
+
+    stages = [disabled_stage(), disabled_stage(), stage(True, 1000, 1, 51, extreme_table(rng, 51)),
+              disabled_stage()]
+    config = model.ChainConfig(stages, gain=model.UNITY_GAIN)
     return config, samples
 
 
@@ -334,6 +373,7 @@ CASES = {
     "c51": case_c51,
     "c255": case_c255,
     "gain_clip": case_gain_clip,
+    "saturation": case_saturation,
 }
 
 

@@ -544,6 +544,7 @@ module cfr_top_tb;
   longint  batch_sent[$];
   int      batch_tries[$];
   int      batch_refusals = 0;
+  int      batch_low = 0;
   int      batch_spacing = 40;
   int      batch_gap = 9;
   int      batch_retry_spacing = 40;
@@ -573,6 +574,7 @@ module cfr_top_tb;
     batch_sent.delete();
     batch_tries.delete();
     batch_refusals = 0;
+    batch_low = 0;
   endfunction
 
   function automatic int batch_add(input logic [7:0] hop, input logic [7:0] op, input logic [15:0] addr,
@@ -613,6 +615,7 @@ module cfr_top_tb;
     bit  earlier_barrier[0:5];
     int  earlier_count[0:5];
     bit  busy_address[longint];
+    bit  node_blocked[0:5];
     int  node;
     int  fresh;
     int  retry;
@@ -636,7 +639,7 @@ module cfr_top_tb;
       earlier_barrier[n] = 0;
       earlier_count[n] = 0;
     end
-    for (int i = 0; i < batch_request.size(); i++) begin
+    for (int i = batch_low; i < batch_request.size(); i++) begin
       if (batch_state[i] == 1) begin
         node = node_of(batch_request[i]);
         on_ring[node] = on_ring[node] + 1;
@@ -644,10 +647,18 @@ module cfr_top_tb;
         busy_address[longint'(node) * 65536 + longint'(batch_request[i].addr)] = 1;
       end
     end
-    for (int i = 0; i < batch_request.size() && fresh < 0; i++) begin
+    for (int n = 0; n < 6; n++) begin
+      node_blocked[n] = (ring_cycle - last_issue[n] < longint'((batch_spacing < batch_retry_spacing) ? batch_spacing
+                                                                                                : batch_retry_spacing));
+      if (n < 5) node_blocked[n] = node_blocked[n] || on_ring[n] >= batch_max_on_ring || ring_barrier[n];
+    end
+    for (int i = batch_low; i < batch_request.size() && fresh < 0; i++) begin
       if (batch_state[i] == 2) continue;
       request = batch_request[i];
       node = node_of(request);
+
+      // Nothing more of a node can go once it is held by spacing, a full ring or a control write
+      if (node_blocked[node]) continue;
       key = longint'(node) * 65536 + longint'(request.addr);
       if (batch_state[i] == 0) begin
         may_go = (ring_cycle - last_issue[node] >= ((batch_tries[i] == 0) ? batch_spacing : batch_retry_spacing));
@@ -661,6 +672,7 @@ module cfr_top_tb;
       end
       earlier_count[node] = earlier_count[node] + 1;
       if (is_barrier(request)) earlier_barrier[node] = 1;
+      if (earlier_barrier[node] && node < 5) node_blocked[node] = 1;
       busy_address[key] = 1;
     end
     return (fresh >= 0) ? fresh : retry;
@@ -688,7 +700,7 @@ module cfr_top_tb;
         reply = ring_rx_queue.pop_front();
         reply_cycle = ring_rx_cycle.pop_front();
         match = -1;
-        for (int i = 0; i < total; i++) begin
+        for (int i = batch_low; i < total; i++) begin
           if (batch_state[i] == 1 && reply_matches(batch_request[i], reply)) begin
             if (match < 0 || batch_sent[i] < batch_sent[match]) match = i;
           end
@@ -715,7 +727,7 @@ module cfr_top_tb;
       end
 
       // Give up on lost packets
-      for (int i = 0; i < total; i++) begin
+      for (int i = batch_low; i < total && ring_cycle % 16 == 0; i++) begin
         if (batch_state[i] == 1 && ring_cycle - batch_sent[i] > batch_lost_after) begin
           fail($sformatf("%s: no reply at ring_out for %s", what, packet_text(batch_request[i])));
           batch_reply[i].status = ST_LOST;
@@ -723,6 +735,7 @@ module cfr_top_tb;
           finished = finished + 1;
         end
       end
+      while (batch_low < total && batch_state[batch_low] == 2) batch_low = batch_low + 1;
 
       // Send the next packet: first those never sent, then those refused
       if (ring_tx_queue.size() == 0 && finished < total) begin
@@ -921,11 +934,7 @@ module cfr_top_tb;
     void'($value$plusargs("cases=%s", cases_dir));
     note($sformatf("clk period %0.3f ns, ring_clk period %0.3f ns", clk_period_ns, ring_period_ns));
     case (test_name)
-      "workload":   run_vectors("workload", 1);
-      "thresholds": run_vectors("thresholds", 0);
-      "c51":        run_vectors("c51", 0);
-      "c255":       run_vectors("c255", 0);
-      "gain_clip":  run_vectors("gain_clip", 0);
+      "workload", "thresholds", "c51", "c255", "gain_clip", "saturation": run_vectors(test_name, test_name == "workload");
       "regs":       run_regs();
       "posted":     run_posted();
       "reset_clk":  run_reset_clk();

@@ -54,6 +54,9 @@
     int refused;
     batch_clear();
     batch_defaults();
+
+    // Keep the ring busy: writes to different stages take turns at the per-node spacing
+    batch_gap = 1;
     for (int i = 0; i < writes; i++) begin
       void'(batch_add(vector_cfg[i][55:48], OP_WRITE, vector_cfg[i][47:32], vector_cfg[i][31:0]));
     end
@@ -100,7 +103,58 @@
     // Pulses of the last peaks end well within the drain; the counters are then settled
     for (int i = 0; i < 8; i++) expected_counts[i] = vector_count[i][31:0];
     check_counters(expected_counts, name);
+    check_stages_idle(writes, name);
     run_complete = 1;
+  endtask
+
+  // Every stage ends with no queued pulse and no posted write, and its configuration in force.
+  // Once disabled, it reads its table and takes a posted write at once, since its allocators are idle.
+  task automatic check_stages_idle(input int writes, input string what);
+    logic [31:0] setting[0:3][0:3];
+    logic [31:0] field_mask[0:3];
+    logic [15:0] last_tap[0:3];
+    logic [31:0] last_word[0:3];
+    bit          has_tap[0:3];
+    logic [7:0]  hop;
+    logic [15:0] addr;
+    logic [31:0] new_thresh;
+    field_mask = '{32'h1, 32'hffff, 32'h7, 32'hff};
+    for (int k = 0; k < 4; k++) begin
+      setting[k] = '{32'h0, 32'd32767, 32'd4, 32'd255};
+      has_tap[k] = 0;
+    end
+    for (int i = 0; i < writes; i++) begin
+      hop = vector_cfg[i][55:48];
+      addr = vector_cfg[i][47:32];
+      if (hop < 1 || hop > 4) continue;
+      if (addr < 16'h0004) begin
+        setting[hop-1][addr] = vector_cfg[i][31:0] & field_mask[addr];
+      end else if (addr >= REG_TABLE) begin
+        has_tap[hop-1] = 1;
+        last_tap[hop-1] = addr;
+        last_word[hop-1] = vector_cfg[i][31:0];
+      end
+    end
+
+    // Settled state, read while each stage still runs as configured
+    checks_clear();
+    for (int k = 0; k < 4; k++) begin
+      for (int r = 0; r < 4; r++) check_read(8'(k + 1), 16'(r), setting[k][r]);
+    end
+    run_checks({what, ": stages at the end"});
+
+    // Disabled and idle: table read, and a posted THRESH write that lands before the next read
+    for (int k = 0; k < 4; k++) begin
+      hop = 8'(k + 1);
+      new_thresh = (setting[k][1] == 32'd32767) ? 32'd32766 : setting[k][1] + 32'd1;
+      check_write(hop, REG_CTRL, 32'h0, ST_DONE);
+      check_read(hop, REG_CTRL, 32'h0);
+      if (has_tap[k]) check_read(hop, last_tap[k], last_word[k]);
+      check_write(hop, REG_THRESH, new_thresh, ST_DONE);
+      check_read(hop, REG_THRESH, new_thresh);
+      check_read(hop, REG_CTRL, 32'h0);
+    end
+    run_checks({what, ": stages disabled at the end"});
   endtask
 
   // Cancellation pulses for the spec's worked case
