@@ -5,6 +5,8 @@ import argparse
 import os
 import sys
 
+# Keep the source tree free of bytecode caches
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
 
