@@ -182,12 +182,18 @@ module cfr_top_tb;
     ring_rst_n = value;
   endtask
 
+  // The first live edge is the fourth with the pin high, or the first in scan mode, where the
+  // resets come straight from the pins
+  function automatic int first_live_edge();
+    return scan_mode ? 1 : 4;
+  endfunction
+
   task automatic wait_clk_live();
-    while (clk_live_edges < 4) wait_clk(1);
+    while (clk_live_edges < first_live_edge()) wait_clk(1);
   endtask
 
   task automatic wait_ring_live();
-    while (ring_live_edges < 4) wait_ring(1);
+    while (ring_live_edges < first_live_edge()) wait_ring(1);
   endtask
 
   // Pulse rst_n low for a length in ns, starting now
@@ -324,7 +330,7 @@ module cfr_top_tb;
     end else begin
       clk_live_edges = 0;
     end
-    if (clk_live_edges >= 4) begin
+    if (clk_live_edges >= first_live_edge()) begin
       expect_memory[(clk_cycle + CHAIN_LATENCY - 1) % EXPECT_DEPTH] = pending_expect;
       obs_model[3] = obs_model[2];
       obs_model[2] = obs_model[1];

@@ -670,11 +670,79 @@
     end
     note("ring framing checked");
 
+    reads_change_nothing();
+
     // Counters after the peaks of stage 0
     for (int i = 0; i < 8; i++) counts[i] = 32'h0;
     counts[0] = 32'd3;
     check_counters(counts, "regs");
     run_complete = 1;
+  endtask
+
+  // Reads with data bytes of all ones and of zero, to every writable register of the top and the
+  // stages, change no register and no output. CLIP_T is lowered first, so that a clipper switched
+  // on by a read would show at smp_out_*, and the snapshot still holds zero while stage 0 has
+  // counted peaks since, so that a snapshot taken by a read would show too.
+  task automatic reads_change_nothing();
+    logic [15:0] top_addr[0:3];
+    logic [15:0] stage_addr[0:4];
+    logic [31:0] top_value[0:3];
+    logic [31:0] stage_value[0:3][0:4];
+    logic [31:0] pattern[0:1];
+    logic [31:0] snapshot_value;
+    top_addr = '{REG_CLIP_CTRL, REG_GAIN, REG_CLIP_T, REG_SNAPSHOT};
+    stage_addr = '{REG_CTRL, REG_THRESH, REG_WINDOW, REG_HALFLEN, REG_TABLE + 16'd255};
+    pattern = '{32'hffff_ffff, 32'h0000_0000};
+
+    write_reg(0, REG_CLIP_T, 32'd3000, "CLIP_T lowered for the reads");
+    set_gain(16'h3000);
+    background_valid_pct = 90;
+
+    // Values before the reads
+    batch_clear();
+    batch_defaults();
+    for (int r = 0; r < 4; r++) void'(batch_add(0, OP_READ, top_addr[r], 32'h0));
+    for (int k = 0; k < 4; k++) begin
+      for (int r = 0; r < 5; r++) void'(batch_add(8'(k + 1), OP_READ, stage_addr[r], 32'h0));
+    end
+    void'(batch_add(0, OP_READ, REG_PEAK_COUNT, 32'h0));
+    ring_run_batch("registers before the reads");
+    foreach (batch_reply[i]) begin
+      if (batch_reply[i].status != ST_DONE) fail($sformatf("reads: %s answered status %0h", packet_text(batch_request[i]),
+                                                           batch_reply[i].status));
+    end
+    for (int r = 0; r < 4; r++) top_value[r] = batch_reply[r].data;
+    for (int k = 0; k < 4; k++) begin
+      for (int r = 0; r < 5; r++) stage_value[k][r] = batch_reply[4 + 5 * k + r].data;
+    end
+    snapshot_value = batch_reply[24].data;
+    if (top_value[0] != 32'h0 || snapshot_value != 32'h0) begin
+      fail($sformatf("reads: expected the clipper off and a zero snapshot, found CLIP_CTRL %08h and PEAK_COUNT %08h",
+                     top_value[0], snapshot_value));
+    end
+
+    // Reads with data bytes
+    checks_clear();
+    for (int p = 0; p < 2; p++) begin
+      for (int r = 0; r < 4; r++) check_add(0, OP_READ, top_addr[r], pattern[p], ST_DONE, top_value[r]);
+      for (int k = 0; k < 4; k++) begin
+        for (int r = 0; r < 5; r++) check_add(8'(k + 1), OP_READ, stage_addr[r], pattern[p], ST_DONE, stage_value[k][r]);
+      end
+    end
+    run_checks("reads with data bytes of all ones and of zero");
+
+    // Everything as before
+    checks_clear();
+    for (int r = 0; r < 4; r++) check_read(0, top_addr[r], top_value[r]);
+    for (int k = 0; k < 4; k++) begin
+      for (int r = 0; r < 5; r++) check_read(8'(k + 1), stage_addr[r], stage_value[k][r]);
+    end
+    check_read(0, REG_PEAK_COUNT, snapshot_value);
+    run_checks("registers after the reads");
+
+    write_reg(0, REG_CLIP_T, 32'd32767, "CLIP_T restored");
+    background_valid_pct = 0;
+    drain_chain();
   endtask
 
   // Queued pulses finish when their stage is disabled, and a posted C write waits for them
@@ -765,6 +833,26 @@
     push_slot(background_slot(), EMPTY_SLOT);
     push_slot(dropped, EMPTY_SLOT);
     push_passthrough(taken);
+    watch_value[0] = dropped;
+    watch_value[1] = passthrough(taken);
+    watch_count[0] = 0;
+    watch_count[1] = 0;
+    watch_cycle[1] = -1;
+    wait_clk_live();
+  endtask
+
+  // The same in scan mode, where rst_n comes straight from the pin: the slot captured at the last
+  // edge in reset is dropped, the one at the first edge after the release is taken
+  task automatic reset_scan_with_markers(input int cycles, input logic [32:0] dropped, input logic [32:0] taken);
+    wait_queue_empty();
+    wait_clk(1);
+    set_rst_n(1'b0);
+    #((cycles - 2) * clk_period_ns);
+    push_slot(dropped, EMPTY_SLOT);
+    #(clk_period_ns);
+    push_passthrough(taken);
+    #(clk_period_ns);
+    rst_n = 1'b1;
     watch_value[0] = dropped;
     watch_value[1] = passthrough(taken);
     watch_count[0] = 0;
@@ -872,6 +960,16 @@
     set_gain(16'h3000);
     expect_read(0, REG_GAIN, 32'h3000, "GAIN after the short resets");
     drain_chain();
+
+    // rst_n at its minimum length in scan mode, where it bypasses the synchroniser
+    scan_mode = 1'b1;
+    wait_clk(int'($urandom_range(20, 300)));
+    note("rst_n low for 4 cycles in scan mode");
+    reset_scan_with_markers(4, {1'b1, 16'h0e0e, 16'h0909}, {1'b1, 16'h0f0f, 16'h0a0a});
+    expect_read(0, REG_GAIN, 32'h4000, "GAIN after the reset in scan mode");
+    drain_chain();
+    check_markers("4-cycle reset in scan mode");
+    scan_mode = 1'b0;
     check_counters(counts, "end");
     run_complete = 1;
   endtask
@@ -886,6 +984,18 @@
     ring_rst_n = 1'b1;
     push_idle(first_edge - 2);
     push_packet(packet, 0);
+  endtask
+
+  // The same in scan mode, where ring_rst_n comes straight from the pin. The first byte is captured
+  // at the last edge in reset (0) or at the first edge after the release (1).
+  task automatic ring_reset_scan_then_packet(input int cycles, input int first_edge, input packet_t packet);
+    while (ring_tx_queue.size() > 0) wait_ring(1);
+    wait_ring(1);
+    set_ring_rst_n(1'b0);
+    #((cycles - 2 + first_edge) * ring_period_ns);
+    push_packet(packet, 0);
+    #((2 - first_edge) * ring_period_ns);
+    ring_rst_n = 1'b1;
   endtask
 
   task automatic run_reset_ring();
@@ -971,6 +1081,23 @@
     collect_replies(400, replies);
     if (replies.size() != 1 || replies[0].status != ST_DONE) fail("stage write begun at the 4th edge not done");
     expect_read(3, REG_THRESH, 32'd7777, "THRESH after a packet at the 4th edge");
+
+    // In scan mode the first edge after the release is live, and the last edge in reset is not
+    scan_mode = 1'b1;
+    note("packet begun at the last ring_clk edge of a 4-cycle ring reset in scan mode");
+    ring_reset_scan_then_packet(4, 0, make_packet(0, OP_WRITE, REG_CLIP_T, 32'd3333));
+    collect_replies(400, replies);
+    if (replies.size() != 0) fail($sformatf("packet begun in the ring reset in scan mode came back as %s",
+                                            packet_text(replies[0])));
+    expect_read(0, REG_CLIP_T, 32'd2222, "CLIP_T after a packet begun in the reset in scan mode");
+    note("packet begun at the 1st ring_clk edge after a 4-cycle ring reset in scan mode");
+    ring_reset_scan_then_packet(4, 1, make_packet(0, OP_WRITE, REG_CLIP_T, 32'd4444));
+    collect_replies(400, replies);
+    if (replies.size() != 1 || replies[0].status != ST_DONE || replies[0].addr != REG_CLIP_T) begin
+      fail($sformatf("packet begun at the 1st ring_clk edge after the reset in scan mode: %0d replies", replies.size()));
+    end
+    expect_read(0, REG_CLIP_T, 32'd4444, "CLIP_T after a packet at the 1st edge in scan mode");
+    scan_mode = 1'b0;
     expect_read(0, REG_GAIN, 32'h3000, "GAIN at the end");
     drain_chain();
     run_complete = 1;
