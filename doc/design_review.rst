@@ -64,7 +64,7 @@ from the first round and S1 and S2 from a second reading of the plan. The last c
      - serious
      - The reset retiming registers sat after the scan bypass, so in shift a 0 shifting through a partition's retiming register reset that partition and lost its chain data.
      - The scan_mode bypass sits after each retiming register, so in scan mode every destination's reset comes from the pin.
-     - an assertion in ``cfr_reset_sync``; the scan shift simulation with all chains toggling together (not yet run: the chains are stitched only in the placed database)
+     - an assertion in ``cfr_reset_sync``; ``make scan-shift``, which shifts all 18 chains of the placed flat top together and watches every partition reset port (``make checks-fail`` shows it failing without the bypass)
 
 The budgets found closed in the same review were the SRAM read setup (+0.64 ns at slow without an early clock), the
 1,145-cycle chain and the two-cycle hops, the observation bus at 4.4 ns, the event path, the SRAM row width, pins and
