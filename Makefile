@@ -177,7 +177,7 @@ model:
 # Run the testbench on the RTL at both levels, with the lock and mutants, through signoff
 .PHONY: bench bench-mutants fourstate
 bench:
-	signoff run signoff/cfr_top.toml --only lock,design,bench --out $(CHECKS)/bench_top
+	signoff run signoff/cfr_top.toml --only lock,design,bench,coverage --out $(CHECKS)/bench_top
 	signoff run signoff/cfr_stage.toml --only lock,design,bench --out $(CHECKS)/bench_stage
 
 bench-mutants:
