@@ -64,6 +64,7 @@
       "+test=c255",
       "+test=gain_clip",
       "+test=saturation",
+      "+test=octaves",
       "+test=regs",
       "+test=posted",
       "+test=reset_clk",

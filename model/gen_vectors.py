@@ -271,10 +271,11 @@ def case_c255():
     return config, samples
 
 
-# Case: products and differences beyond full scale in stage 2
-# Taps of full magnitude and errors close to full scale drive each allocator's
-# product past +-32,767, and two overlapping pulses drive the canceller's
-# difference past it too. The other stages are disabled and pass the samples on.
+# Case: products and differences beyond full scale, and errors over every octave of power
+# Stage 0 sees full-scale corners, whose errors are close to full scale, and isolated peaks in
+# every octave of P above T^2 = 9. Its taps of full magnitude drive the products and the
+# canceller's difference past +-32,767, and the later stages, at the same threshold, take
+# their peaks from what stage 0 leaves.
 def extreme_table(rng, halflen):
     levels = (32767, -32767, -32768, 30000, -30000)
     table = [None] * model.TAPS
@@ -284,23 +285,34 @@ def extreme_table(rng, halflen):
     return table
 
 
+def point_with_magnitude(rng, magnitude):
+    # Keep both parts within full scale, which needs an angle near 45 degrees above 32,767
+    low = math.acos(min(1.0, model.FULL_SCALE / magnitude))
+    angle = rng.uniform(low, math.pi / 2 - low) + rng.randrange(4) * math.pi / 2
+    return polar(magnitude, angle)
+
+
 def case_saturation():
     rng = random.Random(1006)
-    count = 1800
-    samples = background(rng, count, 600)
     corners = [(1, 32767, 32767), (1, -32767, 32767), (1, -32767, -32767), (1, 32767, -32767)]
+    magnitudes = []
+    for shift in range(15):
+        low = math.sqrt(max(10, 1 << (30 - 2 * shift)))
+        high = min(46340, math.sqrt((1 << (32 - 2 * shift)) - 1))
+        magnitudes += [rng.uniform(low, high) for _ in range(2)]
+
+    count = 120 + 8 * 140 + 60 * len(magnitudes) + 400
+    samples = background(rng, count, 2)
     position = 120
     for k in range(8):
         samples[position] = corners[k % 4]
         samples[position + 20] = corners[(k + 1) % 4]
         position += 140
-    for _ in range(4):
-        samples[position] = (1, rng.choice((1, -1)) * rng.randint(28000, 32767),
-                             rng.choice((1, -1)) * rng.randint(28000, 32767))
+    for magnitude in magnitudes:
+        samples[position] = point_with_magnitude(rng, magnitude)
         position += 60
 
-    stages = [disabled_stage(), disabled_stage(), stage(True, 1000, 1, 51, extreme_table(rng, 51)),
-              disabled_stage()]
+    stages = [stage(True, 3, 1, 51, extreme_table(rng, 51)) for _ in range(4)]
     config = model.ChainConfig(stages, gain=model.UNITY_GAIN)
     return config, samples
 
@@ -342,6 +354,26 @@ def case_gain_clip():
     return config, samples
 
 
+# Case: the clipper at Tc = 1 over every octave of power
+# Every valid slot above P = 1 is clipped, so the error former's normaliser meets each
+# shift from 0 to 15 with the error in use.
+def case_octaves():
+    rng = random.Random(1007)
+    samples = [(1, 0, 0), (1, 1, 0), (1, 0, -1), (1, 1, 1), (1, -1, 1), (1, 2, 0), (1, 1, -2)]
+    for shift in range(16):
+        low = math.sqrt(max(2, 1 << max(0, 30 - 2 * shift)))
+        high = min(46340, math.sqrt((1 << (32 - 2 * shift)) - 1))
+        for _ in range(12):
+            samples.append(point_with_magnitude(rng, rng.uniform(low, high)))
+            if rng.random() < 0.1:
+                samples.append(empty_with_garbage(rng))
+    samples += [(1, 32767, 32767), (1, -32767, 32767), (1, 32767, 0), (1, 0, -32767)]
+
+    stages = [disabled_stage() for _ in range(4)]
+    config = model.ChainConfig(stages, gain=model.UNITY_GAIN, clip_enable=True, clip_threshold=1)
+    return config, samples
+
+
 def inputs_with_power(gain, target, wanted=3):
     # Find inputs whose power after the gain is exactly the target
     def invert(value):
@@ -374,6 +406,7 @@ CASES = {
     "c255": case_c255,
     "gain_clip": case_gain_clip,
     "saturation": case_saturation,
+    "octaves": case_octaves,
 }
 
 

@@ -940,7 +940,8 @@ module cfr_top_tb;
     void'($value$plusargs("cases=%s", cases_dir));
     note($sformatf("clk period %0.3f ns, ring_clk period %0.3f ns", clk_period_ns, ring_period_ns));
     case (test_name)
-      "workload", "thresholds", "c51", "c255", "gain_clip", "saturation": run_vectors(test_name, test_name == "workload");
+      "workload", "thresholds", "c51", "c255", "gain_clip", "saturation", "octaves":
+        run_vectors(test_name, test_name == "workload");
       "regs":       run_regs();
       "posted":     run_posted();
       "reset_clk":  run_reset_clk();

@@ -1103,6 +1103,75 @@
     run_complete = 1;
   endtask
 
+  // rst_n at its minimum length in every cycle of one write's trip to a node and back: CLIP_T at
+  // the top, a table tap in a stage. The write comes back done or refused, a refused one has no
+  // effect, and a done one may be undone by the reset (the top) or lost while posted (a stage).
+  task automatic reset_during_write(input logic [7:0] hop);
+    packet_t     replies[$];
+    packet_t     packet;
+    logic [15:0] addr;
+    logic [31:0] earlier;
+    logic [31:0] after_reset;
+    logic [31:0] value;
+    logic [31:0] new_value;
+    longint      pushed;
+    int          round_trip;
+    int          refused;
+    int          done;
+    int          landed;
+    string       what;
+    addr = (hop == 0) ? REG_CLIP_T : REG_TABLE + 16'(37 * hop);
+    refused = 0;
+    done = 0;
+    landed = 0;
+
+    // Time one undisturbed write
+    read_value(hop, addr, earlier, "before the resets");
+    new_value = (hop == 0) ? 32'd1000 : ~earlier;
+    while (ring_tx_queue.size() > 0) wait_ring(1);
+    pushed = ring_cycle;
+    push_packet(make_packet(hop, OP_WRITE, addr, new_value), 0);
+    while (ring_rx_queue.size() == 0 && ring_cycle - pushed < 2000) wait_ring(1);
+    round_trip = int'(ring_cycle - pushed);
+    ring_rx_queue.delete();
+    ring_rx_cycle.delete();
+
+    for (int offset = 0; offset <= round_trip + 3; offset++) begin
+      what = $sformatf("rst_n at offset %0d of a write to hop %0d", offset, hop);
+      read_value(hop, addr, earlier, what);
+      new_value = (hop == 0) ? 32'(1001 + offset) : ~earlier;
+      after_reset = (hop == 0) ? 32'd32767 : earlier;
+      while (ring_tx_queue.size() > 0) wait_ring(1);
+      packet = make_packet(hop, OP_WRITE, addr, new_value);
+      push_packet(packet, 0);
+      wait_ring(offset);
+      pulse_rst_n(4 * clk_period_ns);
+      wait_clk_live();
+
+      // Wait for the answer, then a little longer for anything unexpected
+      pushed = ring_cycle;
+      while (ring_rx_queue.size() == 0 && ring_cycle - pushed < 3 * round_trip + 40) wait_ring(1);
+      collect_replies(20, replies);
+      if (replies.size() != 1 || !reply_matches(packet, replies[0])) begin
+        fail($sformatf("%s: %0d packets at ring_out, expected its answer alone", what, replies.size()));
+        continue;
+      end
+      read_value(hop, addr, value, what);
+      if (replies[0].status == ST_REFUSED) begin
+        refused++;
+        if (value != after_reset) fail($sformatf("%s: refused write left %08h", what, value));
+      end else if (replies[0].status == ST_DONE) begin
+        done++;
+        if (value != after_reset && value != new_value) fail($sformatf("%s: done write left %08h", what, value));
+      end else begin
+        fail($sformatf("%s: answered status %0h", what, replies[0].status));
+      end
+      if (value == new_value) landed++;
+    end
+    note($sformatf("rst_n during a write to hop %0d, round trip %0d ring_clk cycles: %0d refused, %0d done, %0d landed",
+                   hop, round_trip, refused, done, landed));
+  endtask
+
   // Both resets at their minimum lengths, alone and together, landing in every cycle of a
   // table write's trip through stage 0's node and its crossing into the clk domain
   task automatic run_reset_both();
@@ -1245,6 +1314,12 @@
       note($sformatf("%s: %0d lost, %0d refused, %0d done, %0d other; the write landed %0d times",
                      variant_name[variant], outcomes[variant][0], outcomes[variant][1], outcomes[variant][2],
                      outcomes[variant][3], landed[variant]));
+    end
+
+    // rst_n alone during a write to every other node, so that each node's clk side also meets a
+    // request that is still high when its reset ends
+    for (int node = 0; node < 5; node++) begin
+      if (node != 1) reset_during_write(8'(node));
     end
 
     // Afterwards the design works as after any reset
