@@ -37,13 +37,38 @@ ORFS_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-# Stages in order. Each saves build/flow/NAME/STAGE.odb, so make restarts from the first whose inputs changed.
-STAGES := 1_floorplan 2_macros 3_pins 4_tapcells 5_scan_replace 6_pdn 7_global_place 8_scan_stitch 9_detail_place
+# Stages in order. Each saves build/flow/NAME/STAGE.odb and depends on build/flow/NAME/sums/STAGE.sum, the checksums
+# of its inputs, which is rewritten only when one of them changes in content. make therefore restarts from the first
+# stage whose inputs changed, and a new date alone (a checkout, a stage that wrote the same database) redoes nothing.
+STAGES := 1_floorplan 2_macros 3_pins 4_tapcells 5_scan_replace 6_pdn 7_global_place 8_scan_stitch 9_detail_place \
+          10_cts 11_global_route 12_detail_route 13_fill
 STAGE_SCRIPTS := flow/scripts/load.tcl flow/scripts/tracks.tcl
+
+# Rewrite a checksum file only when its inputs or settings changed. The recipe runs under make -n and -t too, so
+# that 'make -t flow' after a checkout marks the built stages current without rebuilding them.
+.PHONY: FORCE
+$(FLOW)/%.sum: FORCE
+	+@mkdir -p $(@D); md5sum $(filter-out FORCE,$^) > $@.new; echo "settings: $(SUM_SETTINGS)" >> $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== inputs changed: $@"; fi
+
+# The top reads the partition's abstract in every session
+STAGE_ABSTRACT := $(FLOW)/cfr_stage/abstract/cfr_stage.lef $(FLOW)/cfr_stage/abstract/cfr_stage_slow.lib \
+                  $(FLOW)/cfr_stage/abstract/cfr_stage_fast.lib $(FLOW)/cfr_stage/abstract/cfr_stage_typ.lib
+ABSTRACT_cfr_top := $(STAGE_ABSTRACT)
+
+# One stage: level, database, script, inputs, environment
+define stage_rule
+$(FLOW)/$(1)/sums/$(2).sum: $(4) $(STAGE_SCRIPTS) $(ABSTRACT_$(1))
+$(FLOW)/$(1)/sums/$(2).sum: SUM_SETTINGS = $(5)
+$(FLOW)/$(1)/$(2).odb: $(FLOW)/$(1)/sums/$(2).sum
+	$$(call run_stage,$(1),$(3),$(5))
+endef
 
 define LEVEL
 # Synthesis through ORFS
-$(FLOW)/$(1)/synth.v: $$(RTL_$(1)) flow/synth.mk flow/$(1)/config.mk sdc/$(1).sdc
+$(FLOW)/$(1)/sums/synth.sum: $$(RTL_$(1)) flow/synth.mk flow/$(1)/config.mk sdc/$(1).sdc
+$(FLOW)/$(1)/sums/synth.sum: SUM_SETTINGS = $(ORFS_DONT_USE)
+$(FLOW)/$(1)/synth.v: $(FLOW)/$(1)/sums/synth.sum
 	@mkdir -p $(FLOW)/$(1)/logs $(FLOW)/$(1)/reports
 	rm -rf $(ORFS_RESULTS)/$(1)
 	$$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
@@ -54,37 +79,49 @@ $(FLOW)/$(1)/synth.v: $$(RTL_$(1)) flow/synth.mk flow/$(1)/config.mk sdc/$(1).sd
 	@# Drop the black box's parameters, which OpenSTA's netlist reader refuses
 	perl -0pe 's/\b(cfr_stage) #\(.*?\)\s*\)\s*(\S+) \(/$$$$1 $$$$2 (/gs' $(ORFS_RESULTS)/$(1)/base/1_2_yosys.v > $$@
 
-$(FLOW)/$(1)/1_floorplan.odb: $(FLOW)/$(1)/synth.v flow/scripts/floorplan.tcl flow/$(1)/outline.tcl \
-                              flow/$(1)/settings.tcl sdc/$(1).sdc $(STAGE_SCRIPTS) $(2)
-	$$(call run_stage,$(1),floorplan,NETLIST=$(PROJECT_DIR)/$(FLOW)/$(1)/synth.v)
+$(call stage_rule,$(1),1_floorplan,floorplan,$(FLOW)/$(1)/synth.v flow/scripts/floorplan.tcl flow/$(1)/outline.tcl \
+  flow/$(1)/settings.tcl sdc/$(1).sdc,NETLIST=$(PROJECT_DIR)/$(FLOW)/$(1)/synth.v)
+$(call stage_rule,$(1),2_macros,macros,$(FLOW)/$(1)/1_floorplan.odb flow/scripts/macros.tcl flow/$(1)/macros.tcl \
+  flow/$(1)/settings.tcl)
+$(call stage_rule,$(1),3_pins,pins,$(FLOW)/$(1)/2_macros.odb flow/scripts/pins.tcl flow/$(1)/pins.tcl flow/$(1)/settings.tcl)
+$(call stage_rule,$(1),4_tapcells,tapcells,$(FLOW)/$(1)/3_pins.odb flow/scripts/tapcells.tcl flow/$(1)/settings.tcl)
+$(call stage_rule,$(1),5_scan_replace,scan_replace,$(FLOW)/$(1)/4_tapcells.odb flow/scripts/scan_replace.tcl)
+$(call stage_rule,$(1),6_pdn,pdn,$(FLOW)/$(1)/5_scan_replace.odb flow/scripts/pdn.tcl flow/$(1)/pdn.tcl flow/$(1)/settings.tcl)
+$(call stage_rule,$(1),7_global_place,global_place,$(FLOW)/$(1)/6_pdn.odb flow/scripts/global_place.tcl \
+  flow/$(1)/settings.tcl sdc/$(1).sdc)
+$(call stage_rule,$(1),8_scan_stitch,scan_stitch,$(FLOW)/$(1)/7_global_place.odb flow/scripts/scan_stitch.tcl \
+  flow/scripts/netlist.tcl flow/$(1)/settings.tcl)
+$(call stage_rule,$(1),9_detail_place,detail_place,$(FLOW)/$(1)/8_scan_stitch.odb flow/scripts/detail_place.tcl \
+  sdc/$(1).sdc)
+$(call stage_rule,$(1),10_cts,cts,$(FLOW)/$(1)/9_detail_place.odb flow/scripts/cts.tcl flow/scripts/timing.tcl \
+  flow/$(1)/settings.tcl sdc/$(1).sdc)
+$(call stage_rule,$(1),11_global_route,global_route,$(FLOW)/$(1)/10_cts.odb flow/scripts/global_route.tcl \
+  flow/scripts/timing.tcl flow/$(1)/settings.tcl sdc/$(1).sdc)
+$(call stage_rule,$(1),12_detail_route,detail_route,$(FLOW)/$(1)/11_global_route.odb flow/scripts/detail_route.tcl \
+  flow/$(1)/settings.tcl)
+$(call stage_rule,$(1),13_fill,fill,$(FLOW)/$(1)/12_detail_route.odb flow/scripts/fill.tcl flow/scripts/timing.tcl \
+  sdc/$(1).sdc)
 
-$(FLOW)/$(1)/2_macros.odb: $(FLOW)/$(1)/1_floorplan.odb flow/scripts/macros.tcl flow/$(1)/macros.tcl flow/$(1)/settings.tcl
-	$$(call run_stage,$(1),macros)
+# Final views: database, netlist, DEF, SPEF and timing reports
+$(FLOW)/$(1)/sums/final.sum: $(FLOW)/$(1)/13_fill.odb flow/scripts/final.tcl sdc/$(1).sdc $(STAGE_SCRIPTS) $(ABSTRACT_$(1))
+$(FLOW)/$(1)/final/$(1).odb $(FLOW)/$(1)/final/$(1).v $(FLOW)/$(1)/final/$(1).def $(FLOW)/$(1)/final/$(1).spef &: \
+    $(FLOW)/$(1)/sums/final.sum
+	$$(call run_stage,$(1),final)
 
-$(FLOW)/$(1)/3_pins.odb: $(FLOW)/$(1)/2_macros.odb flow/scripts/pins.tcl flow/$(1)/pins.tcl flow/$(1)/settings.tcl
-	$$(call run_stage,$(1),pins)
+# GDS, streamed from the DEF with the kit's layer map and merged with the cells' and macros' own layouts
+$(FLOW)/$(1)/sums/gds.sum: $(FLOW)/$(1)/final/$(1).def flow/scripts/stream.py $$(GDS_$(1))
+$(FLOW)/$(1)/final/$(1).gds: $(FLOW)/$(1)/sums/gds.sum
+	@echo "== $(1) gds"
+	$(PYTHON_EXE) flow/scripts/stream.py $(1) $(FLOW)/$(1)/final/$(1).def $$@ "$$(LEF_$(1))" "$$(GDS_$(1))" \
+	  > $(FLOW)/$(1)/logs/gds.log 2>&1 || { tail -20 $(FLOW)/$(1)/logs/gds.log; exit 1; }
+	@tail -1 $(FLOW)/$(1)/logs/gds.log
 
-$(FLOW)/$(1)/4_tapcells.odb: $(FLOW)/$(1)/3_pins.odb flow/scripts/tapcells.tcl flow/$(1)/settings.tcl
-	$$(call run_stage,$(1),tapcells)
-
-$(FLOW)/$(1)/5_scan_replace.odb: $(FLOW)/$(1)/4_tapcells.odb flow/scripts/scan_replace.tcl
-	$$(call run_stage,$(1),scan_replace)
-
-$(FLOW)/$(1)/6_pdn.odb: $(FLOW)/$(1)/5_scan_replace.odb flow/scripts/pdn.tcl flow/$(1)/pdn.tcl flow/$(1)/settings.tcl
-	$$(call run_stage,$(1),pdn)
-
-$(FLOW)/$(1)/7_global_place.odb: $(FLOW)/$(1)/6_pdn.odb flow/scripts/global_place.tcl flow/$(1)/settings.tcl sdc/$(1).sdc
-	$$(call run_stage,$(1),global_place)
-
-$(FLOW)/$(1)/8_scan_stitch.odb: $(FLOW)/$(1)/7_global_place.odb flow/scripts/scan_stitch.tcl flow/scripts/netlist.tcl flow/$(1)/settings.tcl
-	$$(call run_stage,$(1),scan_stitch)
-
-$(FLOW)/$(1)/9_detail_place.odb: $(FLOW)/$(1)/8_scan_stitch.odb flow/scripts/detail_place.tcl sdc/$(1).sdc
-	$$(call run_stage,$(1),detail_place)
-
-.PHONY: $(1)-synth $(1)-place $(1)-clean
+.PHONY: $(1)-synth $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-clean
 $(1)-synth: $(FLOW)/$(1)/synth.v
 $(1)-place: $(FLOW)/$(1)/9_detail_place.odb
+$(1)-cts: $(FLOW)/$(1)/10_cts.odb
+$(1)-route: $(FLOW)/$(1)/12_detail_route.odb
+$(1)-final: $(FLOW)/$(1)/final/$(1).odb $(FLOW)/$(1)/final/$(1).gds
 $(1)-clean:
 	rm -rf $(FLOW)/$(1) $(ORFS_RESULTS)/$(1)
 endef
@@ -101,28 +138,45 @@ define run_stage
 	@grep -E '^(Outline|Saved|[a-z_]+:) ' $(FLOW)/$(1)/logs/$(2).log || true
 endef
 
-# The top is placed with the partition's abstract
-STAGE_ABSTRACT := $(FLOW)/cfr_stage/abstract/cfr_stage.lef $(FLOW)/cfr_stage/abstract/cfr_stage_slow.lib \
-                  $(FLOW)/cfr_stage/abstract/cfr_stage_fast.lib $(FLOW)/cfr_stage/abstract/cfr_stage_typ.lib
+# Physical views that the GDS stream reads, and the layouts it merges
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+LEF_cfr_stage := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                 $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(master).lef)
+LEF_cfr_top := $(LEF_cfr_stage) $(FLOW)/cfr_stage/abstract/cfr_stage.lef
+GDS_cfr_stage := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                 $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(master).gds)
+GDS_cfr_top := $(GDS_cfr_stage) $(FLOW)/cfr_stage/final/cfr_stage.gds
 
-$(eval $(call LEVEL,cfr_stage,))
-$(eval $(call LEVEL,cfr_top,$(STAGE_ABSTRACT)))
+$(eval $(call LEVEL,cfr_stage))
+$(eval $(call LEVEL,cfr_top))
 
-# Partition abstract, with one corner loaded in each Liberty session
-$(FLOW)/cfr_stage/abstract/cfr_stage.lef: $(FLOW)/cfr_stage/9_detail_place.odb flow/scripts/abstract.tcl
+# Partition abstract from its final database: the LEF, and one Liberty view a corner, each written in a session
+# with only that corner loaded
+$(FLOW)/cfr_stage/sums/abstract_lef.sum: $(FLOW)/cfr_stage/final/cfr_stage.odb flow/scripts/abstract.tcl $(STAGE_SCRIPTS)
+$(FLOW)/cfr_stage/abstract/cfr_stage.lef: $(FLOW)/cfr_stage/sums/abstract_lef.sum
 	$(call run_stage,cfr_stage,abstract,VIEW=lef)
-$(FLOW)/cfr_stage/abstract/cfr_stage_%.lib: $(FLOW)/cfr_stage/9_detail_place.odb flow/scripts/abstract.tcl sdc/cfr_stage.sdc
+VIEW_CORNERS := slow fast typ
+$(foreach corner,$(VIEW_CORNERS),$(eval $(FLOW)/cfr_stage/sums/abstract_$(corner).sum: $(FLOW)/cfr_stage/final/cfr_stage.odb \
+  $(FLOW)/cfr_stage/final/cfr_stage.spef flow/scripts/abstract.tcl sdc/cfr_stage.sdc $(STAGE_SCRIPTS)))
+$(FLOW)/cfr_stage/abstract/cfr_stage_%.lib: $(FLOW)/cfr_stage/sums/abstract_%.sum
 	$(call run_stage,cfr_stage,abstract,VIEW=$*)
 
-# Layout pictures of the placed levels for the run records
+# Layout pictures of the placed and the routed levels for the run records
 runs/%_placed.png: $(FLOW)/%/9_detail_place.odb scripts/flow/layout_boxes.tcl scripts/flow/layout_png.py
 	PICTURE_DB=$< PICTURE_BOXES=$(FLOW)/$*/reports/layout_boxes.txt $(OPENROAD) scripts/flow/layout_boxes.tcl | tail -1
 	klayout -zz -r scripts/flow/layout_png.py -rd boxes_file=$(FLOW)/$*/reports/layout_boxes.txt -rd png_file=$@ -rd pic_width=$(if $(filter cfr_top,$*),2000,1200)
+$(foreach level,cfr_stage cfr_top,$(eval runs/$(level)_routed.png: $(FLOW)/$(level)/final/$(level).odb))
+runs/%_routed.png: scripts/flow/layout_boxes.tcl scripts/flow/layout_png.py
+	PICTURE_DB=$(FLOW)/$*/final/$*.odb PICTURE_BOXES=$(FLOW)/$*/reports/layout_boxes_routed.txt $(OPENROAD) scripts/flow/layout_boxes.tcl | tail -1
+	klayout -zz -r scripts/flow/layout_png.py -rd boxes_file=$(FLOW)/$*/reports/layout_boxes_routed.txt -rd png_file=$@ -rd pic_width=$(if $(filter cfr_top,$*),2000,1200)
 
-.PHONY: flow abstract pictures
-pictures: runs/cfr_stage_placed.png runs/cfr_top_placed.png
+.PHONY: flow place abstract pictures
+pictures: runs/cfr_stage_routed.png runs/cfr_top_routed.png
 
-flow: cfr_stage-place cfr_top-place
+place: cfr_stage-place cfr_top-place
+flow: cfr_stage-final cfr_top-final
 abstract: $(STAGE_ABSTRACT)
 
 # =============================================================================

@@ -2,7 +2,8 @@
 
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
-if {$mode ni {func shift}} { error "cfr_stage.sdc: unknown mode $mode" }
+# The flow times a third mode, flow: func with the test pins left free, so that repair sees the shift paths too
+if {$mode ni {func shift flow}} { error "cfr_stage.sdc: unknown mode $mode" }
 
 # Stop on a query that matches nothing, which would otherwise widen an exception to every path
 proc must_match {what objects} {
@@ -11,7 +12,7 @@ proc must_match {what objects} {
 }
 
 # Clocks
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
   create_clock -name clk -period 8.138 [get_ports clk]
   create_clock -name ring_clk -period 20.0 [get_ports ring_clk]
 } else {
@@ -31,8 +32,16 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Hold the test pins at the mode's values: low in func, high in shift
-set test_level [expr {$mode eq "func" ? 0 : 1}]
-set_case_analysis $test_level [get_ports {scan_en scan_mode}]
+if {$mode ne "flow"} {
+  set test_level [expr {$mode eq "func" ? 0 : 1}]
+  set_case_analysis $test_level [get_ports {scan_en scan_mode}]
+}
+
+# In the flow's mode the test pins are static, as each holds its value through a mode in silicon. Timing them free
+# would only add hold buffers to the scan enable's fanout and chase paths into ring_clk that no mode has.
+if {$mode eq "flow"} {
+  set_false_path -from [get_ports {scan_en scan_mode}]
+}
 
 # Drivers and loads. The abstract views are written without drivers, which write_timing_model counts into every arc.
 if {![info exists ::abstract_view]} {
@@ -63,26 +72,26 @@ if {$mode eq "shift"} {
 }
 
 # Func budgets: sample interface to the hop stations
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
   set_input_delay {*}$at_clk -max 4.0 [get_ports smp_in_*]
   set_output_delay {*}$at_clk -max 4.0 [get_ports smp_out_*]
 }
 
 # Func budgets: observation bus feedthrough
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
   set_input_delay {*}$at_clk -max 5.0 [get_ports obs_in*]
   set_output_delay {*}$at_clk -max 5.0 [get_ports obs_out*]
 }
 
 # Func budgets: events, reset and test ports on clk
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
   set_output_delay {*}$at_clk -max 4.0 [get_ports {evt_* scan_out[0] scan_out[1] scan_out[2]}]
   set_input_delay {*}$at_clk -max 3.0 [get_ports rst_n]
   set_input_delay {*}$at_clk -max 4.0 [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2]}]
 }
 
 # Func budgets: register ring, node to node, where the two budgets share the period
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
   set_input_delay {*}$at_ring -max 10.0 [get_ports {ring_in_* scan_in[3]}]
   set_output_delay {*}$at_ring -max 10.0 $ring_outputs
   set_input_delay {*}$at_ring -max 8.0 [get_ports ring_rst_n]

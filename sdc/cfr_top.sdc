@@ -2,7 +2,8 @@
 
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
-if {$mode ni {func shift}} { error "cfr_top.sdc: unknown mode $mode" }
+# The flow times a third mode, flow: func with the test pins left free, so that repair sees the shift paths too
+if {$mode ni {func shift flow}} { error "cfr_top.sdc: unknown mode $mode" }
 
 # Stop on a query that matches nothing, which would otherwise widen an exception to every path
 proc must_match {what objects} {
@@ -11,7 +12,7 @@ proc must_match {what objects} {
 }
 
 # Clocks
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
   create_clock -name clk -period 8.138 [get_ports clk]
   create_clock -name ring_clk -period 20.0 [get_ports ring_clk]
 } else {
@@ -31,8 +32,16 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Hold the test pins at the mode's values: low in func, high in shift
-set test_level [expr {$mode eq "func" ? 0 : 1}]
-set_case_analysis $test_level [get_ports {scan_en scan_mode}]
+if {$mode ne "flow"} {
+  set test_level [expr {$mode eq "func" ? 0 : 1}]
+  set_case_analysis $test_level [get_ports {scan_en scan_mode}]
+}
+
+# In the flow's mode the test pins are static, as each holds its value through a mode in silicon. Timing them free
+# would only add hold buffers to the scan enable's fanout and chase paths into ring_clk that no mode has.
+if {$mode eq "flow"} {
+  set_false_path -from [get_ports {scan_en scan_mode}]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -79,19 +88,19 @@ if {$mode eq "shift"} {
 }
 
 # Func budgets: sample stream from the upconverter and to the predistorter
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
   set_input_delay {*}$at_clk -max 3.3 [get_ports smp_in_*]
   set_output_delay {*}$at_clk -max 3.7 [get_ports smp_out_*]
 }
 
 # Func budgets: observation bus, whose far ends lie across the die
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
   set_input_delay {*}$at_clk -max 4.4 [get_ports obs_in*]
   set_output_delay {*}$at_clk -max 4.4 [get_ports obs_out*]
 }
 
 # Func budgets: register ring and the test ports
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
   set_input_delay {*}$at_ring -max 10.0 [get_ports ring_in_*]
   set_output_delay {*}$at_ring -max 10.0 [get_ports ring_out_*]
   set_input_delay {*}$at_clk -max 4.4 [get_ports [concat scan_en scan_mode $clk_scan_in]]
@@ -102,7 +111,7 @@ if {$mode eq "func"} {
 
 # Asynchronous resets in func: each pin clears its synchroniser and retiming registers at once and is released
 # through the synchroniser, so its delay is bounded to one period of its clock and has no hold check.
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
   set_max_delay -ignore_clock_latency 8.138 -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]
   set_max_delay -ignore_clock_latency 20.0 -from [get_ports ring_rst_n]

@@ -41,7 +41,7 @@ proc read_constraints {} {
   # Keep the platform's exclusions, less sg13g2_slgcp_1, which the RTL instantiates in cfr_clock_gate
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
-  set ::env(SIGNOFF_MODE) func
+  set ::env(SIGNOFF_MODE) flow
   read_sdc $project/sdc/$design.sdc
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 }
