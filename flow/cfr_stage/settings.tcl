@@ -32,3 +32,18 @@ set scan_first_port 0
 
 # Placement
 set place_density 0.62
+
+# Clock tree: Liberty's fanout limit of 8 binds the tree too
+set cts_cluster_size 8
+set cts_buffer_distance 100
+
+# Tap the SRAM clock pins from the tree ahead of the registers that drive them, which covers the macros' input hold
+set early_clock_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set early_clock_terms {A_CLK B_CLK}
+set early_clock_lead 0.7
+
+# Repair
+set hold_margin 0.1
+
+# Global routing capacity left to the router on each layer, lowest where the cells' pins crowd Metal2 and Metal3
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

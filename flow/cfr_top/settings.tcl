@@ -29,3 +29,17 @@ set scan_first_port 16
 
 # Placement
 set place_density 0.55
+
+# Clock tree: Liberty's fanout limit of 8 binds the tree too. The tree builder balances each partition's clock pin
+# against the insertion delay that its view gives.
+set cts_cluster_size 8
+set cts_buffer_distance 100
+set early_clock_masters {}
+set early_clock_terms {}
+set early_clock_lead 0.0
+
+# Repair
+set hold_margin 0.1
+
+# Global routing capacity left to the router on each layer, lowest where the cells' pins crowd Metal2 and Metal3
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

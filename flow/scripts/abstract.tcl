@@ -5,7 +5,7 @@
 if {$::env(VIEW) ne "lef"} { set ::env(CORNERS) $::env(VIEW) }
 source $::env(FLOW_DIR)/scripts/load.tcl
 file mkdir $build/abstract
-read_db $build/9_detail_place.odb
+read_db $build/final/$design.odb
 
 if {$::env(VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $build/abstract/$design.lef
@@ -15,8 +15,14 @@ if {$::env(VIEW) eq "lef"} {
 
 # Leave out the port drivers, which write_timing_model would count into every arc
 set ::abstract_view 1
+set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
+read_spef $build/final/$design.spef
+
+# Time the test pins too, which the flow's mode leaves out
+sta::unset_path_exceptions -from [get_ports {scan_en scan_mode}]
+
+# Keep the tree's insertion delay in the arcs, and the source latency out
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$::env(VIEW) -cell_name $design $build/abstract/${design}_$::env(VIEW).lib
 puts "Saved $build/abstract/${design}_$::env(VIEW).lib"

@@ -1,0 +1,168 @@
+# Clock tree stage
+
+source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/timing.tcl
+source $::env(FLOW_DIR)/$design/settings.tcl
+load_stage 9_detail_place
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Take the early sinks off the clock net, so that the tree builder balances the registers alone
+set early_cells {}
+foreach master $early_clock_masters {
+  foreach cell [get_cells -quiet -filter "ref_name == $master" *] { dict set early_cells [sta::sta_to_db_inst $cell] $cell }
+}
+set early_sinks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $early_clock_masters} continue
+  foreach term $early_clock_terms {
+    set iterm [$inst findITerm $term]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    dict lappend early_sinks $inst $iterm
+    $iterm disconnect
+  }
+}
+puts "Early clock sinks: [dict size $early_sinks] instances"
+
+# Build the tree. Clusters of at most 8 sinks keep the leaves within Liberty's fanout limit.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+detailed_placement
+
+# Time with the built tree from here on
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_corners cts_tree
+
+# Earliest late arrival at the slow corner over the register clock pins that feed an instance's inputs. The earliest
+# driver sets the SRAM's input hold. Tie cells have no arrival.
+proc driver_arrival {cell} {
+  global early_clock_terms
+  set data_pins {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ni $early_clock_terms} { lappend data_pins $pin }
+  }
+  set times {}
+  foreach start [get_fanin -to $data_pins -startpoints_only -flat] {
+    set time [get_property $start arrival_max_rise]
+    if {$time > -1e9 && [get_full_name [get_cells -of_objects $start]] ne [get_full_name $cell]} { lappend times $time }
+  }
+  return [tcl::mathfunc::min {*}$times]
+}
+
+# Tree nets driven by a buffer with no clock gate between them and the clock port, with room for one more load
+proc ungated_tree_nets {} {
+  global block cts_cluster_size
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$driver eq "" || $loads >= $cts_cluster_size} continue
+    set inst $driver
+    while {$inst ne "" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set upstream [[$inst findITerm A] getNet]
+      if {[llength [$upstream getBTerms]]} { lappend found $net $driver; break }
+      set inst ""
+      foreach iterm [$upstream getITerms] {
+        if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
+      }
+    }
+  }
+  return $found
+}
+
+# Feed an early instance's clock pins from a tree net through a new buffer, and return the lead that they then have
+# over the target less early_clock_lead
+proc attach_early {inst iterms tree_net index target} {
+  global block buffer_master dbu early_clock_lead
+  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+  set buffer [odb::dbInst_create $block $buffer_master early_clock_buffer_$index]
+  set early_net [odb::dbNet_create $block early_clock_$index]
+  $early_net setSigType CLOCK
+  [$buffer findITerm A] connect $tree_net
+  [$buffer findITerm X] connect $early_net
+  foreach iterm $iterms { $iterm connect $early_net }
+  $buffer setLocation [expr {$pin_x - [$buffer_master getWidth] / 2}] [expr {$pin_y - 10 * $dbu}]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set measured -1e9
+  foreach pin [get_pins -of_objects [get_nets early_clock_$index]] {
+    set measured [expr {max($measured, [get_property $pin arrival_max_rise])}]
+  }
+  return [expr {$target + $early_clock_lead - $measured}]
+}
+
+proc detach_early {iterms index} {
+  global block
+  foreach iterm $iterms { $iterm disconnect }
+  odb::dbInst_destroy [$block findInst early_clock_buffer_$index]
+  odb::dbNet_destroy [$block findNet early_clock_$index]
+}
+
+# Hang each early instance's clock pins on the tree net whose predicted arrival at the pins lies early_clock_lead
+# ahead of the instance's driving registers. The prediction is the net's arrival plus a buffer delay, corrected by
+# what each attempt measured. After four attempts the best one stays.
+set buffer_master [$db findMaster sg13g2_buf_8]
+set index 0
+set leads {}
+dict for {inst iterms} $early_sinks {
+  set target [expr {[driver_arrival [dict get $early_cells $inst]] - $early_clock_lead}]
+  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+  set offset 0.15
+  set tried {}
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set best ""
+    set best_error 1e9
+    foreach {net driver} [ungated_tree_nets] {
+      if {[dict exists $tried [$net getName]]} continue
+      lassign [$driver getLocation] x y
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      if {$distance > 600} continue
+      if {[catch {get_property [get_pins [$driver getName]/X] arrival_max_rise} arrival]} continue
+      set predicted [expr {$arrival + $offset + 0.0002 * $distance}]
+      if {abs($predicted - $target) < $best_error} {
+        set best_error [expr {abs($predicted - $target)}]
+        set best $net
+      }
+    }
+    if {$best eq ""} break
+    set lead [attach_early $inst $iterms $best $index $target]
+    puts [format "Early clock %s from %s: %.3f ns ahead of its earliest driver" [$inst getName] [$best getName] $lead]
+    dict set tried [$best getName] $lead
+    if {abs($lead - $early_clock_lead) < 0.1} break
+    detach_early $iterms $index
+    set offset [expr {$offset + $early_clock_lead - $lead}]
+  }
+  if {![dict size $tried]} { error "no ungated tree net within 600 um of [$inst getName]" }
+  if {abs($lead - $early_clock_lead) >= 0.1} {
+    set best [lindex [lsort -real -index 1 [lmap {name value} $tried { list $name [expr {abs($value - $early_clock_lead)}] }]] 0 0]
+    set lead [attach_early $inst $iterms [$block findNet $best] $index $target]
+    puts [format "Early clock %s from %s, the closest: %.3f ns ahead of its earliest driver" [$inst getName] $best $lead]
+  }
+  lappend leads [format "%s %.3f" [$inst getName] $lead]
+  incr index
+}
+if {[llength $leads]} { puts "early_clock_lead_ns: [join $leads {, }]" }
+global_connect
+detailed_placement
+estimate_parasitics -placement
+report_corners cts_attached
+
+# Repair setup and hold at both corners, then legalize
+repair_timing -setup -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_corners cts
+report_worst_paths cts
+report_clock_skew > $build/reports/cts_clock_skew.txt
+save_stage 10_cts

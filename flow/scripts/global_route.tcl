@@ -1,0 +1,81 @@
+# Global routing stage
+
+source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/timing.tcl
+source $::env(FLOW_DIR)/$design/settings.tcl
+set ::clock_tree_built 1
+load_stage 10_cts
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Put a diode beside each partition input and each gate that a partition drives. The abstract has no antenna values,
+# so neither the router's check nor repair_antennas sees the partition's side of those nets.
+set diodes 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "cfr_stage"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      set beside [list $iterm]
+    } else {
+      set beside {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} { lappend beside $load }
+      }
+    }
+    foreach target $beside {
+      lassign [$target getAvgXY] found x y
+      set diode [odb::dbInst_create $block [$db findMaster sg13g2_antennanp] partition_diode_$diodes]
+      [$diode findITerm A] connect $net
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      incr diodes
+    }
+  }
+}
+if {$diodes} {
+  global_connect
+  detailed_placement
+  puts "Partition pin diodes: $diodes"
+}
+
+# Route with the layers' capacity lowered where the cells' pins crowd them
+file delete -force {*}[glob -nocomplain $build/reports/congestion*.rpt]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+pin_access
+global_route -congestion_report_file $build/reports/congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_corners global_route_routed
+
+# Repair slew, capacitance and fanout with the routes' parasitics, then setup and hold at both corners
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -hold -hold_margin $hold_margin -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt
+
+# Repair antennas with diodes
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $build/reports/global_route_antennas.txt
+global_connect
+
+# Judge the routes: congestion left after the last incremental route, and timing with their parasitics
+set markers 0
+if {[file exists $build/reports/congestion_repair_timing.rpt]} {
+  foreach line [split [exec cat $build/reports/congestion_repair_timing.rpt] \n] {
+    if {[string match "*violation type*" $line]} { incr markers }
+  }
+}
+puts "global_route: congestion_markers $markers"
+estimate_parasitics -global_routing
+report_corners global_route
+report_worst_paths global_route
+report_electrical global_route
+save_stage 11_global_route
