@@ -14,12 +14,12 @@ macro grid over each SRAM, where it crosses the SRAMs' upright Metal4 supply pin
 
 .. table::
 
-   =================  ========================  ========================================
-   Grid               Before                    After
-   =================  ========================  ========================================
-   Metal1 rails to    Metal5                    TopMetal1, 2.2 um every 75.6 um
-   Metal5             core-wide, 30.24 um pitch  over the SRAMs only, 10.08 um pitch
-   ``pdngen``         PDN-0179                  VDD and VSS connected (PSM-0040)
-   =================  ========================  ========================================
+   =================  ==========================  ========================================
+   Grid               Before                      After
+   =================  ==========================  ========================================
+   Metal1 rails to    Metal5                      TopMetal1, 2.2 um every 75.6 um
+   Metal5             core-wide, 30.24 um pitch   over the SRAMs only, 10.08 um pitch
+   ``pdngen``         PDN-0179                    VDD and VSS connected (PSM-0040)
+   =================  ==========================  ========================================
 
 Static IR drop was not analysed.

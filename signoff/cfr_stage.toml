@@ -1,9 +1,12 @@
 include = "signoff/cfr_stage.limits.toml"
 design = "designs/cfr_stage.json"
 
+patience = 2
+
 [files]
 synth = "build/flow/cfr_stage/synth.v"
-odb = "build/flow/cfr_stage/9_detail_place.odb"
+odb = "build/flow/cfr_stage/final/cfr_stage.odb"
+gds = "build/flow/cfr_stage/final/cfr_stage.gds"
 
 [[mode]]
 name = "func"
@@ -93,3 +96,40 @@ against = "mean"
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 15
+
+# The partition has no reset bypass, so scan_mode drives nothing inside it
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the port keeps the partition's scan interface equal to the top's; only the top's reset synchronisers use scan_mode"
+
+# Scan, stitched by the flow after placement
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flip-flop for its scan twin and stitches three clk chains and one ring_clk chain after placement; function mode holds scan_en and scan_mode low"
+
+# Crossings of the ring node between ring_clk and clk
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req"]
+reason = "the ring side's four-phase request, synchronised into clk by u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ack", "u_ring_node.clk_ready"]
+reason = "the clk side's acknowledge and ready, synchronised into ring_clk by u_ack_sync and u_ready_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.slot_word"]
+reason = "operation, address and data stay still on the ring side from before the request rises until the acknowledge falls, and the clk side captures them only through the clock gate that the synchronised request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.response_code", "u_ring_node.response_data"]
+reason = "status and read data stay still on the clk side from before the acknowledge rises until the request falls, and the ring side loads them only once the synchronised acknowledge is high"
