@@ -212,7 +212,9 @@ flow-check-fails: $(FLOW)/cfr_stage/9_detail_place.odb
 	grep -E '^(FAIL|Floorplan check)' $(FLOW)/scratch/moved_macro.log
 	@echo "== checks on bad inputs failed as expected"
 
-early: $(FLOW)/cfr_stage/9_detail_place.odb $(FLOW)/cfr_top/synth.v $(STAGE_ABSTRACT)
+# The top's early run reads its synthesized netlist without the partition's views, which need the routed partition;
+# sign-off then leaves the paths through the partitions unjudged and says so
+early: $(FLOW)/cfr_stage/9_detail_place.odb $(FLOW)/cfr_top/synth.v
 	signoff run signoff/cfr_stage.toml --early $(FLOW)/cfr_stage/9_detail_place.odb
 	signoff run signoff/cfr_top.toml --early $(FLOW)/cfr_top/synth.v
 
