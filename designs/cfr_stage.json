@@ -24,7 +24,7 @@
     {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {"top": "cfr_top_tb", "instance": "dut.u_stage0",
             "files": ["rtl/cfr_reset_sync.sv", "rtl/cfr_input_gain.sv", "rtl/cfr_hop_station.sv", "rtl/cfr_clipper.sv", "rtl/cfr_top_regs.sv", "rtl/cfr_counters.sv", "rtl/cfr_top.sv", "tb/cfr_top_tb.sv"],
             "inc": ["tb"], "data": ["tests/cases"], "timescale": "1ns/1ps", "seconds": 40,

@@ -891,6 +891,10 @@ module cfr_top_tb;
   endtask
 
   task automatic start_run();
+    // Drive both resets high for a moment first, so that they fall with an edge from any start state
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #0.1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     scan_en = 1'b0;
