@@ -8,30 +8,32 @@ four hardened partitions in a row and carries the predistorter's 72-bit observat
 
 ![cfr_top placed: four partitions in a row, west and east zones, south strip](runs/cfr_top_placed.png)
 
-**Status: not signed off.** Both levels are built at full size. The partition is routed through fill with the
-flow's own timing met at both corners; the top is placed, and its clock tree and routing are in progress. No whole
-`signoff` run has finished at either level yet (see Open items).
+**Status: not signed off.** Both levels are built at full size. The partition is routed, filled and streamed to GDS,
+and its first whole `signoff` run passed slack in both modes at every corner, clocks, DRC, LVS, IR drop,
+equivalence, crossings, coverage and mutants, with four misses listed in signoff/pending. The top is placed; its clock
+tree and routing are in progress, so it has no whole run yet (see Open items).
 
 ## Targets and results
 
-The testbench figures come from `make ci` at commit e74929a (`build/ci/bench_top`), the flow figures from `make flow`
-on RTL commit 4db9650 (runs/runs.rst). Flow figures are the flow's own estimates, not sign-off's.
+The partition's figures come from its whole sign-off run (runs/stage_signoff_1.rst: flow database of RTL commit
+4db9650, configuration of commit e74929a). The testbench figures come from `make ci` at commit e74929a. The top's
+figures come from `make flow` on RTL commit 4db9650 and are the flow's own placement estimates, not sign-off's.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Main clock, setup at slow (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | 8.138 ns, slack >= 0 | partition routed: +0.501 ns; top placed (ideal clocks): +0.111 ns | flow `final` and `detail_place` stages |
-| Hold at slow and fast, 50 ps uncertainty | slack >= 0 | partition routed: +0.194 ns slow, +0.057 ns fast; top: not yet routed | flow `final` stage |
-| Ring clock | 20 ns, asynchronous | constrained and placed; slack not yet taken from a routed top | |
-| Scan shift | 40 ns | chains shift intact in simulation (no delays); shift timing not yet signed off | `make scan-shift` |
-| Port budgets (top) | sample in 3.3 ns, out 3.7 ns, observation 4.4 ns, ring 10 ns | in the SDC through `at_mean_arrival`; held by `signoff --early` | `make early` |
+| Main clock, setup at slow (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | 8.138 ns, slack >= 0 | partition +0.316 ns (signed off, extracted); top +0.111 ns (placed, ideal clocks) | runs/stage_signoff_1.rst; flow `detail_place` |
+| Hold at slow and fast, 50 ps uncertainty | slack >= 0 | partition +0.205 ns slow, +0.060 ns fast; top not yet routed | runs/stage_signoff_1.rst |
+| Scan shift, 40 ns | slack >= 0 | partition +6.48 ns setup, +0.060 ns hold; all 18 chains of the placed top shift intact in simulation | runs/stage_signoff_1.rst; `make scan-shift` |
+| Ring clock | 20 ns, asynchronous | partition met within the slack above; top not yet routed | runs/stage_signoff_1.rst |
+| Port budgets | top: sample in 3.3 ns, out 3.7 ns, observation 4.4 ns, ring 10 ns; partition: doc/spec.rst | held by sign-off's sdc check at both levels | `make early`, runs/stage_signoff_1.rst |
 | Partition starting utilisation | 52% | 51.97% (core 1,639.2 x 1,001.7 um) | runs/stage_first.rst |
 | Channels between partitions | at most 40 um | 39.84 um | runs/runs.rst |
-| Static IR drop | 3% per rail (1.5% a level) | not measured | |
-| Chain latency | at most 1,150 cycles, identical on every run | 1,145 in all twelve testbench runs (RTL) | `make bench` |
+| Static IR drop | 3% per rail, 1.5% a level | partition 0.126% (1.51 mV, ideal supplies at its pins); top not measured | runs/stage_signoff_1.rst |
+| Chain latency | at most 1,150 cycles, identical on every run | 1,145 in all twelve testbench runs (RTL); netlist not yet measured | `make bench` |
 | Each hop, port register to port register | at most 2 cycles | 2: one station a hop, traced in the placed flat netlist | `make hops` |
 | Observation bus | exactly 4 stations | 4, one register a partition (placed netlist); 4 cycles in every testbench run | `make hops`, `make bench` |
 | Throughput | one sample a cycle | 1,000 samples per kcycle (workload run) | `make bench` |
-| Size | 34,000 cells a stage, 26,000 at the top (1.5 times allowed) | 45,243 and 23,317 at synthesis, ABC buffers and ties included | `make flow` |
+| Size | 34,000 cells a stage, 26,000 at the top (1.5 times allowed) | partition 36,424 logic cells (45,240 with buffers and ties); top 23,317 with them | runs/stage_signoff_1.rst; `make flow` |
 | Testbench quality | 90% line and branch coverage; 26 of 30 and 14 of 20 mutants | 99.75% lines, 99.41% branches; 27 of 30 and 18 of 20 | `make bench`, `make bench-mutants` |
 
 ## Tools
@@ -69,11 +71,13 @@ calls it. A run takes about 20 minutes on four cores (`make ci` at commit e74929
 
 ## Open items
 
-- The top's clock tree, routing and GDS, and the whole `signoff` run of both levels (flow stages `10_cts` to
-  `13_fill` exist for both levels; the top's global route is still congested).
+- The partition's sign-off misses in signoff/pending: gate simulation from random starts, one SRAM output over its
+  capacitance limit, and the record of figures.
+- The top's clock tree, routing and GDS, and its whole `signoff` run: the top's global route was still congested in
+  the last run.
 - Flat timing with extracted parasitics across both levels (`make flat-timing`): the last run rested on placement
-  estimates for the top.
-- Static IR drop, DRC and LVS at both levels.
+  estimates for the top, and found the SRAM hold misses that the partition's clock tree has since fixed.
+- The chain and observation latencies on the netlist, which come with gate simulation.
 - The observation stations sit 19 to 487 um from each partition's west edge, not halfway across, which makes the
   observation bus the tightest of the buses (+0.521 ns in the last flat run).
 - RTL freeze is not declared.
