@@ -47,3 +47,6 @@ set hold_margin 0.1
 
 # Global routing capacity left to the router on each layer, lowest where the cells' pins crowd Metal2 and Metal3
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# Registers that capture these macros' outputs stand at the output pins
+set capture_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}

@@ -5,6 +5,27 @@ source $::env(FLOW_DIR)/$design/settings.tcl
 load_stage 8_scan_stitch
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# Move each SRAM output's capture register under its pin, below the halo, so that DOUT drives a short wire straight
+# into the register
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $capture_masters} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] { if {[$load isInputSignal]} { lappend loads $load } }
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getInst] getMaster] eq "NULL"} continue
+    set register [[lindex $loads 0] getInst]
+    lassign [$iterm getAvgXY] found x y
+    $register setLocation [expr {$x - [[$register getMaster] getWidth] / 2}] \
+      [expr {[[$inst getBBox] yMin] - round(($macro_halo + 3.78) * $dbu)}]
+    incr moved
+  }
+}
+puts "Capture registers moved to their SRAM pins: $moved"
+
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports
