@@ -92,9 +92,9 @@ $(call stage_rule,$(1),7_global_place,global_place,$(FLOW)/$(1)/6_pdn.odb flow/s
 $(call stage_rule,$(1),8_scan_stitch,scan_stitch,$(FLOW)/$(1)/7_global_place.odb flow/scripts/scan_stitch.tcl \
   flow/scripts/netlist.tcl flow/$(1)/settings.tcl)
 $(call stage_rule,$(1),9_detail_place,detail_place,$(FLOW)/$(1)/8_scan_stitch.odb flow/scripts/detail_place.tcl \
-  sdc/$(1).sdc)
-$(call stage_rule,$(1),10_cts,cts,$(FLOW)/$(1)/9_detail_place.odb flow/scripts/cts.tcl flow/scripts/timing.tcl \
   flow/$(1)/settings.tcl sdc/$(1).sdc)
+$(call stage_rule,$(1),10_cts,cts,$(FLOW)/$(1)/9_detail_place.odb flow/scripts/cts.tcl flow/scripts/timing.tcl \
+  $(wildcard flow/$(1)/trunks.tcl) flow/$(1)/settings.tcl sdc/$(1).sdc)
 $(call stage_rule,$(1),11_global_route,global_route,$(FLOW)/$(1)/10_cts.odb flow/scripts/global_route.tcl \
   flow/scripts/timing.tcl flow/$(1)/settings.tcl sdc/$(1).sdc)
 $(call stage_rule,$(1),12_detail_route,detail_route,$(FLOW)/$(1)/11_global_route.odb flow/scripts/detail_route.tcl \

@@ -43,3 +43,6 @@ set hold_margin 0.1
 
 # Global routing capacity left to the router on each layer, lowest where the cells' pins crowd Metal2 and Metal3
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# No macro output is captured at its pin at the top
+set capture_masters {}

@@ -26,14 +26,25 @@ foreach inst [$block getInsts] {
 }
 puts "Early clock sinks: [dict size $early_sinks] instances"
 
-# Build the tree. Clusters of at most 8 sinks keep the leaves within Liberty's fanout limit.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+# Build the tree, below the level's own trunks where it has them. Clusters of at most 8 sinks keep the leaves within
+# Liberty's fanout limit.
+set cts_args [list -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -distance_between_buffers $cts_buffer_distance -repair_clock_nets]
+if {[file exists $::env(FLOW_DIR)/$design/trunks.tcl]} {
+  source $::env(FLOW_DIR)/$design/trunks.tcl
+  clock_tree_synthesis -clk_nets [join $tree_nets " "] {*}$cts_args
+} else {
+  clock_tree_synthesis {*}$cts_args
+}
 detailed_placement
 
-# Time with the built tree from here on
+# Time with the built tree from here on, and balance the trunks' leaves
 set ::clock_tree_built 1
 read_constraints
+if {[info procs balance_trunks] ne ""} {
+  balance_trunks
+  detailed_placement
+}
 estimate_parasitics -placement
 report_corners cts_tree
 

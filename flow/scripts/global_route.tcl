@@ -49,15 +49,17 @@ global_route -congestion_report_file $build/reports/congestion.rpt -allow_conges
 estimate_parasitics -global_routing
 report_corners global_route_routed
 
-# Repair slew, capacitance and fanout with the routes' parasitics, then setup and hold at both corners
+# Repair slew, capacitance and fanout with the routes' parasitics, then setup and hold at both corners. A repeater
+# can land over a partition, whose nearest rows lie up to a partition's height away, so legalization may move far.
+set displacement {1000 1100}
 repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $displacement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $displacement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt
 
 # Repair antennas with diodes
