@@ -1,10 +1,12 @@
 Runs
 ====
 
-Each row is one run of the physical flow (``make flow``) that decided something. Setup slack is read at the slow
-corner (1.08 V, 125 C) in ``func`` with 5% derates and 0.25 ns of uncertainty, with ideal clocks and placement
-parasitics. Hold, global-route overflow and DRC are not measured before clock tree synthesis and routing, so those
-columns stay empty until a run reaches them. Area is the die, with the utilisation of cells and macros over the core.
+Each row is one run of the physical flow (``make flow``) or of sign-off that decided something. Setup slack (WNS,
+TNS) is read at the slow corner (1.08 V, 125 C) in ``func`` with 5% derates and 0.25 ns of uncertainty. Up to
+placement the clocks are ideal and the parasitics estimated; the clock tree and route rows use propagated clocks,
+and the final and sign-off rows extracted parasitics. Hold is the worst hold slack over both corners, in ns. Hold,
+global-route overflow and DRC stay empty until a run reaches them. Area is the die, with the utilisation of cells and
+macros over the core.
 
 .. table::
 
@@ -20,6 +22,13 @@ columns stay empty until a run reaches them. Area is the die, with the utilisati
    stage, RTL abba249            placement    +0.075    0.000     --      --        --     1659 x 1024 um, 53.1%
    top, RTL abba249              placement    -0.022    -0.022    --      --        --     7487 x 1130 um, 86.8%
    `stage_signoff_1`_            sign-off     +0.316    0.000     +0.060  0         0      1659 x 1024 um, routed
+   `stage_early_clock`_          clock tree   -6.415    -249.108  +0.001  --        --     SRAM taps 0.6 to 1.0 ns late
+   `stage_route`_                final        +0.501    0.000     +0.057  0         0      1659 x 1024 um, 56.6%
+   `stage_signoff_2`_            sign-off     +0.239    0.000     +0.062  0         0      1659 x 1024 um, 56.6%
+   `top_clock_trunks`_ (stock)   clock tree   -0.698    -64.036   -1.393  --        --     7488 x 1130 um
+   `top_clock_trunks`_ (300 um)  global rt.   -19.788   -8760.1   -12.70  1         --     7488 x 1130 um
+   `top_route`_                  final        -0.090    -0.150    +0.003  0         0      7488 x 1130 um
+   `top_route`_ (sign-off 1)     sign-off     -0.518    -3.927    +0.002  0         0      7488 x 1130 um, 87.5%
    ============================  ===========  ========  ========  ======  ========  =====  =================================
 
 .. _stage_grid: stage_grid.rst
@@ -27,10 +36,16 @@ columns stay empty until a run reaches them. Area is the die, with the utilisati
 .. _flow_supplies: flow_supplies.rst
 .. _top_scan_exit: top_scan_exit.rst
 .. _stage_signoff_1: stage_signoff_1.rst
+.. _stage_early_clock: stage_early_clock.rst
+.. _stage_route: stage_route.rst
+.. _stage_signoff_2: stage_signoff_2.rst
+.. _top_clock_trunks: top_clock_trunks.rst
+.. _top_route: top_route.rst
 
-The last two rows are the current state (``make flow``): the partition synthesises to 45,202 cells and the top,
-with the four partitions as black boxes, to 23,170, ABC buffers and ties included. The top's one miss is the clipper
-threshold path of `top_scan_exit`_.
+The partition synthesises to 45,240 cells and the top, with the four partitions as black boxes, to 23,313, ABC
+buffers and ties included (RTL of commit 4db9650). Sign-off figures of the last whole run of each level stand in
+``signoff.csv`` (``signoff run signoff/NAME.toml --record``).
 
-Pictures of the placed levels: ``cfr_stage_placed.png`` and ``cfr_top_placed.png`` (``make pictures``; cells blue,
-macros ochre, supply stripes on the top metal layers red).
+Pictures of the placed levels: ``cfr_stage_placed.png`` and ``cfr_top_placed.png``, and of the routed ones:
+``cfr_stage_routed.png`` and ``cfr_top_routed.png`` (``make pictures``; cells blue, macros ochre, supply stripes on
+the top metal layers red).

@@ -50,3 +50,7 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 
 # Registers that capture these macros' outputs stand at the output pins
 set capture_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+
+# Slew and capacitance margins of the repair at global route, in percent
+set repair_slew_margin 0
+set repair_cap_margin 0

@@ -46,3 +46,8 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # No macro output is captured at its pin at the top
 set capture_masters {}
+
+# Slew and capacitance margins of the repair at global route, in percent. The top's long nets in the south strip
+# extract slower than global routing estimates them (2.64 ns against Liberty's 2.51 ns at sign-off).
+set repair_slew_margin 30
+set repair_cap_margin 20
