@@ -73,22 +73,35 @@ module cfr_alloc_arbiter #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Judge nothing until the cycle after the first reset, since a random start state need not be a reachable one
+  bit reset_seen = 1'b0;
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    checks_on <= reset_seen;
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that a grant goes only to a free allocator, never past a lower free one,
   // and only for a peak of an enabled stage
   for (genvar a = 0; a < ALLOCATORS; a++) begin : gen_check
-    grant_to_free: assert property (@(posedge clk) disable iff (!rst_n)
+    grant_to_free: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       !grant[a] || (enable && peak && !queue_full[a] && ({1'b0, age[9*a +: 9]} >= {1'b0, halflen, 1'b1})));
 
     for (genvar b = 0; b < a; b++) begin : gen_lower
-      grant_to_lowest: assert property (@(posedge clk) disable iff (!rst_n)
+      grant_to_lowest: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
         !grant[a] || queue_full[b] || ({1'b0, age[9*b +: 9]} < {1'b0, halflen, 1'b1}));
     end
   end
 
-  one_grant: assert property (@(posedge clk) disable iff (!rst_n)
+  one_grant: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     $onehot0(grant));
 
-  peak_granted_when_free: assert property (@(posedge clk) disable iff (!rst_n)
+  peak_granted_when_free: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(enable && peak && (free != '0)) || (grant != '0));
+`endif
 
 endmodule

@@ -309,17 +309,30 @@ module cfr_allocator (
     end
   endfunction
 
+`ifndef SYNTHESIS
+  // Judge nothing until the cycle after the first reset, since a random start state need not be a reachable one
+  bit reset_seen = 1'b0;
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    checks_on <= reset_seen;
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that the error beside each tap is the error of the slot whose tap it is
-  tap_error_of_slot: assert property (@(posedge clk) disable iff (!rst_n)
+  tap_error_of_slot: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !tap_valid[0]
     || (occupied[0] && (stamps[8:0] + address + 9'd1 == now) && (errors[31:0] == tap_error[31:0]))
     || (occupied[1] && (stamps[17:9] + address + 9'd1 == now) && (errors[63:32] == tap_error[31:0]))
     || (occupied[2] && (stamps[26:18] + address + 9'd1 == now) && (errors[95:64] == tap_error[31:0])));
 
-  tap_error_carried: assert property (@(posedge clk) disable iff (!rst_n)
+  tap_error_carried: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !tap_valid[2] || ($past(tap_valid[0], 2) && (tap_error[95:64] == $past(tap_error[31:0], 2))));
 
-  no_table_access_under_taps: assert property (@(posedge clk) disable iff (!rst_n)
+  no_table_access_under_taps: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(fire && (tbl_we || tbl_re)));
+`endif
 
 endmodule

@@ -75,8 +75,21 @@ module cfr_delay_line (
   assign out_i = captured[31:16];
   assign out_q = captured[15:0];
 
+`ifndef SYNTHESIS
+  // Judge nothing until the cycle after the first reset, since a random start state need not be a reachable one
+  bit reset_seen = 1'b0;
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    checks_on <= reset_seen;
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that the two ports never meet
-  ports_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  ports_apart: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     (write_addr != read_addr) && (9'(write_addr - read_addr) == 9'd274));
+`endif
 
 endmodule

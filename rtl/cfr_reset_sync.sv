@@ -36,6 +36,17 @@ module cfr_reset_sync #(
   assign rst_n = scan_mode ? {DESTINATIONS{pin_rst_n}} : retimed_n;
 
 `ifndef SYNTHESIS
+  // Judge nothing until the cycle after the first reset, since a random start state need not be a reachable one
+  bit reset_seen = 1'b0;
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    checks_on <= reset_seen;
+    if (!pin_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_comb begin
     if (scan_mode) begin
       scan_follows_pin: assert (rst_n === {DESTINATIONS{pin_rst_n}});
@@ -43,7 +54,7 @@ module cfr_reset_sync #(
   end
 
   // Check the release only while the pin is high, since the destinations start unrelated before the first reset
-  release_together: assert property (@(posedge clk) disable iff (!pin_rst_n)
+  release_together: assert property (@(posedge clk) disable iff (!pin_rst_n || !checks_on)
     scan_mode || (rst_n == {DESTINATIONS{rst_n[0]}}));
 `endif
 

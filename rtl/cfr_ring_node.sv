@@ -438,22 +438,43 @@ module cfr_ring_node (
   end
 
 `ifndef SYNTHESIS
+  // Judge nothing until the cycle after the first reset, since a random start state need not be a reachable one
+  bit ring_reset_seen = 1'b0;
+  bit ring_checks_on = 1'b0;
+
+  always @(posedge ring_clk) begin
+    ring_checks_on <= ring_reset_seen;
+    if (!ring_rst_n) begin
+      ring_reset_seen <= 1'b1;
+    end
+  end
+
+  bit reset_seen = 1'b0;
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    checks_on <= reset_seen;
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Ring side
-  held_fields_stable: assert property (@(posedge ring_clk) disable iff (!ring_rst_n) !req || $stable(slot_word));
-  request_after_ack_low: assert property (@(posedge ring_clk) disable iff (!ring_rst_n) !$rose(req) || !$past(ack_sync));
-  fifo_no_overflow: assert property (@(posedge ring_clk) disable iff (!ring_rst_n) !fifo_push || fifo_pop || fifo_count < FIFO_DEPTH);
-  fifo_no_underflow: assert property (@(posedge ring_clk) disable iff (!ring_rst_n) !fifo_pop || fifo_count != 4'd0);
-  own_between_packets: assert property (@(posedge ring_clk) disable iff (!ring_rst_n) !own_start || (fifo_empty && !pass_open));
-  request_low_while_sending: assert property (@(posedge ring_clk) disable iff (!ring_rst_n) slot_state != SLOT_SEND || !req);
+  held_fields_stable: assert property (@(posedge ring_clk) disable iff (!ring_rst_n || !ring_checks_on) !req || $stable(slot_word));
+  request_after_ack_low: assert property (@(posedge ring_clk) disable iff (!ring_rst_n || !ring_checks_on) !$rose(req) || !$past(ack_sync));
+  fifo_no_overflow: assert property (@(posedge ring_clk) disable iff (!ring_rst_n || !ring_checks_on) !fifo_push || fifo_pop || fifo_count < FIFO_DEPTH);
+  fifo_no_underflow: assert property (@(posedge ring_clk) disable iff (!ring_rst_n || !ring_checks_on) !fifo_pop || fifo_count != 4'd0);
+  own_between_packets: assert property (@(posedge ring_clk) disable iff (!ring_rst_n || !ring_checks_on) !own_start || (fifo_empty && !pass_open));
+  request_low_while_sending: assert property (@(posedge ring_clk) disable iff (!ring_rst_n || !ring_checks_on) slot_state != SLOT_SEND || !req);
 
   // Clk side
-  ack_only_with_request: assert property (@(posedge clk) disable iff (!rst_n) !$rose(ack) || $past(req_sync));
-  access_one_cycle: assert property (@(posedge clk) disable iff (!rst_n) !$past(acc_valid) || !acc_valid);
-  access_inside_open: assert property (@(posedge clk) disable iff (!rst_n) !acc_valid || access_open);
-  done_inside_open: assert property (@(posedge clk) disable iff (!rst_n) !acc_done || access_open);
-  access_fields_stable: assert property (@(posedge clk) disable iff (!rst_n) !access_open || !$past(access_open)
+  ack_only_with_request: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !$rose(ack) || $past(req_sync));
+  access_one_cycle: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !$past(acc_valid) || !acc_valid);
+  access_inside_open: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !acc_valid || access_open);
+  done_inside_open: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !acc_done || access_open);
+  access_fields_stable: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !access_open || !$past(access_open)
                                          || $stable({acc_write, acc_addr, acc_wdata}));
-  stale_without_access: assert property (@(posedge clk) disable iff (!rst_n) !stale || (!start && !access_open));
+  stale_without_access: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !stale || (!start && !access_open));
 `endif
 
 endmodule

@@ -236,12 +236,23 @@ module cfr_stage_regs (
   end
 
 `ifndef SYNTHESIS
-  never_enabled_while_pending: assert property (@(posedge clk) disable iff (!rst_n) !(enable && post_pending));
-  no_effect_unless_done: assert property (@(posedge clk) disable iff (!rst_n)
+  // Judge nothing until the cycle after the first reset, since a random start state need not be a reachable one
+  bit reset_seen = 1'b0;
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    checks_on <= reset_seen;
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  never_enabled_while_pending: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(enable && post_pending));
+  no_effect_unless_done: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !acc_valid || acc_status == STATUS_DONE || (!accept_post && !enable_write && !read_start));
-  table_write_when_idle: assert property (@(posedge clk) disable iff (!rst_n) !tbl_we || (!alloc_busy && !enable));
-  table_read_when_idle: assert property (@(posedge clk) disable iff (!rst_n) !tbl_re || (!alloc_busy && !enable));
-  one_access_at_a_time: assert property (@(posedge clk) disable iff (!rst_n) !acc_valid || (read_wait == 3'd0 && !tbl_re));
+  table_write_when_idle: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !tbl_we || (!alloc_busy && !enable));
+  table_read_when_idle: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !tbl_re || (!alloc_busy && !enable));
+  one_access_at_a_time: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !acc_valid || (read_wait == 3'd0 && !tbl_re));
 `endif
 
 endmodule

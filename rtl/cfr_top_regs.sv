@@ -151,10 +151,21 @@ module cfr_top_regs (
   end
 
 `ifndef SYNTHESIS
-  no_effect_unless_done: assert property (@(posedge clk) disable iff (!rst_n)
+  // Judge nothing until the cycle after the first reset, since a random start state need not be a reachable one
+  bit reset_seen = 1'b0;
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    checks_on <= reset_seen;
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_effect_unless_done: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !acc_valid || acc_status == STATUS_DONE ||
     (!clip_enable_write && !gain_write && !clip_thresh_write && !snapshot_write));
-  threshold_only_while_disabled: assert property (@(posedge clk) disable iff (!rst_n) !clip_thresh_write || !clip_enable);
+  threshold_only_while_disabled: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !clip_thresh_write || !clip_enable);
 `endif
 
 endmodule
