@@ -26,6 +26,7 @@ module cfr_clipper (
   logic [30:0]                 square_q;
   logic [15:0]                 square_base;
   logic [15:0]                 square_bits;
+  logic [15:0]                 thresh_copy;
   logic [4:0]                  square_count;
   logic [29:0]                 thresh_square;
   logic                        square_restart;
@@ -129,6 +130,17 @@ module cfr_clipper (
     end
   end
 
+  // Copy Tc beside the error former while the squarer runs, which ends with the copy equal to square_base. The
+  // squarer's registers stand between the register block and the clipper, and the copy keeps their wire out of the
+  // error former's multiplier paths.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      thresh_copy <= 16'd0;
+    end else if (square_busy) begin
+      thresh_copy <= square_base;
+    end
+  end
+
   // Sum the power (t3) and compare it with Tc squared (t4)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -140,12 +152,11 @@ module cfr_clipper (
     end
   end
 
-  // Form the error for every slot (t13). The error former takes Tc from the local copy, which sits in the east
-  // zone beside it, rather than from the register block across the die.
+  // Form the error for every slot (t13)
   cfr_error_form u_error_form (
     .clk    (clk),
     .rst_n  (rst_n),
-    .thresh (square_base),
+    .thresh (thresh_copy),
     .power  (power),
     .x_i    (y_i),
     .x_q    (y_q),
@@ -210,7 +221,18 @@ module cfr_clipper (
   end
 
 `ifndef SYNTHESIS
-  square_ready_when_enabled: assert property (@(posedge clk) disable iff (!rst_n) !clip_enable || (!square_busy && !square_restart));
+  // Judge nothing until the cycle after the first reset, since a random start state need not be a reachable one
+  bit reset_seen = 1'b0;
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    checks_on <= reset_seen;
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  square_ready_when_enabled: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !clip_enable || (!square_busy && !square_restart));
 `endif
 
 endmodule
