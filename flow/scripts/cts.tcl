@@ -14,12 +14,30 @@ set early_cells {}
 foreach master $early_clock_masters {
   foreach cell [get_cells -quiet -filter "ref_name == $master" *] { dict set early_cells [sta::sta_to_db_inst $cell] $cell }
 }
+# The clock port that drives a net, through buffers and inverters
+proc root_port {net} {
+  while {![llength [$net getBTerms]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} { error "clock net [$net getName] has no port upstream" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
 set early_sinks {}
+set early_ports {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $early_clock_masters} continue
   foreach term $early_clock_terms {
     set iterm [$inst findITerm $term]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set port [root_port [$iterm getNet]]
+    if {[dict exists $early_ports $inst] && [dict get $early_ports $inst] ne $port} {
+      error "[$inst getName] has clock pins on $port and [dict get $early_ports $inst]"
+    }
+    dict set early_ports $inst $port
     dict lappend early_sinks $inst $iterm
     $iterm disconnect
   }
@@ -64,8 +82,8 @@ proc driver_arrival {cell} {
   return [tcl::mathfunc::min {*}$times]
 }
 
-# Tree nets driven by a buffer with no clock gate between them and the clock port, with room for one more load
-proc ungated_tree_nets {} {
+# Tree nets driven by a buffer with no clock gate between them and the given clock port, with room for one more load
+proc ungated_tree_nets {port} {
   global block cts_cluster_size
   set found {}
   foreach net [$block getNets] {
@@ -79,7 +97,10 @@ proc ungated_tree_nets {} {
     set inst $driver
     while {$inst ne "" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       set upstream [[$inst findITerm A] getNet]
-      if {[llength [$upstream getBTerms]]} { lappend found $net $driver; break }
+      if {[llength [$upstream getBTerms]]} {
+        if {[[lindex [$upstream getBTerms] 0] getName] eq $port} { lappend found $net $driver }
+        break
+      }
       set inst ""
       foreach iterm [$upstream getITerms] {
         if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
@@ -131,7 +152,7 @@ dict for {inst iterms} $early_sinks {
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     set best ""
     set best_error 1e9
-    foreach {net driver} [ungated_tree_nets] {
+    foreach {net driver} [ungated_tree_nets [dict get $early_ports $inst]] {
       if {[dict exists $tried [$net getName]]} continue
       lassign [$driver getLocation] x y
       set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
@@ -145,13 +166,13 @@ dict for {inst iterms} $early_sinks {
     }
     if {$best eq ""} break
     set lead [attach_early $inst $iterms $best $index $target]
-    puts [format "Early clock %s from %s: %.3f ns ahead of its earliest driver" [$inst getName] [$best getName] $lead]
+    puts [format "Early clock %s from %s (%s): %.3f ns ahead of its earliest driver" [$inst getName] [$best getName] [dict get $early_ports $inst] $lead]
     dict set tried [$best getName] $lead
     if {abs($lead - $early_clock_lead) < 0.1} break
     detach_early $iterms $index
     set offset [expr {$offset + $early_clock_lead - $lead}]
   }
-  if {![dict size $tried]} { error "no ungated tree net within 600 um of [$inst getName]" }
+  if {![dict size $tried]} { error "no ungated tree net of [dict get $early_ports $inst] within 600 um of [$inst getName]" }
   if {abs($lead - $early_clock_lead) >= 0.1} {
     set best [lindex [lsort -real -index 1 [lmap {name value} $tried { list $name [expr {abs($value - $early_clock_lead)}] }]] 0 0]
     set lead [attach_early $inst $iterms [$block findNet $best] $index $target]
