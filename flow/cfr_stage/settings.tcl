@@ -30,7 +30,8 @@ set pin_edges {
 set scan_chains {clk 3 ring_clk 1}
 set scan_first_port 0
 
-# Placement
+# Placement. The observation station's registers stand halfway across the partition.
+set feedthrough_stations {u_obs.*}
 set place_density 0.62
 
 # Clock tree: Liberty's fanout limit of 8 binds the tree too

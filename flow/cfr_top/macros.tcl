@@ -9,8 +9,7 @@ set stages [lsort -command {apply {{a b} {string compare [$a getName] [$b getNam
 if {[llength $stages] != $stage_count} { error "expected $stage_count partitions, found [llength $stages]" }
 
 # Place them in a row along the north edge with plain channels between them
-set zone_width [expr {($core_ux - $core_lx - $stage_count * $stage_width - ($stage_count - 1) * $channel_width) / 2}]
-set x [expr {$core_lx + $zone_width}]
+set x [expr {$core_lx + [[odb::dbDoubleProperty_find $block west_zone_width] getValue]}]
 foreach inst $stages {
   set y [expr {round(($core_uy - $stage_height) / 0.005) * 0.005}]
   place_macro -macro_name [$inst getName] -location [list [snap $x 0.48] $y] -orientation $stage_orientation -exact

@@ -5,7 +5,16 @@ set stage_count 4
 set channel_width 39.84
 set macro_halo 4.0
 set south_strip 80.0
-set zone_utilization 0.45
+set zone_utilization 0.38
+
+# Units that each zone holds, by instance name
+set zones {
+  west {u_input_gain u_counters u_ring_node u_top_regs u_hop0}
+  east {u_clipper u_hop4}
+}
+
+# The event stations stand under their partitions, outside the zones
+set zone_exceptions {u_counters.peak_station* u_counters.overflow_station*}
 set min_zone_width 120.0
 set die_margin_x 10.08
 set die_margin_y 11.34
@@ -27,8 +36,11 @@ set pin_edges {
 set scan_chains {clk 1 ring_clk 1}
 set scan_first_port 16
 
-# Placement
-set place_density 0.55
+# Placement. The top has no feedthrough station. The strip stays open to the zones' logic only under the middle of
+# the outer partitions during global placement.
+set feedthrough_stations {}
+set strip_window 200.0
+set place_density 0.60
 
 # Clock tree: Liberty's fanout limit of 8 binds the tree too. The tree builder balances each partition's clock pin
 # against the insertion delay that its view gives.

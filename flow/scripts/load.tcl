@@ -81,27 +81,31 @@ proc report_placement {label} {
   puts "$label: [exec cat $build/reports/$label.txt]"
 }
 
-# Area that placement will hold, in um2: cells with flops at their scan size, and macros
-proc placeable_area {} {
-  set db [ord::get_db]
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+# Area of an instance in um2 as placement will hold it, a flop at its scan size
+proc placed_area {inst} {
   set scan_twin {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
                  sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+  set master [$inst getMaster]
+  if {[dict exists $scan_twin [$master getName]]} {
+    set master [[ord::get_db] findMaster [dict get $scan_twin [$master getName]]]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# Area that placement will hold, in um2: cells with flops at their scan size, and macros
+proc placeable_area {} {
+  set block [ord::get_db_block]
   set cells 0.0
   set flops 0
   set macros 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[dict exists $scan_twin [$master getName]]} {
-      set master [$db findMaster [dict get $scan_twin [$master getName]]]
-      incr flops
-    }
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[string match sg13g2_df* [$master getName]]} { incr flops }
     if {[$master isBlock]} {
-      set macros [expr {$macros + $area}]
+      set macros [expr {$macros + [placed_area $inst]}]
     } else {
-      set cells [expr {$cells + $area}]
+      set cells [expr {$cells + [placed_area $inst]}]
     }
   }
   return [dict create cells $cells macros $macros flops $flops instances [llength [$block getInsts]]]
