@@ -24,6 +24,7 @@ module cfr_clipper (
   logic                        square_q_unused;
   logic [30:0]                 square_i;
   logic [30:0]                 square_q;
+  logic [15:0]                 thresh_in;
   logic [15:0]                 square_base;
   logic [15:0]                 square_bits;
   logic [15:0]                 thresh_copy;
@@ -87,9 +88,20 @@ module cfr_clipper (
     .p     ({square_q_unused, square_q})
   );
 
+  // Register Tc where it arrives from the register block across the die, so that the squarer's clock gates and
+  // their enable loop stay inside the clipper
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      thresh_in <= 16'd0;
+    end else begin
+      thresh_in <= clip_thresh;
+    end
+  end
+
   // Square Tc serially, MSB first, whenever it changes. Tc is written only while the clipper is disabled, and the
-  // ring cannot deliver the enable within the 16 cycles this takes, so a full multiplier is not needed here.
-  assign square_restart = clip_thresh != square_base;
+  // ring cannot deliver the enable within the 18 cycles this takes (a node takes at most one packet in 14 ring_clk
+  // cycles, 34 cycles of clk), so a full multiplier is not needed here.
+  assign square_restart = thresh_in != square_base;
   assign square_busy = square_count != 5'd0;
 
   cfr_clock_gate u_base_gate (
@@ -103,7 +115,7 @@ module cfr_clipper (
     if (!rst_n) begin
       square_base <= 16'd0;
     end else begin
-      square_base <= clip_thresh;
+      square_base <= thresh_in;
     end
   end
 
@@ -120,7 +132,7 @@ module cfr_clipper (
       square_count <= 5'd0;
       thresh_square <= 30'd0;
     end else if (square_restart) begin
-      square_bits <= clip_thresh;
+      square_bits <= thresh_in;
       square_count <= 5'd16;
       thresh_square <= 30'd0;
     end else begin
