@@ -36,8 +36,8 @@ set pin_edges {
 set scan_chains {clk 1 ring_clk 1}
 set scan_first_port 16
 
-# Placement. The top has no feedthrough station. The strip stays open to the zones' logic only under the middle of
-# the outer partitions during global placement.
+# Placement. The top has no feedthrough station. During global placement the strip under the partitions is open only
+# in a window under the middle of each.
 set feedthrough_stations {}
 set strip_window 200.0
 set place_density 0.60

@@ -73,9 +73,9 @@ proc zone_areas {zones exceptions} {
   return $areas
 }
 
-# Block the south strip next to each zone, from the zone to a window under the middle of the nearest partition,
-# where the partition's event stations and reset retiming registers stand. The clock, reset and scan nets span the
-# die and pull the zones' logic toward its middle, and the strip is the only way out of a zone.
+# Block the south strip under the partitions, but for a window under the middle of each, where the partition's event
+# stations and reset retiming registers stand. The clock, reset and scan nets span the die and pull the zones' logic
+# toward its middle, and the strip is the only way out of a zone.
 proc create_strip_guards {window} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -85,17 +85,21 @@ proc create_strip_guards {window} {
     if {[[$inst getMaster] isBlock]} { lappend stages [$inst getBBox] }
   }
   set stages [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $stages]
-  set first [lindex $stages 0]
-  set last [lindex $stages end]
-  set strip_top [$first yMin]
+  set strip_top [[lindex $stages 0] yMin]
   set half_window [expr {round($window * $dbu / 2)}]
-  set west_end [expr {([$first xMin] + [$first xMax]) / 2 - $half_window}]
-  set east_start [expr {([$last xMin] + [$last xMax]) / 2 + $half_window}]
-  set guards [list \
-    [odb::dbBlockage_create $block [$first xMin] [$core yMin] $west_end $strip_top] \
-    [odb::dbBlockage_create $block $east_start [$core yMin] [$last xMax] $strip_top]]
-  puts [format "Strip guards: x %.2f to %.2f and %.2f to %.2f" [expr {[$first xMin] / double($dbu)}] \
-    [expr {$west_end / double($dbu)}] [expr {$east_start / double($dbu)}] [expr {[$last xMax] / double($dbu)}]]
+  set start [[lindex $stages 0] xMin]
+  set guards {}
+  set spans {}
+  foreach stage $stages {
+    set middle [expr {([$stage xMin] + [$stage xMax]) / 2}]
+    lappend guards [odb::dbBlockage_create $block $start [$core yMin] [expr {$middle - $half_window}] $strip_top]
+    lappend spans [format "%.2f to %.2f" [expr {$start / double($dbu)}] [expr {($middle - $half_window) / double($dbu)}]]
+    set start [expr {$middle + $half_window}]
+  }
+  set end [[lindex $stages end] xMax]
+  lappend guards [odb::dbBlockage_create $block $start [$core yMin] $end $strip_top]
+  lappend spans [format "%.2f to %.2f" [expr {$start / double($dbu)}] [expr {$end / double($dbu)}]]
+  puts "Strip guards: x [join $spans {, }]"
   return $guards
 }
 
