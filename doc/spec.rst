@@ -362,9 +362,13 @@ The SRAM row is 416.64 + 416.64 + 685.49 = 1,518.8 um of macros, and with 20 um 
 side the partition's core is 1,639.2 um wide. The macros' area is 2 x 79,720 + 150,650 = 310,090 um². At the starting
 utilisation of 52% (cells, counted at their scan size, and macros over the core) the core is
 (cell area + 310,090) / 0.52, which the flow computes from the synthesized netlist: 1,639.2 x 1,001.7 um (51.97%),
-and a partition outline of 1,659.36 x 1,024.38 um. The die holds the four partitions with 39.84 um channels, west and
-east zones of about 355 um and a south strip of 83.16 um: 7,487.04 x 1,130.22 um. These figures come from the flow run
-on RTL commit abba249 (see the run records).
+and a partition outline of 1,659.36 x 1,024.38 um.
+
+The die's core is as high as a partition and the south strip (80 um), rounded up to whole rows: 1,107.54 um. Each zone
+is as wide as the area of its units' cells (flops at their scan size) at 38% utilisation over that height, rounded up
+to the 0.48 um site: 120,289 um² gives a west zone of 286.08 um and 228,763 um² an east zone of 543.84 um. With the
+four partitions and three channels of 39.84 um the core is 7,586.88 um wide, and with the margins for the power rings
+the die is 7,607.04 x 1,130.22 um. These figures come from the flow run on RTL commit 6402d51 (see the run records).
 
 Port budgets
 ------------

@@ -29,8 +29,8 @@ macros over the core.
    `top_clock_trunks`_ (300 um)  global rt.   -19.788   -8760.1   -12.70  1         --     7488 x 1130 um
    `top_route`_                  final        -0.090    -0.150    +0.003  0         0      7488 x 1130 um
    `top_route`_ (sign-off 1)     sign-off     -0.518    -3.927    +0.002  0         0      7488 x 1130 um, 87.5%
-   `top_zones`_ (before)         global rt.   -0.222    -0.231    +0.100  0         --     7488 x 1130 um
-   `top_zones`_ (after)          global rt.   -0.212    -0.409    +0.101  0         --     7601 x 1130 um
+   `stage_signoff_3`_            sign-off     +0.161    0.000     +0.083  0         0      1659 x 1024 um, 56.4%
+   `top_zones`_                  final        +0.933    0.000     +0.070  0         0      7607 x 1130 um
    ============================  ===========  ========  ========  ======  ========  =====  =================================
 
 .. _stage_grid: stage_grid.rst
@@ -43,6 +43,7 @@ macros over the core.
 .. _stage_signoff_2: stage_signoff_2.rst
 .. _top_clock_trunks: top_clock_trunks.rst
 .. _top_route: top_route.rst
+.. _stage_signoff_3: stage_signoff_3.rst
 .. _top_zones: top_zones.rst
 
 The partition synthesises to 45,240 cells and the top, with the four partitions as black boxes, to 23,313, ABC

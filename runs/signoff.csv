@@ -4,19 +4,19 @@ cfr_stage,bench_obs_latency_cycles,4
 cfr_stage,bench_samples_per_kcycle,1000
 cfr_stage,bench_workload_end_ns,238574
 cfr_stage,bench_workload_start_ns,180363
-cfr_stage,cell_area_um2,618865
+cfr_stage,cell_area_um2,616132
 cfr_stage,core_area_um2,1.64199e+06
 cfr_stage,die_area_um2,1.69982e+06
 cfr_stage,excepted_endpoints,348
 cfr_stage,exceptions,7
-cfr_stage,hold_slack_ns,0.061699
+cfr_stage,hold_slack_ns,0.082965
 cfr_stage,max_delays_ns,8.138
 cfr_stage,period_ns,8.138
-cfr_stage,power_mw,51.0605
-cfr_stage,setup_slack_ns,0.238768
+cfr_stage,power_mw,50.7893
+cfr_stage,setup_slack_ns,0.160741
 cfr_stage,synth_cells,45240
 cfr_stage,timed_endpoints,21886
-cfr_stage,wire_length_um,1.76999e+06
+cfr_stage,wire_length_um,1.7517e+06
 cfr_top,bench_chain_latency_cycles,1145
 cfr_top,bench_obs_latency_cycles,4
 cfr_top,bench_samples_per_kcycle,1000
