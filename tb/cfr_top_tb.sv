@@ -139,11 +139,31 @@ module cfr_top_tb;
   end
 
   // Start the ring clock off the main clock's edges; the two then drift apart.
+  // A test can lock it to exactly 2.5 clk periods (49.15 MHz at the nominal clk), with its rising
+  // edges an eighth of a clk period after a clk edge. Trials started an even number of ring cycles
+  // apart then meet the same clk edges, so a crossing takes the same clk cycle in each.
+  bit     ring_lock_request = 0;
+  bit     ring_locked = 0;
+  longint ring_lock_cycle = 0;
+  real    ring_free_period_ns = 20.0;
+
   initial begin
     ring_clk = 1'b0;
     #3.1;
     forever begin
-      #(ring_period_ns / 2.0);
+      if (!ring_clk && ring_lock_request != ring_locked) begin
+        #(ring_free_period_ns / 2.0);
+        if (ring_lock_request) begin
+          @(posedge clk);
+          #(clk_period_ns / 8.0);
+        end
+        ring_locked = ring_lock_request;
+      end else if (ring_locked) begin
+        // Split 2.5 clk periods into whole picoseconds, so that the lock never drifts
+        #((ring_clk ? $floor(clk_period_ns * 1250.0) : $ceil(clk_period_ns * 1250.0)) / 1000.0);
+      end else begin
+        #(ring_period_ns / 2.0);
+      end
       ring_clk = ~ring_clk;
     end
   end
@@ -461,6 +481,32 @@ module cfr_top_tb;
     end
     push_idle(gap);
   endfunction
+
+  task automatic lock_ring_clk();
+    while (ring_tx_queue.size() > 0) wait_ring(1);
+    ring_free_period_ns = ring_period_ns;
+    ring_lock_request = 1;
+    while (!ring_locked) wait_ring(1);
+    wait_ring(1);
+    ring_period_ns = 2.5 * clk_period_ns;
+    ring_lock_cycle = ring_cycle;
+    note($sformatf("ring_clk locked to 2.5 clk periods at ring cycle %0d", ring_lock_cycle));
+  endtask
+
+  task automatic unlock_ring_clk();
+    while (ring_tx_queue.size() > 0) wait_ring(1);
+    ring_lock_request = 0;
+    while (ring_locked) wait_ring(1);
+    ring_period_ns = ring_free_period_ns;
+    wait_ring(1);
+    note("ring_clk free again");
+  endtask
+
+  // Wait for a falling edge of the locked ring_clk an even number of cycles after the lock
+  task automatic wait_ring_even();
+    wait_ring(1);
+    if ((ring_cycle - ring_lock_cycle) % 2 != 0) wait_ring(1);
+  endtask
 
   // Register ring: monitor at ring_out_*
 

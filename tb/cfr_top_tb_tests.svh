@@ -819,7 +819,101 @@
     counts[1] = 32'd7;
     counts[5] = 32'd1;
     check_counters(counts, "posted");
+
+    pulse_end_sweep(SECOND_HALFLEN);
+    counts[1] = 32'(7 + sweep_peaks);
+    check_counters(counts, "posted after the pulse end sweep");
     run_complete = 1;
+  endtask
+
+  // CTRL bit 2 at the end of a pulse
+  // With ring_clk locked, a CTRL read of stage 1 sent at a fixed point of a trial is served in a
+  // fixed clk cycle. A search over the peak's place finds the first place at which the read still
+  // sees the pulse queued, which is where it meets the entry's last occupied cycle. Every entry of
+  // both allocators is occupied equally long, so each place next to it must give the same answer
+  // on all three entries of allocator 0 (one peak) and of allocator 1 (a second peak 10 slots later).
+  localparam int END_READ_IDLE = 260;
+  localparam int END_PLACE_LOW = 20;
+  localparam int END_PLACE_HIGH = 320;
+
+  int sweep_peaks = 0;
+
+  task automatic pulse_end_trial(input int halflen, input int place, input bit second, output bit busy);
+    int      peaks[$];
+    packet_t reply;
+    longint  sent;
+    busy = 0;
+    wait_queue_empty();
+    while (ring_tx_queue.size() > 0) wait_ring(1);
+    wait_clk(2 * halflen + 8);
+    wait_ring_even();
+
+    // Queue the slots and the read together, so that both keep the same distance in every trial
+    if (second) peaks.push_back(place - 10);
+    peaks.push_back(place);
+    push_peak_pattern(1, halflen, place + halflen + 40, peaks, peaks.size());
+    push_idle(END_READ_IDLE);
+    push_packet(make_packet(2, OP_READ, REG_CTRL, 32'h0), 0);
+    sent = ring_cycle;
+    sweep_peaks = sweep_peaks + peaks.size();
+
+    while (ring_rx_queue.size() == 0 && ring_cycle - sent < END_READ_IDLE + 400) wait_ring(1);
+    if (ring_rx_queue.size() == 0) begin
+      fail($sformatf("pulse end: no answer to the CTRL read with the peak at %0d", place));
+      return;
+    end
+    reply = ring_rx_queue.pop_front();
+    void'(ring_rx_cycle.pop_front());
+    if (reply.hop != 8'(2 - 5) || reply.op != OP_READ || reply.addr != REG_CTRL || reply.status != ST_DONE
+        || reply.data[31:3] != 29'd0 || reply.data[1:0] != 2'b01) begin
+      fail($sformatf("pulse end: CTRL read with the peak at %0d came back as %s", place, packet_text(reply)));
+    end
+    busy = reply.data[2];
+  endtask
+
+  task automatic pulse_end_sweep(input int halflen);
+    int low;
+    int high;
+    int middle;
+    bit busy;
+    bit answer[0:5];
+    bit seen[0:1];
+    note("pulse end sweep: locking ring_clk");
+    lock_ring_clk();
+
+    // Search for the first place at which the read still sees the pulse
+    low = END_PLACE_LOW;
+    high = END_PLACE_HIGH;
+    pulse_end_trial(halflen, low, 0, busy);
+    if (busy) fail($sformatf("pulse end: the read still saw a pulse whose peak was at %0d", low));
+    pulse_end_trial(halflen, high, 0, busy);
+    if (!busy) fail($sformatf("pulse end: the read saw no pulse with the peak at %0d", high));
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      pulse_end_trial(halflen, middle, 0, busy);
+      if (busy) high = middle;
+      else low = middle;
+    end
+    note($sformatf("pulse end sweep: the read meets the last occupied cycle with the peak at %0d", high));
+
+    // Each place next to it on every entry of both allocators
+    seen = '{0, 0};
+    for (int place = high - 1; place <= high + 1; place++) begin
+      for (int trial = 0; trial < 6; trial++) pulse_end_trial(halflen, place, trial >= 3, answer[trial]);
+      for (int trial = 0; trial < 6; trial++) seen[answer[trial]] = 1;
+      note($sformatf("pulse end sweep: peak at %0d, CTRL bit 2 for allocator 0 %0d%0d%0d, allocator 1 %0d%0d%0d",
+                     place, answer[0], answer[1], answer[2], answer[3], answer[4], answer[5]));
+      for (int trial = 1; trial < 6; trial++) begin
+        if (answer[trial] != answer[0]) begin
+          fail($sformatf("pulse end: with the peak at %0d, CTRL bit 2 differs between queue entries (%0d%0d%0d %0d%0d%0d)",
+                         place, answer[0], answer[1], answer[2], answer[3], answer[4], answer[5]));
+          break;
+        end
+      end
+    end
+    if (!seen[0] || !seen[1]) fail("pulse end: the places next to the end did not straddle it");
+    drain_chain();
+    unlock_ring_clk();
   endtask
 
   // rst_n pulse that starts and ends half a cycle after a falling edge of clk, so that the
