@@ -104,7 +104,84 @@
     for (int i = 0; i < 8; i++) expected_counts[i] = vector_count[i][31:0];
     check_counters(expected_counts, name);
     check_stages_idle(writes, name);
+    if (name == "gain_clip") enable_timing();
     run_complete = 1;
+  endtask
+
+  // GAIN and CLIP_CTRL timing
+  // With ring_clk locked, a write to the top sent at a fixed point of a trial is served in a fixed clk
+  // cycle X, and the register changes at the edge that ends X. A GAIN write then scales first the
+  // sample that the input register captures at that edge. A CLIP_CTRL write clips first the sample
+  // that the clipper decides in the cycle after it, which the input register captured
+  // CHAIN_LATENCY - 3 cycles before that edge (the clipper decides one cycle ahead of its output
+  // register). Each trial streams one level, counts the outputs still at that level, and from the
+  // count finds X; both writes must find the same X. The CLIP_CTRL write is sent 458 ring cycles
+  // (1,145 clk cycles) later in its trial, so that its first clipped sample lies inside the stream.
+  localparam int TIMING_STREAM = 400;
+  localparam int TIMING_IDLE = 40;
+  localparam int TIMING_CLIP_DELAY = 458;
+
+  task automatic timing_trial(input bit clip, output longint served);
+    localparam logic [32:0] LEVEL = {1'b1, 16'd4000, 16'd0};
+    packet_t reply;
+    longint  start;
+    longint  first_drive;
+    longint  sent;
+    int      unchanged;
+    served = -1;
+    wait_queue_empty();
+    while (ring_tx_queue.size() > 0) wait_ring(1);
+    wait_ring_even();
+    start = clk_cycle;
+    for (int m = 0; m < TIMING_STREAM; m++) push_slot(LEVEL, {1'b0, 33'd0});
+    push_idle(TIMING_IDLE + (clip ? TIMING_CLIP_DELAY : 0));
+    if (clip) push_packet(make_packet(0, OP_WRITE, REG_CLIP_CTRL, 32'h1), 0);
+    else push_packet(make_packet(0, OP_WRITE, REG_GAIN, 32'h2000), 0);
+    watch_value[2] = LEVEL;
+    watch_count[2] = 0;
+    wait_clk(1);
+    first_drive = clk_cycle;
+    sent = ring_cycle;
+    while (ring_rx_queue.size() == 0 && ring_cycle - sent < TIMING_IDLE + TIMING_CLIP_DELAY + 400) wait_ring(1);
+    if (ring_rx_queue.size() == 0) begin
+      fail($sformatf("%s write: no answer", clip ? "CLIP_CTRL" : "GAIN"));
+      return;
+    end
+    reply = ring_rx_queue.pop_front();
+    void'(ring_rx_cycle.pop_front());
+    if (reply.status != ST_DONE) fail($sformatf("timing: %s answered status %0h", packet_text(reply), reply.status));
+    drain_chain();
+    unchanged = watch_count[2];
+    watch_value[2] = '0;
+    if (unchanged == 0 || unchanged >= TIMING_STREAM) begin
+      fail($sformatf("%s write: %0d of %0d samples unchanged, so its edge lies outside the stream",
+                     clip ? "CLIP_CTRL" : "GAIN", unchanged, TIMING_STREAM));
+      return;
+    end
+    served = first_drive + unchanged - start + (clip ? CHAIN_LATENCY - 3 - TIMING_CLIP_DELAY * 5 / 2 : 0);
+    note($sformatf("%s write: %0d samples unchanged, served %0d cycles after the trial began", clip ? "CLIP_CTRL" : "GAIN",
+                   unchanged, served));
+  endtask
+
+  task automatic enable_timing();
+    longint gain_served;
+    longint clip_served;
+    write_reg(0, REG_CLIP_CTRL, 32'h0, "clipper off");
+    write_reg(0, REG_CLIP_T, 32'd3000, "Tc for the timing trials");
+    set_gain(16'h4000);
+    background_valid_pct = 0;
+    drain_chain();
+    lock_ring_clk();
+    model_gain_known = 0;
+    timing_trial(0, gain_served);
+    set_gain(16'h4000);
+    timing_trial(1, clip_served);
+    if (gain_served != clip_served) begin
+      fail($sformatf("GAIN took effect as if served %0d cycles into its trial, CLIP_CTRL as if served %0d", gain_served,
+                     clip_served));
+    end
+    write_reg(0, REG_CLIP_CTRL, 32'h0, "clipper off");
+    unlock_ring_clk();
   endtask
 
   // Every stage ends with no queued pulse and no posted write, and its configuration in force.
