@@ -1142,7 +1142,50 @@
     check_markers("4-cycle reset in scan mode");
     scan_mode = 1'b0;
     check_counters(counts, "end");
+
+    reset_clears_ages();
     run_complete = 1;
+  endtask
+
+  // A reset clears the allocators' ages
+  // Stage 0 runs with its reset values, so C = 255 and T = 32767. Peaks of (32767, 100) have an error
+  // of zero in the error former's arithmetic, so their pulses change no sample whatever the table
+  // holds. Allocator 0 takes a peak just before a 4-cycle rst_n. After the reset both allocators are
+  // free at once, so of three peaks 10 slots apart, well inside 2C + 1 of the one before the reset,
+  // the first two are granted and only the third overflows.
+  task automatic reset_clears_ages();
+    localparam logic [32:0] AGE_PEAK = {1'b1, 16'd32767, 16'd100};
+    logic [31:0] counts[0:7];
+    longint      drive;
+    longint      first;
+    longint      span;
+    background_valid_pct = 0;
+    write_reg(1, REG_CTRL, 32'h1, "enable stage 0 with its reset values");
+    wait_queue_empty();
+    drive = clk_cycle + 1;
+    push_passthrough(AGE_PEAK);
+    while (clk_cycle < grant_cycle(0, drive) + 2) wait_clk(1);
+    note("rst_n low for 4 cycles right after a grant to allocator 0");
+    pulse_rst_n(4 * clk_period_ns);
+    wait_clk_live();
+
+    write_reg(1, REG_CTRL, 32'h1, "enable stage 0 after the reset");
+    wait_queue_empty();
+    first = clk_cycle + 1;
+    for (int n = 0; n < 3; n++) begin
+      for (int m = 0; m < 9; m++) push_passthrough({1'b1, 16'd1000, 16'd1000});
+      push_passthrough(AGE_PEAK);
+    end
+    for (int m = 0; m < 8; m++) push_passthrough({1'b1, 16'd1000, 16'd1000});
+    span = grant_cycle(0, first + 29) - grant_cycle(0, drive);
+    note($sformatf("reset and ages: the last of the three peaks %0d cycles after the grant before the reset", span));
+    if (span >= 510) fail($sformatf("reset and ages: the peaks came %0d cycles after the last grant, not within 2C + 1", span));
+    drain_chain();
+    write_reg(1, REG_CTRL, 32'h0, "disable stage 0");
+    for (int i = 0; i < 8; i++) counts[i] = 32'h0;
+    counts[0] = 32'd3;
+    counts[4] = 32'd1;
+    check_counters(counts, "peaks right after a reset");
   endtask
 
   // ring_rst_n pulse from half a cycle after a falling edge of ring_clk to the same point
