@@ -459,6 +459,8 @@
     packet_t     packet;
     int          peaks[$];
     logic [31:0] counts[0:7];
+    logic [31:0] cut_value[0:4];
+    int          cut_node;
     watchdog_ns = 6.0e6;
     start_run();
 
@@ -598,6 +600,10 @@
     run_checks("stage write and read back");
     for (int k = 0; k < 4; k++) begin
       hop = 8'(k + 1);
+
+      // A read answered with an error right after a read that was done keeps its own data bytes
+      check_read(hop, REG_THRESH, 32'(5000 + k));
+      check_add(hop, OP_READ, 16'h0004, 32'h6b6b_0000 + 32'(k), ST_ERROR, 32'h0);
       check_write(hop, REG_THRESH, 32'd0, ST_ERROR);
       check_write(hop, REG_THRESH, 32'd32768, ST_ERROR);
       check_write(hop, REG_THRESH, 32'h0001_0000, ST_ERROR);
@@ -628,6 +634,9 @@
       check_write(hop, REG_WINDOW, 32'd2, ST_REFUSED);
       check_write(hop, REG_HALFLEN, 32'd60, ST_REFUSED);
       check_write(hop, REG_TABLE + 16'd255, 32'hdead_beef, ST_REFUSED);
+
+      // A refused read right after a read that was done keeps its own data bytes
+      check_read(hop, REG_CTRL, 32'h1);
       check_add(hop, OP_READ, REG_TABLE + 16'd0, 32'h0000_7777, ST_REFUSED, 32'h0);
       check_write(hop, REG_THRESH, 32'd0, ST_ERROR);
       check_write(hop, REG_THRESH, 32'h0001_0005, ST_ERROR);
@@ -746,6 +755,42 @@
       else if (replies[i].addr == REG_THRESH && replies[i].data != 32'd5001) fail("ring framing: THRESH of stage 1 misread");
     end
     note("ring framing checked");
+
+    // A partial packet for a node, cut by the first byte of the next packet for the same node:
+    // the node drops the partial one and takes the next into its slot
+    batch_clear();
+    batch_defaults();
+    void'(batch_add(0, OP_READ, REG_GAIN, 32'h0));
+    for (int k = 0; k < 4; k++) void'(batch_add(8'(k + 1), OP_READ, REG_WINDOW, 32'h0));
+    ring_run_batch("registers before the cut packets");
+    for (int n = 0; n < 5; n++) begin
+      cut_value[n] = batch_reply[n].data;
+      if (batch_reply[n].status != ST_DONE) fail($sformatf("cut packets: %s answered status %0h",
+                                                           packet_text(batch_request[n]), batch_reply[n].status));
+    end
+    note($sformatf("cut packets: GAIN %08h, WINDOW of the stages %0d %0d %0d %0d", cut_value[0], cut_value[1],
+                   cut_value[2], cut_value[3], cut_value[4]));
+    wait_ring(4);
+    for (int n = 0; n < 5; n++) begin
+      packet = make_packet(8'(n), OP_WRITE, (n == 0) ? REG_GAIN : REG_WINDOW, 32'h0000_0001);
+      ring_tx_queue.push_back({2'b11, packet.hop});
+      ring_tx_queue.push_back({2'b10, packet.op});
+      ring_tx_queue.push_back({2'b10, packet.addr[15:8]});
+      ring_tx_queue.push_back({2'b10, packet.addr[7:0]});
+      push_idle(n);
+      push_packet(make_packet(8'(n), OP_READ, (n == 0) ? REG_GAIN : REG_WINDOW, 32'h0), 64);
+    end
+    collect_replies(900, replies);
+    if (replies.size() != 5) fail($sformatf("cut packets: %0d packets at ring_out, expected 5", replies.size()));
+    foreach (replies[i]) begin
+      cut_node = int'(8'(replies[i].hop + 8'd5));
+      if (cut_node > 4 || replies[i].op != OP_READ || replies[i].status != ST_DONE
+          || replies[i].data != cut_value[cut_node]) begin
+        fail($sformatf("cut packets: %s, expected a read done with %08h", packet_text(replies[i]),
+                       (cut_node > 4) ? 32'h0 : cut_value[cut_node]));
+      end
+    end
+    note("packets cut by the next packet for the same node checked");
 
     reads_change_nothing();
 
