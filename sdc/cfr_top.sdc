@@ -113,9 +113,18 @@ if {$mode ne "shift"} {
 # through the synchroniser, so its delay is bounded to one period of its clock and has no hold check.
 if {$mode ne "shift"} {
   set_max_delay -ignore_clock_latency 8.138 -from [get_ports rst_n]
-  set_false_path -hold -from [get_ports rst_n]
   set_max_delay -ignore_clock_latency 20.0 -from [get_ports ring_rst_n]
+}
+if {$mode eq "func"} {
+  set_false_path -hold -from [get_ports rst_n]
   set_false_path -hold -from [get_ports ring_rst_n]
+}
+
+# The flow's mode keeps the removal checks that shift makes, where the reset pins reach the registers from the
+# tester, so that hold repair covers them too
+if {$mode eq "flow"} {
+  set_input_delay {*}$at_clk -min 0.0 [get_ports rst_n]
+  set_input_delay {*}$at_ring -min 0.0 [get_ports ring_rst_n]
 }
 
 # Crossings between clk and ring_clk in ring node 0

@@ -13,7 +13,7 @@ set zones {
   east {u_clipper u_hop4}
 }
 
-# The event stations stand under their partitions, outside the zones
+# The event stations stand in the south strip under their partitions, outside the zones
 set zone_exceptions {u_counters.peak_station* u_counters.overflow_station*}
 set min_zone_width 120.0
 set die_margin_x 10.08
@@ -60,6 +60,7 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set capture_masters {}
 
 # Slew and capacitance margins of the repair at global route, in percent. The top's long nets in the south strip
-# extract slower than global routing estimates them (2.64 ns against Liberty's 2.51 ns at sign-off).
+# extract slower and heavier than global routing estimates them (2.64 ns against Liberty's 2.51 ns, and 652.6 fF on
+# a clip_thresh bit against 600 fF with a margin of 20%, at sign-off).
 set repair_slew_margin 30
-set repair_cap_margin 20
+set repair_cap_margin 40

@@ -133,3 +133,28 @@ proc clamp_zone_cells {zones exceptions} {
   }
   puts "Zone cells brought back: $moved"
 }
+
+# Fix each strip station halfway up the south strip under the middle of the partition that drives it, for global
+# placement alone. The placer otherwise draws the outer partitions' stations into the zone or channel beside them.
+proc place_strip_stations {patterns} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {![matches_any $patterns [$inst getName]]} continue
+    set net [[$inst findITerm D] getNet]
+    set partition ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} { set partition [$iterm getInst] }
+    }
+    if {$partition eq ""} { error "strip station [$inst getName] is not driven by a partition" }
+    set box [$partition getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
+    set y [expr {([$core yMin] + [$box yMin]) / 2}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+    lappend placed $inst
+  }
+  puts "Strip stations fixed under their partitions: [llength $placed]"
+  return $placed
+}

@@ -34,6 +34,7 @@ set guards {}
 if {[info exists strip_window]} {
   source $::env(FLOW_DIR)/$design/units.tcl
   set guards [create_strip_guards $strip_window]
+  lappend stations {*}[place_strip_stations $zone_exceptions]
 }
 
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
