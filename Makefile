@@ -56,10 +56,11 @@ STAGE_ABSTRACT := $(FLOW)/cfr_stage/abstract/cfr_stage.lef $(FLOW)/cfr_stage/abs
                   $(FLOW)/cfr_stage/abstract/cfr_stage_fast.lib $(FLOW)/cfr_stage/abstract/cfr_stage_typ.lib
 ABSTRACT_cfr_top := $(STAGE_ABSTRACT)
 
-# One stage: level, database, script, inputs, environment
+# One stage: level, database, script, inputs, environment. The settings are private, since make would otherwise
+# hand them down to the checksums of the stages and views that the stage depends on.
 define stage_rule
 $(FLOW)/$(1)/sums/$(2).sum: $(4) $(STAGE_SCRIPTS) $(ABSTRACT_$(1))
-$(FLOW)/$(1)/sums/$(2).sum: SUM_SETTINGS = $(5)
+$(FLOW)/$(1)/sums/$(2).sum: private SUM_SETTINGS = $(5)
 $(FLOW)/$(1)/$(2).odb: $(FLOW)/$(1)/sums/$(2).sum
 	$$(call run_stage,$(1),$(3),$(5))
 endef
@@ -67,7 +68,7 @@ endef
 define LEVEL
 # Synthesis through ORFS
 $(FLOW)/$(1)/sums/synth.sum: $$(RTL_$(1)) flow/synth.mk flow/$(1)/config.mk sdc/$(1).sdc
-$(FLOW)/$(1)/sums/synth.sum: SUM_SETTINGS = $(ORFS_DONT_USE)
+$(FLOW)/$(1)/sums/synth.sum: private SUM_SETTINGS = $(ORFS_DONT_USE)
 $(FLOW)/$(1)/synth.v: $(FLOW)/$(1)/sums/synth.sum
 	@mkdir -p $(FLOW)/$(1)/logs $(FLOW)/$(1)/reports
 	rm -rf $(ORFS_RESULTS)/$(1)
@@ -80,7 +81,7 @@ $(FLOW)/$(1)/synth.v: $(FLOW)/$(1)/sums/synth.sum
 	perl -0pe 's/\b(cfr_stage) #\(.*?\)\s*\)\s*(\S+) \(/$$$$1 $$$$2 (/gs' $(ORFS_RESULTS)/$(1)/base/1_2_yosys.v > $$@
 
 $(call stage_rule,$(1),1_floorplan,floorplan,$(FLOW)/$(1)/synth.v flow/scripts/floorplan.tcl flow/$(1)/outline.tcl \
-  flow/$(1)/settings.tcl sdc/$(1).sdc,NETLIST=$(PROJECT_DIR)/$(FLOW)/$(1)/synth.v)
+  $(wildcard flow/$(1)/units.tcl) flow/$(1)/settings.tcl sdc/$(1).sdc,NETLIST=$(PROJECT_DIR)/$(FLOW)/$(1)/synth.v)
 $(call stage_rule,$(1),2_macros,macros,$(FLOW)/$(1)/1_floorplan.odb flow/scripts/macros.tcl flow/$(1)/macros.tcl \
   flow/$(1)/settings.tcl)
 $(call stage_rule,$(1),3_pins,pins,$(FLOW)/$(1)/2_macros.odb flow/scripts/pins.tcl flow/$(1)/pins.tcl flow/$(1)/settings.tcl)
@@ -88,7 +89,7 @@ $(call stage_rule,$(1),4_tapcells,tapcells,$(FLOW)/$(1)/3_pins.odb flow/scripts/
 $(call stage_rule,$(1),5_scan_replace,scan_replace,$(FLOW)/$(1)/4_tapcells.odb flow/scripts/scan_replace.tcl)
 $(call stage_rule,$(1),6_pdn,pdn,$(FLOW)/$(1)/5_scan_replace.odb flow/scripts/pdn.tcl flow/$(1)/pdn.tcl flow/$(1)/settings.tcl)
 $(call stage_rule,$(1),7_global_place,global_place,$(FLOW)/$(1)/6_pdn.odb flow/scripts/global_place.tcl \
-  flow/$(1)/settings.tcl sdc/$(1).sdc)
+  $(wildcard flow/$(1)/units.tcl) flow/$(1)/settings.tcl sdc/$(1).sdc)
 $(call stage_rule,$(1),8_scan_stitch,scan_stitch,$(FLOW)/$(1)/7_global_place.odb flow/scripts/scan_stitch.tcl \
   flow/scripts/netlist.tcl flow/$(1)/settings.tcl)
 $(call stage_rule,$(1),9_detail_place,detail_place,$(FLOW)/$(1)/8_scan_stitch.odb flow/scripts/detail_place.tcl \
@@ -352,3 +353,117 @@ checks-fail: $(CHECK_EXPORTS) $(CHECK_CELLS)
 	  tests/cases/checks/setup_uncertainty.sdc > $(BAD)/flat_timing.log 2>&1
 	grep -E '^FAIL flat timing shift (slow|fast): setup' $(BAD)/flat_timing.log
 	@echo "== project checks on bad inputs failed as expected"
+
+# =============================================================================
+# Hand-off views for chip integration: make handoff
+# =============================================================================
+
+HANDOFF := build/handoff
+HANDOFF_THREADS := 3
+TOP_ABSTRACT := $(FLOW)/cfr_top/abstract
+TOP_MODES := func shift
+TOP_VIEWS := $(TOP_ABSTRACT)/cfr_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_ABSTRACT)/cfr_top_$(corner).lib) \
+             $(foreach mode,$(TOP_MODES),$(TOP_ABSTRACT)/cfr_top_$(mode).sdc)
+
+# The final results are read, never named as prerequisites: each has a rule whose checksums reach back to synthesis,
+# and the hand-off must not rerun the flow. The views' checksum files name them instead.
+TOP_FINAL := $(FLOW)/cfr_top/final
+STAGE_FINAL := $(FLOW)/cfr_stage/final
+STAGE_VIEWS := $(FLOW)/cfr_stage/abstract
+SDC_HELPER := /opt/signoff/sdc.tcl
+VIEW_INPUTS_lef := $(TOP_FINAL)/cfr_top.odb
+$(foreach corner,$(VIEW_CORNERS),$(eval VIEW_INPUTS_$(corner) := $(TOP_FINAL)/cfr_top.odb $(TOP_FINAL)/cfr_top.spef \
+  sdc/cfr_top.sdc $(SDC_HELPER) $(STAGE_VIEWS)/cfr_stage_$(corner).lib))
+$(foreach mode,$(TOP_MODES),$(eval VIEW_INPUTS_$(mode) := $(TOP_FINAL)/cfr_top.odb $(TOP_FINAL)/cfr_top.spef \
+  sdc/cfr_top.sdc $(SDC_HELPER) $(STAGE_VIEWS)/cfr_stage_slow.lib $(STAGE_VIEWS)/cfr_stage_fast.lib))
+
+# load.tcl takes the partition's views from the project's own build/flow, so the top's views are written only there
+define same_flow
+@test "$$(realpath $(FLOW))" = "$$(realpath $(PROJECT_DIR)/build/flow)" \
+	  || { echo "handoff: FLOW=$(FLOW) is not $(PROJECT_DIR)/build/flow, where load.tcl reads the partition's views"; exit 1; }
+endef
+
+# Checksums of what one view reads, rewritten only when one of them changes in content
+define view_sum
+$(FLOW)/cfr_top/sums/view_$(1).sum: FORCE
+	+@mkdir -p $$(@D)
+	+@for file in $(2); do test -s $$$$file || { echo "handoff: $$$$file is missing or empty"; exit 1; }; done
+	+@md5sum $(2) flow/scripts/abstract.tcl $(STAGE_SCRIPTS) > $$@.new
+	+@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "== inputs changed: $$@"; fi
+endef
+$(foreach view,lef $(VIEW_CORNERS) $(TOP_MODES),$(eval $(call view_sum,$(view),$(VIEW_INPUTS_$(view)))))
+
+# One view of the top in its own openroad session: the LEF, one corner's Liberty or one mode's SDC
+define top_view
+	$(same_flow)
+	@mkdir -p $(FLOW)/cfr_top/logs
+	@echo "== cfr_top abstract $(1)"
+	DESIGN=cfr_top BUILD_DIR=$(abspath $(FLOW)/cfr_top) PROJECT_DIR=$(PROJECT_DIR) FLOW_DIR=$(PROJECT_DIR)/flow \
+	  NUM_CORES=$(HANDOFF_THREADS) VIEW=$(1) openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit \
+	  flow/scripts/abstract.tcl > $(FLOW)/cfr_top/logs/abstract_$(1).log 2>&1 \
+	  || { tail -20 $(FLOW)/cfr_top/logs/abstract_$(1).log; exit 1; }
+	@! grep -E '(WARNING|ERROR) STA-[0-9]+\]' $(FLOW)/cfr_top/logs/abstract_$(1).log \
+	  || { echo "cfr_top abstract $(1): the constraints or parasitics did not read cleanly"; exit 1; }
+	@grep '^Saved ' $(FLOW)/cfr_top/logs/abstract_$(1).log
+endef
+
+$(TOP_ABSTRACT)/cfr_top.lef: $(FLOW)/cfr_top/sums/view_lef.sum
+	$(call top_view,lef)
+$(TOP_ABSTRACT)/cfr_top_%.lib: $(FLOW)/cfr_top/sums/view_%.sum
+	$(call top_view,$*)
+$(TOP_ABSTRACT)/cfr_top_%.sdc: $(FLOW)/cfr_top/sums/view_%.sum
+	$(call top_view,$*)
+
+# What goes into the hand-off, as destination and source
+HANDOFF_FILES := cfr_top.gds:$(TOP_FINAL)/cfr_top.gds cfr_top.v:$(TOP_FINAL)/cfr_top.v \
+  cfr_top.spef:$(TOP_FINAL)/cfr_top.spef $(foreach view,$(TOP_VIEWS),$(notdir $(view)):$(view)) \
+  cfr_stage/cfr_stage.gds:$(STAGE_FINAL)/cfr_stage.gds cfr_stage/cfr_stage.v:$(STAGE_FINAL)/cfr_stage.v \
+  cfr_stage/cfr_stage.spef:$(STAGE_FINAL)/cfr_stage.spef cfr_stage/cfr_stage.lef:$(STAGE_VIEWS)/cfr_stage.lef \
+  $(foreach corner,$(VIEW_CORNERS),cfr_stage/cfr_stage_$(corner).lib:$(STAGE_VIEWS)/cfr_stage_$(corner).lib)
+
+.PHONY: handoff
+handoff: $(TOP_VIEWS)
+	$(same_flow)
+	@echo "== handoff into $(HANDOFF)"
+	@for pair in $(HANDOFF_FILES); do test -s $${pair#*:} || { echo "handoff: $${pair#*:} is missing or empty"; exit 1; }; done
+
+	@# Refuse a view or layout whose inputs changed in content since it was built, as its checksum file records
+	@for sum in $(FLOW)/cfr_stage/sums/gds.sum $(FLOW)/cfr_top/sums/gds.sum \
+	    $(foreach view,lef $(VIEW_CORNERS),$(FLOW)/cfr_stage/sums/abstract_$(view).sum); do \
+	  test -f $$sum || { echo "handoff: no $$sum, so the view's inputs cannot be checked"; exit 1; }; \
+	  grep -v '^settings:' $$sum | md5sum -c --quiet \
+	    || { echo "handoff: inputs changed since $$sum was written, rebuild that view first"; exit 1; }; \
+	done
+
+	@# Build the hand-off beside the last one, which it replaces only once it is complete
+	@rm -rf $(HANDOFF).partial
+	@mkdir -p $(HANDOFF).partial/cfr_stage
+	@commit=$$(git rev-parse --short HEAD) || exit 1; \
+	  echo "commit $$commit, $$(git status --porcelain --untracked-files=no | wc -l) tracked files modified" \
+	  > $(HANDOFF).partial/origin.txt
+
+	@# The partition's views and layout must be those that the top's final stage and GDS were built from, as their
+	@# checksum files record. Copied results have no checksum files, and the origin file then says so.
+	@for sum in $(FLOW)/cfr_top/sums/final.sum:cfr_stage/abstract/ $(FLOW)/cfr_top/sums/gds.sum:cfr_stage/final/; do \
+	  if [ -f $${sum%%:*} ]; then \
+	    grep -F $${sum#*:} $${sum%%:*} | md5sum -c --quiet \
+	      || { echo "handoff: the partition's files differ from those in $${sum%%:*}"; exit 1; }; \
+	    echo "checked $$(grep -cF $${sum#*:} $${sum%%:*}) partition files against $${sum%%:*}" >> $(HANDOFF).partial/origin.txt; \
+	  else \
+	    echo "handoff: no $${sum%%:*}, so the partition's files are not checked against the top's build"; \
+	    echo "not checked, no $${sum%%:*}: the partition's files against the top's build" >> $(HANDOFF).partial/origin.txt; \
+	  fi; \
+	done
+
+	@# Copy the views and record where each came from
+	@for pair in $(HANDOFF_FILES); do \
+	  cp -p $${pair#*:} $(HANDOFF).partial/$${pair%%:*} || exit 1; \
+	  echo "$${pair%%:*} $$(stat -c '%s bytes, %y' $${pair#*:}) from $$(realpath $${pair#*:})" >> $(HANDOFF).partial/origin.txt; \
+	done
+
+	@# Write the manifest and check the copies against it
+	cd $(HANDOFF).partial && find . -type f ! -name manifest.md5 | sort | xargs md5sum > manifest.md5
+	cd $(HANDOFF).partial && md5sum -c --quiet manifest.md5
+	rm -rf $(HANDOFF)
+	mv $(HANDOFF).partial $(HANDOFF)
+	@cd $(HANDOFF) && du -b $$(awk '{print $$2}' manifest.md5)

@@ -1,8 +1,8 @@
-# Partition abstract
+# Abstract views
 
-# Write the LEF, or the Liberty view of one corner with only that corner loaded
+# Write the LEF, the Liberty view of one corner with only that corner loaded, or the constraints of one mode
 
-if {$::env(VIEW) ne "lef"} { set ::env(CORNERS) $::env(VIEW) }
+if {$::env(VIEW) ni {lef func shift}} { set ::env(CORNERS) $::env(VIEW) }
 source $::env(FLOW_DIR)/scripts/load.tcl
 file mkdir $build/abstract
 read_db $build/final/$design.odb
@@ -13,10 +13,27 @@ if {$::env(VIEW) eq "lef"} {
   exit
 }
 
-# Leave out the port drivers, which write_timing_model would count into every arc
+# Write one mode's constraints as plain SDC. The budgets' reference registers are chosen on the extracted layout at
+# the slow and fast corners together.
+if {$::env(VIEW) in {func shift}} {
+  set ::clock_tree_built 1
+  read_spef $build/final/$design.spef
+  set ::env(SIGNOFF_MODE) $::env(VIEW)
+  read_sdc $project/sdc/$design.sdc
+  write_sdc -no_timestamp $build/abstract/${design}_$::env(VIEW).sdc
+  puts "Saved $build/abstract/${design}_$::env(VIEW).sdc"
+  exit
+}
+
+# Leave out the port drivers, which write_timing_model would count into every arc. The top's constraints set them
+# whatever ::abstract_view says, so set_driving_cell is skipped while the constraints are read.
 set ::abstract_view 1
 set ::clock_tree_built 1
+rename set_driving_cell constraints_set_driving_cell
+proc set_driving_cell {args} {}
 read_constraints
+rename set_driving_cell {}
+rename constraints_set_driving_cell set_driving_cell
 read_spef $build/final/$design.spef
 
 # Time the test pins too, which the flow's mode leaves out
