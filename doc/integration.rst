@@ -1,0 +1,289 @@
+Alloa-CFR integration
+=====================
+
+``cfr_top`` is the block that you place: the whole crest factor reduction engine, with its four hardened
+``cfr_stage`` partitions already placed inside it in a row, the top's own logic in a west and an east zone, and the
+clock trunks, resets, scan and the partitions' event stations in a strip along the south edge. Samples enter on the
+west edge and leave on the east edge, the predistorter's observation bus runs the other way, and the clocks, resets,
+register ring and scan come in on the south edge. The function and the ports are specified in the Alloa-CFR
+specification and the Alloa-CFR interface specification. This guide gives what you need to place the block, connect
+it and time it.
+
+Both levels passed their whole sign-off runs on the databases below (see `Open items`_). The layout figures in this guide were read from the top's
+final database ``cfr_top.odb``, made by the flow at commit e301524 with an outline of 7,607.04 x 1,130.22 um, from the
+partition's final database ``cfr_stage.odb`` that it was built on, and from the views that ``make handoff`` wrote
+from them at commit 6a94a36 with one tracked file modified. They will change when the layout does, so take the
+figures that bind you from the views of the hand-off that you receive.
+
+Hand-off views
+--------------
+
+Run ``make handoff`` in a checkout whose flow has reached its final stage and GDS at both levels (``make flow``).
+It reads the final results under ``build/flow`` and never reruns a flow stage. It writes the top's LEF abstract, its
+Liberty views and its SDC files from the top's final database, each in an OpenROAD session of its own, and then
+copies everything into ``build/handoff``. It stops with a ``handoff:`` line naming the file when an input is missing,
+and when a view is older than the database or layout it comes from.
+
+.. table:: ``build/handoff``
+
+   ==================================  =======================================================================
+   File                                Contents
+   ==================================  =======================================================================
+   ``cfr_top.gds``                     layout of the block, the partitions' layouts and the kit's cells merged
+   ``cfr_top.lef``                     abstract: outline, pins, supply pins and obstructions
+   ``cfr_top_slow.lib``                timing model at the slow corner (1.08 V, 125 C)
+   ``cfr_top_fast.lib``                timing model at the fast corner (1.32 V, -40 C)
+   ``cfr_top_typ.lib``                 timing model at the typical corner (1.20 V, 25 C)
+   ``cfr_top.v``                       final netlist of the top, with the four partitions as ``cfr_stage``
+   ``cfr_top.spef``                    parasitics of the top, extracted from the routed database
+   ``cfr_top_func.sdc``                constraints of the function mode
+   ``cfr_top_shift.sdc``               constraints of the scan shift mode
+   ``cfr_stage/cfr_stage.lef``         abstract of the partition, as the top's flow reads it
+   ``cfr_stage/cfr_stage_*.lib``       timing models of the partition at the three corners
+   ``cfr_stage/cfr_stage.v``           final netlist of the partition
+   ``cfr_stage/cfr_stage.spef``        parasitics of the partition
+   ``cfr_stage/cfr_stage.gds``         layout of the partition alone
+   ``origin.txt``                      commit, source path, size and date of every file
+   ``manifest.md5``                    MD5 sum of every other file
+   ==================================  =======================================================================
+
+Check a copy of the hand-off with ``md5sum -c manifest.md5`` in its folder. ``origin.txt`` also says whether the
+partition's views and layout were checked against the checksums that the top's flow recorded when it read them. The
+hand-off is refused when they differ.
+
+For placement and routing at the chip level you need ``cfr_top.lef`` and one Liberty view for each corner. The
+partition's views are needed only where you read ``cfr_top.v``, for timing with ``cfr_top.spef`` or for LVS, since
+the top's netlist instantiates ``cfr_stage`` four times (``u_stage0`` to ``u_stage3``). The standard cells
+(``sg13g2_stdcell``) and the SRAMs (``RM_IHPSG13_1P_512x32_c2_bm_bist`` and ``RM_IHPSG13_2P_512x32_c2_bm_bist``)
+come from the IHP SG13G2 kit and are not in the hand-off.
+
+The Liberty views are written with OpenSTA's ``write_timing_model`` from the routed database and its SPEF. Their
+arcs include the clock tree's insertion delay but no clock source latency, and no driver at the block's inputs, so
+you add your own drivers and source latency. The top's views rest on the partition's views, which are themselves
+timing models, so paths through a partition are modelled twice over.
+
+Outline and placement
+---------------------
+
+The block is a rectangle of 7,607.04 x 1,130.22 um (LEF class ``BLOCK``, origin at its lower left corner). Its pin
+sides assume that it stands with the west edge toward the upconverter, the east edge toward the predistorter and the
+south edge toward the clock and test sources. The north edge has no pins.
+
+.. table:: Partitions inside the block (final database of commit e301524)
+
+   ============  ==========  ========  ===========  ========================
+   Instance      x (um)      y (um)    Orientation  Size (um)
+   ============  ==========  ========  ===========  ========================
+   ``u_stage0``  296.16      94.50     R0           1,659.36 x 1,024.38
+   ``u_stage1``  1,995.36    94.50     R0           1,659.36 x 1,024.38
+   ``u_stage2``  3,694.56    94.50     R0           1,659.36 x 1,024.38
+   ``u_stage3``  5,393.76    94.50     R0           1,659.36 x 1,024.38
+   ============  ==========  ========  ===========  ========================
+
+The channels between the partitions are 39.84 um wide. The core leaves a margin of 10.08 um at the west and east
+edges and 11.34 um at the south and north edges. The west zone is 286.08 um wide and the east zone 543.84 um, and the
+south strip below the partitions is 83.16 um tall. The strip holds each partition's two event stations under the
+middle of that partition. The five hop stations of the sample chain stand in the west zone, in the three channels
+and in the east zone.
+
+Pins
+----
+
+Every signal pin is a rectangle on the outline, 1.0 um deep. The west and east pins are on Metal3, 0.2 um tall, at a
+pitch of 1.68 um. The south pins are on Metal4, 0.2 um wide, at a pitch of 4.8 um. The flow's pin stage places them
+(``flow/scripts/pins.tcl`` with ``flow/cfr_top/pins.tcl``). West and east pins stand level with the partitions' pins
+of the same name, so that each bus runs straight through the row, and each partition's scan ports stand below its
+own scan pins.
+
+.. table:: Signal pins of ``cfr_top.lef`` (hand-off of commit 6a94a36, extent of each group along its edge)
+
+   ============================================  =====  =====  ======  =====================================
+   Pins                                          Dir    Edge   Layer   Position (um)
+   ============================================  =====  =====  ======  =====================================
+   ``smp_in_q[15:0]``                            in     west   Metal3  y 411.92 to 437.32
+   ``smp_in_i[15:0]``                            in     west   Metal3  y 438.80 to 464.20
+   ``smp_in_valid``                              in     west   Metal3  y 465.68 to 465.88
+   ``obs_out[71:0]``                             out    west   Metal3  y 485.84 to 605.32
+   ``smp_out_q[15:0]``                           out    east   Metal3  y 411.92 to 437.32
+   ``smp_out_i[15:0]``                           out    east   Metal3  y 438.80 to 464.20
+   ``smp_out_valid``                             out    east   Metal3  y 465.68 to 465.88
+   ``obs_in[71:0]``                              in     east   Metal3  y 485.84 to 605.32
+   ``ring_in_valid``, ``ring_in_first``,         in     south  Metal4  x 119.42 to 162.82
+   ``ring_in_data[7:0]``
+   ``scan_in[16]``, ``scan_in[17]``,             in,    south  Metal4  x 167.42 to 177.22
+   ``scan_out[17]``                              out
+   ``scan_in[3:0]``, ``scan_out[3:0]``           in,    south  Metal4  x 1,089.98 to 1,162.18
+                                                 out
+   ``scan_in[7:4]``, ``scan_out[7:4]``           in,    south  Metal4  x 2,789.18 to 2,861.38
+                                                 out
+   ``scan_en``, ``scan_mode``, ``rst_n``,        in     south  Metal4  x 3,791.42 to 3,815.62
+   ``clk``, ``ring_clk``, ``ring_rst_n``
+   ``scan_in[11:8]``, ``scan_out[11:8]``         in,    south  Metal4  x 4,488.38 to 4,560.58
+                                                 out
+   ``scan_in[15:12]``, ``scan_out[15:12]``       in,    south  Metal4  x 6,187.58 to 6,259.78
+                                                 out
+   ``ring_out_valid``, ``ring_out_first``,       out    south  Metal4  x 7,305.98 to 7,354.18
+   ``ring_out_data[7:0]``, ``scan_out[16]``
+   ============================================  =====  =====  ======  =====================================
+
+The clocks, resets and test modes enter at the middle of the south edge, where the block's clock trunks split
+east and west.
+
+Power
+-----
+
+The supplies are ``VDD`` and ``VSS``, each a set of horizontal TopMetal2 stripes across the block, 4.0 um tall and
+7,586.88 um long (x = 10.08 to 7,596.96 um), at a pitch of 75.6 um for each net. ``VSS`` has 15 stripes from
+y = 29.34 um, ``VDD`` 14 stripes from y = 67.14 um, so the two nets alternate every 37.8 um. The top's grid
+(``flow/cfr_top/pdn.tcl``) joins them through TopMetal1 stripes (2.2 um wide, at a pitch of 75.6 um) to the
+standard cell rails outside the partitions, and directly to the partitions' own TopMetal1 supply pins. The SRAMs'
+array supply (``VDDARRAY``) is joined to ``VDD`` inside the partitions.
+
+Connect your supply to the block on TopMetal2, by straps that lie on the block's stripes. TopMetal2 is the kit's
+top layer and the LEF obstructs it over the whole block (see `Layers`_), so the stripes cannot be reached from above
+or from the side. Note that the obstruction covers the stripes too, so check that your router accepts a strap on a
+pin shape that the block's own obstruction overlaps.
+
+The block's static IR drop is judged with ideal supplies at its TopMetal2 pins, and the specification's limit of 3%
+a rail is shared as 1.5% for the top and 1.5% for the partitions. Any drop that your grid adds ahead of the pins
+comes on top of the block's own.
+
+Layers
+------
+
+.. table:: Layers (final database of commit e301524 and the LEF written from it)
+
+   ==========  ==============================================================  ============================
+   Layer       Used in the block for                                           Obstructed in ``cfr_top.lef``
+   ==========  ==============================================================  ============================
+   Metal1      cells and their rails                                           whole block
+   Metal2      signals of the top and the partitions                           whole block
+   Metal3      signals, west and east pins                                     whole block
+   Metal4      signals, south pins, SRAM supply pins in the partitions         whole block
+   Metal5      signals, the partitions' grid                                   whole block
+   TopMetal1   the partitions' signals, grid and supply pins, the top's grid   whole block
+   TopMetal2   the supply stripes (``VDD``, ``VSS`` pins)                      whole block, pins included
+   ==========  ==============================================================  ============================
+
+The top routes its own signals on Metal2 to Metal5 (``flow/cfr_top/settings.tcl``) and the partitions theirs on
+Metal2 to TopMetal1. The LEF is written with ``write_abstract_lef -bloat_occupied_layers``, which obstructs every
+layer that the block uses over the whole block, from x = 0 to 7,607.04 um and from y = 0 to 1,119.51 um. Only a strip
+of 10.71 um along the north edge is left open. You therefore cannot route over the block on any layer, nor drop
+TopMetal2 straps between its supply stripes.
+
+Clocks and modes
+----------------
+
+.. table:: Clocks
+
+   ============  =======================  ================================  ================================
+   Clock         Function mode            Scan shift mode                   Pin
+   ============  =======================  ================================  ================================
+   ``clk``       8.138 ns (122.88 MHz)    40.0 ns, from the tester          south, x = 3,805.82 to 3,806.02
+   ``ring_clk``  20.0 ns, asynchronous    40.0 ns, from the tester          south, x = 3,810.62 to 3,810.82
+                 to ``clk``
+   ============  =======================  ================================  ================================
+
+The block has two modes. In function mode (``func``) hold ``scan_en`` and ``scan_mode`` low. In scan shift mode
+(``shift``) hold both high. Time the block with ``cfr_top_func.sdc`` in function mode and ``cfr_top_shift.sdc`` in
+shift mode, together with ``cfr_top.v``, ``cfr_top.spef`` and the partition's views. Each file is plain SDC, written
+by OpenSTA's ``write_sdc`` from the block's constraints (``sdc/cfr_top.sdc``) as they stand on the final database
+with its extracted parasitics. It holds the clocks with their setup uncertainty (0.25 ns) and hold uncertainty
+(0.05 ns), propagated clocks, the 5% early and late derates, the mode's case analysis on ``scan_en`` and
+``scan_mode``, the port budgets, drivers and loads, and the exceptions at the ring crossing and the reset inputs,
+each with its reason in ``sdc/cfr_top.sdc``.
+
+Note that the port budgets count from the mean clock arrival at the block's registers. The SDC therefore names one
+register clock pin inside the block with ``-reference_pin``, the register nearest that mean at the slow and fast
+corners. In both SDC files of the hand-off of commit 6a94a36 that is ``u_hop4.out_i[8]$_DFF_PN0_/CLK`` for ``clk``
+and ``u_ring_node.gen_fifo[8].entry_word[5]$_DFF_P_/CLK`` for ``ring_clk``. These names change with the layout, so
+use the SDC only with the netlist and SPEF of the same hand-off.
+
+The Liberty views give the clock tree's insertion delay at each clock pin as the earliest and latest arrival at the
+block's registers, for the rising and the falling edge. The table gives the smaller of the two earliest figures and
+the larger of the two latest. At the slow and typical corners the earliest ``ring_clk`` figure is that of the falling
+edge, and the rising edge arrives no earlier than 2.013 ns (slow) and 1.316 ns (typical).
+
+.. table:: Insertion delay in the Liberty views (ns, hand-off of commit 6a94a36)
+
+   ============  ==========  ==========  ==========  ==========  ==========  ==========
+   Clock         Slow, min   Slow, max   Fast, min   Fast, max   Typ, min    Typ, max
+   ============  ==========  ==========  ==========  ==========  ==========  ==========
+   ``clk``       1.234       3.115       0.573       1.433       0.809       2.054
+   ``ring_clk``  1.217       2.384       0.553       1.098       0.803       1.574
+   ============  ==========  ==========  ==========  ==========  ==========  ==========
+
+Boundary budgets
+----------------
+
+The budgets are the specification's limits, which ``sdc/cfr_top.sdc`` holds. An input budget is the latest arrival
+at the pin that the block accepts, and an output budget is the delay that your side may take from the pin to its
+capturing register, both counted from the mean clock arrival at the block's registers. The minimum external delay
+is 0 on every port. Each input is driven by a ``sg13g2_buf_4`` and each output loaded with 15 fF in the block's own
+timing.
+
+.. table:: Maximum external delay at the block's ports (ns)
+
+   =======================================================  ==========  ==========  ==========
+   Ports                                                    Clock       Function    Shift
+   =======================================================  ==========  ==========  ==========
+   ``smp_in_*``                                             clk         3.3         12.0
+   ``smp_out_*``                                            clk         3.7         12.0
+   ``obs_in``, ``obs_out``                                  clk         4.4         12.0
+   ``ring_in_*``, ``ring_out_*``                            ring_clk    10.0        12.0
+   ``scan_en``, ``scan_mode``, the ``clk`` scan ports       clk         4.4         12.0
+   the ``ring_clk`` scan ports                              ring_clk    4.4         12.0
+   ``rst_n``                                                clk         8.138       12.0
+   ``ring_rst_n``                                           ring_clk    20.0        12.0
+   =======================================================  ==========  ==========  ==========
+
+The scan ports on ``ring_clk`` are ``scan_in[3]``, ``[7]``, ``[11]``, ``[15]`` and ``[17]`` with the ``scan_out``
+bits of the same numbers. All other scan ports are on ``clk``. In function mode the resets are asynchronous, so
+``rst_n`` and ``ring_rst_n`` carry no budget against a clock but a maximum delay of one period of their clock from
+the pin, with the clock latency ignored and no hold check. In shift mode both come from the tester with the 12 ns
+budget of every other port.
+
+The sample input budget assumes that the upconverter adjoins the west edge, and the observation budgets that the
+bus comes from and goes to the far end of the die. Your side of each path, wire included, must fit within its budget
+at every corner.
+
+Reset and scan hook-up
+----------------------
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain. Both are active low and
+asynchronous. Each passes through its own synchroniser inside the block, so in function mode it needs no timing
+against its clock beyond the maximum delay above. Hold each low for at least the minimum length that the interface
+specification gives (section Resets). The block releases every partition and its own logic at the same clock edge,
+and a port accepts nothing while the logic behind it is in reset.
+
+For test, drive ``scan_en`` and ``scan_mode`` from the tester and keep ``scan_mode`` high through the whole test. In
+scan mode both resets bypass their synchronisers and come straight from the pins, so they must also be held by the
+tester. Every flip-flop is on one of 18 chains, each between ``scan_in[n]`` and ``scan_out[n]`` and clocked by one
+clock alone, so no lock-up latch is needed between chains.
+
+.. table:: Scan chains
+
+   ================  ==============  ============
+   Chain bits        Registers       Clock
+   ================  ==============  ============
+   4k, 4k+1, 4k+2    stage k         ``clk``
+   4k+3              stage k         ``ring_clk``
+   16                the top         ``clk``
+   17                the top         ``ring_clk``
+   ================  ==============  ============
+
+Here k is 0 to 3, stage 0 being the westmost partition (``u_stage0``). Each chain has its own pair of ports, and
+both clocks shift at 40 ns.
+
+Open items
+----------
+
+Both levels are signed off on the databases of commit e301524, and the sign-off configuration's pending list
+(``signoff/pending``) is empty. A check that fails on a later layout is listed there with its figure.
+
+The views were developed and checked on an earlier routed result of the top, not on the database of commit e301524.
+On that result the top's two SDC files were read back into OpenSTA with the final database and SPEF. Each gave the
+same worst setup and hold slack, total negative slack and worst endpoints of every path group at the slow and fast
+corners as the block's own constraints in the same mode. That comparison has not been repeated on the current
+database. In the hand-off of commit 6a94a36 the partition's files were checked against the checksums that the top's
+flow recorded when it read them, as ``origin.txt`` states.
