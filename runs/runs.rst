@@ -31,6 +31,8 @@ macros over the core.
    `top_route`_ (sign-off 1)     sign-off     -0.518    -3.927    +0.002  0         0      7488 x 1130 um, 87.5%
    `stage_signoff_3`_            sign-off     +0.161    0.000     +0.083  0         0      1659 x 1024 um, 56.4%
    `top_zones`_                  final        +0.933    0.000     +0.070  0         0      7607 x 1130 um
+   `top_signoff_2`_ (run 2)      sign-off     +0.559    0.000     -0.025  0         0      7607 x 1130 um, 86.0%
+   `top_signoff_2`_ (run 3)      sign-off     +0.870    0.000     +0.056  0         0      7607 x 1130 um, 86.0%
    ============================  ===========  ========  ========  ======  ========  =====  =================================
 
 .. _stage_grid: stage_grid.rst
@@ -45,6 +47,7 @@ macros over the core.
 .. _top_route: top_route.rst
 .. _stage_signoff_3: stage_signoff_3.rst
 .. _top_zones: top_zones.rst
+.. _top_signoff_2: top_signoff_2.rst
 
 The partition synthesises to 45,240 cells and the top, with the four partitions as black boxes, to 23,313, ABC
 buffers and ties included (RTL of commit 4db9650). Sign-off figures of the last whole run of each level stand in
@@ -52,4 +55,5 @@ buffers and ties included (RTL of commit 4db9650). Sign-off figures of the last 
 
 Pictures of the placed levels: ``cfr_stage_placed.png`` and ``cfr_top_placed.png``, and of the routed ones:
 ``cfr_stage_routed.png`` and ``cfr_top_routed.png`` (``make pictures``; cells blue, macros ochre, supply stripes on
-the top metal layers red).
+the top metal layers red). The routed pictures are of the final databases of the last sign-off runs, in which fill
+cells cover every free row.
