@@ -4,9 +4,9 @@ Partition: SRAM clock taps
 The SRAMs' input hold at the slow corner is 0.85 to 0.92 ns, so their clock pins are tapped from the tree about
 0.7 ns ahead of the registers that drive them. ``flow/scripts/cts.tcl`` takes the SRAM clock pins off the clock net
 before the tree is built, and afterwards feeds each SRAM through a ``sg13g2_buf_8`` from the ungated tree net whose
-measured arrival gives the lead, correcting its prediction over up to four attempts.
+measured arrival gives the advance, correcting its prediction over up to four attempts.
 
-The first version measured the lead against the mean arrival of the driving registers and reached 0.74 to 0.77 ns.
+The first version measured the advance against the mean arrival of the driving registers and reached 0.74 to 0.77 ns.
 An SRAM's hold is set by its earliest driver, though, which the mean hides (the drivers of one SRAM spread over
 0.15 ns), so the reference became the earliest driving register.
 
@@ -18,7 +18,7 @@ after the registers instead of ahead of them::
    u_delay.u_sram.u_macro -1.044
    cts: setup_slow_wns_ns -6.415  setup_slow_tns_ns -249.108
 
-The read path lost the lead and 1.6 ns more. The fan-in is now taken to the SRAM's data, address and control pins
+The read path lost the advance and 1.6 ns more. The fan-in is now taken to the SRAM's data, address and control pins
 only, and the SRAM's own pins are left out of the startpoints.
 
 .. table::
@@ -26,13 +26,13 @@ only, and the SRAM's own pins are left out of the startpoints.
    =================================  ==============  ===================  =====================
    Figure                             Mean driver     Earliest, own pin    Earliest, data pins
    =================================  ==============  ===================  =====================
-   lead, ``gen_alloc[0]`` (ns)        0.738           -0.868               0.739
-   lead, ``gen_alloc[1]`` (ns)        0.768           -0.560               0.768
-   lead, ``u_delay`` (ns)             0.744           -1.044               0.780
+   advance, ``gen_alloc[0]`` (ns)     0.738           -0.868               0.739
+   advance, ``gen_alloc[1]`` (ns)     0.768           -0.560               0.768
+   advance, ``u_delay`` (ns)          0.744           -1.044               0.780
    setup after tree repair (ns)       +0.126          -6.415               +0.155
    hold after tree repair, fast (ns)  +0.050          +0.001               +0.100
    =================================  ==============  ===================  =====================
 
-The leads are measured with placement parasitics at the slow corner. After extraction the SRAM branch is shorter
-than the register tree in proportion, so the lead grows by about 0.1 ns. The last column's hold is with the hold
+The advances are measured with placement parasitics at the slow corner. After extraction the SRAM branch is shorter
+than the register tree in proportion, so the advance grows by about 0.1 ns. The last column's hold is with the hold
 margin raised from 0.05 to 0.1 ns.

@@ -110,8 +110,8 @@ proc ungated_tree_nets {port} {
   return $found
 }
 
-# Feed an early instance's clock pins from a tree net through a new buffer, and return the lead that they then have
-# over the target less early_clock_lead
+# Feed an early instance's clock pins from a tree net through a new buffer, and return how far ahead of the earliest
+# driver they then arrive
 proc attach_early {inst iterms tree_net index target} {
   global block buffer_master dbu early_clock_lead
   lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
