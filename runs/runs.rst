@@ -30,6 +30,7 @@ macros over the core.
    `top_route`_                  final        -0.090    -0.150    +0.003  0         0      7488 x 1130 um
    `top_route`_ (sign-off 1)     sign-off     -0.518    -3.927    +0.002  0         0      7488 x 1130 um, 87.5%
    `stage_signoff_3`_            sign-off     +0.161    0.000     +0.083  0         0      1659 x 1024 um, 56.4%
+   `stage_signoff_3`_ (run 4)    sign-off     +0.161    0.000     +0.083  0         0      1659 x 1024 um, 56.4%
    `top_zones`_                  final        +0.933    0.000     +0.070  0         0      7607 x 1130 um
    `top_signoff_2`_ (run 2)      sign-off     +0.559    0.000     -0.025  0         0      7607 x 1130 um, 86.0%
    `top_signoff_2`_ (run 3)      sign-off     +0.870    0.000     +0.056  0         0      7607 x 1130 um, 86.0%

@@ -22,17 +22,17 @@ cfr_top,bench_obs_latency_cycles,4
 cfr_top,bench_samples_per_kcycle,1000
 cfr_top,bench_workload_end_ns,238574
 cfr_top,bench_workload_start_ns,180363
-cfr_top,cell_area_um2,435746
+cfr_top,cell_area_um2,423699
 cfr_top,chain_latency_spread,0
-cfr_top,core_area_um2,8.27093e+06
-cfr_top,die_area_um2,8.46309e+06
+cfr_top,core_area_um2,8.40277e+06
+cfr_top,die_area_um2,8.59763e+06
 cfr_top,excepted_endpoints,380
 cfr_top,exceptions,11
-cfr_top,hold_slack_ns,0.002436
+cfr_top,hold_slack_ns,0.055687
 cfr_top,max_delays_ns,28.138
 cfr_top,period_ns,8.138
-cfr_top,power_mw,232.137
-cfr_top,setup_slack_ns,-0.517863
-cfr_top,synth_cells,23313
-cfr_top,timed_endpoints,17010
-cfr_top,wire_length_um,1.57408e+06
+cfr_top,power_mw,229.381
+cfr_top,setup_slack_ns,0.869787
+cfr_top,synth_cells,23422
+cfr_top,timed_endpoints,17202
+cfr_top,wire_length_um,1.23967e+06

@@ -44,6 +44,11 @@ Each SRAM clock pin now hangs only on a tree net of the clock port that drove it
    =====================================  ==============  ==============
 
 The mutants check passed its bar with six survivors, listed in the run's notes: two in the allocators' linger
-counters, three in ring node control and one in the arbiter's age counters. They still need tests that kill them.
+counters, three in ring node control and one in the arbiter's age counters. The testbench of commit 7400581 kills five
+of them, and the verification notes give the reason why the sixth (101) is equivalent at the ports.
+
+Run 4 repeated the whole run on the same database with the testbench of commit e301524, in about 20 minutes (DRC 19 of
+them), and gave SIGNOFF PASS with the same layout figures. Its coverage was 99.68% of lines and 99.29% of branches,
+and it killed 30 of 30 mutants and 19 of 20 control mutants, 101 surviving.
 The IR drop is static, with ideal supplies at the partition's 23 TopMetal1 pin shapes of each rail, so it leaves out
 the top's own drop, which adds to it. DRC ran without the density rules. The SRAMs are black boxes to DRC and LVS.

@@ -6,35 +6,43 @@ waveform's peaks in four identical stage partitions, each with a 512-word look-a
 allocators, clips what is left, and hands the sample to the predistorter exactly 1,145 cycles later. The top joins the
 four hardened partitions in a row and carries the predistorter's 72-bit observation bus through them.
 
-![cfr_top placed: four partitions in a row, west and east zones, south strip](runs/cfr_top_placed.png)
+![cfr_top placed: four partitions in a row, the top's logic in the west and east zones, stations in the south strip](runs/cfr_top_placed.png)
 
-**Status: not signed off.** Both levels are built at full size. The partition is routed, filled and streamed to GDS,
-and its first whole `signoff` run passed slack in both modes at every corner, clocks, DRC, LVS, IR drop,
-equivalence, crossings, coverage and mutants, with four misses listed in signoff/pending. The top is placed; its clock
-tree and routing are in progress, so it has no whole run yet (see Open items).
+**Status: signed off at both levels.** The partition and the top are routed, filled and streamed to GDS, and the
+last whole `signoff` run of each ended in SIGNOFF PASS, in both modes (func, shift) at the slow, typical and fast
+corners, with an empty pending list. The project's own checks (scan shift, flat timing, hops and stations) pass on
+the routed levels. The hand-off views are built by `make handoff` and described in doc/integration.rst.
+
+## RTL freeze
+
+The RTL is frozen at commit 6402d51. Later RTL changes need a reason from a report, a review or a failing test.
+The outlines that the starting utilisation of 52% gives are derived in the specification (section Floorplan): a
+partition of 1,659.36 x 1,024.38 um (core 1,639.2 x 1,001.7 um at 51.99%) and a die of 7,607.04 x 1,130.22 um.
 
 ## Targets and results
 
-The partition's figures come from its whole sign-off run (runs/stage_signoff_1.rst: flow database of RTL commit
-4db9650, configuration of commit e74929a). The testbench figures come from `make ci` at commit e74929a. The top's
-figures come from `make flow` on RTL commit 4db9650 and are the flow's own placement estimates, not sign-off's.
+The figures come from the whole sign-off runs of commit e301524 (flow, constraints and testbench; RTL of commit
+6402d51): the partition's fourth run (runs/stage_signoff_3.rst, rerun with the testbench of that commit) and the
+top's third run (runs/top_signoff_2.rst), and from `make -k checks` on the same databases. `runs/signoff.csv` holds
+the figures that sign-off recorded.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Main clock, setup at slow (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | 8.138 ns, slack >= 0 | partition +0.316 ns (signed off, extracted); top +0.111 ns (placed, ideal clocks) | runs/stage_signoff_1.rst; flow `detail_place` |
-| Hold at slow and fast, 50 ps uncertainty | slack >= 0 | partition +0.205 ns slow, +0.060 ns fast; top not yet routed | runs/stage_signoff_1.rst |
-| Scan shift, 40 ns | slack >= 0 | partition +6.48 ns setup, +0.060 ns hold; all 18 chains of the placed top shift intact in simulation | runs/stage_signoff_1.rst; `make scan-shift` |
-| Ring clock | 20 ns, asynchronous | partition met within the slack above; top not yet routed | runs/stage_signoff_1.rst |
-| Port budgets | top: sample in 3.3 ns, out 3.7 ns, observation 4.4 ns, ring 10 ns; partition: doc/spec.rst | held by sign-off's sdc check at both levels | `make early`, runs/stage_signoff_1.rst |
-| Partition starting utilisation | 52% | 51.97% (core 1,639.2 x 1,001.7 um) | runs/stage_first.rst |
-| Channels between partitions | at most 40 um | 39.84 um | runs/runs.rst |
-| Static IR drop | 3% per rail, 1.5% a level | partition 0.126% (1.51 mV, ideal supplies at its pins); top not measured | runs/stage_signoff_1.rst |
-| Chain latency | at most 1,150 cycles, identical on every run | 1,145 in all twelve testbench runs (RTL); netlist not yet measured | `make bench` |
-| Each hop, port register to port register | at most 2 cycles | 2: one station a hop, traced in the placed flat netlist | `make hops` |
-| Observation bus | exactly 4 stations | 4, one register a partition (placed netlist); 4 cycles in every testbench run | `make hops`, `make bench` |
-| Throughput | one sample a cycle | 1,000 samples per kcycle (workload run) | `make bench` |
-| Size | 34,000 cells a stage, 26,000 at the top (1.5 times allowed) | partition 36,424 logic cells (45,240 with buffers and ties); top 23,317 with them | runs/stage_signoff_1.rst; `make flow` |
-| Testbench quality | 90% line and branch coverage; 26 of 30 and 14 of 20 mutants | 99.75% lines, 99.41% branches; 27 of 30 and 18 of 20 | `make bench`, `make bench-mutants` |
+| Main clock, setup at slow (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | 8.138 ns, slack >= 0 | partition +0.161 ns, top +0.870 ns, flat +0.161 ns | sign-off runs; `make flat-timing` |
+| Hold at slow and fast, 50 ps uncertainty | slack >= 0 | partition +0.083 ns, top +0.056 ns, flat +0.049 ns (fast) | sign-off runs; `make flat-timing` |
+| Scan shift, 40 ns | slack >= 0 | partition +6.307 ns setup, top +6.552 ns; all 18 chains of the routed top shift intact in simulation | sign-off runs; `make scan-shift` |
+| Ring clock | 20 ns, asynchronous | met within the slacks above at both levels | sign-off runs |
+| Port budgets | top: sample in 3.3 ns, out 3.7 ns, observation 4.4 ns, ring 10 ns; partition: doc/spec.rst | held by sign-off's sdc check at both levels | sign-off runs |
+| Partition starting utilisation | 52% | 51.99% (core 1,639.2 x 1,001.7 um); 56.4% routed | doc/spec.rst, sign-off run |
+| Channels between partitions | at most 40 um | 39.84 um | doc/spec.rst |
+| Static IR drop | 3% per rail, 1.5% a level | partition 0.092%, top 0.148% (ideal supplies at each level's pins) | sign-off runs |
+| Chain latency | at most 1,150 cycles, identical on every run | 1,145 in all twelve runs on the RTL and in gate simulation of the synthesized and final netlists | sign-off `bench`, `gatesim` |
+| Each hop, port register to port register | at most 2 cycles | 2: one station a hop, traced in the routed flat netlist | `make hops` |
+| Observation bus | exactly 4 stations | 4, one a partition, each halfway across it; 4 cycles on RTL and netlists | `make hops`, sign-off `gatesim` |
+| Throughput | one sample a cycle | 1,000 samples per kcycle (workload run) | sign-off `bench` |
+| Size | 34,000 cells a stage, 26,000 at the top (1.5 times allowed) | partition 36,424 logic cells (45,240 with buffers and ties); top 22,297 (23,422) | sign-off `size` |
+| Power, workload | not specified | 229.4 mW, of which the four partitions 203.2 mW | top sign-off run |
+| Testbench quality | 90% line and branch coverage; 26 of 30 and 14 of 20 mutants | top 99.77% lines, 99.45% branches, partition 99.68% and 99.29%; mutants 27 of 30 and 19 of 20 (top), 30 of 30 and 19 of 20 (partition) | sign-off `coverage`, `mutants` |
 
 ## Tools
 
@@ -53,13 +61,14 @@ lock, coverage and mutants through `signoff` (`make bench`, `make bench-mutants`
 (`make fourstate`), takes the partition through placement with the flow's own checks (unconstrained endpoints,
 constraints that match nothing, macro legality, open supplies, floorplan and scan targets, each also shown failing on
 a bad input), and runs `signoff run --early` on both levels (`make ci-flow`). `.ci/run` installs what it needs and
-calls it. A run takes about 20 minutes on four cores (`make ci` at commit e74929a).
+calls it. A run takes about 16 minutes on five cores (`.ci/run` from a fresh clone of commit a525c06 with an empty
+HOME).
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification (`spec.rst`), interface (`interface.rst`), design review table |
+| doc/ | specification (`spec.rst`), interface (`interface.rst`), bus plan, integration guide, project checks, verification notes, design review table |
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | the top-level testbench and the four-state simulation |
 | model/ | the bit-accurate reference model, its check and the vector generator |
@@ -69,15 +78,17 @@ calls it. A run takes about 20 minutes on four cores (`make ci` at commit e74929
 | designs/, signoff/ | the sign-off configuration of each level; the `*.limits.toml` files are locked |
 | runs/ | the table of runs, a record of each run that decided something, layout pictures |
 
-## Open items
+## Hand-off
 
-- The partition's sign-off misses in signoff/pending: gate simulation from random starts, one SRAM output over its
-  capacitance limit, and the record of figures.
-- The top's clock tree, routing and GDS, and its whole `signoff` run: the top's global route was still congested in
-  the last run.
-- Flat timing with extracted parasitics across both levels (`make flat-timing`): the last run rested on placement
-  estimates for the top, and found the SRAM hold misses that the partition's clock tree has since fixed.
-- The chain and observation latencies on the netlist, which come with gate simulation.
-- The observation stations sit 19 to 487 um from each partition's west edge, not halfway across, which makes the
-  observation bus the tightest of the buses (+0.521 ns in the last flat run).
-- RTL freeze is not declared.
+`make handoff` writes build/handoff/: the top's GDS, LEF abstract, Liberty views at three corners, netlist, SPEF and
+SDC of each mode, the partition's views, and a manifest. doc/integration.rst is the guide for the team that places the
+engine.
+
+## Open items and limits of the checks
+
+- The partition's whole run above was repeated on the testbench of commit e301524; its layout is that of the third
+  run. The verification notes (doc/verification.rst) give the reasons why five mutants survive.
+- IR drop is static, with ideal supplies at each level's pins; DRC runs without the density rules; the SRAMs are black
+  boxes to DRC and LVS, and the partitions are black boxes to the top's LVS, which takes the partition's own run.
+- The flat-timing check reads the netlists and parasitics of sign-off's own whole runs, so it must follow them.
+- The LEF abstract obstructs every layer over the whole block; chip-level routing cannot cross it.
