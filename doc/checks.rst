@@ -22,7 +22,8 @@ and it records which in ``build/checks/export/NAME.info``. It also records wheth
 export is redone when its database, its script or ``CHECK_PARASITICS`` (``auto``, ``estimate`` or ``extract``)
 changes.
 
-``make checks-fail`` shows each check failing on a bad input. The bad netlists are written from the exported ones by
+``make checks-fail`` shows each check failing on a bad input. It was last run on the exports of the routed databases
+of commit e301524. The bad netlists are written from the exported ones by
 ``tests/cases/checks/mutate_netlist.py``, and the bad constraints are in ``tests/cases/checks/setup_uncertainty.sdc``.
 
 .. table:: Bad inputs and the failures they give
@@ -62,7 +63,7 @@ watches the ten reset retiming registers of ``cfr_reset_sync`` (five on each clo
 each held a shifted 0, and it samples every partition's ``rst_n`` and ``ring_rst_n`` in every cycle. The check fails
 if a retiming register never held a 0 or a partition's reset was ever asserted.
 
-.. table:: Chains in the run of ``make -k checks`` at commit aabeece
+.. table:: Chains in the run of ``make -k checks`` on the routed databases of commit e301524
 
    ===================  ==============  ===================  =======================================================
    Level                Chains          Lengths              Result
@@ -71,13 +72,13 @@ if a retiming register never held a 0 or a partition's reset was ever asserted.
                                         1,141 on ``clk``,
                                         192 on ``ring_clk``
    ``cfr_top``, flat    18              4 x the partition's  every chain intact, at its traced length; the retiming
-                                        four; 2,482 on       registers held a shifted 0 in 931 to 1,436 cycles each
-                                        ``clk`` and 199 on   and no partition reset was asserted
+                                        four; 2,514 on       registers held a shifted 0 in 1,055 to 1,454 cycles
+                                        ``clk`` and 199 on   each and no partition reset was asserted
                                         ``ring_clk``
    ===================  ==============  ===================  =======================================================
 
-The top's chains hold 17,133 flops. The Verilator build of the flat top takes about 80 s with four threads and the
-shift itself well under a second.
+The top's chains hold 17,165 flops. The Verilator build of the flat top takes about two minutes with four threads and
+the shift itself well under a second.
 
 Hops and stations
 -----------------
@@ -93,9 +94,9 @@ scan data, clock, reset and gate pins are not followed. It requires the followin
 - Each ring link is driven by the previous node's output register through buffers alone.
 - Each partition's event output is driven by a register and reaches exactly one station in the top.
 
-It prints every path with its registers and their places. The run of ``make -k checks`` at commit aabeece found all
-165 sample-chain paths, 72 observation paths, 50 ring paths and 8 event paths as planned. The bus plan gives the
-places.
+It prints every path with its registers and their places. The run of ``make -k checks`` on the routed databases of
+commit e301524 found all 165 sample-chain paths, 72 observation paths, 50 ring paths and 8 event paths as planned.
+The bus plan gives the places.
 
 Flat timing
 -----------
@@ -114,16 +115,15 @@ left ``build/signoff/NAME/layout/final.v`` and one SPEF for each corner under ``
 newer than the database that the export read. ``build/checks/flat_timing/source.txt`` names the views of the run.
 
 It reports the worst setup and hold slack over all paths, with the endpoint, and over the paths through each bus's
-partition pins, and it fails on any negative slack. The figures of the run of ``make -k checks`` at commit aabeece
-are in the bus plan. That run rests on estimated parasitics and ideal clocks, and fails on -0.022 ns of setup in
-the top's clipper and on the SRAM input hold inside the partitions (-0.591 ns slow, -0.241 ns fast).
+partition pins, and it fails on any negative slack. The figures of the run of ``make -k checks`` on the routed
+databases of commit e301524, which read sign-off's views of both levels, are in the bus plan. That run passes in both
+modes at both corners.
 
 What is not covered
 -------------------
 
-- The recorded runs are on placed databases. The extraction branch of the export has run once, on a copy of a
-  routed partition database with the top still placed, where flat timing read both kinds of parasitics and said so.
-  The switch to sign-off's views has not run yet, because no whole sign-off run exists.
+- Flat timing takes sign-off's views only when they are newer than the exported databases, so it must follow the
+  whole sign-off runs of both levels. Its figures are as good as sign-off's extraction.
 - The SPEF of the extraction branch is the same for both corners, from the platform's nominal rules. Sign-off's own
   runs extract slow and fast separately and are the views to use for the final figures.
 - The shift simulation has no delays, so it shows the chains' connections and clocking, not shift timing, which
