@@ -361,7 +361,7 @@ meet. The observation bus crosses the logic band as a feedthrough with its stati
 The SRAM row is 416.64 + 416.64 + 685.49 = 1,518.8 um of macros, and with 20 um between macros and 40 um at each
 side the partition's core is 1,639.2 um wide. The macros' area is 2 x 79,720 + 150,650 = 310,090 um². At the starting
 utilisation of 52% (cells, counted at their scan size, and macros over the core) the core is
-(cell area + 310,090) / 0.52, which the flow computes from the synthesized netlist: 1,639.2 x 1,001.7 um (51.97%),
+(cell area + 310,090) / 0.52, which the flow computes from the synthesized netlist: 1,639.2 x 1,001.7 um (51.99%),
 and a partition outline of 1,659.36 x 1,024.38 um.
 
 The die's core is as high as a partition and the south strip (80 um), rounded up to whole rows: 1,107.54 um. Each zone
