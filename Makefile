@@ -443,16 +443,12 @@ handoff: $(TOP_VIEWS)
 	  > $(HANDOFF).partial/origin.txt
 
 	@# The partition's views and layout must be those that the top's final stage and GDS were built from, as their
-	@# checksum files record. Copied results have no checksum files, and the origin file then says so.
+	@# checksum files record
 	@for sum in $(FLOW)/cfr_top/sums/final.sum:cfr_stage/abstract/ $(FLOW)/cfr_top/sums/gds.sum:cfr_stage/final/; do \
-	  if [ -f $${sum%%:*} ]; then \
-	    grep -F $${sum#*:} $${sum%%:*} | md5sum -c --quiet \
-	      || { echo "handoff: the partition's files differ from those in $${sum%%:*}"; exit 1; }; \
-	    echo "checked $$(grep -cF $${sum#*:} $${sum%%:*}) partition files against $${sum%%:*}" >> $(HANDOFF).partial/origin.txt; \
-	  else \
-	    echo "handoff: no $${sum%%:*}, so the partition's files are not checked against the top's build"; \
-	    echo "not checked, no $${sum%%:*}: the partition's files against the top's build" >> $(HANDOFF).partial/origin.txt; \
-	  fi; \
+	  test -f $${sum%%:*} || { echo "handoff: no $${sum%%:*}, so the partition's files cannot be checked"; exit 1; }; \
+	  grep -F $${sum#*:} $${sum%%:*} | md5sum -c --quiet \
+	    || { echo "handoff: the partition's files differ from those in $${sum%%:*}"; exit 1; }; \
+	  echo "checked $$(grep -cF $${sum#*:} $${sum%%:*}) partition files against $${sum%%:*}" >> $(HANDOFF).partial/origin.txt; \
 	done
 
 	@# Copy the views and record where each came from

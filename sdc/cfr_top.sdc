@@ -43,8 +43,10 @@ if {$mode eq "flow"} {
   set_false_path -from [get_ports {scan_en scan_mode}]
 }
 
-# Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Drivers and loads. The abstract views are written without drivers, which write_timing_model counts into every arc.
+if {![info exists ::abstract_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.015 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -25,15 +25,10 @@ if {$::env(VIEW) in {func shift}} {
   exit
 }
 
-# Leave out the port drivers, which write_timing_model would count into every arc. The top's constraints set them
-# whatever ::abstract_view says, so set_driving_cell is skipped while the constraints are read.
+# Leave out the port drivers, which write_timing_model would count into every arc
 set ::abstract_view 1
 set ::clock_tree_built 1
-rename set_driving_cell constraints_set_driving_cell
-proc set_driving_cell {args} {}
 read_constraints
-rename set_driving_cell {}
-rename constraints_set_driving_cell set_driving_cell
 read_spef $build/final/$design.spef
 
 # Time the test pins too, which the flow's mode leaves out
