@@ -34,6 +34,7 @@ macros over the core.
    `top_zones`_                  final        +0.933    0.000     +0.070  0         0      7607 x 1130 um
    `top_signoff_2`_ (run 2)      sign-off     +0.559    0.000     -0.025  0         0      7607 x 1130 um, 86.0%
    `top_signoff_2`_ (run 3)      sign-off     +0.870    0.000     +0.056  0         0      7607 x 1130 um, 86.0%
+   `top_signoff_2`_ (run 4)      sign-off     +0.870    0.000     +0.056  0         0      7607 x 1130 um, 86.0%
    ============================  ===========  ========  ========  ======  ========  =====  =================================
 
 .. _stage_grid: stage_grid.rst

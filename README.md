@@ -21,9 +21,10 @@ partition of 1,659.36 x 1,024.38 um (core 1,639.2 x 1,001.7 um at 51.99%) and a 
 
 ## Targets and results
 
-The figures come from the whole sign-off runs of commit e301524 (flow, constraints and testbench; RTL of commit
-6402d51): the partition's fourth run (runs/stage_signoff_3.rst, rerun with the testbench of that commit) and the
-top's third run (runs/top_signoff_2.rst), and from `make -k checks` on the same databases. `runs/signoff.csv` holds
+The figures come from the whole sign-off runs of the layouts of commit e301524 (flow, constraints and testbench; RTL
+of commit 6402d51): the partition's fourth run (runs/stage_signoff_3.rst, rerun with the testbench of that commit)
+and the top's fourth run, at commit 949023a, on the same top layout rebuilt byte for byte (runs/top_signoff_2.rst),
+and from `make -k checks` on the same databases. `runs/signoff.csv` holds
 the figures that sign-off recorded.
 
 | Target | Specification | Result | Run |
