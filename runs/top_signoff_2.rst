@@ -52,7 +52,7 @@ them) gave::
 Run 4 (commit 949023a) repeated the whole run after the top's constraints took over leaving out the port drivers for
 the abstract views, a branch that neither the flow nor sign-off takes. The rebuilt database, netlist, GDS and views
 were byte for byte those of run 3 (the SPEF differs in its date line), and run 4 gave SIGNOFF PASS with the same
-figures in about 27 minutes, DRC 21 of them.
+figures in about 22 minutes, DRC 21 of them.
 
 Of the 229.4 mW, 203.2 mW is the four partitions, each counted with the 50.8 mW of its own run. The IR drop is
 static, with ideal supplies at the top's TopMetal2 pin shapes, and the partitions' drop adds to it. DRC ran without the
