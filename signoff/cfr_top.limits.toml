@@ -102,3 +102,7 @@ min = 4
 [[goal]]
 figure = "bench_max_obs_latency_cycles"
 max = 4
+
+[[goal]]
+figure = "die_area_um2"
+max = 8600000
