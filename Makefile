@@ -21,16 +21,10 @@ FLOW := build/flow
 ORFS_WORK := $(PROJECT_DIR)/$(FLOW)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2
 
-# RTL of each level from its design file, or with STUB=1 the development stub under build/flow/stub
-ifeq ($(STUB),1)
-STUB_RTL := $(addprefix rtl/,cfr_sync.sv cfr_reset_sync.sv cfr_clock_gate.sv cfr_mult.sv cfr_ring_node.sv cfr_stage_regs.sv)
-RTL_cfr_stage := $(STUB_RTL) $(FLOW)/stub/cfr_wrappers.sv $(FLOW)/stub/cfr_stage.sv
-RTL_cfr_top := $(STUB_RTL) $(FLOW)/stub/cfr_wrappers.sv $(FLOW)/stub/cfr_stage.sv $(FLOW)/stub/cfr_top.sv
-else
+# RTL of each level from its design file
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 RTL_cfr_stage := $(call design_files,designs/cfr_stage.json)
 RTL_cfr_top := $(call design_files,designs/cfr_top.json)
-endif
 
 # Take sg13g2_slgcp_1 off the platform's dont_use list, because the RTL instantiates it in cfr_clock_gate
 ORFS_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
@@ -40,8 +34,8 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 # Stages in order. Each saves build/flow/NAME/STAGE.odb and depends on build/flow/NAME/sums/STAGE.sum, the checksums
 # of its inputs, which is rewritten only when one of them changes in content. make therefore restarts from the first
 # stage whose inputs changed, and a new date alone (a checkout, a stage that wrote the same database) redoes nothing.
-STAGES := 1_floorplan 2_macros 3_pins 4_tapcells 5_scan_replace 6_pdn 7_global_place 8_scan_stitch 9_detail_place \
-          10_cts 11_global_route 12_detail_route 13_fill
+STAGES := 1_floorplan 2_macros 3_pins 4_tapcells 5_scan_replace 6_pdn 7_global_place 8_scan_stitch 9_spares \
+          10_detail_place 11_cts 12_global_route 13_detail_route 14_fill
 STAGE_SCRIPTS := flow/scripts/load.tcl flow/scripts/tracks.tcl
 
 # Rewrite a checksum file only when its inputs or settings changed. The recipe runs under make -n and -t too, so
@@ -92,20 +86,23 @@ $(call stage_rule,$(1),7_global_place,global_place,$(FLOW)/$(1)/6_pdn.odb flow/s
   $(wildcard flow/$(1)/units.tcl) flow/$(1)/settings.tcl sdc/$(1).sdc)
 $(call stage_rule,$(1),8_scan_stitch,scan_stitch,$(FLOW)/$(1)/7_global_place.odb flow/scripts/scan_stitch.tcl \
   flow/scripts/netlist.tcl flow/$(1)/settings.tcl)
-$(call stage_rule,$(1),9_detail_place,detail_place,$(FLOW)/$(1)/8_scan_stitch.odb flow/scripts/detail_place.tcl \
+$(call stage_rule,$(1),9_spares,spares,$(FLOW)/$(1)/8_scan_stitch.odb flow/scripts/spares.tcl \
+  flow/scripts/spare_grid.tcl flow/$(1)/settings.tcl)
+$(call stage_rule,$(1),10_detail_place,detail_place,$(FLOW)/$(1)/9_spares.odb flow/scripts/detail_place.tcl \
   flow/$(1)/settings.tcl sdc/$(1).sdc)
-$(call stage_rule,$(1),10_cts,cts,$(FLOW)/$(1)/9_detail_place.odb flow/scripts/cts.tcl flow/scripts/timing.tcl \
+$(call stage_rule,$(1),11_cts,cts,$(FLOW)/$(1)/10_detail_place.odb flow/scripts/cts.tcl flow/scripts/timing.tcl \
   $(wildcard flow/$(1)/trunks.tcl) flow/$(1)/settings.tcl sdc/$(1).sdc)
-$(call stage_rule,$(1),11_global_route,global_route,$(FLOW)/$(1)/10_cts.odb flow/scripts/global_route.tcl \
+$(call stage_rule,$(1),12_global_route,global_route,$(FLOW)/$(1)/11_cts.odb flow/scripts/global_route.tcl \
   flow/scripts/timing.tcl flow/$(1)/settings.tcl sdc/$(1).sdc)
-$(call stage_rule,$(1),12_detail_route,detail_route,$(FLOW)/$(1)/11_global_route.odb flow/scripts/detail_route.tcl \
+$(call stage_rule,$(1),13_detail_route,detail_route,$(FLOW)/$(1)/12_global_route.odb flow/scripts/detail_route.tcl \
   flow/$(1)/settings.tcl)
-$(call stage_rule,$(1),13_fill,fill,$(FLOW)/$(1)/12_detail_route.odb flow/scripts/fill.tcl flow/scripts/timing.tcl \
+$(call stage_rule,$(1),14_fill,fill,$(FLOW)/$(1)/13_detail_route.odb flow/scripts/fill.tcl flow/scripts/timing.tcl \
   sdc/$(1).sdc)
 
 # Final views: database, netlist, DEF, SPEF and timing reports
-$(FLOW)/$(1)/sums/final.sum: $(FLOW)/$(1)/13_fill.odb flow/scripts/final.tcl sdc/$(1).sdc $(STAGE_SCRIPTS) $(ABSTRACT_$(1))
-$(FLOW)/$(1)/final/$(1).odb $(FLOW)/$(1)/final/$(1).v $(FLOW)/$(1)/final/$(1).def $(FLOW)/$(1)/final/$(1).spef &: \
+$(FLOW)/$(1)/sums/final.sum: $(FLOW)/$(1)/14_fill.odb flow/scripts/final.tcl sdc/$(1).sdc $(STAGE_SCRIPTS) $(ABSTRACT_$(1))
+$(FLOW)/$(1)/final/$(1).odb $(FLOW)/$(1)/final/$(1).v $(FLOW)/$(1)/final/$(1).def $(FLOW)/$(1)/final/$(1).spef \
+    $(FLOW)/$(1)/final/$(1)_spares.txt &: \
     $(FLOW)/$(1)/sums/final.sum
 	$$(call run_stage,$(1),final)
 
@@ -119,9 +116,9 @@ $(FLOW)/$(1)/final/$(1).gds: $(FLOW)/$(1)/sums/gds.sum
 
 .PHONY: $(1)-synth $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-clean
 $(1)-synth: $(FLOW)/$(1)/synth.v
-$(1)-place: $(FLOW)/$(1)/9_detail_place.odb
-$(1)-cts: $(FLOW)/$(1)/10_cts.odb
-$(1)-route: $(FLOW)/$(1)/12_detail_route.odb
+$(1)-place: $(FLOW)/$(1)/10_detail_place.odb
+$(1)-cts: $(FLOW)/$(1)/11_cts.odb
+$(1)-route: $(FLOW)/$(1)/13_detail_route.odb
 $(1)-final: $(FLOW)/$(1)/final/$(1).odb $(FLOW)/$(1)/final/$(1).gds
 $(1)-clean:
 	rm -rf $(FLOW)/$(1) $(ORFS_RESULTS)/$(1)
@@ -165,7 +162,7 @@ $(FLOW)/cfr_stage/abstract/cfr_stage_%.lib: $(FLOW)/cfr_stage/sums/abstract_%.su
 	$(call run_stage,cfr_stage,abstract,VIEW=$*)
 
 # Layout pictures of the placed and the routed levels for the run records
-runs/%_placed.png: $(FLOW)/%/9_detail_place.odb scripts/flow/layout_boxes.tcl scripts/flow/layout_png.py
+runs/%_placed.png: $(FLOW)/%/10_detail_place.odb scripts/flow/layout_boxes.tcl scripts/flow/layout_png.py
 	PICTURE_DB=$< PICTURE_BOXES=$(FLOW)/$*/reports/layout_boxes.txt $(OPENROAD) scripts/flow/layout_boxes.tcl | tail -1
 	klayout -zz -r scripts/flow/layout_png.py -rd boxes_file=$(FLOW)/$*/reports/layout_boxes.txt -rd png_file=$@ -rd pic_width=$(if $(filter cfr_top,$*),2000,1200)
 $(foreach level,cfr_stage cfr_top,$(eval runs/$(level)_routed.png: $(FLOW)/$(level)/final/$(level).odb))
@@ -187,36 +184,42 @@ abstract: $(STAGE_ABSTRACT)
 .PHONY: ci-flow flow-checks early
 ci-flow: flow-checks flow-check-fails early
 
-flow-checks: $(FLOW)/cfr_stage/9_detail_place.odb
-	$(call run_stage,cfr_stage,checks,STAGE_DB=9_detail_place CHECK_MODE=func)
-	$(call run_stage,cfr_stage,checks,STAGE_DB=9_detail_place CHECK_MODE=shift)
-	set -o pipefail; DESIGN=cfr_stage PROJECT_DIR=$(PROJECT_DIR) CHECK_DB=$(FLOW)/cfr_stage/9_detail_place.odb \
+flow-checks: $(FLOW)/cfr_stage/10_detail_place.odb
+	$(call run_stage,cfr_stage,checks,STAGE_DB=10_detail_place CHECK_MODE=func)
+	$(call run_stage,cfr_stage,checks,STAGE_DB=10_detail_place CHECK_MODE=shift)
+	set -o pipefail; DESIGN=cfr_stage PROJECT_DIR=$(PROJECT_DIR) CHECK_DB=$(FLOW)/cfr_stage/10_detail_place.odb \
 	  $(OPENROAD) scripts/flow/check_floorplan.tcl | grep -v '^\[INFO ODB'
 
-# The checks must fail on bad inputs: constraints without budgets, a name that matches nothing, a moved SRAM
+# The checks must fail on bad inputs: constraints without budgets, a name that matches nothing, a moved SRAM, a
+# moved spare
 .PHONY: flow-check-fails
-flow-check-fails: $(FLOW)/cfr_stage/9_detail_place.odb
+flow-check-fails: $(FLOW)/cfr_stage/10_detail_place.odb
 	@mkdir -p $(FLOW)/scratch
 	@echo "== checks on bad inputs, each expected to fail"
 	! DESIGN=cfr_stage BUILD_DIR=$(PROJECT_DIR)/$(FLOW)/cfr_stage PROJECT_DIR=$(PROJECT_DIR) FLOW_DIR=$(PROJECT_DIR)/flow \
-	  STAGE_DB=9_detail_place CHECK_MODE=func CHECK_SDC=tests/cases/flow/clocks_only.sdc \
+	  STAGE_DB=10_detail_place CHECK_MODE=func CHECK_SDC=tests/cases/flow/clocks_only.sdc \
 	  $(OPENROAD) flow/scripts/checks.tcl > $(FLOW)/scratch/clocks_only.log 2>&1
 	grep -m3 -A3 'FAIL constraints' $(FLOW)/scratch/clocks_only.log
 	DESIGN=cfr_stage BUILD_DIR=$(PROJECT_DIR)/$(FLOW)/cfr_stage PROJECT_DIR=$(PROJECT_DIR) FLOW_DIR=$(PROJECT_DIR)/flow \
-	  STAGE_DB=9_detail_place CHECK_MODE=func CHECK_SDC=tests/cases/flow/unmatched_name.sdc \
+	  STAGE_DB=10_detail_place CHECK_MODE=func CHECK_SDC=tests/cases/flow/unmatched_name.sdc \
 	  $(OPENROAD) flow/scripts/checks.tcl > $(FLOW)/scratch/unmatched_name.log 2>&1 || true
 	grep -E 'WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(FLOW)/scratch/unmatched_name.log
-	CHECK_SOURCE=$(FLOW)/cfr_stage/9_detail_place.odb CHECK_DB=$(FLOW)/scratch/moved_macro.odb \
+	CHECK_SOURCE=$(FLOW)/cfr_stage/10_detail_place.odb CHECK_DB=$(FLOW)/scratch/moved_macro.odb \
 	  $(OPENROAD) tests/cases/flow/moved_macro.tcl | grep -v '^\[INFO ODB'
 	! DESIGN=cfr_stage PROJECT_DIR=$(PROJECT_DIR) CHECK_DB=$(FLOW)/scratch/moved_macro.odb \
 	  $(OPENROAD) scripts/flow/check_floorplan.tcl > $(FLOW)/scratch/moved_macro.log 2>&1
 	grep -E '^(FAIL|Floorplan check)' $(FLOW)/scratch/moved_macro.log
+	CHECK_SOURCE=$(FLOW)/cfr_stage/10_detail_place.odb CHECK_DB=$(FLOW)/scratch/moved_spare.odb \
+	  $(OPENROAD) tests/cases/flow/moved_spare.tcl | grep -v '^\[INFO ODB'
+	! DESIGN=cfr_stage PROJECT_DIR=$(PROJECT_DIR) CHECK_DB=$(FLOW)/scratch/moved_spare.odb \
+	  $(OPENROAD) scripts/flow/check_floorplan.tcl > $(FLOW)/scratch/moved_spare.log 2>&1
+	grep -E '^FAIL spares' $(FLOW)/scratch/moved_spare.log
 	@echo "== checks on bad inputs failed as expected"
 
 # The top's early run reads its synthesized netlist without the partition's views, which need the routed partition;
 # sign-off then leaves the paths through the partitions unjudged and says so
-early: $(FLOW)/cfr_stage/9_detail_place.odb $(FLOW)/cfr_top/synth.v
-	signoff run signoff/cfr_stage.toml --early $(FLOW)/cfr_stage/9_detail_place.odb
+early: $(FLOW)/cfr_stage/10_detail_place.odb $(FLOW)/cfr_top/synth.v
+	signoff run signoff/cfr_stage.toml --early $(FLOW)/cfr_stage/10_detail_place.odb
 	signoff run signoff/cfr_top.toml --early $(FLOW)/cfr_top/synth.v
 
 # =============================================================================
@@ -353,6 +356,18 @@ checks-fail: $(CHECK_EXPORTS) $(CHECK_CELLS)
 	  tests/cases/checks/setup_uncertainty.sdc > $(BAD)/flat_timing.log 2>&1
 	grep -E '^FAIL flat timing shift (slow|fast): setup' $(BAD)/flat_timing.log
 	@echo "== project checks on bad inputs failed as expected"
+
+# =============================================================================
+# Both levels built and signed off from a clean checkout: make signoff
+# =============================================================================
+
+# The flow repeats exactly only at a fixed thread count, so every stage of this run uses this one
+SIGNOFF_CORES := 8
+SIGNOFF_RUN := build/signoff_run
+
+.PHONY: signoff
+signoff:
+	SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/flow/make_signoff.sh $(SIGNOFF_RUN)
 
 # =============================================================================
 # Hand-off views for chip integration: make handoff

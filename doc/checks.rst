@@ -14,7 +14,7 @@ Each prints its progress, ends with a PASS line, and exits non-zero with a line 
 off or when it cannot run (a missing tool, file or record, a crash or an unread report).
 
 By default the checks read each level's last database in stage order under ``build/flow/NAME``. You can name
-another one, for example ``make checks CHECK_DB_cfr_stage=build/flow/cfr_stage/9_detail_place.odb``. The export
+another one, for example ``make checks CHECK_DB_cfr_stage=build/flow/cfr_stage/10_detail_place.odb``. The export
 step (``scripts/checks/export.tcl``, in OpenROAD) writes the level's netlist with ``write_verilog``, the places of its
 clocked cells, and its parasitics at the slow and fast corners. It extracts the parasitics with the platform's
 nominal rules (``rcx_patterns.rules``) once the database is routed, and estimates them from placement before that,

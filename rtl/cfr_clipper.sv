@@ -143,8 +143,8 @@ module cfr_clipper (
   end
 
   // Copy Tc beside the error former while the squarer runs, which ends with the copy equal to square_base. The
-  // squarer's registers stand between the register block and the clipper, and the copy keeps their wire out of the
-  // error former's multiplier paths.
+  // squarer's registers stand by Tc's entry register, away from the error former, and the copy keeps their wire out
+  // of the error former's multiplier paths.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       thresh_copy <= 16'd0;

@@ -34,6 +34,9 @@ set scan_first_port 0
 set feedthrough_stations {u_obs.*}
 set place_density 0.62
 
+# Spare groups on a grid of columns by rows over the logic band
+set spare_grid {band {10 5}}
+
 # Clock tree: Liberty's fanout limit of 8 binds the tree too
 set cts_cluster_size 8
 set cts_buffer_distance 100

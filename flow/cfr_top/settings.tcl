@@ -42,6 +42,9 @@ set feedthrough_stations {}
 set strip_window 200.0
 set place_density 0.60
 
+# Spare groups on a grid of columns by rows over each zone, and one under each partition in the south strip
+set spare_grid {west {2 5} east {3 6} strip {4 1}}
+
 # Clock tree: Liberty's fanout limit of 8 binds the tree too. The tree builder balances each partition's clock pin
 # against the insertion delay that its view gives.
 set cts_cluster_size 8

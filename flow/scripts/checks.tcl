@@ -71,7 +71,7 @@ foreach inst [$block getInsts] {
   }
 }
 incr failures $unconnected
-set grid_scope [expr {$::env(STAGE_DB) eq "9_detail_place" ? {} : {-floorplanning}}]
+set grid_scope [expr {$::env(STAGE_DB) eq "10_detail_place" ? {} : {-floorplanning}}]
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net {*}$grid_scope} message]} {
     puts "FAIL grid of $net: $message"

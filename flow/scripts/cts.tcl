@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/timing.tcl
 source $::env(FLOW_DIR)/$design/settings.tcl
-load_stage 9_detail_place
+load_stage 10_detail_place
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -197,4 +197,4 @@ estimate_parasitics -placement
 report_corners cts
 report_worst_paths cts
 report_clock_skew > $build/reports/cts_clock_skew.txt
-save_stage 10_cts
+save_stage 11_cts

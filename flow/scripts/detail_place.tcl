@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/$design/settings.tcl
-load_stage 8_scan_stitch
+load_stage 9_spares
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # Move each SRAM output's capture register under its pin, below the halo, so that DOUT drives a short wire straight
@@ -43,4 +43,4 @@ global_connect
 report_placement detail_place
 report_checks -path_delay max -group_path_count 10 -format end > $build/reports/setup_endpoints.txt
 report_checks -path_delay max -fields {fanout capacitance slew} -digits 3 > $build/reports/setup_worst_path.txt
-save_stage 9_detail_place
+save_stage 10_detail_place

@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/$design/settings.tcl
 set ::clock_tree_built 1
-load_stage 11_global_route
+load_stage 12_global_route
 
 # Route, then repair antennas and route again, at most three rounds
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -25,4 +25,4 @@ foreach line [split [exec cat $build/reports/route_drc.rpt] \n] {
 set antennas [check_antennas -report_file $build/reports/route_antennas.txt]
 puts "detail_route: drc_markers $markers antenna_nets $antennas antenna_rounds $rounds"
 if {![design_is_routed]} { error "nets are left unrouted" }
-save_stage 12_detail_route
+save_stage 13_detail_route

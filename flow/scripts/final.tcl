@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/timing.tcl
 set ::clock_tree_built 1
-load_stage 13_fill
+load_stage 14_fill
 file mkdir $build/final
 
 # Write the database and DEF ahead of extraction, which drops the router's patches
@@ -11,6 +11,19 @@ write_db $build/final/$design.odb
 write_def $build/final/$design.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/final/$design.v
 puts "Saved $build/final/$design.odb, .def, .v"
+
+# List the spare cells for metal-only changes
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set spares [open $build/final/${design}_spares.txt w]
+puts $spares "# instance master x_um y_um orientation (lower-left corner)"
+foreach inst [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![string match spare_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  puts $spares [format "%s %s %.2f %.2f %s" [$inst getName] [[$inst getMaster] getName] [expr {double($x) / $dbu}] \
+    [expr {double($y) / $dbu}] [$inst getOrient]]
+}
+close $spares
 
 # Extract with the platform's rules, which are nominal, and time both corners with the SPEF as read back. Timing
 # straight after extract_parasitics read the clock tree about 20% faster at the slow corner than the same SPEF does.

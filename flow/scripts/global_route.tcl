@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/timing.tcl
 source $::env(FLOW_DIR)/$design/settings.tcl
 set ::clock_tree_built 1
-load_stage 10_cts
+load_stage 11_cts
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -80,4 +80,4 @@ estimate_parasitics -global_routing
 report_corners global_route
 report_worst_paths global_route
 report_electrical global_route
-save_stage 11_global_route
+save_stage 12_global_route

@@ -10,6 +10,9 @@ set abstract_dir $project/build/flow/cfr_stage/abstract
 
 set_thread_count $::env(NUM_CORES)
 
+# Keep the logs readable: global_connect warns once for each spare cell, whose supplies the spare stage joined
+suppress_message ODB 383
+
 # Read timing views, slow and fast unless a session asks for one corner
 set corners {slow fast}
 if {[info exists ::env(CORNERS)]} { set corners $::env(CORNERS) }

@@ -4,6 +4,7 @@ set design $::env(DESIGN)
 set project $::env(PROJECT_DIR)
 source $project/flow/$design/settings.tcl
 source $project/flow/scripts/netlist.tcl
+source $project/flow/scripts/spare_grid.tcl
 read_db $::env(CHECK_DB)
 puts "Checking $::env(CHECK_DB) against flow/$design/settings.tcl"
 
@@ -218,6 +219,53 @@ dict for {clock count} $scan_chains {
 }
 result scan_chains [expr {$count_ok && ![llength $bad]}] "by clock {$counts}, wanted {$scan_chains}; faults: $bad"
 result scan_coverage [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on the chains"
+
+# Check the spare groups: one on each grid point, fixed and dont_touch, inputs tied low by the group's ties, outputs open
+set bad {}
+set found 0
+set points [spare_points $spare_grid $macro_halo]
+foreach point $points {
+  lassign $point group x y
+  set members {}
+  foreach kind [spare_order] {
+    set inst [$block findInst ${group}_$kind]
+    if {$inst eq "NULL"} {
+      lappend bad "${group}_$kind missing"
+      continue
+    }
+    lappend members $inst
+    incr found
+    set wanted [expr {[string match tie* $kind] ? $spare_tie_master : [dict get $spare_masters $kind]}]
+    if {[[$inst getMaster] getName] ne $wanted} { lappend bad "[$inst getName] is [[$inst getMaster] getName]" }
+    if {![$inst isFixed] || ![$inst isDoNotTouch]} { lappend bad "[$inst getName] not fixed and dont_touch" }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        if {$net eq "NULL"} { lappend bad "[$inst getName]/[[$iterm getMTerm] getName] unconnected" }
+      } elseif {[$iterm isOutputSignal] && ![string match tie* $kind]} {
+        if {$net ne "NULL"} { lappend bad "[$inst getName] output on [$net getName]" }
+      } elseif {[$iterm isInputSignal]} {
+        set driver [expr {$net eq "NULL" ? "" : [[$net getFirstOutput] getInst]}]
+        if {$driver eq "" || [[$driver getMaster] getName] ne $spare_tie_master || ![string match ${group}_tie* [$driver getName]]} {
+          lappend bad "[$inst getName]/[[$iterm getMTerm] getName] not tied by its group"
+        }
+      }
+    }
+  }
+  if {![llength $members]} continue
+  set xl [tcl::mathfunc::min {*}[lmap inst $members { [$inst getBBox] xMin }]]
+  set xh [tcl::mathfunc::max {*}[lmap inst $members { [$inst getBBox] xMax }]]
+  set yl [[lindex $members 0] getBBox]
+  foreach inst $members {
+    if {[[$inst getBBox] yMin] != [$yl yMin]} { lappend bad "[$inst getName] out of its group's row" }
+  }
+  set distance [expr {hypot(($xl + $xh) / 2.0 - $x, ([$yl yMin] + [$yl yMax]) / 2.0 - $y) / $dbu}]
+  if {$distance > $spare_tolerance} { lappend bad "$group [format %.1f $distance] um off its grid point" }
+}
+set extra [llength [lsearch -all -inline -glob [lmap inst $cells { $inst getName }] spare_*]]
+set gates [expr {[llength $points] * [dict size $spare_masters]}]
+result spares [expr {![llength $bad] && $extra == $found}] \
+  "[llength $points] groups on {$spare_grid}, $gates spare gates, $extra spare cells in all; faults: [lrange $bad 0 9]"
 
 if {$failures} {
   puts "Floorplan check: $failures failed"
