@@ -358,6 +358,52 @@ checks-fail: $(CHECK_EXPORTS) $(CHECK_CELLS)
 	@echo "== project checks on bad inputs failed as expected"
 
 # =============================================================================
+# Antennas across the partitions' edges, outside CI: make antenna
+# =============================================================================
+
+# Sign-off's antenna check reads no antenna values from the partition's abstract, so the top's GDS is read whole with
+# a stricter copy of the kit's deck. It takes about 20 minutes on one core.
+ANTENNA := build/antenna
+
+.PHONY: antenna antenna-fail
+antenna:
+	scripts/flow/antenna.sh $(FLOW)/cfr_top/final/cfr_top.gds cfr_top $(ANTENNA)
+
+# The report must fail on a gate above the ratio that may stand
+antenna-fail:
+	@mkdir -p $(ANTENNA)
+	! python3 scripts/flow/antenna_report.py tests/cases/flow/antenna_over.lyrdb $(ANTENNA)/bad.txt
+
+# =============================================================================
+# Size by unit and clock gating: make size
+# =============================================================================
+
+SIZE := build/size
+SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),--lef $(SRAM_DIR)/lef/$(master).lef)
+CELL_LEF := --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+# Count the synthesized cells of each unit and the registers behind a clock gate in each final netlist
+.PHONY: size size-fail
+size:
+	@mkdir -p $(SIZE)
+	python3 scripts/flow/unit_cells.py --netlist $(FLOW)/cfr_stage/synth.v $(CELL_LEF) $(SRAM_LEFS) --level cfr_stage \
+	  --out $(SIZE)/cfr_stage_units.txt
+	python3 scripts/flow/unit_cells.py --netlist $(FLOW)/cfr_top/synth.v $(CELL_LEF) \
+	  --lef $(FLOW)/cfr_stage/abstract/cfr_stage.lef --level cfr_top --out $(SIZE)/cfr_top_units.txt
+	python3 scripts/flow/gated_registers.py --netlist $(FLOW)/cfr_stage/final/cfr_stage.v --level cfr_stage \
+	  --out $(SIZE)/cfr_stage_gated.txt
+	python3 scripts/flow/gated_registers.py --netlist $(FLOW)/cfr_top/final/cfr_top.v --level cfr_top \
+	  --out $(SIZE)/cfr_top_gated.txt
+
+# Both counts must fail on bad netlists: an unknown master, a register whose clock floats
+size-fail:
+	@mkdir -p $(SIZE)
+	! python3 scripts/flow/unit_cells.py --netlist tests/cases/size/unknown_master.v $(CELL_LEF) --level size_case \
+	  --out $(SIZE)/bad_units.txt
+	! python3 scripts/flow/gated_registers.py --netlist tests/cases/size/floating_clock.v --level size_case \
+	  --out $(SIZE)/bad_gated.txt
+
+# =============================================================================
 # Both levels built and signed off from a clean checkout: make signoff
 # =============================================================================
 
@@ -430,11 +476,14 @@ $(TOP_ABSTRACT)/cfr_top_%.sdc: $(FLOW)/cfr_top/sums/view_%.sum
 	$(call top_view,$*)
 
 # What goes into the hand-off, as destination and source
+HANDOFF_DOCS := doc/integration.rst doc/bus_plan.rst
 HANDOFF_FILES := cfr_top.gds:$(TOP_FINAL)/cfr_top.gds cfr_top.v:$(TOP_FINAL)/cfr_top.v \
   cfr_top.spef:$(TOP_FINAL)/cfr_top.spef $(foreach view,$(TOP_VIEWS),$(notdir $(view)):$(view)) \
   cfr_stage/cfr_stage.gds:$(STAGE_FINAL)/cfr_stage.gds cfr_stage/cfr_stage.v:$(STAGE_FINAL)/cfr_stage.v \
   cfr_stage/cfr_stage.spef:$(STAGE_FINAL)/cfr_stage.spef cfr_stage/cfr_stage.lef:$(STAGE_VIEWS)/cfr_stage.lef \
-  $(foreach corner,$(VIEW_CORNERS),cfr_stage/cfr_stage_$(corner).lib:$(STAGE_VIEWS)/cfr_stage_$(corner).lib)
+  $(foreach corner,$(VIEW_CORNERS),cfr_stage/cfr_stage_$(corner).lib:$(STAGE_VIEWS)/cfr_stage_$(corner).lib) \
+  cfr_top_spares.txt:$(TOP_FINAL)/cfr_top_spares.txt cfr_stage/cfr_stage_spares.txt:$(STAGE_FINAL)/cfr_stage_spares.txt \
+  $(foreach doc,$(HANDOFF_DOCS),docs/$(notdir $(doc)):$(doc))
 
 .PHONY: handoff
 handoff: $(TOP_VIEWS)
@@ -450,9 +499,12 @@ handoff: $(TOP_VIEWS)
 	    || { echo "handoff: inputs changed since $$sum was written, rebuild that view first"; exit 1; }; \
 	done
 
+	@# Take the guides only as the commit holds them
+	@git diff --quiet HEAD -- $(HANDOFF_DOCS) || { echo "handoff: $(HANDOFF_DOCS) differ from the commit"; exit 1; }
+
 	@# Build the hand-off beside the last one, which it replaces only once it is complete
 	@rm -rf $(HANDOFF).partial
-	@mkdir -p $(HANDOFF).partial/cfr_stage
+	@mkdir -p $(HANDOFF).partial/cfr_stage $(HANDOFF).partial/docs
 	@commit=$$(git rev-parse --short HEAD) || exit 1; \
 	  echo "commit $$commit, $$(git status --porcelain --untracked-files=no | wc -l) tracked files modified" \
 	  > $(HANDOFF).partial/origin.txt
@@ -472,7 +524,8 @@ handoff: $(TOP_VIEWS)
 	  echo "$${pair%%:*} $$(stat -c '%s bytes, %y' $${pair#*:}) from $$(realpath $${pair#*:})" >> $(HANDOFF).partial/origin.txt; \
 	done
 
-	@# Write the manifest and check the copies against it
+	@# Write the manifest with the commit, the run and the verdicts, and check the copies against it
+	python3 scripts/flow/handoff_manifest.py $(HANDOFF).partial $(SIGNOFF_RUN)/summary.txt build/signoff
 	cd $(HANDOFF).partial && find . -type f ! -name manifest.md5 | sort | xargs md5sum > manifest.md5
 	cd $(HANDOFF).partial && md5sum -c --quiet manifest.md5
 	rm -rf $(HANDOFF)

@@ -275,6 +275,17 @@ clock alone, so no lock-up latch is needed between chains.
 Here k is 0 to 3, stage 0 being the westmost partition (``u_stage0``). Each chain has its own pair of ports, and
 both clocks shift at 40 ns.
 
+Metal fill and density
+----------------------
+
+The block carries no fill shapes on any layer. Its rows are closed with the kit's filler cells (``sg13g2_fill_*``),
+but no fill is drawn on Activ, GatPoly, Metal1 to Metal5, TopMetal1 or TopMetal2, and the block's DRC in sign-off ran
+without the kit's density rules, which are judged only after fill. You must therefore fill the block's area together
+with the rest of the chip, on every layer, keeping the kit's spacing from the block's own shapes, and run the kit's
+density rules over the whole chip with the block in place. Inside the outline the top's signals use Metal2 to Metal5
+and its supplies TopMetal1 and TopMetal2, and the partitions route on Metal2 to TopMetal1. Because the LEF abstract
+obstructs every layer over the block, add the fill to the merged GDS with a fill tool rather than through the router.
+
 Open items
 ----------
 

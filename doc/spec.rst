@@ -311,9 +311,13 @@ inputs, timed as such.
 
 The modes are ``func`` (``scan_en`` = 0, ``scan_mode`` = 0) and ``shift`` (both 1). Every flip-flop is a scan flop.
 Each partition has three chains on ``clk`` and one on ``ring_clk``, and the top one on each clock, each chain on its
-own top-level port. No chain mixes clocks, so no lock-up latch is needed. Every register bank with an enable is
-clocked through ``cfr_clock_gate``, a wrapper of ``sg13g2_slgcp_1`` whose test enable is ``scan_en``. Every
-synchroniser is a ``cfr_sync``.
+own top-level port. No chain mixes clocks, so no lock-up latch is needed. The register banks that hold their value
+over long stretches are clocked through ``cfr_clock_gate``, a wrapper of ``sg13g2_slgcp_1`` whose test enable is
+``scan_en``. The pipeline registers load on every cycle. Some small registers with an enable hold through a feedback
+multiplexer instead, which synthesis builds from the enable: by their names in the final netlists, 58 registers a
+partition and 66 at the top, among them the ring node's FIFO pointers and slot word, the allocators' slot indexes,
+the stage enable and the clipper's ``thresh_copy``. The size section gives the counts. Every synchroniser is a
+``cfr_sync``.
 
 Memories
 --------
@@ -338,12 +342,90 @@ Size
 ----
 
 ALLOCATORS is 2 in every stage, which gives the twelve SRAMs. The stage holds 16 multipliers (two squarers, T², five
-in the error former and eight in the two complex multipliers) of about 1,500 cells each in SG13G2, which has no
-full-adder cell, so they are about four fifths of its logic. The first synthesis in the flow (ORFS with the area ABC
-script, RTL commit f85ab20) gave 36,377 cells a stage without buffers and ties (45,064 with them) and 21,992 at the top
-(23,078), against the first plan's 17,000 and 13,000. The planned size is therefore 34,000 cells a stage and 26,000
-at the top, the figures in the sign-off limits, and the first synthesis lies within the 1.5 times that sign-off
-allows. The stage's cell area was about 453,000 um² at that synthesis, against the 300,000 um² first estimated.
+in the error former and eight in the two complex multipliers), and SG13G2 has no full-adder cell, so they take most
+of its logic. The planned size is the size that the frozen RTL measures: 36,424 logic cells a stage and 22,297 at the
+top, counted by sign-off's size check on the synthesized netlists without buffers and tie cells. The first plan's
+estimate of 17,000 and 13,000 cells was too low. The sign-off limits keep 34,000 and 26,000 cells as their size
+setting, the figures of an earlier synthesis, and both levels lie within the 1.5 times of it that sign-off allows.
+
+.. table:: Synthesized cells by unit (``make size``, synthesis of the frozen RTL)
+
+   ================================  ===========  =========  ===========  ===========  ==============
+   Unit                              Logic cells  Registers  Clock gates  Buffers      Area (um²)
+   ================================  ===========  =========  ===========  ===========  ==============
+   ``gen_alloc[0].u_alloc``          8,785        773        4            1,965        133,678
+   ``gen_alloc[1].u_alloc``          8,813        773        4            1,978        134,189
+   ``u_error`` (error former)        11,330       946        0            2,866        167,928
+   ``u_detect`` (peak detector)      5,433        445        0            1,562        84,239
+   ``u_ring_node``                   888          282        12           170          20,492
+   ``u_cancel``                      527          67         0            178          8,990
+   ``u_arbiter``                     156          22         0            52           2,484
+   ``u_regs`` (register block)       155          79         4            18           4,694
+   ``u_delay`` (SRAM interface)      98           51         0            16           3,043
+   ``u_obs`` (observation station)   72           72         0            0            3,527
+   port registers and glue           167          103        0            9            5,518
+   **partition**                     **36,424**   **3,613**  **24**       **8,814**    **568,782**
+   ``u_clipper``                     15,801       1,474      2            780          212,742
+   ``u_input_gain``                  4,080        224        0            188          48,559
+   ``u_ring_node``                   1,071        282        12           126          22,283
+   ``u_counters``                    1,058        520        9            19           32,082
+   ``u_hop0`` to ``u_hop4``          165          165        0            0            8,085
+   ``u_top_regs``                    90           34         2            6            2,190
+   reset synchronisers and glue      32           14         0            4            851
+   **top**                           **22,297**   **2,713**  **25**       **1,123**    **326,792**
+   ================================  ===========  =========  ===========  ===========  ==============
+
+Each allocator holds its SRAM interface and a complex multiplier, the error former five multipliers and the peak
+detector the two squarers, so the multipliers take about four fifths of the partition's logic. A gate that synthesis
+named itself goes to the unit of the registers that its output reaches (``scripts/flow/unit_cells.py``). The areas are
+the cells' at synthesis, before scan replacement (49.0 um² a flop, 63.5 um² with scan), and leave out the macros. In
+the final netlists 602 of the partition's 3,613 registers (16.7%) and 831 of the top's 2,713 (30.6%) are clocked
+through a clock gate (``scripts/flow/gated_registers.py``).
+
+Spare cells
+~~~~~~~~~~~
+
+Each level carries spare gates for functional fixes in metal alone, about 1% of its logic cells. They stand in groups,
+each with one cell of every type that such a fix most often needs, abutted in one row.
+
+.. table:: Spare group
+
+   ==================  ==========  ===============================================
+   Cell                Count       Use in a fix
+   ==================  ==========  ===============================================
+   ``sg13g2_inv_2``    1           inversion, a stronger driver
+   ``sg13g2_buf_2``    1           a delay or a split load
+   ``sg13g2_nand2_1``  1           gating and general logic
+   ``sg13g2_nor2_1``   1           gating and general logic
+   ``sg13g2_xor2_1``   1           a changed polarity, a compare bit
+   ``sg13g2_mux2_1``   1           a select or bypass
+   ``sg13g2_a21o_1``   1           an extra enable or priority term
+   ``sg13g2_tielo``    2           holds every input low, at most 8 inputs a tie
+   ==================  ==========  ===============================================
+
+A group holds no flip-flop. A spare flop would be an unclocked register or an unconstrained endpoint, and left out of
+the scan chains it would break full scan, so a fix that needs state uses the design's own registers. The groups stand
+at the centres of a regular grid over each region that holds logic.
+
+.. table:: Spare grid
+
+   =========================  ============  =====================  ======  ===========
+   Region                     Grid          Pitch (um)             Groups  Gates
+   =========================  ============  =====================  ======  ===========
+   partition logic band       10 x 5        163.92 x 154.39        50      350 (0.96%)
+   top west zone              2 x 5         141.04 x 221.51        10      70
+   top east zone              3 x 6         179.95 x 184.59        18      126
+   top south strip            4 x 1         1,689.24 x 79.16       4       28
+   =========================  ============  =====================  ======  ===========
+
+The top's 224 spare gates are 1.00% of its logic cells, and the partition's 350 are 0.96%. In the partition no point
+of the logic band lies more than about 113 um from a group, and in the top's zones about 131 um, so a patch wire stays
+within a few hundred micrometres. The south strip holds one group under each partition's middle, where the event
+stations stand, because the strip carries few cells. Inputs are tied low through the group's two tie cells (6 and 8
+inputs) and outputs are left open. The cells are fixed, marked dont_touch against repair and resizing, and named
+``spare_<region>_<column>_<row>_<cell>`` (for example ``spare_band_3_2_nand2``). Each group takes 90.7 um², which adds
+about 1% to each level's cell area, and the groups fit inside the outlines of the floorplan below, which are sized
+before the spares are placed.
 
 Floorplan
 ---------

@@ -1,0 +1,70 @@
+#!/usr/bin/env python3
+"""Hand-off manifest"""
+
+import hashlib
+import json
+import os
+import subprocess
+import sys
+
+
+def fail(message):
+    print(f"handoff: {message}")
+    sys.exit(1)
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+if len(sys.argv) != 4:
+    fail("usage: handoff_manifest.py HANDOFF_DIR SIGNOFF_RUN_SUMMARY SIGNOFF_DIR")
+handoff, summary_path, signoff_dir = sys.argv[1:]
+
+# Read the commit and the make signoff run
+commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+modified = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True,
+                          check=True).stdout.split("\n")
+modified = [line for line in modified if line.strip()]
+if not os.path.isfile(summary_path):
+    fail(f"no {summary_path}, so the make signoff run that built the views is unknown")
+with open(summary_path) as handle:
+    summary = handle.read().rstrip("\n").split("\n")
+
+# Read each level's verdict and check it judged the layout handed off
+levels = {"cfr_stage": "cfr_stage/cfr_stage.gds", "cfr_top": "cfr_top.gds"}
+verdicts = []
+for level, copy in levels.items():
+    report_path = os.path.join(signoff_dir, level, "report.json")
+    if not os.path.isfile(report_path):
+        fail(f"no {report_path}, so the verdict of {level} is unknown")
+    with open(report_path) as handle:
+        report = json.load(handle)
+    judged = [digest for path, digest in report["inputs"].items() if path.endswith(f"final/{level}.gds")]
+    if len(judged) != 1:
+        fail(f"{report_path} names no single GDS of {level}")
+    if judged[0] != sha256(os.path.join(handoff, copy)):
+        fail(f"{copy} is not the layout that {report_path} judged")
+    kind = "release run" if report["release"] else "whole run"
+    verdicts.append(f"{level}: SIGNOFF {report['verdict']}, {kind} of signoff {report['version']}, on this {copy}")
+
+# Write the manifest with a checksum of every file
+lines = [f"commit {commit}" + (f", {len(modified)} tracked files modified" if modified else ""), "",
+         "make signoff run that built the layouts:"] + [f"  {line}" for line in summary] + ["", "verdicts:"]
+lines += [f"  {verdict}" for verdict in verdicts] + ["", "files (MD5, bytes):"]
+for folder, _, files in sorted(os.walk(handoff)):
+    for name in sorted(files):
+        path = os.path.join(folder, name)
+        relative = os.path.relpath(path, handoff)
+        if relative in ("manifest.txt", "manifest.md5"):
+            continue
+        with open(path, "rb") as handle:
+            digest = hashlib.md5(handle.read()).hexdigest()
+        lines.append(f"  {digest}  {os.path.getsize(path):>12,}  {relative}")
+with open(os.path.join(handoff, "manifest.txt"), "w") as handle:
+    handle.write("\n".join(lines) + "\n")
+print("\n".join(lines[: lines.index("files (MD5, bytes):")]))

@@ -1,0 +1,212 @@
+#!/usr/bin/env python3
+# Cells by unit
+
+import argparse
+import re
+import sys
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|[()\[\]{}.,:=]|\S")
+SIMPLE = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*")
+INSTANCE_LINE = re.compile(r"^\s*[A-Za-z_][A-Za-z0-9_$]*\s+(?:\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(", re.M)
+
+
+def fail(message):
+    print(f"FAIL unit_cells: {message}")
+    sys.exit(1)
+
+
+def plain(name):
+    return name[1:] if name[0] == "\\" and SIMPLE.fullmatch(name[1:]) else name
+
+
+def expression(tokens, index, widths):
+    token = tokens[index]
+    if token == "{":
+        bits, index = [], index + 1
+        while tokens[index] != "}":
+            part, index = expression(tokens, index, widths)
+            bits += part
+            index += tokens[index] == ","
+        return bits, index + 1
+    if token == ")":
+        return [], index
+    if token[0].isdigit():
+        return ["'const"] * (int(token.split("'")[0]) if "'" in token else 1), index + 1
+    name = plain(token)
+    if not (SIMPLE.fullmatch(name) or name[0] == "\\"):
+        raise ValueError(token)
+    if tokens[index + 1] == "[":
+        high = int(tokens[index + 2])
+        low, index = (int(tokens[index + 4]), index + 6) if tokens[index + 3] == ":" else (high, index + 4)
+    elif name in widths:
+        (high, low), index = widths[name], index + 1
+    else:
+        return [name], index + 1
+    step = -1 if high >= low else 1
+    return [f"{name}[{bit}]" for bit in range(high, low + step, step)], index
+
+
+def root(alias, net):
+    while net in alias:
+        net = alias[net]
+    return net
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--netlist", required=True)
+parser.add_argument("--lef", action="append", required=True)
+parser.add_argument("--level", required=True)
+parser.add_argument("--out", required=True)
+options = parser.parse_args()
+
+# Read the masters' class, size and pin directions
+masters = {}
+for path in options.lef:
+    print(f"Reading {path}")
+    macro = pin = None
+    for words in (line.split() for line in open(path)):
+        if not words or (macro is None and words[0] != "MACRO"):
+            continue
+        if words[0] == "MACRO":
+            macro, pin = words[1], None
+            masters[macro] = {"class": "", "size": None, "pins": {}}
+        elif words[0] == "END" and words[1:2] == [macro]:
+            macro = None
+        elif words[0] == "CLASS" and not masters[macro]["class"]:
+            masters[macro]["class"] = words[1]
+        elif words[0] == "SIZE":
+            masters[macro]["size"] = float(words[1]) * float(words[3])
+        elif words[0] == "PIN":
+            pin = words[1].split("[")[0]
+        elif words[0] == "DIRECTION" and pin:
+            masters[macro]["pins"][pin] = words[1]
+
+# Read the level's module
+print(f"Reading {options.netlist}")
+text = re.sub(r"/\*.*?\*/|\(\*.*?\*\)|//[^\n]*", " ", open(options.netlist).read(), flags=re.S)
+match = re.search(r"\bmodule\s+%s\b[^;]*;(.*?)\bendmodule\b" % re.escape(options.level), text, re.S)
+if not match:
+    fail(f"no module {options.level} in {options.netlist}")
+widths, ports, cells, alias = {}, {}, [], {}
+for statement in match.group(1).split(";"):
+    tokens = TOKEN.findall(statement) + [";"]
+    try:
+        if tokens[0] in ("input", "output", "inout", "wire"):
+            span = (int(tokens[2]), int(tokens[4])) if tokens[1] == "[" else None
+            for name in [plain(name) for name in tokens[6 if span else 1:] if name not in (",", ";")]:
+                if span:
+                    widths[name] = span
+                if tokens[0] != "wire":
+                    ports.update(dict.fromkeys(expression([name, ")"], 0, widths)[0], tokens[0]))
+        elif tokens[0] == "assign":
+            left, index = expression(tokens, 1, widths)
+            right, index = expression(tokens, index + 1, widths) if tokens[index] == "=" else ([], 0)
+            if index != len(tokens) - 1 or len(left) != len(right):
+                raise ValueError("assign")
+            for net, driver in zip(left, right):
+                if root(alias, net) != root(alias, driver):
+                    alias[root(alias, net)] = root(alias, driver)
+        elif tokens[0] != ";":
+            master, name, index, pins = tokens[0], tokens[1].lstrip("\\"), 3, {}
+            if tokens[2] != "(":
+                raise ValueError(tokens[2])
+            while tokens[index] == "." and tokens[index + 2] == "(":
+                pins[tokens[index + 1]], index = expression(tokens, index + 3, widths)
+                if tokens[index] != ")" or tokens[index + 1] not in (",", ")"):
+                    raise ValueError(tokens[index])
+                index += 2 if tokens[index + 1] == "," else 1
+            if tokens[index] != ")" or tokens[index - 1] == "," or index != len(tokens) - 2:
+                raise ValueError(tokens[index])
+            cells.append((master, name, pins))
+    except (IndexError, ValueError) as error:
+        fail(f"cannot parse '{' '.join(tokens[:6])} ...' in {options.netlist} at '{error}'")
+instance_lines = len(INSTANCE_LINE.findall(match.group(1)))
+print(f"Read {len(cells)} cells and {len(ports)} port bits of {options.level}")
+
+# Name each cell's unit and find its readers
+units, readers, outputs = [], {}, []
+for number, (master, name, pins) in enumerate(cells):
+    if master not in masters or masters[master]["size"] is None:
+        fail(f"master {master} of {name} is not in the LEF files")
+    directions = masters[master]["pins"]
+    if any(pin not in directions for pin in pins):
+        fail(f"{name} has a pin that {master} does not have in the LEF files")
+    parts = name.split(".")
+    if re.fullmatch(r"_\d+_", name):
+        units.append(None)
+    elif len(parts) == 1:
+        units.append(name if masters[master]["class"] != "CORE" else f"{options.level} own")
+    else:
+        units.append(".".join(parts[:2] if parts[0].startswith("gen_") and len(parts) > 2 else parts[:1]))
+    outputs.append([root(alias, net) for pin, nets in pins.items() if directions[pin] == "OUTPUT" for net in nets])
+    for net in (root(alias, net) for pin, nets in pins.items() if directions[pin] != "OUTPUT" for net in nets):
+        readers.setdefault(net, []).append(number)
+
+# Attribute unnamed cells to the units that their outputs reach
+unnamed = [number for number, unit in enumerate(units) if unit is None]
+print(f"Tracing {len(unnamed)} cells with synthesis names")
+successors, predecessors = {}, {}
+for number in unnamed:
+    successors[number] = list(dict.fromkeys(reader for net in outputs[number] for reader in readers.get(net, [])))
+    for reader in successors[number]:
+        if units[reader] is None:
+            predecessors.setdefault(reader, []).append(number)
+pending = {number: sum(units[reader] is None for reader in successors[number]) for number in unnamed}
+reached, ready = {}, [number for number in unnamed if pending[number] == 0]
+while ready:
+    number = ready.pop()
+    found = {}
+    for reader in successors[number]:
+        found.update(dict.fromkeys([units[reader]] if units[reader] else reached[reader]))
+    reached[number] = list(found)
+    for driver in predecessors.get(number, []):
+        pending[driver] -= 1
+        if pending[driver] == 0:
+            ready.append(driver)
+if len(reached) != len(unnamed):
+    fail(f"{len(unnamed) - len(reached)} cells sit on or before a combinational loop and were not traced")
+
+# Count by unit
+columns = ["Cells", "Traced", "Shared", "Registers", "Clock gates", "Buffers", "Ties", "Macros", "Logic", "Area (um2)"]
+table, macro_area = {}, {}
+for number, (master, name, pins) in enumerate(cells):
+    trace = reached.get(number, [])
+    row = table.setdefault(units[number] or (trace[0] if trace else "glue"), dict.fromkeys(columns, 0))
+    row["Cells"] += 1
+    row["Traced"] += units[number] is None
+    row["Shared"] += len(trace) > 1
+    if masters[master]["class"] != "CORE":
+        row["Macros"] += 1
+        macro_area.setdefault(master, [0, masters[master]["size"]])[0] += 1
+        continue
+    row["Area (um2)"] += masters[master]["size"]
+    row["Registers"] += master.startswith(("sg13g2_df", "sg13g2_sdf"))
+    row["Clock gates"] += master == "sg13g2_slgcp_1"
+    kind = "Buffers" if master.startswith("sg13g2_buf_") else "Ties" if master.startswith(("sg13g2_tiel", "sg13g2_tieh")) else "Logic"
+    row[kind] += 1
+
+# Check the totals
+total = {column: sum(row[column] for row in table.values()) for column in columns}
+if not total["Cells"] == len(cells) == instance_lines:
+    fail(f"units hold {total['Cells']} cells, the netlist {len(cells)} parsed cells and {instance_lines} instance lines")
+if total["Logic"] + total["Buffers"] + total["Ties"] + total["Macros"] != total["Cells"]:
+    fail("logic cells, buffers, ties and macros do not add up to the cells")
+
+# Write the table
+order = sorted((unit for unit in table if unit != "glue"), key=lambda unit: (not unit.endswith(" own"), unit))
+order += ["glue"] * ("glue" in table)
+width = max(len(unit) for unit in order + ["Total"])
+lines = [f"Cells by unit of {options.level} in {options.netlist}", ""]
+lines.append(f"{'Unit':<{width}}" + "".join(f"{column:>{len(column) + 3}}" for column in columns))
+for unit, row in [(unit, table[unit]) for unit in order] + [("Total", total)]:
+    lines.append(f"{unit:<{width}}" + "".join(f"{row[column]:>{len(column) + 3},.0f}" for column in columns))
+lines.append("")
+lines.append("Traced cells have synthesis names and go to the unit of the named cells that their outputs reach, through")
+lines.append("other traced cells. Shared cells reach more than one unit and go to the first found in netlist order.")
+lines.append("Glue reaches no named cell. Logic counts all cells but buffers, ties and macros. The area leaves out the macros.")
+for master, (count, area) in sorted(macro_area.items()):
+    lines.append(f"Macro {master}: {count} of {area:,.0f} um2")
+text = "\n".join(lines) + "\n"
+open(options.out, "w").write(text)
+print(text, end="")
+print(f"PASS unit_cells: {total['Cells']:,} cells, {total['Logic']:,} logic cells, {total['Area (um2)']:,.0f} um2 in {options.level}")
