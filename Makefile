@@ -411,9 +411,12 @@ size-fail:
 SIGNOFF_CORES := 8
 SIGNOFF_RUN := build/signoff_run
 
+# Give SIGNOFF_ARGS=--record to renew the figures in runs/signoff.csv after a change that moves them
+SIGNOFF_ARGS :=
+
 .PHONY: signoff
 signoff:
-	SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/flow/make_signoff.sh $(SIGNOFF_RUN)
+	SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_ARGS=$(SIGNOFF_ARGS) scripts/flow/make_signoff.sh $(SIGNOFF_RUN)
 
 # =============================================================================
 # Hand-off views for chip integration: make handoff
@@ -475,6 +478,58 @@ $(TOP_ABSTRACT)/cfr_top_%.lib: $(FLOW)/cfr_top/sums/view_%.sum
 $(TOP_ABSTRACT)/cfr_top_%.sdc: $(FLOW)/cfr_top/sums/view_%.sum
 	$(call top_view,$*)
 
+# Plain SDC of the partition in each mode, written from its final database as the top's are. Like the top's views,
+# they name the final results in their checksum files only, so that reading them back never reruns the flow.
+STAGE_SDC := $(foreach mode,$(TOP_MODES),$(STAGE_VIEWS)/cfr_stage_$(mode).sdc)
+STAGE_SDC_INPUTS := $(STAGE_FINAL)/cfr_stage.odb $(STAGE_FINAL)/cfr_stage.spef sdc/cfr_stage.sdc $(SDC_HELPER)
+
+$(FLOW)/cfr_stage/sums/view_%.sum: FORCE
+	+@mkdir -p $(@D)
+	+@for file in $(STAGE_SDC_INPUTS); do test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
+	+@md5sum $(STAGE_SDC_INPUTS) flow/scripts/abstract.tcl $(STAGE_SCRIPTS) > $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== inputs changed: $@"; fi
+
+$(STAGE_VIEWS)/cfr_stage_%.sdc: $(FLOW)/cfr_stage/sums/view_%.sum
+	$(call run_stage,cfr_stage,abstract,VIEW=$*)
+	@! grep -E '(WARNING|ERROR) STA-[0-9]+\]' $(FLOW)/cfr_stage/logs/abstract.log \
+	  || { echo "cfr_stage abstract $*: the constraints or parasitics did not read cleanly"; exit 1; }
+
+# Read a level's plain SDC of one mode back with its final database and SPEF, against its own constraints
+READBACK := $(CHECK_BUILD)/sdc_readback
+define sdc_readback
+	DESIGN=$(1) MODE=$(2) CHECK_DB=$(FLOW)/$(1)/final/$(1).odb CHECK_SPEF=$(FLOW)/$(1)/final/$(1).spef \
+	  PLAIN_SDC=$(3) OUT=$(4) ABSTRACT_DIR=$(abspath $(STAGE_VIEWS)) PROJECT_DIR=$(PROJECT_DIR) \
+	  FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) NUM_CORES=$(CHECK_THREADS) \
+	  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/checks/sdc_readback.tcl > $(4)/$(1)_$(2).txt
+endef
+
+# Run the read-back of one level and mode, showing what differs on a failure
+define readback_level
+	@echo "== $(1) $(2) plain SDC read back"
+	$(call sdc_readback,$(1),$(2),$(FLOW)/$(1)/abstract/$(1)_$(2).sdc,$(READBACK)) \
+	  || { grep -E '^(FAIL|sdc readback .*DIFFERS)' $(READBACK)/$(1)_$(2).txt; exit 1; }
+	@grep -E '^(PASS|sdc readback .*(session|worst slack))' $(READBACK)/$(1)_$(2).txt
+endef
+
+# Both levels' plain SDC files must time as their own constraints do, in both modes
+.PHONY: handoff-readback handoff-readback-fail
+handoff-readback: $(STAGE_SDC) $(foreach mode,$(TOP_MODES),$(TOP_ABSTRACT)/cfr_top_$(mode).sdc)
+	$(same_flow)
+	@mkdir -p $(READBACK)
+	$(call readback_level,cfr_stage,func)
+	$(call readback_level,cfr_stage,shift)
+	$(call readback_level,cfr_top,func)
+	$(call readback_level,cfr_top,shift)
+
+# The read-back must fail on a plain SDC of the partition whose sample inputs arrive 3 ns late
+handoff-readback-fail: $(STAGE_VIEWS)/cfr_stage_func.sdc
+	@mkdir -p $(READBACK)/bad
+	@echo "== plain SDC read-back on a bad input, expected to fail"
+	tclsh tests/cases/checks/late_sample_input.tcl $< $(READBACK)/bad/late_sample_input.sdc
+	! $(call sdc_readback,cfr_stage,func,$(READBACK)/bad/late_sample_input.sdc,$(READBACK)/bad)
+	grep -E '^(FAIL|sdc readback .*DIFFERS)' $(READBACK)/bad/cfr_stage_func.txt
+	@echo "== plain SDC read-back failed as expected"
+
 # What goes into the hand-off, as destination and source
 HANDOFF_DOCS := doc/integration.rst doc/bus_plan.rst
 HANDOFF_FILES := cfr_top.gds:$(TOP_FINAL)/cfr_top.gds cfr_top.v:$(TOP_FINAL)/cfr_top.v \
@@ -483,10 +538,11 @@ HANDOFF_FILES := cfr_top.gds:$(TOP_FINAL)/cfr_top.gds cfr_top.v:$(TOP_FINAL)/cfr
   cfr_stage/cfr_stage.spef:$(STAGE_FINAL)/cfr_stage.spef cfr_stage/cfr_stage.lef:$(STAGE_VIEWS)/cfr_stage.lef \
   $(foreach corner,$(VIEW_CORNERS),cfr_stage/cfr_stage_$(corner).lib:$(STAGE_VIEWS)/cfr_stage_$(corner).lib) \
   cfr_top_spares.txt:$(TOP_FINAL)/cfr_top_spares.txt cfr_stage/cfr_stage_spares.txt:$(STAGE_FINAL)/cfr_stage_spares.txt \
-  $(foreach doc,$(HANDOFF_DOCS),docs/$(notdir $(doc)):$(doc))
+  $(foreach doc,$(HANDOFF_DOCS),docs/$(notdir $(doc)):$(doc)) \
+  $(foreach mode,$(TOP_MODES),cfr_stage/cfr_stage_$(mode).sdc:$(STAGE_VIEWS)/cfr_stage_$(mode).sdc)
 
 .PHONY: handoff
-handoff: $(TOP_VIEWS)
+handoff: $(TOP_VIEWS) $(STAGE_SDC)
 	$(same_flow)
 	@echo "== handoff into $(HANDOFF)"
 	@for pair in $(HANDOFF_FILES); do test -s $${pair#*:} || { echo "handoff: $${pair#*:} is missing or empty"; exit 1; }; done

@@ -49,7 +49,7 @@ from the first round and S1 and S2 from a second reading of the plan. The last c
      - minor
      - SRAM input hold at the slow corner (0.85 to 0.92 ns) binds: with balanced clocks about 140 inputs a partition missed hold by about 0.6 ns.
      - The SRAM clock pins are tapped about 0.7 ns ahead of their driving flops at slow (0.3 ns at fast).
-     - placed and routed partition timing (not yet run: the clock tree is not built)
+     - Partition: SRAM clock taps (run record), and the hold slack at the slow corner of the partition's sign-off runs, +0.200 ns in the run of ``make signoff`` at commit a01d674 (the SRAM data inputs bind it)
    * - R8
      - minor
      - The error was not ready when the window decided (t + 8 to t + 14 against t + 6), and the 22-cycle look-ahead was not split.

@@ -27,11 +27,13 @@ if "ratio_20" not in categories:
     fail("the report has no ratio_20 category, so the worst ratio cannot be read")
 gates = []
 rules = {}
+over = set()
 for item in root.iter("item"):
-    category = item.findtext("category")
+    category = (item.findtext("category") or "").strip("'")
     values = [value.text or "" for value in item.iter("value")]
     if category != "ratio_20":
         rules[category] = rules.get(category, 0) + 1
+        over.add(values[0] if values else category)
         continue
     ratio = None
     place = None
@@ -53,7 +55,7 @@ lines.append(f"worst ratio: {gates[0][0]:.1f}" if gates else "worst ratio: below
 for ratio, (x, y) in gates[:10]:
     lines.append(f"  ratio {ratio:7.1f} at gate ({x:.2f}, {y:.2f}) um")
 metal = sum(count for rule, count in rules.items() if re.match(r"Ant\.[be]_", rule))
-lines.append(f"gates over the deck's limit: {sum(rules.values())}, of which on the metal ratio: {metal}")
+lines.append(f"gates over the deck's limit: {len(over)}, in {sum(rules.values())} faults, {metal} of them on the metal ratio")
 for rule, count in sorted(rules.items()):
     lines.append(f"  {rule}: {count}")
 with open(sys.argv[2], "w") as report:

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Build and sign off both levels
-# Usage: scripts/flow/make_signoff.sh OUT_DIR (SIGNOFF_CORES threads for every flow stage)
+# Usage: scripts/flow/make_signoff.sh OUT_DIR (SIGNOFF_CORES threads for every flow stage, SIGNOFF_ARGS for signoff)
 set -o pipefail
 
 out=${1:?usage: make_signoff.sh OUT_DIR}
@@ -9,7 +9,7 @@ mkdir -p "$out"
 summary=$out/summary.txt
 commit=$(git rev-parse --short HEAD) || exit 1
 echo "make signoff at commit $commit, $(git status --porcelain --untracked-files=no | wc -l) tracked files modified," \
-  "$cores threads, started $(date -u '+%F %T') UTC" > "$summary"
+  "$cores threads, signoff run ${SIGNOFF_ARGS:-whole}, started $(date -u '+%F %T') UTC" > "$summary"
 cat "$summary"
 
 # Prefix each line with the time of day
@@ -42,13 +42,13 @@ step() {
 step stage-flow make --no-print-directory -j2 NUM_CORES=$cores cfr_stage-final abstract cfr_top-synth
 
 # Partition sign-off, the top to GDS and the four-state simulation side by side
-step signoff-cfr_stage signoff run signoff/cfr_stage.toml &
+step signoff-cfr_stage signoff run signoff/cfr_stage.toml $SIGNOFF_ARGS &
 step top-flow make --no-print-directory NUM_CORES=$cores cfr_top-final &
 step fourstate make --no-print-directory fourstate &
 wait
 
 # Top sign-off, which reads the partition's report, then the project's checks on the routed databases
-step signoff-cfr_top signoff run signoff/cfr_top.toml
+step signoff-cfr_top signoff run signoff/cfr_top.toml $SIGNOFF_ARGS
 step checks make --no-print-directory -k checks CHECK_THREADS=4
 
 echo "finished $(date -u '+%F %T') UTC, $(awk -v s=$SECONDS 'BEGIN { printf "%.1f", s / 60 }') min" >> "$summary"
