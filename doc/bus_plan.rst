@@ -25,33 +25,33 @@ Buses
      - west zone to stage 0, stage to stage across the three channels, stage 3 to the east zone
      - 5, one a hop: ``u_hop0`` in the west zone, ``u_hop1`` to ``u_hop3`` in channels 0-1, 1-2 and 2-3,
        ``u_hop4`` in the east zone
-     - pins on Metal3, west and east edges; routed on Metal2 25%, Metal3 24%, Metal4 48%, Metal5 2%
-     - setup +3.822 (slow), hold +0.295 (slow), +0.112 (fast)
+     - pins on Metal3, west and east edges; routed on Metal2 27%, Metal3 25%, Metal4 48%
+     - setup +3.784 (slow), hold +0.254 (slow), +0.101 (fast)
    * - Observation
      - 72
      - feedthrough in each partition, east pins to west pins, then across the channel to the next partition
      - 4, one a partition (``u_obs`` of each stage)
-     - pins on Metal3, west and east edges; routed on Metal3 37%, Metal5 61%, Metal2 2%
-     - setup +0.538 (slow), hold +0.809 (slow), +0.213 (fast)
+     - pins on Metal3, west and east edges; routed on Metal3 38%, Metal5 60%, Metal2 2%
+     - setup +0.619 (slow), hold +0.829 (slow), +0.211 (fast)
    * - Ring
      - 10
      - node 0 in the west zone to stage 0, stage to stage across the channels, stage 3 to ``ring_out_*``
      - none, node register to node register
-     - partition pins on Metal3, top pins on Metal4 (south edge); routed on Metal4 52%, Metal3 26%,
-       Metal5 13%, Metal2 9%
-     - setup +7.772 (slow), hold +0.580 (slow), +0.161 (fast)
+     - partition pins on Metal3, top pins on Metal4 (south edge); routed on Metal4 51%, Metal3 34%,
+       Metal2 10%, Metal5 5%
+     - setup +7.847 (slow), hold +0.558 (slow), +0.143 (fast)
    * - Events
      - 8
      - each partition's south edge to its event station in the south strip, then to the counters in the west zone
      - one a bit, two under each partition (``u_counters.peak_station[k]`` and ``overflow_station[k]``)
-     - partition pins on Metal4, south edge; routed on Metal4 58%, Metal3 32%, Metal2 10%
-     - setup +5.994 (slow), hold +0.252 (slow), +0.094 (fast)
+     - partition pins on Metal4, south edge; routed on Metal4 58%, Metal3 37%, Metal2 5%
+     - setup +6.085 (slow), hold +0.224 (slow), +0.086 (fast)
 
 A bus's width counts one direction of one link: the sample chain is ``valid``, I and Q, the ring is ``valid``,
 ``first`` and eight data bits, and the events are ``evt_peak`` and ``evt_overflow`` of four stages.
 
 The pins' layers are set by the flow's pin stage. The routed layers are the shares of wire length, on the top's
-final database (flow commit e301524), of the nets that reach each bus's pins on the partitions or the die edge,
+final database built by ``make signoff`` at commit a01d674, of the nets that reach each bus's pins on the partitions or the die edge,
 read from its DEF by ``scripts/flow/bus_layers.py``. The top routes its signals on Metal2 to Metal5 and the partitions on Metal2 to TopMetal1. Note
 that the plan puts the event lines on Metal5, while their pins stand on Metal4 with the other south pins and their
 short runs to the stations under each partition stay on Metal2 to Metal4.
@@ -87,15 +87,15 @@ x = 813 to 846 um of 1,659 um. The flow fixes the observation and event stations
    Observation (cycles)    4         4       4
    ======================  ========  ======  ======================================
 
-The RTL figures come from the top's third whole sign-off run (``bench``, every one of the twelve runs), and the
-netlist figures from its gate-level simulation (``gatesim``) of the synthesized and the final netlist in the same
-run, which printed ``workload: chain latency 1145 cycles, observation bus 4 cycles`` from every start state.
+The RTL figures come from the top's whole sign-off runs of ``make signoff`` (``bench``, every one of the twelve
+runs), and the netlist figures from their gate-level simulation (``gatesim``) of the synthesized and the final
+netlist, which printed ``workload: chain latency 1145 cycles, observation bus 4 cycles`` from every start state.
 
 Flat-timing run
 ---------------
 
-The slacks above come from ``make -k checks`` on the routed levels of flow commit e301524, with the netlists and
-parasitics that sign-off extracted in its whole runs of both levels (the partition's third and the top's third),
+The slacks above come from the project's checks in the first run of ``make signoff`` (commit a01d674), on the routed
+levels that it built, with the netlists and parasitics that sign-off extracted in its whole runs of both levels,
 propagated clocks, and the top's constraints (5% derates, 250 ps setup and 50 ps hold uncertainty) in ``func`` at the
 slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners. Each bus figure is the worst slack over the paths through
 that bus's partition pins.
@@ -105,10 +105,10 @@ that bus's partition pins.
    =====  ======  =======  =======  ============================================================
    Mode   Corner  Setup    Hold     Worst endpoints
    =====  ======  =======  =======  ============================================================
-   func   slow    +0.161   +0.192   allocator multiplier in stage 0 (setup), ``smp_out_i`` (hold)
-   func   fast    +2.463   +0.049   ``smp_out_i`` (hold)
-   shift  slow    +6.307   +0.192
-   shift  fast    +7.484   +0.049
+   func   slow    +0.200   +0.147   allocator multiplier in stage 3 (setup), clipper scan path (hold)
+   func   fast    +2.484   +0.052   ``smp_out_q`` (hold)
+   shift  slow    +6.364   +0.147
+   shift  fast    +7.472   +0.052
    =====  ======  =======  =======  ============================================================
 
 Flat timing passes in both modes at both corners, and every path through the partitions' pins is annotated.

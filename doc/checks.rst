@@ -115,9 +115,39 @@ left ``build/signoff/NAME/layout/final.v`` and one SPEF for each corner under ``
 newer than the database that the export read. ``build/checks/flat_timing/source.txt`` names the views of the run.
 
 It reports the worst setup and hold slack over all paths, with the endpoint, and over the paths through each bus's
-partition pins, and it fails on any negative slack. The figures of the run of ``make -k checks`` on the routed
-databases of commit e301524, which read sign-off's views of both levels, are in the bus plan. That run passes in both
-modes at both corners.
+partition pins, and it fails on any negative slack. The figures of the run in ``make signoff`` at commit a01d674,
+which read sign-off's views of both levels, are in the bus plan. That run passes in both modes at both corners.
+
+Other checks
+------------
+
+Three more checks of the project's own run outside ``make checks``, each with a target that shows it failing on a
+bad input.
+
+.. table:: Checks outside ``make checks``
+
+   ===========================  =========================  ======================================================
+   Target                       Bad input, target          What it checks
+   ===========================  =========================  ======================================================
+   ``make antenna``             a report with a gate at a  the top's GDS with a stricter copy of the kit's
+                                ratio of 231,              antenna deck, derived at run time into
+                                ``make antenna-fail``      ``build/antenna``. It judges every net at the limit
+                                                           without a diode, leaves out only nets whose own diode
+                                                           is larger than 0.16 um², reports the worst ratio and
+                                                           every gate over the limit of 200, and fails above 220.
+   ``make handoff-readback``    late sample inputs,        each level's plain SDC of each mode, read into OpenSTA
+                                ``make                     with the final database and SPEF in a session of its
+                                handoff-readback-fail``    own, against the level's own constraints: worst slack,
+                                                           failing endpoints and the three worst endpoints of
+                                                           every path group at the slow and fast corners.
+   ``make size``                an unknown master and a    synthesized cells by unit, and registers behind a
+                                floating clock pin,        clock gate in the final netlists.
+                                ``make size-fail``
+   ===========================  =========================  ======================================================
+
+The floorplan check in CI (``scripts/flow/check_floorplan.tcl``) also holds the spare cells to their grid: every
+group complete, fixed and dont_touch, in one row within 30 um of its grid point, inputs tied by its own tie cells and
+outputs open. ``make flow-check-fails`` shows it failing on a spare moved out of its group.
 
 What is not covered
 -------------------

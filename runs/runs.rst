@@ -35,6 +35,8 @@ macros over the core.
    `top_signoff_2`_ (run 2)      sign-off     +0.559    0.000     -0.025  0         0      7607 x 1130 um, 86.0%
    `top_signoff_2`_ (run 3)      sign-off     +0.870    0.000     +0.056  0         0      7607 x 1130 um, 86.0%
    `top_signoff_2`_ (run 4)      sign-off     +0.870    0.000     +0.056  0         0      7607 x 1130 um, 86.0%
+   `make_signoff_1`_ partition   sign-off     +0.200    0.000     +0.084  0         0      1659 x 1024 um, 56.7%, spares
+   `make_signoff_1`_ top         sign-off     +0.700    0.000     +0.057  0         0      7607 x 1130 um, 86.0%, spares
    ============================  ===========  ========  ========  ======  ========  =====  =================================
 
 .. _stage_grid: stage_grid.rst
@@ -50,6 +52,7 @@ macros over the core.
 .. _stage_signoff_3: stage_signoff_3.rst
 .. _top_zones: top_zones.rst
 .. _top_signoff_2: top_signoff_2.rst
+.. _make_signoff_1: make_signoff_1.rst
 
 The partition synthesises to 45,240 cells and the top, with the four partitions as black boxes, to 23,313, ABC
 buffers and ties included (RTL of commit 4db9650). Sign-off figures of the last whole run of each level stand in
@@ -57,5 +60,5 @@ buffers and ties included (RTL of commit 4db9650). Sign-off figures of the last 
 
 Pictures of the placed levels: ``cfr_stage_placed.png`` and ``cfr_top_placed.png``, and of the routed ones:
 ``cfr_stage_routed.png`` and ``cfr_top_routed.png`` (``make pictures``; cells blue, macros ochre, supply stripes on
-the top metal layers red). The routed pictures are of the final databases of the last sign-off runs, in which fill
-cells cover every free row.
+the top metal layers red). The pictures are of the databases that ``make signoff`` built at commit a01d674, with
+the spare groups drawn larger than they are, in green. In the routed pictures fill cells cover every free row.

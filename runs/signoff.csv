@@ -4,35 +4,35 @@ cfr_stage,bench_obs_latency_cycles,4
 cfr_stage,bench_samples_per_kcycle,1000
 cfr_stage,bench_workload_end_ns,238574
 cfr_stage,bench_workload_start_ns,180363
-cfr_stage,cell_area_um2,616132
+cfr_stage,cell_area_um2,620679
 cfr_stage,core_area_um2,1.64199e+06
 cfr_stage,die_area_um2,1.69982e+06
 cfr_stage,excepted_endpoints,348
 cfr_stage,exceptions,7
-cfr_stage,hold_slack_ns,0.082965
+cfr_stage,hold_slack_ns,0.084028
 cfr_stage,max_delays_ns,8.138
 cfr_stage,period_ns,8.138
-cfr_stage,power_mw,50.7893
-cfr_stage,setup_slack_ns,0.160741
+cfr_stage,power_mw,50.796
+cfr_stage,setup_slack_ns,0.200246
 cfr_stage,synth_cells,45240
 cfr_stage,timed_endpoints,21886
-cfr_stage,wire_length_um,1.7517e+06
+cfr_stage,wire_length_um,1.75362e+06
 cfr_top,bench_chain_latency_cycles,1145
 cfr_top,bench_obs_latency_cycles,4
 cfr_top,bench_samples_per_kcycle,1000
 cfr_top,bench_workload_end_ns,238574
 cfr_top,bench_workload_start_ns,180363
-cfr_top,cell_area_um2,423699
+cfr_top,cell_area_um2,425041
 cfr_top,chain_latency_spread,0
 cfr_top,core_area_um2,8.40277e+06
 cfr_top,die_area_um2,8.59763e+06
 cfr_top,excepted_endpoints,380
 cfr_top,exceptions,11
-cfr_top,hold_slack_ns,0.055687
+cfr_top,hold_slack_ns,0.057139
 cfr_top,max_delays_ns,28.138
 cfr_top,period_ns,8.138
-cfr_top,power_mw,229.381
-cfr_top,setup_slack_ns,0.869787
+cfr_top,power_mw,229.532
+cfr_top,setup_slack_ns,0.69992
 cfr_top,synth_cells,23422
 cfr_top,timed_endpoints,17202
-cfr_top,wire_length_um,1.23967e+06
+cfr_top,wire_length_um,1.23819e+06

@@ -1,6 +1,6 @@
 # Layout picture boxes
 
-# Write the die, cells, macros and top-layer supply stripes of a placed level
+# Write the die, cells, spare cells, macros and top-layer supply stripes of a placed level
 
 read_db $::env(PICTURE_DB)
 set block [ord::get_db_block]
@@ -13,7 +13,9 @@ proc put {kind box} {
 
 put die [$block getDieArea]
 foreach inst [$block getInsts] {
-  put [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}] [$inst getBBox]
+  set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}]
+  if {[string match spare_* [$inst getName]]} { set kind spare }
+  put $kind [$inst getBBox]
 }
 foreach net [$block getNets] {
   if {![$net isSpecial]} continue

@@ -7,17 +7,23 @@ import pya
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("picture")
-layers = {kind: layout.layer(number, 0) for number, kind in enumerate(("die", "cell", "macro", "stripe"), 1)}
+layers = {kind: layout.layer(number, 0) for number, kind in enumerate(("die", "cell", "macro", "stripe", "spare"), 1)}
 counts = dict.fromkeys(layers, 0)
 with open(boxes_file) as boxes:
     for line in boxes:
         kind, *corners = line.split()
-        top.shapes(layers[kind]).insert(pya.Box(*map(int, corners)))
+        box = pya.Box(*map(int, corners))
+
+        # Draw a spare group larger than it is, so that it shows at the picture's scale
+        if kind == "spare":
+            box = box.enlarged(4000, 6000)
+        top.shapes(layers[kind]).insert(box)
         counts[kind] += 1
 print(f"Read {boxes_file}: {counts}")
 
-# Colour them: cells blue, macros ochre, stripes red, the die as a frame
-style = {1: (0xffffff, 0x000000, 1), 2: (0x7f98c0, 0x7f98c0, 0), 3: (0xe0b060, 0x805010, 0), 4: (0xc04040, 0xc04040, 0)}
+# Colour them: cells blue, macros ochre, stripes red, spares green, the die as a frame
+style = {1: (0xffffff, 0x000000, 1), 2: (0x7f98c0, 0x7f98c0, 0), 3: (0xe0b060, 0x805010, 0), 4: (0xc04040, 0xc04040, 0),
+         5: (0x20a020, 0x107010, 0)}
 view = pya.LayoutView()
 view.show_layout(layout, False)
 view.set_config("background-color", "#ffffff")

@@ -8,41 +8,43 @@ four hardened partitions in a row and carries the predistorter's 72-bit observat
 
 ![cfr_top placed: four partitions in a row, the top's logic in the west and east zones, stations in the south strip](runs/cfr_top_placed.png)
 
-**Status: signed off at both levels.** The partition and the top are routed, filled and streamed to GDS, and the
-last whole `signoff` run of each ended in SIGNOFF PASS, in both modes (func, shift) at the slow, typical and fast
-corners, with an empty pending list. The project's own checks (scan shift, flat timing, hops and stations) pass on
-the routed levels. The hand-off views are built by `make handoff` and described in doc/integration.rst.
+**Status: signed off at both levels from a clean checkout.** One run of `make signoff` from a fresh clone built the
+partition and the top to GDS, with spare cells at both levels, and the whole `signoff` run of each level ended in
+SIGNOFF PASS, in both modes (func, shift) at the slow, typical and fast corners, with an empty pending list. The
+project's own checks (scan shift, hops and stations, flat timing, four-state simulation) passed on the same routed
+databases. The run record is runs/make_signoff_1.rst.
 
 ## RTL freeze
 
-The RTL is frozen at commit 6402d51. Later RTL changes need a reason from a report, a review or a failing test.
-The outlines that the starting utilisation of 52% gives are derived in the specification (section Floorplan): a
-partition of 1,659.36 x 1,024.38 um (core 1,639.2 x 1,001.7 um at 51.99%) and a die of 7,607.04 x 1,130.22 um.
+The RTL is frozen at commit 6402d51. Later RTL changes need a reason from a report, a review or a failing test; the
+one since is a comment in rtl/cfr_clipper.sv, which left the synthesized netlists unchanged. The outlines that the
+starting utilisation of 52% gives are derived in the specification (section Floorplan): a partition of 1,659.36 x
+1,024.38 um (core 1,639.2 x 1,001.7 um at 51.99%) and a die of 7,607.04 x 1,130.22 um.
 
 ## Targets and results
 
-The figures come from the whole sign-off runs of the layouts of commit e301524 (flow, constraints and testbench; RTL
-of commit 6402d51): the partition's fourth run (runs/stage_signoff_3.rst, rerun with the testbench of that commit)
-and the top's fourth run, at commit 949023a, on the same top layout rebuilt byte for byte (runs/top_signoff_2.rst),
-and from `make -k checks` on the same databases. `runs/signoff.csv` holds
-the figures that sign-off recorded.
+The layouts were built by `make signoff` at commit a01d674 and signed off on those databases by its second run at
+commit 97af4fa (`SIGNOFF_ARGS=--record`, after the first run's top failed only the comparison with the recorded
+figures). Both runs are in runs/make_signoff_1.rst, and `runs/signoff.csv` holds the figures that sign-off recorded.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Main clock, setup at slow (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | 8.138 ns, slack >= 0 | partition +0.161 ns, top +0.870 ns, flat +0.161 ns | sign-off runs; `make flat-timing` |
-| Hold at slow and fast, 50 ps uncertainty | slack >= 0 | partition +0.083 ns, top +0.056 ns, flat +0.049 ns (fast) | sign-off runs; `make flat-timing` |
-| Scan shift, 40 ns | slack >= 0 | partition +6.307 ns setup, top +6.552 ns; all 18 chains of the routed top shift intact in simulation | sign-off runs; `make scan-shift` |
+| Main clock, setup at slow (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | 8.138 ns, slack >= 0 | partition +0.200 ns, top +0.700 ns, flat +0.200 ns | sign-off runs; flat timing |
+| Hold at slow and fast, 50 ps uncertainty | slack >= 0 | partition +0.084 ns, top +0.057 ns, flat +0.052 ns (fast) | sign-off runs; flat timing |
+| Scan shift, 40 ns | slack >= 0 | partition +6.364 ns setup, top +6.413 ns; all 18 chains of the routed top shift intact in simulation | sign-off runs; scan shift |
 | Ring clock | 20 ns, asynchronous | met within the slacks above at both levels | sign-off runs |
 | Port budgets | top: sample in 3.3 ns, out 3.7 ns, observation 4.4 ns, ring 10 ns; partition: doc/spec.rst | held by sign-off's sdc check at both levels | sign-off runs |
-| Partition starting utilisation | 52% | 51.99% (core 1,639.2 x 1,001.7 um); 56.4% routed | doc/spec.rst, sign-off run |
+| Die outline (goal of the limits) | at most 1,700,000 um² a partition, 8,600,000 um² the top | 1,699,815 um² and 8,597,629 um² | sign-off runs |
+| Partition starting utilisation | 52% | 51.99% (core 1,639.2 x 1,001.7 um); 56.7% routed | doc/spec.rst, sign-off run |
 | Channels between partitions | at most 40 um | 39.84 um | doc/spec.rst |
-| Static IR drop | 3% per rail, 1.5% a level | partition 0.092%, top 0.148% (ideal supplies at each level's pins) | sign-off runs |
+| Static IR drop | 3% per rail, 1.5% a level | partition 0.094%, top 0.156% (ideal supplies at each level's pins) | sign-off runs |
 | Chain latency | at most 1,150 cycles, identical on every run | 1,145 in all twelve runs on the RTL and in gate simulation of the synthesized and final netlists | sign-off `bench`, `gatesim` |
-| Each hop, port register to port register | at most 2 cycles | 2: one station a hop, traced in the routed flat netlist | `make hops` |
-| Observation bus | exactly 4 stations | 4, one a partition, each halfway across it; 4 cycles on RTL and netlists | `make hops`, sign-off `gatesim` |
+| Each hop, port register to port register | at most 2 cycles | 2: one station a hop, traced in the routed flat netlist | hops |
+| Observation bus | exactly 4 stations | 4, one a partition, each halfway across it; 4 cycles on RTL and netlists | hops, sign-off `gatesim` |
 | Throughput | one sample a cycle | 1,000 samples per kcycle (workload run) | sign-off `bench` |
-| Size | 34,000 cells a stage, 26,000 at the top (1.5 times allowed) | partition 36,424 logic cells (45,240 with buffers and ties); top 22,297 (23,422) | sign-off `size` |
-| Power, workload | not specified | 229.4 mW, of which the four partitions 203.2 mW | top sign-off run |
+| Size | 34,000 cells a stage, 26,000 at the top (1.5 times allowed) | partition 36,424 logic cells, top 22,297 (synthesized); by unit in doc/spec.rst | sign-off `size`, `make size` |
+| Spare cells | about 1% of the logic cells | 350 gates a partition (50 groups), 224 at the top (32 groups) | floorplan check, spare lists |
+| Power, workload | not specified | 229.5 mW, of which the four partitions 203.2 mW | top sign-off run |
 | Testbench quality | 90% line and branch coverage; 26 of 30 and 14 of 20 mutants | top 99.77% lines, 99.45% branches, partition 99.68% and 99.29%; mutants 27 of 30 and 19 of 20 (top), 30 of 30 and 19 of 20 (partition) | sign-off `coverage`, `mutants` |
 
 ## Tools
@@ -65,6 +67,18 @@ a bad input), and runs `signoff run --early` on both levels (`make ci-flow`). `.
 calls it. A run takes about 16 minutes on five cores (`.ci/run` from a fresh clone of commit a525c06 with an empty
 HOME).
 
+## Sign-off from a clean checkout
+
+```
+make signoff
+```
+
+It builds the partition to GDS with its abstract, the top to GDS, runs the whole `signoff` of each level and then the
+project's checks on those routed databases, at a pinned 8 threads for every flow stage, and prints each step's
+result and time (build/signoff_run/summary.txt). It fails when any step fails, and only SIGNOFF PASS at both levels
+counts as signed off. It took 64 minutes from a fresh clone, outside CI. `make handoff` then writes the hand-off
+from its databases, and `make antenna` reads the top's GDS with the stricter antenna deck (about 20 minutes).
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -81,15 +95,23 @@ HOME).
 
 ## Hand-off
 
-`make handoff` writes build/handoff/: the top's GDS, LEF abstract, Liberty views at three corners, netlist, SPEF and
-SDC of each mode, the partition's views, and a manifest. doc/integration.rst is the guide for the team that places the
-engine.
+`make handoff` writes build/handoff/ from the final databases: the top's GDS, LEF abstract, Liberty views at three
+corners, netlist, SPEF and SDC of each mode, the partition's views with its SDC of each mode, the spare cell lists,
+the integration guide and bus plan, and a manifest with the commit, the `make signoff` run and each level's verdict.
+`make handoff-readback` times both levels' plain SDC files against their own constraints. doc/integration.rst is the
+guide for the team that places the engine.
 
 ## Open items and limits of the checks
 
-- The partition's whole run above was repeated on the testbench of commit e301524; its layout is that of the third
-  run. The verification notes (doc/verification.rst) give the reasons why five mutants survive.
+- The verification notes (doc/verification.rst) give the reasons why five mutants survive.
 - IR drop is static, with ideal supplies at each level's pins; DRC runs without the density rules; the SRAMs are black
   boxes to DRC and LVS, and the partitions are black boxes to the top's LVS, which takes the partition's own run.
 - The flat-timing check reads the netlists and parasitics of sign-off's own whole runs, so it must follow them.
 - The LEF abstract obstructs every layer over the whole block; chip-level routing cannot cross it.
+- The block carries no metal fill; the integrator fills it and checks density (doc/integration.rst).
+- Sign-off's antenna check reads no antenna values from the partition's abstract. `make antenna` reads the top's
+  GDS with a stricter copy of the kit's deck: worst ratio 200.4, two gates on one net of the east zone over the limit
+  of 200, none above the 220 that may stand (runs/make_signoff_1.rst).
+- The testbench locks `ring_clk` to 2.5 `clk` periods for stretches of two tests, so those stretches do not
+  exercise an asynchronous ring clock; the other runs do.
+- The top's Liberty views are timing models built on the partition's models.
