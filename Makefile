@@ -581,7 +581,7 @@ handoff: $(TOP_VIEWS) $(STAGE_SDC)
 	done
 
 	@# Write the manifest with the commit, the run and the verdicts, and check the copies against it
-	python3 scripts/flow/handoff_manifest.py $(HANDOFF).partial $(SIGNOFF_RUN)/summary.txt build/signoff
+	python3 scripts/flow/handoff_manifest.py $(HANDOFF).partial $(SIGNOFF_RUN)/history.txt build/signoff
 	cd $(HANDOFF).partial && find . -type f ! -name manifest.md5 | sort | xargs md5sum > manifest.md5
 	cd $(HANDOFF).partial && md5sum -c --quiet manifest.md5
 	rm -rf $(HANDOFF)

@@ -10,19 +10,22 @@ specification and the Alloa-CFR interface specification. This guide gives what y
 it and time it.
 
 Both levels passed their whole sign-off runs on the databases below (see `Open items`_). The layout figures in this guide were read from the top's
-final database ``cfr_top.odb``, made by the flow at commit e301524 with an outline of 7,607.04 x 1,130.22 um, from the
-partition's final database ``cfr_stage.odb`` that it was built on, and from the views that ``make handoff`` wrote
-from them at commit 6a94a36 with one tracked file modified. They will change when the layout does, so take the
-figures that bind you from the views of the hand-off that you receive.
+final database ``cfr_top.odb``, which ``make signoff`` built from a clean checkout at commit a01d674 with an outline
+of 7,607.04 x 1,130.22 um, from the partition's final database ``cfr_stage.odb`` of the same run, and from the views
+written from those databases, which are the views of this hand-off. They will change when the layout does, so take
+the figures that bind you from the views of the hand-off that you receive.
 
 Hand-off views
 --------------
 
-Run ``make handoff`` in a checkout whose flow has reached its final stage and GDS at both levels (``make flow``).
-It reads the final results under ``build/flow`` and never reruns a flow stage. It writes the top's LEF abstract, its
-Liberty views and its SDC files from the top's final database, each in an OpenROAD session of its own, and then
-copies everything into ``build/handoff``. It stops with a ``handoff:`` line naming the file when an input is missing,
-and when a view is older than the database or layout it comes from.
+Run ``make handoff`` in a checkout where ``make signoff`` has built both levels to their final stage and GDS and
+signed them off. It reads the final results under ``build/flow`` and never reruns a flow stage. It writes the top's
+LEF abstract, its Liberty views and its SDC files from the top's final database, each in an OpenROAD session of its
+own, and the partition's SDC files from the partition's final database, and then copies everything into
+``build/handoff``. It rewrites a view of the top whose inputs have changed. It stops with a ``handoff:`` line naming
+the file when an input is missing, and when the inputs of a layout or of a partition's view have changed since it was
+written. It also refuses the hand-off when the two guides differ from the commit, and when a level's sign-off report
+judged another GDS than the one handed off.
 
 .. table:: ``build/handoff``
 
@@ -43,7 +46,17 @@ and when a view is older than the database or layout it comes from.
    ``cfr_stage/cfr_stage.v``           final netlist of the partition
    ``cfr_stage/cfr_stage.spef``        parasitics of the partition
    ``cfr_stage/cfr_stage.gds``         layout of the partition alone
+   ``cfr_stage/cfr_stage_func.sdc``    constraints of the partition in function mode, written plainly, with
+                                       the one set of port budgets that all four placements meet
+   ``cfr_stage/cfr_stage_shift.sdc``   constraints of the partition in scan shift mode, in the same form
+   ``cfr_top_spares.txt``              every spare cell of the top: instance, master, x and y of the lower left
+                                       corner (um) and orientation
+   ``cfr_stage/cfr_stage_spares.txt``  every spare cell of the partition, in the same form
+   ``docs/integration.rst``            this guide, as it stands at the commit of the hand-off
+   ``docs/bus_plan.rst``               the Alloa-CFR bus plan, as it stands at the commit of the hand-off
    ``origin.txt``                      commit, source path, size and date of every file
+   ``manifest.txt``                    commit, the ``make signoff`` run that built the layouts, each level's
+                                       sign-off verdict, and the MD5 sum and size of every file
    ``manifest.md5``                    MD5 sum of every other file
    ==================================  =======================================================================
 
@@ -69,7 +82,7 @@ The block is a rectangle of 7,607.04 x 1,130.22 um (LEF class ``BLOCK``, origin 
 sides assume that it stands with the west edge toward the upconverter, the east edge toward the predistorter and the
 south edge toward the clock and test sources. The north edge has no pins.
 
-.. table:: Partitions inside the block (final database of commit e301524)
+.. table:: Partitions inside the block (final database of ``make signoff`` at commit a01d674)
 
    ============  ==========  ========  ===========  ========================
    Instance      x (um)      y (um)    Orientation  Size (um)
@@ -95,7 +108,7 @@ pitch of 1.68 um. The south pins are on Metal4, 0.2 um wide, at a pitch of 4.8 u
 of the same name, so that each bus runs straight through the row, and each partition's scan ports stand below its
 own scan pins.
 
-.. table:: Signal pins of ``cfr_top.lef`` (hand-off of commit 6a94a36, extent of each group along its edge)
+.. table:: Signal pins of ``cfr_top.lef`` (views of this hand-off, extent of each group along its edge)
 
    ============================================  =====  =====  ======  =====================================
    Pins                                          Dir    Edge   Layer   Position (um)
@@ -148,10 +161,37 @@ The block's static IR drop is judged with ideal supplies at its TopMetal2 pins, 
 a rail is shared as 1.5% for the top and 1.5% for the partitions. Any drop that your grid adds ahead of the pins
 comes on top of the block's own.
 
+Spare cells
+-----------
+
+Each level carries groups of spare gates for functional fixes in metal alone. A group holds one each of
+``sg13g2_inv_2``, ``sg13g2_buf_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1`` and
+``sg13g2_a21o_1``, abutted in one row. Their inputs are tied low by the group's two ``sg13g2_tielo`` cells, one
+holding 6 inputs and the other 8, and their outputs are left open. The groups stand on a regular grid over each
+region that holds logic.
+
+.. table:: Spare groups (spare lists of this hand-off)
+
+   ============================  ======  ======  =====  =========
+   Region                        Grid    Groups  Gates  Tie cells
+   ============================  ======  ======  =====  =========
+   top west zone                 2 x 5   10      70     20
+   top east zone                 3 x 6   18      126    36
+   top south strip               4 x 1   4       28     8
+   each partition's logic band   10 x 5  50      350    100
+   ============================  ======  ======  =====  =========
+
+The top thus carries 32 groups (224 gates) and each partition 50 groups (350 gates), 1,624 spare gates in the whole
+block. The cells are named ``spare_<region>_<column>_<row>_<cell>``, with the region ``west``, ``east`` or ``strip``
+in the top and ``band`` in the partition (for example ``spare_east_0_1_nand2``). ``cfr_top_spares.txt`` gives their
+positions in the block, and ``cfr_stage/cfr_stage_spares.txt`` in the partition's own frame, so add the partition's
+position from `Outline and placement`_ to place a partition's spare in the block. The cells are fixed and marked
+dont_touch. A fix cuts a spare's input from its tie net and wires the spare in on the level's existing routing layers.
+
 Layers
 ------
 
-.. table:: Layers (final database of commit e301524 and the LEF written from it)
+.. table:: Layers (final databases of ``make signoff`` at commit a01d674 and the LEF written from them)
 
    ==========  ==============================================================  ============================
    Layer       Used in the block for                                           Obstructed in ``cfr_top.lef``
@@ -195,22 +235,23 @@ each with its reason in ``sdc/cfr_top.sdc``.
 
 Note that the port budgets count from the mean clock arrival at the block's registers. The SDC therefore names one
 register clock pin inside the block with ``-reference_pin``, the register nearest that mean at the slow and fast
-corners. In both SDC files of the hand-off of commit 6a94a36 that is ``u_hop4.out_i[8]$_DFF_PN0_/CLK`` for ``clk``
-and ``u_ring_node.gen_fifo[8].entry_word[5]$_DFF_P_/CLK`` for ``ring_clk``. These names change with the layout, so
-use the SDC only with the netlist and SPEF of the same hand-off.
+corners. In both SDC files of this hand-off that is ``u_input_gain.out_i[3]$_DFF_PN0_/CLK`` for ``clk`` and
+``u_ring_node.gen_fifo[4].entry_word[2]$_DFF_P_/CLK`` for ``ring_clk``. The partition's SDC files name
+``gen_alloc[1].u_alloc.sum_q[27]$_DFF_PN0_/CLK`` and ``u_ring_node.frame_count[3]$_DFFE_PN0P_/CLK`` in the same way.
+These names change with the layout, so use the SDC only with the netlist and SPEF of the same hand-off.
 
 The Liberty views give the clock tree's insertion delay at each clock pin as the earliest and latest arrival at the
 block's registers, for the rising and the falling edge. The table gives the smaller of the two earliest figures and
-the larger of the two latest. At the slow and typical corners the earliest ``ring_clk`` figure is that of the falling
-edge, and the rising edge arrives no earlier than 2.013 ns (slow) and 1.316 ns (typical).
+the larger of the two latest. At all three corners the earliest ``ring_clk`` figure is that of the falling edge, and
+the rising edge arrives no earlier than 1.948 ns (slow), 0.906 ns (fast) and 1.274 ns (typical).
 
-.. table:: Insertion delay in the Liberty views (ns, hand-off of commit 6a94a36)
+.. table:: Insertion delay in the Liberty views (ns, views of this hand-off)
 
    ============  ==========  ==========  ==========  ==========  ==========  ==========
    Clock         Slow, min   Slow, max   Fast, min   Fast, max   Typ, min    Typ, max
    ============  ==========  ==========  ==========  ==========  ==========  ==========
-   ``clk``       1.234       3.115       0.573       1.433       0.809       2.054
-   ``ring_clk``  1.217       2.384       0.553       1.098       0.803       1.574
+   ``clk``       1.217       3.106       0.559       1.429       0.793       2.049
+   ``ring_clk``  1.193       2.386       0.547       1.101       0.786       1.577
    ============  ==========  ==========  ==========  ==========  ==========  ==========
 
 Boundary budgets
@@ -289,12 +330,28 @@ obstructs every layer over the block, add the fill to the merged GDS with a fill
 Open items
 ----------
 
-Both levels are signed off on the databases of commit e301524, and the sign-off configuration's pending list
-(``signoff/pending``) is empty. A check that fails on a later layout is listed there with its figure.
+Both levels are signed off on the databases that ``make signoff`` built at commit a01d674. In that run the top failed
+only its record check, because the spare cells had moved its setup slack from the recorded +0.870 ns to +0.700 ns.
+``make signoff`` at commit 97af4fa renewed the recorded figures on the same layouts (``--record``), and there both
+levels passed their whole sign-off runs. The sign-off configuration's pending list (``signoff/pending``) is empty.
+A check that fails on a later layout is listed there with its figure.
 
-The top's two SDC files of the hand-off of commit 6a94a36 were read back into OpenSTA with the final database and
-its SPEF, and compared with the block's own constraints in the same mode. In both modes they gave the same worst setup
-and hold slack (func +1.047 and +0.040 ns, shift +6.633 and +0.040 ns, over the slow and fast corners with the flow's
-nominal extraction), no negative slack, and the same three worst endpoints of every path group at each corner.
-In the hand-off of commit 6a94a36 the partition's files were checked against the checksums that the top's
-flow recorded when it read them, as ``origin.txt`` states.
+The project's read-back check (``make handoff-readback``) reads the plain SDC files of both levels back into OpenSTA
+in both modes, with each level's final database and SPEF, and compares them with the level's own constraints in the
+same mode. On the databases and views of this hand-off, all four comparisons gave the same worst setup and hold slack
+as the own constraints (table below, over the slow and fast corners with the flow's nominal extraction), no negative
+slack, no unconstrained endpoint, and the same three worst endpoints of every path group at each corner. The check is
+seen failing on a partition SDC whose sample inputs arrive 3 ns late.
+
+.. table:: Worst slack of the plain SDC files read back (ns)
+
+   ==============  =============  ==========  ==========
+   Level           Mode           Setup       Hold
+   ==============  =============  ==========  ==========
+   ``cfr_top``     function       +0.930      +0.053
+   ``cfr_top``     scan shift     +6.457      +0.053
+   ``cfr_stage``   function       +0.493      +0.090
+   ``cfr_stage``   scan shift     +6.455      +0.090
+   ==============  =============  ==========  ==========
+
+The partition's views and GDS of the same run match the checksums that the top's flow recorded when it read them.

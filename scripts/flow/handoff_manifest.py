@@ -22,7 +22,7 @@ def sha256(path):
 
 
 if len(sys.argv) != 4:
-    fail("usage: handoff_manifest.py HANDOFF_DIR SIGNOFF_RUN_SUMMARY SIGNOFF_DIR")
+    fail("usage: handoff_manifest.py HANDOFF_DIR SIGNOFF_RUN_HISTORY SIGNOFF_DIR")
 handoff, summary_path, signoff_dir = sys.argv[1:]
 
 # Read the commit and the make signoff run
@@ -54,7 +54,7 @@ for level, copy in levels.items():
 
 # Write the manifest with a checksum of every file
 lines = [f"commit {commit}" + (f", {len(modified)} tracked files modified" if modified else ""), "",
-         "make signoff run that built the layouts:"] + [f"  {line}" for line in summary] + ["", "verdicts:"]
+         "make signoff runs in this build, oldest first:"] + [f"  {line}" for line in summary] + ["", "verdicts:"]
 lines += [f"  {verdict}" for verdict in verdicts] + ["", "files (MD5, bytes):"]
 for folder, _, files in sorted(os.walk(handoff)):
     for name in sorted(files):

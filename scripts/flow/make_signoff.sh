@@ -52,6 +52,9 @@ step signoff-cfr_top signoff run signoff/cfr_top.toml $SIGNOFF_ARGS
 step checks make --no-print-directory -k checks CHECK_THREADS=4
 
 echo "finished $(date -u '+%F %T') UTC, $(awk -v s=$SECONDS 'BEGIN { printf "%.1f", s / 60 }') min" >> "$summary"
+
+# Keep every run's summary, since a rerun finds the built stages current and builds nothing
+cat "$summary" >> "$out/history.txt"
 echo "== make signoff: summary"
 cat "$summary"
 if grep -qE '^[a-z_-]+ +FAIL' "$summary"; then
