@@ -541,6 +541,16 @@ HANDOFF_FILES := cfr_top.gds:$(TOP_FINAL)/cfr_top.gds cfr_top.v:$(TOP_FINAL)/cfr
   $(foreach doc,$(HANDOFF_DOCS),docs/$(notdir $(doc)):$(doc)) \
   $(foreach mode,$(TOP_MODES),cfr_stage/cfr_stage_$(mode).sdc:$(STAGE_VIEWS)/cfr_stage_$(mode).sdc)
 
+# The manifest must refuse a layout that sign-off did not judge: a copy of the hand-off with another top GDS
+.PHONY: handoff-fail
+handoff-fail:
+	rm -rf $(HANDOFF).bad
+	mkdir -p $(HANDOFF).bad/cfr_stage
+	cp $(STAGE_FINAL)/cfr_stage.gds $(HANDOFF).bad/cfr_stage/
+	echo "not the signed-off layout" > $(HANDOFF).bad/cfr_top.gds
+	! python3 scripts/flow/handoff_manifest.py $(HANDOFF).bad $(SIGNOFF_RUN)/history.txt build/signoff
+	rm -rf $(HANDOFF).bad
+
 .PHONY: handoff
 handoff: $(TOP_VIEWS) $(STAGE_SDC)
 	$(same_flow)

@@ -22,8 +22,8 @@ and it records which in ``build/checks/export/NAME.info``. It also records wheth
 export is redone when its database, its script or ``CHECK_PARASITICS`` (``auto``, ``estimate`` or ``extract``)
 changes.
 
-``make checks-fail`` shows each check failing on a bad input. It was last run on the exports of the routed databases
-of commit e301524. The bad netlists are written from the exported ones by
+``make checks-fail`` shows each check failing on a bad input. It was last run at commit 5d7d460 on the exports of the
+routed databases that ``make signoff`` built at commit a01d674. The bad netlists are written from the exported ones by
 ``tests/cases/checks/mutate_netlist.py``, and the bad constraints are in ``tests/cases/checks/setup_uncertainty.sdc``.
 
 .. table:: Bad inputs and the failures they give
@@ -63,7 +63,7 @@ watches the ten reset retiming registers of ``cfr_reset_sync`` (five on each clo
 each held a shifted 0, and it samples every partition's ``rst_n`` and ``ring_rst_n`` in every cycle. The check fails
 if a retiming register never held a 0 or a partition's reset was ever asserted.
 
-.. table:: Chains in the run of ``make -k checks`` on the routed databases of commit e301524
+.. table:: Chains in the checks of ``make signoff`` at commit a01d674
 
    ===================  ==============  ===================  =======================================================
    Level                Chains          Lengths              Result
@@ -72,7 +72,7 @@ if a retiming register never held a 0 or a partition's reset was ever asserted.
                                         1,141 on ``clk``,
                                         192 on ``ring_clk``
    ``cfr_top``, flat    18              4 x the partition's  every chain intact, at its traced length; the retiming
-                                        four; 2,514 on       registers held a shifted 0 in 1,055 to 1,454 cycles
+                                        four; 2,514 on       registers held a shifted 0 in 1,055 to 1,452 cycles
                                         ``clk`` and 199 on   each and no partition reset was asserted
                                         ``ring_clk``
    ===================  ==============  ===================  =======================================================
@@ -94,8 +94,7 @@ scan data, clock, reset and gate pins are not followed. It requires the followin
 - Each ring link is driven by the previous node's output register through buffers alone.
 - Each partition's event output is driven by a register and reaches exactly one station in the top.
 
-It prints every path with its registers and their places. The run of ``make -k checks`` on the routed databases of
-commit e301524 found all 165 sample-chain paths, 72 observation paths, 50 ring paths and 8 event paths as planned.
+It prints every path with its registers and their places. The checks of ``make signoff`` at commit a01d674 found all 165 sample-chain paths, 72 observation paths, 50 ring paths and 8 event paths as planned.
 The bus plan gives the places.
 
 Flat timing

@@ -37,6 +37,8 @@ macros over the core.
    `top_signoff_2`_ (run 4)      sign-off     +0.870    0.000     +0.056  0         0      7607 x 1130 um, 86.0%
    `make_signoff_1`_ partition   sign-off     +0.200    0.000     +0.084  0         0      1659 x 1024 um, 56.7%, spares
    `make_signoff_1`_ top         sign-off     +0.700    0.000     +0.057  0         0      7607 x 1130 um, 86.0%, spares
+   `release_1_0`_ partition      release      +0.200    0.000     +0.084  0         0      1659 x 1024 um, 56.7%, spares
+   `release_1_0`_ top            release      +0.700    0.000     +0.057  0         0      7607 x 1130 um, 86.0%, spares
    ============================  ===========  ========  ========  ======  ========  =====  =================================
 
 .. _stage_grid: stage_grid.rst
@@ -53,6 +55,7 @@ macros over the core.
 .. _top_zones: top_zones.rst
 .. _top_signoff_2: top_signoff_2.rst
 .. _make_signoff_1: make_signoff_1.rst
+.. _release_1_0: release_1_0.rst
 
 The partition synthesises to 45,240 cells and the top, with the four partitions as black boxes, to 23,313, ABC
 buffers and ties included (RTL of commit 4db9650). Sign-off figures of the last whole run of each level stand in

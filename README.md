@@ -8,11 +8,13 @@ four hardened partitions in a row and carries the predistorter's 72-bit observat
 
 ![cfr_top placed: four partitions in a row, the top's logic in the west and east zones, stations in the south strip](runs/cfr_top_placed.png)
 
-**Status: signed off at both levels from a clean checkout.** One run of `make signoff` from a fresh clone built the
-partition and the top to GDS, with spare cells at both levels, and the whole `signoff` run of each level ended in
-SIGNOFF PASS, in both modes (func, shift) at the slow, typical and fast corners, with an empty pending list. The
-project's own checks (scan shift, hops and stations, flat timing, four-state simulation) passed on the same routed
-databases. The run record is runs/make_signoff_1.rst.
+**Status: release 1.0, signed off at both levels.** Release 1.0 is commit e7e65a7. One run of `make signoff` from a
+fresh clone built the partition and the top to GDS, with spare cells at both levels, and on those databases
+`signoff run --release` ended in SIGNOFF PASS at each level, in both modes (func, shift) at the slow, typical and
+fast corners, with an empty pending list. The project's own checks (scan shift, hops and stations, flat timing,
+four-state simulation) passed on the same routed databases. The records are runs/make_signoff_1.rst and
+runs/release_1_0.rst. The commits after it change run records and documents and add a bad-input target for the
+hand-off's manifest. None of them changes what the flow or sign-off reads.
 
 ## RTL freeze
 
@@ -25,7 +27,8 @@ starting utilisation of 52% gives are derived in the specification (section Floo
 
 The layouts were built by `make signoff` at commit a01d674 and signed off on those databases by its second run at
 commit 97af4fa (`SIGNOFF_ARGS=--record`, after the first run's top failed only the comparison with the recorded
-figures). Both runs are in runs/make_signoff_1.rst, and `runs/signoff.csv` holds the figures that sign-off recorded.
+figures) and by the release runs at commit e7e65a7, which gave the same figures. `runs/signoff.csv` holds the
+figures that sign-off recorded, and the project's checks passed in both runs of `make signoff`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -64,8 +67,8 @@ lock, coverage and mutants through `signoff` (`make bench`, `make bench-mutants`
 (`make fourstate`), takes the partition through placement with the flow's own checks (unconstrained endpoints,
 constraints that match nothing, macro legality, open supplies, floorplan and scan targets, each also shown failing on
 a bad input), and runs `signoff run --early` on both levels (`make ci-flow`). `.ci/run` installs what it needs and
-calls it. A run takes about 16 minutes on five cores (`.ci/run` from a fresh clone of commit a525c06 with an empty
-HOME).
+calls it. A run takes about 15 minutes on five cores (`.ci/run` from a fresh clone of the release commit e7e65a7
+with an empty HOME: 916 seconds).
 
 ## Sign-off from a clean checkout
 
@@ -104,6 +107,7 @@ guide for the team that places the engine.
 ## Open items and limits of the checks
 
 - The verification notes (doc/verification.rst) give the reasons why five mutants survive.
+- Sign-off leaves the kit's extra DRC rules out of a release of over 10,000 cells, and says so in its notes.
 - IR drop is static, with ideal supplies at each level's pins; DRC runs without the density rules; the SRAMs are black
   boxes to DRC and LVS, and the partitions are black boxes to the top's LVS, which takes the partition's own run.
 - The flat-timing check reads the netlists and parasitics of sign-off's own whole runs, so it must follow them.
