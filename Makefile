@@ -249,7 +249,7 @@ fourstate:
 
 # The test command of the README
 .PHONY: ci
-ci: model bench bench-mutants fourstate ci-flow
+ci: model bench bench-mutants fourstate ci-flow eco1-model eco1-bench
 
 # =============================================================================
 # Housekeeping
@@ -279,6 +279,9 @@ CHECK_DB_cfr_top ?= $(call last_db,cfr_top)
 # auto extracts parasitics from a routed database and estimates them from placement before routing
 CHECK_PARASITICS ?= auto
 
+# The export of the top reads the partition's views under this folder's build/flow/cfr_stage/abstract
+CHECK_PROJECT ?= $(PROJECT_DIR)
+
 # Netlist and parasitics of each level from its database. The flow's databases are read as they stand and never
 # rebuilt from here; an export is redone when its database, its script or the parasitics setting changed.
 define check_export
@@ -293,7 +296,7 @@ check-export-$(1):
 	else \
 	  echo "export: $(1) from $(CHECK_DB_$(1))"; \
 	  DESIGN=$(1) CHECK_DB=$(CHECK_DB_$(1)) CHECK_OUT=$(CHECK_BUILD)/export CHECK_PARASITICS=$(CHECK_PARASITICS) \
-	    PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+	    PROJECT_DIR=$(CHECK_PROJECT) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
 	    openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/checks/export.tcl \
 	    > $(CHECK_BUILD)/export/$(1).log 2>&1 || { tail -20 $(CHECK_BUILD)/export/$(1).log; exit 1; }; \
 	  grep '^export:' $(CHECK_BUILD)/export/$(1).log; \
@@ -597,3 +600,273 @@ handoff: $(TOP_VIEWS) $(STAGE_SDC)
 	rm -rf $(HANDOFF)
 	mv $(HANDOFF).partial $(HANDOFF)
 	@cd $(HANDOFF) && du -b $$(awk '{print $$2}' manifest.md5)
+
+# =============================================================================
+# ECO 1, peaks with no error: a metal-only change of release 1.0's routed partition
+# =============================================================================
+
+# The patched sources: rtl/, tb/, model/, doc/ and tests/cases/ copied into build/eco1 with eco/eco1.patch applied.
+# Release 1.0's own files stay as they are, so that make still rebuilds its layout.
+ECO1 := build/eco1
+ECO1_FLOW := $(FLOW)/cfr_stage-eco1
+ECO1_TOP := $(FLOW)/cfr_top-eco1
+ECO1_COPIED := rtl tb model doc tests/cases
+ECO1_INPUTS := eco/eco1.patch $(sort $(shell find $(ECO1_COPIED) -type f))
+
+$(ECO1_FLOW)/sums/src.sum: $(ECO1_INPUTS)
+$(ECO1)/applied: $(ECO1_FLOW)/sums/src.sum
+	@echo "== eco1 sources"
+	rm -rf $(ECO1)
+	mkdir -p $(ECO1)/tests
+	cp -r rtl tb model doc $(ECO1)/
+	cp -r tests/cases $(ECO1)/tests/
+	patch -p1 -s -d $(ECO1) --no-backup-if-mismatch < eco/eco1.patch
+	touch $@
+
+RTL_cfr_stage-eco1 := $(call design_files,designs/cfr_stage-eco1.json)
+
+# Synthesis of the patched partition, for equivalence with the ECO's netlist
+$(ECO1_FLOW)/sums/synth.sum: $(ECO1_FLOW)/sums/src.sum designs/cfr_stage-eco1.json flow/synth.mk flow/cfr_stage/config.mk \
+  sdc/cfr_stage.sdc
+$(ECO1_FLOW)/sums/synth.sum: private SUM_SETTINGS = $(ORFS_DONT_USE)
+$(ECO1_FLOW)/synth.v: $(ECO1_FLOW)/sums/synth.sum $(ECO1)/applied
+	@mkdir -p $(ECO1_FLOW)/logs $(ECO1_FLOW)/reports
+	@echo "== cfr_stage-eco1 synthesis"
+	rm -rf $(ORFS_RESULTS)/cfr_stage/eco1
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/cfr_stage/config.mk FLOW_VARIANT=eco1 \
+	  PROJECT_DIR=$(PROJECT_DIR) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) \
+	  RTL_FILES="$(addprefix $(PROJECT_DIR)/,$(RTL_cfr_stage-eco1))" DONT_USE_CELLS="$(ORFS_DONT_USE)" \
+	  $(ORFS_RESULTS)/cfr_stage/eco1/1_2_yosys.v > $(ECO1_FLOW)/logs/0_synth.log 2>&1
+	cp $(ORFS_WORK)/reports/ihp-sg13g2/cfr_stage/eco1/synth_stat.txt $(ECO1_FLOW)/reports/synth_stat.txt
+	cp $(ORFS_RESULTS)/cfr_stage/eco1/1_2_yosys.v $@
+
+# One session of a variant's stage: folder, design, script, environment, log name
+define run_variant
+	@mkdir -p $(1)/logs $(1)/reports
+	@echo "== $(notdir $(1)) $(5)"
+	DESIGN=$(2) BUILD_DIR=$(PROJECT_DIR)/$(1) PROJECT_DIR=$(PROJECT_DIR) FLOW_DIR=$(PROJECT_DIR)/flow \
+	  NUM_CORES=$(NUM_CORES) $(4) $(OPENROAD) $(3) > $(1)/logs/$(5).log 2>&1 || { tail -20 $(1)/logs/$(5).log; exit 1; }
+	@! grep -E 'WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(1)/logs/$(5).log \
+	  || { echo "$(notdir $(1)) $(5): a constraint names nothing"; exit 1; }
+	@grep -E '^(Outline|Saved|[a-z_]+:) ' $(1)/logs/$(5).log || true
+endef
+
+# The ECO stage on the release's final database. Its result also stands in the variant's folder as 14_fill.odb, the
+# database that the release's final script reads, so that the final views, GDS and abstract come from the release's
+# own scripts.
+RELEASE_STAGE_DB := $(FLOW)/cfr_stage/final/cfr_stage.odb
+$(ECO1_FLOW)/sums/15_eco1.sum: $(RELEASE_STAGE_DB) flow/eco1/eco.tcl flow/cfr_stage/settings.tcl sdc/cfr_stage.sdc \
+  $(STAGE_SCRIPTS)
+$(ECO1_FLOW)/15_eco1.odb: $(ECO1_FLOW)/sums/15_eco1.sum
+	$(call run_variant,$(ECO1_FLOW),cfr_stage,flow/eco1/eco.tcl,RELEASE_DB=$(PROJECT_DIR)/$(RELEASE_STAGE_DB),eco)
+	ln -sf 15_eco1.odb $(ECO1_FLOW)/14_fill.odb
+
+# Final views of the ECO: database, netlist, DEF, SPEF, timing reports
+$(ECO1_FLOW)/sums/final.sum: $(ECO1_FLOW)/15_eco1.odb flow/scripts/final.tcl sdc/cfr_stage.sdc $(STAGE_SCRIPTS)
+$(ECO1_FLOW)/final/cfr_stage.odb $(ECO1_FLOW)/final/cfr_stage.def $(ECO1_FLOW)/final/cfr_stage.spef &: \
+    $(ECO1_FLOW)/sums/final.sum
+	$(call run_variant,$(ECO1_FLOW),cfr_stage,flow/scripts/final.tcl,,final)
+
+$(ECO1_FLOW)/sums/gds.sum: $(ECO1_FLOW)/final/cfr_stage.def flow/scripts/stream.py $(GDS_cfr_stage)
+$(ECO1_FLOW)/final/cfr_stage.gds: $(ECO1_FLOW)/sums/gds.sum
+	@echo "== cfr_stage-eco1 gds"
+	$(PYTHON_EXE) flow/scripts/stream.py cfr_stage $(ECO1_FLOW)/final/cfr_stage.def $@ "$(LEF_cfr_stage)" \
+	  "$(GDS_cfr_stage)" > $(ECO1_FLOW)/logs/gds.log 2>&1 || { tail -20 $(ECO1_FLOW)/logs/gds.log; exit 1; }
+	@tail -1 $(ECO1_FLOW)/logs/gds.log
+
+# The ECO partition's abstract: the LEF, one Liberty view a corner and the plain SDC of each mode
+ECO1_VIEWS := $(ECO1_FLOW)/abstract
+$(ECO1_FLOW)/sums/abstract_lef.sum: $(ECO1_FLOW)/final/cfr_stage.odb flow/scripts/abstract.tcl $(STAGE_SCRIPTS)
+$(foreach view,$(VIEW_CORNERS) $(TOP_MODES),$(eval $(ECO1_FLOW)/sums/abstract_$(view).sum: $(ECO1_FLOW)/final/cfr_stage.odb \
+  $(ECO1_FLOW)/final/cfr_stage.spef flow/scripts/abstract.tcl sdc/cfr_stage.sdc $(SDC_HELPER) $(STAGE_SCRIPTS)))
+$(ECO1_VIEWS)/cfr_stage.lef: $(ECO1_FLOW)/sums/abstract_lef.sum
+	$(call run_variant,$(ECO1_FLOW),cfr_stage,flow/scripts/abstract.tcl,VIEW=lef,abstract_lef)
+$(ECO1_VIEWS)/cfr_stage_%.lib: $(ECO1_FLOW)/sums/abstract_%.sum
+	$(call run_variant,$(ECO1_FLOW),cfr_stage,flow/scripts/abstract.tcl,VIEW=$*,abstract_$*)
+$(ECO1_VIEWS)/cfr_stage_%.sdc: $(ECO1_FLOW)/sums/abstract_%.sum
+	$(call run_variant,$(ECO1_FLOW),cfr_stage,flow/scripts/abstract.tcl,VIEW=$*,abstract_$*)
+	@! grep -E '(WARNING|ERROR) STA-[0-9]+\]' $(ECO1_FLOW)/logs/abstract_$*.log \
+	  || { echo "cfr_stage-eco1 abstract $*: the constraints or parasitics did not read cleanly"; exit 1; }
+ECO1_STAGE_VIEWS := $(ECO1_VIEWS)/cfr_stage.lef $(foreach corner,$(VIEW_CORNERS),$(ECO1_VIEWS)/cfr_stage_$(corner).lib)
+ECO1_STAGE_SDC := $(foreach mode,$(TOP_MODES),$(ECO1_VIEWS)/cfr_stage_$(mode).sdc)
+
+# The top keeps release 1.0's database, whose partition abstract must equal the ECO's
+ECO1_TOP_FINAL := $(ECO1_TOP)/final
+$(ECO1_TOP)/lef_check.txt: $(ECO1_VIEWS)/cfr_stage.lef $(FLOW)/cfr_stage/abstract/cfr_stage.lef
+	@mkdir -p $(@D)
+	cmp $^ || { echo "eco1: the ECO partition's LEF differs from the one that release 1.0's top was built with"; exit 1; }
+	md5sum $^ > $@
+
+# The top's GDS from release 1.0's DEF, with the ECO partition's layout merged in
+$(ECO1_TOP)/sums/gds.sum: $(ECO1_TOP)/lef_check.txt $(FLOW)/cfr_top/final/cfr_top.def flow/scripts/stream.py \
+  $(GDS_cfr_stage) $(ECO1_FLOW)/final/cfr_stage.gds
+$(ECO1_TOP_FINAL)/cfr_top.gds: $(ECO1_TOP)/sums/gds.sum
+	@mkdir -p $(ECO1_TOP)/logs $(@D)
+	@echo "== cfr_top-eco1 gds"
+	$(PYTHON_EXE) flow/scripts/stream.py cfr_top $(FLOW)/cfr_top/final/cfr_top.def $@ "$(LEF_cfr_stage) $(ECO1_VIEWS)/cfr_stage.lef" \
+	  "$(GDS_cfr_stage) $(ECO1_FLOW)/final/cfr_stage.gds" > $(ECO1_TOP)/logs/gds.log 2>&1 \
+	  || { tail -20 $(ECO1_TOP)/logs/gds.log; exit 1; }
+	@tail -1 $(ECO1_TOP)/logs/gds.log
+
+# The release's load and export scripts read the partition's views under PROJECT_DIR/build/flow/cfr_stage/abstract.
+# The top's sessions of the ECO therefore run with PROJECT_DIR at a folder that links the project's constraints and
+# the ECO partition's views there, and with the top's final database and SPEF of release 1.0.
+ECO1_ROOT := $(ECO1_TOP)/root
+$(ECO1_ROOT)/linked: $(ECO1_TOP)/lef_check.txt
+	rm -rf $(ECO1_ROOT) $(ECO1_TOP_FINAL)/cfr_top.odb $(ECO1_TOP_FINAL)/cfr_top.spef
+	mkdir -p $(ECO1_ROOT)/build/flow/cfr_stage $(ECO1_TOP_FINAL)
+	ln -s $(PROJECT_DIR)/sdc $(ECO1_ROOT)/sdc
+	ln -s $(abspath $(ECO1_VIEWS)) $(ECO1_ROOT)/build/flow/cfr_stage/abstract
+	ln -s $(abspath $(FLOW)/cfr_top/final/cfr_top.odb) $(ECO1_TOP_FINAL)/cfr_top.odb
+	ln -s $(abspath $(FLOW)/cfr_top/final/cfr_top.spef) $(ECO1_TOP_FINAL)/cfr_top.spef
+	touch $@
+
+# The top's views with the ECO partition's Liberty
+ECO1_TOP_ABSTRACT := $(ECO1_TOP)/abstract
+ECO1_TOP_VIEWS := $(ECO1_TOP_ABSTRACT)/cfr_top.lef $(foreach corner,$(VIEW_CORNERS),$(ECO1_TOP_ABSTRACT)/cfr_top_$(corner).lib) \
+                  $(foreach mode,$(TOP_MODES),$(ECO1_TOP_ABSTRACT)/cfr_top_$(mode).sdc)
+$(ECO1_TOP)/sums/view_lef.sum: $(ECO1_ROOT)/linked $(FLOW)/cfr_top/final/cfr_top.odb flow/scripts/abstract.tcl $(STAGE_SCRIPTS)
+$(foreach view,$(VIEW_CORNERS) $(TOP_MODES),$(eval $(ECO1_TOP)/sums/view_$(view).sum: $(ECO1_ROOT)/linked \
+  $(FLOW)/cfr_top/final/cfr_top.odb $(FLOW)/cfr_top/final/cfr_top.spef sdc/cfr_top.sdc $(SDC_HELPER) $(ECO1_STAGE_VIEWS) \
+  flow/scripts/abstract.tcl $(STAGE_SCRIPTS)))
+define eco1_top_view
+	$(call run_variant,$(ECO1_TOP),cfr_top,flow/scripts/abstract.tcl,VIEW=$(1) PROJECT_DIR=$(abspath $(ECO1_ROOT)),abstract_$(1))
+	@! grep -E '(WARNING|ERROR) STA-[0-9]+\]' $(ECO1_TOP)/logs/abstract_$(1).log \
+	  || { echo "cfr_top-eco1 abstract $(1): the constraints or parasitics did not read cleanly"; exit 1; }
+endef
+$(ECO1_TOP_ABSTRACT)/cfr_top.lef: $(ECO1_TOP)/sums/view_lef.sum
+	$(call eco1_top_view,lef)
+$(ECO1_TOP_ABSTRACT)/cfr_top_%.lib: $(ECO1_TOP)/sums/view_%.sum
+	$(call eco1_top_view,$*)
+$(ECO1_TOP_ABSTRACT)/cfr_top_%.sdc: $(ECO1_TOP)/sums/view_%.sum
+	$(call eco1_top_view,$*)
+
+.PHONY: eco1 eco1-src eco1-stage eco1-top eco1-views
+eco1-src: $(ECO1)/applied
+eco1-stage: $(ECO1_FLOW)/synth.v $(ECO1_FLOW)/final/cfr_stage.odb $(ECO1_FLOW)/final/cfr_stage.gds $(ECO1_STAGE_VIEWS)
+eco1-top: $(ECO1_TOP_FINAL)/cfr_top.gds $(ECO1_ROOT)/linked
+eco1-views: $(ECO1_STAGE_SDC) $(ECO1_TOP_VIEWS)
+eco1: eco1-stage eco1-top
+
+# =============================================================================
+# ECO 1: the project's checks, the testbench, antennas and the hand-off
+# =============================================================================
+
+# The checks on the ECO partition and release 1.0's top, with the paths through the ECO's nets named
+ECO1_CHECKS := build/checks-eco1
+.PHONY: eco1-checks eco1-fourstate eco1-readback eco1-antenna eco1-bench
+eco1-checks: eco1-fourstate eco1-readback
+	$(MAKE) --no-print-directory -k scan-shift hops flat-timing CHECK_BUILD=$(ECO1_CHECKS) \
+	  CHECK_DB_cfr_stage=$(ECO1_FLOW)/final/cfr_stage.odb CHECK_DB_cfr_top=$(FLOW)/cfr_top/final/cfr_top.odb \
+	  CHECK_PROJECT=$(abspath $(ECO1_ROOT)) CHECK_THROUGH='eco1_*' SIGNOFF_SUFFIX=-eco1
+
+# Four-state simulation of the patched RTL
+eco1-fourstate: $(ECO1)/applied
+	$(ECO1)/tb/fourstate/run.sh $(ECO1_CHECKS)/fourstate
+
+# Both levels' plain SDC read back against their own constraints, the partition's on the ECO's database
+define eco1_readback
+	@echo "== $(1) $(2) plain SDC read back"
+	DESIGN=$(1) MODE=$(2) CHECK_DB=$(3)/final/$(1).odb CHECK_SPEF=$(3)/final/$(1).spef PLAIN_SDC=$(4)/$(1)_$(2).sdc \
+	  OUT=$(ECO1_CHECKS)/sdc_readback ABSTRACT_DIR=$(abspath $(ECO1_VIEWS)) PROJECT_DIR=$(PROJECT_DIR) \
+	  FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) NUM_CORES=$(CHECK_THREADS) openroad -no_init -no_splash \
+	  -threads $(CHECK_THREADS) -exit scripts/checks/sdc_readback.tcl > $(ECO1_CHECKS)/sdc_readback/$(1)_$(2).txt \
+	  || { grep -E '^(FAIL|sdc readback .*DIFFERS)' $(ECO1_CHECKS)/sdc_readback/$(1)_$(2).txt; exit 1; }
+	@grep -E '^(PASS|sdc readback .*(session|worst slack))' $(ECO1_CHECKS)/sdc_readback/$(1)_$(2).txt
+endef
+eco1-readback: $(ECO1_STAGE_SDC) $(foreach mode,$(TOP_MODES),$(ECO1_TOP_ABSTRACT)/cfr_top_$(mode).sdc)
+	@mkdir -p $(ECO1_CHECKS)/sdc_readback
+	$(call eco1_readback,cfr_stage,func,$(ECO1_FLOW),$(ECO1_VIEWS))
+	$(call eco1_readback,cfr_stage,shift,$(ECO1_FLOW),$(ECO1_VIEWS))
+	$(call eco1_readback,cfr_top,func,$(ECO1_TOP),$(ECO1_TOP_ABSTRACT))
+	$(call eco1_readback,cfr_top,shift,$(ECO1_TOP),$(ECO1_TOP_ABSTRACT))
+
+# The stricter antenna deck on the ECO's top GDS, outside CI
+eco1-antenna:
+	scripts/flow/antenna.sh $(ECO1_TOP_FINAL)/cfr_top.gds cfr_top build/antenna-eco1
+
+# The patched reference model's check, and its vectors against those that the patch holds
+.PHONY: eco1-model
+eco1-model: $(ECO1)/applied
+	cd $(ECO1) && python3 model/check_model.py
+	cd $(ECO1) && python3 model/gen_vectors.py --check
+
+# The testbench on the patched RTL at both levels, in CI
+eco1-bench: $(ECO1)/applied
+	signoff run signoff/cfr_top-eco1.toml --only lock,design,bench --out $(CHECKS)/eco1_bench_top
+	signoff run signoff/cfr_stage-eco1.toml --only lock,design,bench --out $(CHECKS)/eco1_bench_stage
+
+# Layout picture of the ECO partition with the used spares and the ECO's nets marked
+runs/cfr_stage_eco1.png: scripts/flow/layout_boxes.tcl scripts/flow/layout_png.py scripts/flow/eco_boxes.py
+	PICTURE_DB=$(ECO1_FLOW)/final/cfr_stage.odb PICTURE_BOXES=$(ECO1_FLOW)/reports/layout_boxes_eco1.txt \
+	  $(OPENROAD) scripts/flow/layout_boxes.tcl | tail -1
+	python3 scripts/flow/eco_boxes.py $(ECO1_FLOW)/final/cfr_stage.def $(ECO1_FLOW)/eco/changes.txt eco1_ \
+	  $(ECO1_FLOW)/reports/layout_boxes_eco1.txt
+	klayout -zz -r scripts/flow/layout_png.py -rd boxes_file=$(ECO1_FLOW)/reports/layout_boxes_eco1.txt -rd png_file=$@ \
+	  -rd pic_width=1200
+
+# The hand-off of ECO 1: the ECO partition's layout and views, the top's GDS with them merged, the top's views on the
+# ECO partition's Liberty, and release 1.0's top netlist and SPEF, which the ECO leaves as they are
+HANDOFF_ECO1 := build/handoff-eco1
+HANDOFF_ECO1_DOCS := doc/integration.rst doc/bus_plan.rst doc/eco1.rst
+HANDOFF_ECO1_FILES := cfr_top.gds:$(ECO1_TOP_FINAL)/cfr_top.gds cfr_top.v:$(TOP_FINAL)/cfr_top.v \
+  cfr_top.spef:$(TOP_FINAL)/cfr_top.spef $(foreach view,$(ECO1_TOP_VIEWS),$(notdir $(view)):$(view)) \
+  cfr_stage/cfr_stage.gds:$(ECO1_FLOW)/final/cfr_stage.gds cfr_stage/cfr_stage.v:$(ECO1_FLOW)/final/cfr_stage.v \
+  cfr_stage/cfr_stage.spef:$(ECO1_FLOW)/final/cfr_stage.spef cfr_stage/cfr_stage.lef:$(ECO1_VIEWS)/cfr_stage.lef \
+  $(foreach corner,$(VIEW_CORNERS),cfr_stage/cfr_stage_$(corner).lib:$(ECO1_VIEWS)/cfr_stage_$(corner).lib) \
+  $(foreach mode,$(TOP_MODES),cfr_stage/cfr_stage_$(mode).sdc:$(ECO1_VIEWS)/cfr_stage_$(mode).sdc) \
+  cfr_top_spares.txt:$(TOP_FINAL)/cfr_top_spares.txt cfr_stage/cfr_stage_spares.txt:$(ECO1_FLOW)/eco/cfr_stage_spares.txt \
+  cfr_stage/eco1_changes.txt:$(ECO1_FLOW)/eco/changes.txt \
+  $(foreach doc,$(HANDOFF_ECO1_DOCS),docs/$(notdir $(doc)):$(doc))
+
+.PHONY: handoff-eco1
+handoff-eco1: $(ECO1_TOP_VIEWS) $(ECO1_STAGE_SDC)
+	@echo "== handoff of ECO 1 into $(HANDOFF_ECO1)"
+	@for pair in $(HANDOFF_ECO1_FILES); do test -s $${pair#*:} || { echo "handoff: $${pair#*:} is missing or empty"; exit 1; }; done
+
+	@# Refuse a layout or view whose inputs changed in content since it was built, as its checksum file records
+	@for sum in $(ECO1_FLOW)/sums/gds.sum $(ECO1_TOP)/sums/gds.sum \
+	    $(foreach view,lef $(VIEW_CORNERS) $(TOP_MODES),$(ECO1_FLOW)/sums/abstract_$(view).sum $(ECO1_TOP)/sums/view_$(view).sum); do \
+	  test -f $$sum || { echo "handoff: no $$sum, so the view's inputs cannot be checked"; exit 1; }; \
+	  grep -v '^settings:' $$sum | md5sum -c --quiet \
+	    || { echo "handoff: inputs changed since $$sum was written, rebuild that view first"; exit 1; }; \
+	done
+	@git diff --quiet HEAD -- $(HANDOFF_ECO1_DOCS) || { echo "handoff: $(HANDOFF_ECO1_DOCS) differ from the commit"; exit 1; }
+
+	@rm -rf $(HANDOFF_ECO1).partial
+	@mkdir -p $(HANDOFF_ECO1).partial/cfr_stage $(HANDOFF_ECO1).partial/docs
+	@commit=$$(git rev-parse --short HEAD) || exit 1; \
+	  echo "commit $$commit, $$(git status --porcelain --untracked-files=no | wc -l) tracked files modified" \
+	  > $(HANDOFF_ECO1).partial/origin.txt
+	@for pair in $(HANDOFF_ECO1_FILES); do \
+	  cp -p $${pair#*:} $(HANDOFF_ECO1).partial/$${pair%%:*} || exit 1; \
+	  echo "$${pair%%:*} $$(stat -c '%s bytes, %y' $${pair#*:}) from $$(realpath $${pair#*:})" >> $(HANDOFF_ECO1).partial/origin.txt; \
+	done
+	python3 scripts/flow/handoff_manifest.py $(HANDOFF_ECO1).partial $(SIGNOFF_RUN)/history.txt build/signoff -eco1
+	cd $(HANDOFF_ECO1).partial && find . -type f ! -name manifest.md5 | sort | xargs md5sum > manifest.md5
+	cd $(HANDOFF_ECO1).partial && md5sum -c --quiet manifest.md5
+	rm -rf $(HANDOFF_ECO1)
+	mv $(HANDOFF_ECO1).partial $(HANDOFF_ECO1)
+	@cd $(HANDOFF_ECO1) && du -b $$(awk '{print $$2}' manifest.md5)
+
+# The ECO's own checks must fail on bad inputs: a partition LEF with a moved pin, a change whose nets are not found,
+# and a hand-off whose partition GDS is not the one that sign-off judged
+.PHONY: eco1-checks-fail
+eco1-checks-fail:
+	@mkdir -p $(ECO1_CHECKS)/bad
+	@echo "== ECO 1 checks on bad inputs, each expected to fail"
+	python3 tests/cases/eco1/move_pin.py $(ECO1_VIEWS)/cfr_stage.lef $(ECO1_CHECKS)/bad/cfr_stage.lef
+	! cmp $(ECO1_CHECKS)/bad/cfr_stage.lef $(FLOW)/cfr_stage/abstract/cfr_stage.lef
+	! CHECK_THROUGH='no_such_net_*' SIGNOFF_SUFFIX=-eco1 FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) scripts/checks/flat_timing.sh \
+	  $(ECO1_CHECKS)/bad/flat_timing $(ECO1_CHECKS)/export > $(ECO1_CHECKS)/bad/flat_timing.log 2>&1
+	grep -E '^FAIL flat timing' $(ECO1_CHECKS)/bad/flat_timing.log
+	grep -m1 'no net matches' $(ECO1_CHECKS)/bad/flat_timing/func_slow.log
+	rm -rf $(HANDOFF_ECO1).bad
+	mkdir -p $(HANDOFF_ECO1).bad/cfr_stage
+	cp $(FLOW)/cfr_stage/final/cfr_stage.gds $(HANDOFF_ECO1).bad/cfr_stage/
+	cp $(ECO1_TOP_FINAL)/cfr_top.gds $(HANDOFF_ECO1).bad/
+	! python3 scripts/flow/handoff_manifest.py $(HANDOFF_ECO1).bad $(SIGNOFF_RUN)/history.txt build/signoff -eco1 \
+	  > $(ECO1_CHECKS)/bad/handoff.log
+	grep 'is not the layout that' $(ECO1_CHECKS)/bad/handoff.log
+	rm -rf $(HANDOFF_ECO1).bad
+	@echo "== ECO 1 checks on bad inputs failed as expected"

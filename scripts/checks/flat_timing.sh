@@ -19,13 +19,14 @@ command -v sta > /dev/null || fail "no sta"
 mkdir -p "$out"
 
 # Take sign-off's extracted views when a whole run of each level is newer than the database that the export read
+# (the runs of configuration NAME$SIGNOFF_SUFFIX, such as cfr_stage-eco1)
 signoff_view() {
   local level=$1 corner=$2
-  ls build/signoff/$level/parasitics/$corner*.spef 2> /dev/null
+  ls build/signoff/$level${SIGNOFF_SUFFIX:-}/parasitics/$corner*.spef 2> /dev/null
 }
 source_of_views=export
 for level in cfr_stage cfr_top; do
-  netlist=build/signoff/$level/layout/final.v
+  netlist=build/signoff/$level${SIGNOFF_SUFFIX:-}/layout/final.v
   database=$(sed -n 's/^database //p' "$export_dir/$level.info" 2> /dev/null)
   if [ ! -s "$netlist" ] || [ "$(signoff_view $level slow | wc -l)" != 1 ] || [ "$(signoff_view $level fast | wc -l)" != 1 ]; then
     source_of_views=export
@@ -110,6 +111,17 @@ for mode in func shift; do
     done >> "$summary"
   done
 done
+if [ -n "${CHECK_THROUGH:-}" ]; then
+  echo "mode corner check slack endpoint, over the paths through $CHECK_THROUGH" > "$out/through.txt"
+  for mode in func shift; do
+    for corner in slow fast; do
+      awk -v mode=$mode -v corner=$corner '$1 == "through" { print mode, corner, $2, $3, $4 }' \
+        "$out/${mode}_$corner.txt" >> "$out/through.txt"
+    done
+  done
+  [ "$(grep -c . "$out/through.txt")" = 9 ] || fail "the paths through $CHECK_THROUGH were not reported in every run"
+  column -t "$out/through.txt"
+fi
 {
   echo "netlists $stage_netlist $top_netlist"
   echo "parasitics $note"

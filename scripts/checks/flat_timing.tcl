@@ -127,6 +127,22 @@ foreach {side check} {max setup min hold} {
     puts [format "%s:   %-12s %s %+.3f ns" $label $bus $check $slack]
   }
 }
+
+# Worst paths through the nets of a change, when CHECK_THROUGH names them (net patterns in every partition copy)
+if {[info exists ::env(CHECK_THROUGH)] && $::env(CHECK_THROUGH) ne ""} {
+  set nets {}
+  foreach pattern $::env(CHECK_THROUGH) {
+    foreach stage $stages { lappend nets {*}[get_nets -quiet $stage/$pattern] }
+  }
+  if {![llength $nets]} { error "no net matches $::env(CHECK_THROUGH)" }
+  foreach {side check} {max setup min hold} {
+    set slack [worst $side -through $nets]
+    if {$slack eq ""} { error "no $check path through $::env(CHECK_THROUGH)" }
+    puts $report [format "through %s %.3f %s" $check $slack $worst_endpoint]
+    puts [format "%s: worst %s slack through %s %+.3f ns at %s" $label $check $::env(CHECK_THROUGH) $slack $worst_endpoint]
+    report_checks -path_delay $side -through $nets -fields {slew capacitance} -digits 3 > $report_file.through_$check
+  }
+}
 puts $report "unannotated $unannotated"
 close $report
 

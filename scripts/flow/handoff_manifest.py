@@ -21,9 +21,11 @@ def sha256(path):
     return digest.hexdigest()
 
 
-if len(sys.argv) != 4:
-    fail("usage: handoff_manifest.py HANDOFF_DIR SIGNOFF_RUN_HISTORY SIGNOFF_DIR")
-handoff, summary_path, signoff_dir = sys.argv[1:]
+# A variant's runs are named after its configurations, such as cfr_stage-eco1
+if len(sys.argv) not in (4, 5):
+    fail("usage: handoff_manifest.py HANDOFF_DIR SIGNOFF_RUN_HISTORY SIGNOFF_DIR [CONFIGURATION_SUFFIX]")
+handoff, summary_path, signoff_dir = sys.argv[1:4]
+suffix = sys.argv[4] if len(sys.argv) == 5 else ""
 
 # Read the commit and the make signoff run
 commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
@@ -39,7 +41,7 @@ with open(summary_path) as handle:
 levels = {"cfr_stage": "cfr_stage/cfr_stage.gds", "cfr_top": "cfr_top.gds"}
 verdicts = []
 for level, copy in levels.items():
-    report_path = os.path.join(signoff_dir, level, "report.json")
+    report_path = os.path.join(signoff_dir, level + suffix, "report.json")
     if not os.path.isfile(report_path):
         fail(f"no {report_path}, so the verdict of {level} is unknown")
     with open(report_path) as handle:
@@ -50,7 +52,7 @@ for level, copy in levels.items():
     if judged[0] != sha256(os.path.join(handoff, copy)):
         fail(f"{copy} is not the layout that {report_path} judged")
     kind = "release run" if report["release"] else "whole run"
-    verdicts.append(f"{level}: SIGNOFF {report['verdict']}, {kind} of signoff {report['version']}, on this {copy}")
+    verdicts.append(f"{level}{suffix}: SIGNOFF {report['verdict']}, {kind} of signoff {report['version']}, on this {copy}")
 
 # Write the manifest with a checksum of every file
 lines = [f"commit {commit}" + (f", {len(modified)} tracked files modified" if modified else ""), "",

@@ -7,7 +7,8 @@ import pya
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("picture")
-layers = {kind: layout.layer(number, 0) for number, kind in enumerate(("die", "cell", "macro", "stripe", "spare"), 1)}
+kinds = ("die", "cell", "macro", "stripe", "spare", "ecowire", "ecocell")
+layers = {kind: layout.layer(number, 0) for number, kind in enumerate(kinds, 1)}
 counts = dict.fromkeys(layers, 0)
 with open(boxes_file) as boxes:
     for line in boxes:
@@ -21,9 +22,9 @@ with open(boxes_file) as boxes:
         counts[kind] += 1
 print(f"Read {boxes_file}: {counts}")
 
-# Colour them: cells blue, macros ochre, stripes red, spares green, the die as a frame
+# Colour them: cells blue, macros ochre, stripes red, spares green, an ECO's wires and cells magenta, the die as a frame
 style = {1: (0xffffff, 0x000000, 1), 2: (0x7f98c0, 0x7f98c0, 0), 3: (0xe0b060, 0x805010, 0), 4: (0xc04040, 0xc04040, 0),
-         5: (0x20a020, 0x107010, 0)}
+         5: (0x20a020, 0x107010, 0), 6: (0xd000d0, 0xd000d0, 0), 7: (0xd000d0, 0x600060, 0)}
 view = pya.LayoutView()
 view.show_layout(layout, False)
 view.set_config("background-color", "#ffffff")

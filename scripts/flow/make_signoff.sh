@@ -1,6 +1,7 @@
 #!/bin/bash
-# Build and sign off both levels
-# Usage: scripts/flow/make_signoff.sh OUT_DIR (SIGNOFF_CORES threads for every flow stage, SIGNOFF_ARGS for signoff)
+# Build release 1.0 and ECO 1, and sign off the ECO at both levels
+# Usage: scripts/flow/make_signoff.sh OUT_DIR (SIGNOFF_CORES threads for every flow stage, SIGNOFF_ARGS
+# for signoff, SIGNOFF_RELEASE_1_0=1 to sign off release 1.0's levels too)
 set -o pipefail
 
 out=${1:?usage: make_signoff.sh OUT_DIR}
@@ -32,24 +33,38 @@ step() {
   fi
   local result=$([ $status -eq 0 ] && echo pass || echo FAIL)
   local minutes=$(awk -v s=$((SECONDS - begin)) 'BEGIN { printf "%.1f", s / 60 }')
-  printf '%-16s %-4s %6s min  %s\n' "$name" "$result" "$minutes" "$verdict" >> "$summary"
+  printf '%-22s %-4s %6s min  %s\n' "$name" "$result" "$minutes" "$verdict" >> "$summary"
   echo "== make signoff: $name $result after $minutes min $verdict"
   [ $status -eq 0 ] || tail -20 "$out/$name.log"
   return $status
 }
 
-# Partition to GDS with its abstract, and the top's synthesis beside it
-step stage-flow make --no-print-directory -j2 NUM_CORES=$cores cfr_stage-final abstract cfr_top-synth
+# Release 1.0's partition to GDS with its abstract, and beside it the top's synthesis, the ECO's patched sources and
+# their synthesis
+step stage-flow make --no-print-directory -j3 NUM_CORES=$cores cfr_stage-final abstract cfr_top-synth eco1-src \
+  build/flow/cfr_stage-eco1/synth.v
 
-# Partition sign-off, the top to GDS and the four-state simulation side by side
-step signoff-cfr_stage signoff run signoff/cfr_stage.toml $SIGNOFF_ARGS &
+# Release 1.0's top to GDS, and ECO 1 on the partition's routed database, side by side
 step top-flow make --no-print-directory NUM_CORES=$cores cfr_top-final &
-step fourstate make --no-print-directory fourstate &
+step eco1-stage make --no-print-directory NUM_CORES=$cores eco1-stage &
 wait
 
-# Top sign-off, which reads the partition's report, then the project's checks on the routed databases
-step signoff-cfr_top signoff run signoff/cfr_top.toml $SIGNOFF_ARGS
-step checks make --no-print-directory -k checks CHECK_THREADS=4
+# Release 1.0's own sign-off, only when asked for: its layouts are those of its own run
+if [ "${SIGNOFF_RELEASE_1_0:-0}" = 1 ]; then
+  step signoff-cfr_stage signoff run signoff/cfr_stage.toml $SIGNOFF_ARGS
+  step signoff-cfr_top signoff run signoff/cfr_top.toml $SIGNOFF_ARGS
+fi
+
+# The ECO's top GDS and both levels' views, then the ECO partition's sign-off beside the stricter antenna deck
+step eco1-top make --no-print-directory NUM_CORES=4 eco1-top eco1-views
+step signoff-cfr_stage-eco1 signoff run signoff/cfr_stage-eco1.toml $SIGNOFF_ARGS &
+step antenna make --no-print-directory eco1-antenna &
+wait
+
+# The top's sign-off, which reads the partition's report, then the project's checks, whose flat timing reads both
+# sign-off runs' netlists and parasitics
+step signoff-cfr_top-eco1 signoff run signoff/cfr_top-eco1.toml $SIGNOFF_ARGS
+step checks make --no-print-directory -k eco1-checks CHECK_THREADS=4
 
 echo "finished $(date -u '+%F %T') UTC, $(awk -v s=$SECONDS 'BEGIN { printf "%.1f", s / 60 }') min" >> "$summary"
 

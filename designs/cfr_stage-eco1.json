@@ -1,0 +1,103 @@
+{
+  "top": "cfr_stage",
+  "files": [
+    "build/eco1/rtl/cfr_sync.sv",
+    "build/eco1/rtl/cfr_clock_gate.sv",
+    "build/eco1/rtl/cfr_mult.sv",
+    "build/eco1/rtl/cfr_rsqrt.sv",
+    "build/eco1/rtl/cfr_sram_sp512x32.sv",
+    "build/eco1/rtl/cfr_sram_dp512x32.sv",
+    "build/eco1/rtl/cfr_ring_node.sv",
+    "build/eco1/rtl/cfr_stage_regs.sv",
+    "build/eco1/rtl/cfr_peak_detect.sv",
+    "build/eco1/rtl/cfr_error_form.sv",
+    "build/eco1/rtl/cfr_alloc_arbiter.sv",
+    "build/eco1/rtl/cfr_allocator.sv",
+    "build/eco1/rtl/cfr_delay_line.sv",
+    "build/eco1/rtl/cfr_canceller.sv",
+    "build/eco1/rtl/cfr_obs_station.sv",
+    "build/eco1/rtl/cfr_stage.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.138,
+      "target_ns": 8.138
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "cfr_top_tb",
+    "instance": "dut.u_stage0",
+    "files": [
+      "build/eco1/rtl/cfr_reset_sync.sv",
+      "build/eco1/rtl/cfr_input_gain.sv",
+      "build/eco1/rtl/cfr_hop_station.sv",
+      "build/eco1/rtl/cfr_clipper.sv",
+      "build/eco1/rtl/cfr_top_regs.sv",
+      "build/eco1/rtl/cfr_counters.sv",
+      "build/eco1/rtl/cfr_top.sv",
+      "build/eco1/tb/cfr_top_tb.sv"
+    ],
+    "inc": [
+      "build/eco1/tb"
+    ],
+    "data": [
+      "build/eco1/tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=thresholds",
+      "+test=c51",
+      "+test=c255",
+      "+test=gain_clip,octaves",
+      "+test=saturation",
+      "+test=regrant,zero_16650,zero_11500,same_threshold",
+      "+test=regs",
+      "+test=posted",
+      "+test=reset_clk",
+      "+test=reset_ring",
+      "+test=reset_both"
+    ]
+  },
+  "spec": "build/eco1/doc/spec.rst",
+  "model": null,
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/cfr_stage/config.mk",
+    "sdc": [
+      "sdc/cfr_stage.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,106 @@
+include = "signoff/cfr_top.limits.toml"
+design = "designs/cfr_top-eco1.json"
+
+patience = 2
+
+# ECO 1 leaves the top's own database as release 1.0 routed it. Its GDS takes the ECO partition's layout.
+
+[files]
+synth = "build/flow/cfr_top/synth.v"
+odb = "build/flow/cfr_top/final/cfr_top.odb"
+gds = "build/flow/cfr_top-eco1/final/cfr_top.gds"
+
+[frozen]
+start = "build/flow/cfr_top/final/cfr_top.odb"
+keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = []
+reason = "ECO 1 changes only the inside of the stage partition, whose abstract keeps its pins and outline, so the top keeps every cell, wire and pin"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[mode]]
+name = "func"
+sdc = ["sdc/cfr_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/cfr_top.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "cfr_stage"
+lef = "build/flow/cfr_stage-eco1/abstract/cfr_stage.lef"
+gds = "build/flow/cfr_stage-eco1/final/cfr_stage.gds"
+lib = { slow = "build/flow/cfr_stage-eco1/abstract/cfr_stage_slow.lib", fast = "build/flow/cfr_stage-eco1/abstract/cfr_stage_fast.lib", typical = "build/flow/cfr_stage-eco1/abstract/cfr_stage_typ.lib" }
+report = "build/signoff/cfr_stage-eco1/report.json"
+
+# Scan: the partitions' chains on their own ports, and the top's two, stitched by the flow after placement
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flip-flop of the top for its scan twin and stitches one clk chain and one ring_clk chain after placement; function mode holds scan_en and scan_mode low"
+
+# Crossings of ring node 0 between ring_clk and clk
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req"]
+reason = "the ring side's four-phase request, synchronised into clk by u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ack", "u_ring_node.clk_ready"]
+reason = "the clk side's acknowledge and ready, synchronised into ring_clk by u_ack_sync and u_ready_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.slot_word"]
+reason = "operation, address and data stay still on the ring side from before the request rises until the acknowledge falls, and the clk side captures them only through the clock gate that the synchronised request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.response_code", "u_ring_node.response_data"]
+reason = "status and read data stay still on the clk side from before the acknowledge rises until the request falls, and the ring side loads them only once the synchronised acknowledge is high"
+
+# Resets: each pin clears its synchroniser and retiming registers at once and is released through cfr_sync
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through each cfr_reset_sync's two-flop synchroniser"
+
+# In shift mode scan_mode hands each reset pin straight to every destination, bypassing the synchronisers
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "the tester holds both reset pins still while it shifts, so the bypass carries no edge between clocks"
+
+# The bench must catch the loss of ECO 1's gating
+
+[[fault]]
+patch = "tests/cases/eco1/drop_gating.patch"
+fails = "bench"
