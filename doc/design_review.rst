@@ -69,3 +69,32 @@ from the first round and S1 and S2 from a second reading of the plan. The last c
 The budgets found closed in the same review were the SRAM read setup (+0.64 ns at slow without an early clock), the
 1,145-cycle chain and the two-cycle hops, the observation bus at 4.4 ns, the event path, the SRAM row width, pins and
 channels, the die outline, and the split of the IR-drop limit into 1.5% for each level.
+
+ECO 1 (peaks with no error) was reviewed in the same way, against the requirements, the ECO 1 plan and the released
+RTL, specification and spare-cell scripts. The review traced the alignment of ``peak_pipe[3]`` with the error
+registers at t13 through the RTL and found three minor faults, each fixed in the plan before the change was made.
+
+.. list-table:: ECO 1 findings
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - minor
+     - The computed e is zero for peaks up to about 2.8 LSB above T, not only under one LSB: T = 16,650, x = (-15,363, -6,426) gives g = 65,534, f = 2 and e = (0, 0) against an exact error of (-3, -1), and T = 11,500, x = (9,679, 6,213) gives e = (0, 0).
+     - The rule is stated on the computed e, and the specification's section Thresholds from stage to stage gives the true size.
+     - ECO 1's testbench cases ``zero_16650`` and ``zero_11500``, compared with the model
+   * - E2
+     - minor
+     - Spare cells and their tie nets are dont_touch, so cutting a spare input from its tie net is refused.
+     - The ECO stage clears the flag on each cell and tie net that it uses, and sets it again.
+     - the ECO stage's run (every used pin reconnected, the change list) and ``frozen`` in ``cfr_stage-eco1``
+   * - E3
+     - minor
+     - The top's design file lists rtl/cfr_stage.sv and the release 1.0 cases, so the top's ECO run would fail ``levels`` or run the old function.
+     - The top's ECO design file lists the patched RTL and cases, and the interface specification restates the counters.
+     - the whole run of ``cfr_top-eco1``, its ``levels`` check

@@ -1,0 +1,118 @@
+ECO 1: peaks with no error
+==========================
+
+ECO 1 changes the stage partition of release 1.0 in metal alone. Release 1.0 grants a qualified peak whose computed
+error e (the error former's rounded output) is zero in both I and Q. Such a peak holds an allocator for 2C + 1 cycles,
+counts as a peak, and can make a real peak that follows overflow. e is zero for peaks up to about 2.8 LSB above T, so
+a peak that one stage leaves just above its threshold is qualified again by a later stage with the same threshold.
+After ECO 1 such a peak is no peak: it gets no grant, raises neither ``evt_peak`` nor ``evt_overflow``, and passes
+uncancelled, which leaves its sample unchanged, since its pulse would have been zero. A peak whose e is zero in I
+alone, or in Q alone, is granted as before. ``PEAK_COUNT`` and ``OVERFLOW_COUNT`` no longer count the dropped peaks.
+Latency (1,145 cycles), ports, registers, reset values and scan are unchanged. The function is specified in the
+patched specification (section Thresholds from stage to stage, and the allocator arbiter), and the counters in the
+patched interface specification (Registers of the top).
+
+Release 1.1 is release 1.0 with ECO 1. The top's own database is release 1.0's. Its GDS takes the partition's new
+layout, and its timing views take the partition's new Liberty views.
+
+The change
+----------
+
+The error former's output registers hold e at t13, the cycle in which the peak flag stands in ``peak_pipe[3]``. The
+test "e is not zero" gates the flag on its way into ``peak_pipe[4]``:
+
+.. code-block:: systemverilog
+
+   assign error_nonzero = |{e_i, e_q};
+   peak_pipe <= {peak_pipe[3] & error_nonzero, peak_pipe[2:0], peak};
+
+The test has a whole cycle, stays off the grant path of t14, needs no new register, and the arbiter still sees the
+flag and the e of one sample. The layout holds the same function in spare gates, so the ECO's netlist and the
+resynthesised RTL agree register by register.
+
+How it is built
+---------------
+
+Release 1.0's RTL, testbench, model and flow scripts stay as they are, so ``make`` still rebuilds release 1.0's
+layout. ECO 1 adds:
+
+.. table:: What ECO 1 adds
+
+   ==============================  ========================================================================================
+   File                            Contents
+   ==============================  ========================================================================================
+   ``eco/eco1.patch``              the change to the RTL, specification, interface specification, model, vectors and testbench
+   ``flow/eco1/eco.tcl``           the ECO stage on the partition's routed database
+   ``designs/*-eco1.json``         the design files of the patched RTL and testbench
+   ``signoff/*-eco1.toml``         the sign-off configurations ``cfr_stage-eco1`` and ``cfr_top-eco1``
+   ``tests/cases/eco1/``           the bad inputs of the ECO's own checks and the fault that drops the gating
+   ==============================  ========================================================================================
+
+``make eco1-src`` copies ``rtl/``, ``tb/``, ``model/``, ``doc/`` and ``tests/cases/`` into ``build/eco1`` and applies
+the patch there. Every ECO target starts from that copy. The testbench of the copy reads its vectors from
+``build/eco1/tests/cases``.
+
+``make eco1`` then runs, in order:
+
+1. the synthesis of the patched partition (``build/flow/cfr_stage-eco1/synth.v``), which ``equiv`` compares with the
+   ECO's netlist;
+2. the ECO stage on ``build/flow/cfr_stage/final/cfr_stage.odb``, release 1.0's final partition database;
+3. release 1.0's final, GDS and abstract scripts on the ECO's database, in ``build/flow/cfr_stage-eco1``;
+4. a byte comparison of the ECO partition's LEF with release 1.0's, since the top's database holds that abstract;
+5. the top's GDS, streamed from release 1.0's top DEF with the ECO partition's GDS merged in
+   (``build/flow/cfr_top-eco1/final/cfr_top.gds``), and the top's views on the ECO partition's Liberty
+   (``make eco1-views``).
+
+The ECO stage saves its database as ``15_eco1.odb``, which also stands in the variant's folder as ``14_fill.odb``,
+the name that release 1.0's final script reads. The release's own load and export scripts read the partition's views
+under ``PROJECT_DIR/build/flow/cfr_stage/abstract``, so the top's sessions of the ECO run with ``PROJECT_DIR`` at
+``build/flow/cfr_top-eco1/root``, which links the project's constraints and the ECO partition's views there.
+
+The ECO stage
+-------------
+
+The stage finds the 32 error registers and the two flag registers by name, and the spare groups by the names that
+the spare stage gave them. It builds the zero test as an OR tree of 32 gates from ten groups:
+
+.. table:: Gates of the zero test
+
+   ==========  ======  ===========================================================================================
+   Level       Gates   Function
+   ==========  ======  ===========================================================================================
+   leaf        24      in each of eight groups, an ``a21o`` and a ``mux2`` with joined inputs as two OR gates of
+                       two error bits each, and the group's ``nor2`` on their outputs (no bit of the four is set)
+   pair        4       a ``nand2`` in one group of each pair of leaves: one of eight bits is set
+   root        3       an ``a21o`` and a ``mux2`` as OR gates, and a ``nor2``: e is zero
+   gate        1       a ``mux2`` that passes the flag from ``peak_pipe[3]`` when e is not zero, and its A1 input,
+                       left on its tie, when e is zero
+   ==========  ======  ===========================================================================================
+
+The eight leaf groups are the free groups nearest the mean place of the error registers, and each takes the four
+error registers nearest it. The leaves are paired nearest first. The gate group is the free group nearest the two
+flag registers, and the root group the free group nearest the point halfway between the gate group and the pairs.
+For each spare input that it uses, the stage clears dont_touch on the cell and its tie net, cuts the input from the
+tie net, connects it and sets dont_touch again. It then destroys the wires of every net that lost or gained a pin,
+runs global routing incrementally and detailed routing, and counts router markers and antenna violations.
+
+The stage writes ``eco/changes.txt`` (each spare used with its place and connections, each tie pin cut, each net
+added or rerouted, and each cell added, removed, resized or moved) and ``eco/cfr_stage_spares.txt``, the partition's
+spare list without the cells that the ECO used. The final stage's own ``final/cfr_stage_spares.txt`` still lists
+every spare, used or not, since the release's final script writes it.
+
+Sign-off
+--------
+
+``cfr_stage-eco1`` and ``cfr_top-eco1`` include each level's locked limits unchanged. ``equiv`` compares the ECO's
+netlist with the patched RTL's synthesis and ``rtl`` with the patched RTL. Both configurations name release 1.0's
+routed database in ``[frozen]``:
+
+- the partition keeps its base layers (every cell in its place, fill included), pins, pin order, outline and clock
+  tree (its cells, places and sinks), and TopVia2 and TopMetal2; only the signal routing layers Metal2 to TopMetal1
+  and their vias Via1 to TopVia1 may change. Metal1 changes only by the landing pads of new Via1 cuts, and the router
+  draws no Metal1 wire;
+- the top keeps everything: ports, netlist, clock tree, logic, placement, base layers, pins, pin order and outline.
+
+The ECO's own targets stand as goals in both configurations: no cell added, removed, moved or resized. The top's
+design file lists the patched partition RTL and the patched testbench, since the top's testbench tests the partition
+where it stands, and its partition macro points at the ECO partition's views, GDS and sign-off report. A fault in
+both configurations drops the gating from the patched RTL, and the bench must fail on it.
