@@ -75,6 +75,37 @@ arcs include the clock tree's insertion delay but no clock source latency, and n
 you add your own drivers and source latency. The top's views rest on the partition's views, which are themselves
 timing models, so paths through a partition are modelled twice over.
 
+Release 1.1 and ECO 1
+---------------------
+
+Release 1.1 is release 1.0 with ECO 1, a metal-only change of the partition that drops a qualified peak whose
+computed error is zero in both I and Q (the Alloa-CFR ECO 1 document). ``make handoff-eco1`` writes its hand-off into
+``build/handoff-eco1``, with the same checks as ``make handoff`` and the files of the table above, from these sources:
+
+.. table:: What ECO 1 changes in the hand-off
+
+   ======================================  ==========================================================================
+   File                                    In release 1.1
+   ======================================  ==========================================================================
+   ``cfr_top.gds``                         new: release 1.0's top layout with the ECO partition's layout merged in
+   ``cfr_top.lef``                         rewritten from release 1.0's top database, which ECO 1 leaves as it is
+   ``cfr_top_*.lib``, ``cfr_top_*.sdc``    rewritten on the ECO partition's Liberty views
+   ``cfr_top.v``, ``cfr_top.spef``         release 1.0's
+   ``cfr_stage/cfr_stage.lef``             byte for byte release 1.0's (the ECO's build compares them)
+   ``cfr_stage/cfr_stage.gds``, ``.v``,    new: the ECO's layout, netlist, parasitics and views
+   ``.spef``, ``_*.lib``, ``_*.sdc``
+   ``cfr_stage/cfr_stage_spares.txt``      the partition's 318 spare gates left, without the 32 that ECO 1 used
+   ``cfr_stage/eco1_changes.txt``          the ECO's change list: spares used with their places and connections,
+                                           tie pins cut, nets added and rerouted, cells added, removed, resized or
+                                           moved
+   ``docs/eco1.rst``                       the ECO 1 document
+   ======================================  ==========================================================================
+
+Outline, pins, supply pins, blockages and every cell's place are those of release 1.0, so a floorplan built on
+release 1.0 takes release 1.1 unchanged. Swap the GDS, the netlists you read, the SPEF and the Liberty views. The
+interface changes only in what ``PEAK_COUNT`` and ``OVERFLOW_COUNT`` count (Alloa-CFR interface specification,
+registers of the top).
+
 Outline and placement
 ---------------------
 

@@ -15,24 +15,42 @@ proc um {value} {
   return [format %.2f [expr {double($value) / $dbu}]]
 }
 
-# Record every instance's master and place, and every net's wiring, to compare after the change
-proc snapshot {} {
+# Record every instance's master and place, to compare after the change
+proc cell_places {} {
   set cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
-  set wires [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      dict set wires [$net getName] {}
-    } else {
-      dict set wires [$net getName] [list [$wire length] [$wire count]]
-    }
-  }
-  return [list $cells $wires]
+  return $cells
 }
-lassign [snapshot] cells_before wires_before
+
+# Read each net's statement, its connections and routing, from a DEF's NETS section
+proc net_statements {file} {
+  set statements [dict create]
+  set channel [open $file]
+  set inside 0
+  set name ""
+  while {[gets $channel line] >= 0} {
+    if {!$inside} {
+      if {[string match "NETS *" $line]} { set inside 1 }
+      continue
+    }
+    if {[string match "END NETS*" $line]} break
+    set text [string trim $line]
+    if {[string match "- *" $text]} {
+      set name [lindex [split $text] 1]
+      set statement ""
+    }
+    append statement $text "\n"
+    if {[string index $text end] eq ";"} { dict set statements $name $statement }
+  }
+  close $channel
+  return $statements
+}
+
+set cells_before [cell_places]
+write_def $build/eco/start.def
+set nets_before [net_statements $build/eco/start.def]
 
 # Find the registers that the change joins
 proc find_register {name} {
@@ -274,7 +292,9 @@ puts "eco: drc_markers $markers antenna_nets $antennas"
 if {![design_is_routed]} { error "nets are left unrouted" }
 
 # Write the change list: spares used, cut tie pins, nets rerouted, and cells added, removed, resized or moved
-lassign [snapshot] cells_after wires_after
+set cells_after [cell_places]
+write_def $build/eco/final.def
+set nets_after [net_statements $build/eco/final.def]
 set changes [open $build/eco/changes.txt w]
 puts $changes "# ECO 1 on [file tail $::env(RELEASE_DB)]: spares used, tie pins cut, nets rerouted, cells changed"
 puts $changes "leaf_groups $leaves"
@@ -295,12 +315,18 @@ foreach tie [lsort [dict keys $cut_ties]] {
   puts $changes "tie_cut $tie [join [dict get $cut_ties $tie] { }]"
 }
 set rerouted_count 0
-foreach net [lsort [dict keys $wires_after]] {
-  if {![dict exists $wires_before $net]} {
+foreach net [lsort [dict keys $nets_after]] {
+  if {![dict exists $nets_before $net]} {
     puts $changes "net_added $net"
     incr rerouted_count
-  } elseif {[dict get $wires_before $net] ne [dict get $wires_after $net]} {
+  } elseif {[dict get $nets_before $net] ne [dict get $nets_after $net]} {
     puts $changes "net_rerouted $net"
+    incr rerouted_count
+  }
+}
+foreach net [lsort [dict keys $nets_before]] {
+  if {![dict exists $nets_after $net]} {
+    puts $changes "net_removed $net"
     incr rerouted_count
   }
 }
