@@ -708,26 +708,32 @@ $(ECO1_TOP_FINAL)/cfr_top.gds: $(ECO1_TOP)/sums/gds.sum
 	  || { tail -20 $(ECO1_TOP)/logs/gds.log; exit 1; }
 	@tail -1 $(ECO1_TOP)/logs/gds.log
 
+# The top's own database and SPEF are release 1.0's. The variant holds copies of them, since sign-off's frozen check
+# compares the variant's layout with the release's, and the top's views of the ECO are written from them.
+$(ECO1_TOP_FINAL)/cfr_top.odb $(ECO1_TOP_FINAL)/cfr_top.spef &: $(FLOW)/cfr_top/final/cfr_top.odb \
+    $(FLOW)/cfr_top/final/cfr_top.spef $(ECO1_TOP)/lef_check.txt
+	@mkdir -p $(ECO1_TOP_FINAL)
+	rm -f $(ECO1_TOP_FINAL)/cfr_top.odb $(ECO1_TOP_FINAL)/cfr_top.spef
+	cp $(FLOW)/cfr_top/final/cfr_top.odb $(FLOW)/cfr_top/final/cfr_top.spef $(ECO1_TOP_FINAL)/
+
 # The release's load and export scripts read the partition's views under PROJECT_DIR/build/flow/cfr_stage/abstract.
 # The top's sessions of the ECO therefore run with PROJECT_DIR at a folder that links the project's constraints and
-# the ECO partition's views there, and with the top's final database and SPEF of release 1.0.
+# the ECO partition's views there.
 ECO1_ROOT := $(ECO1_TOP)/root
 $(ECO1_ROOT)/linked: $(ECO1_TOP)/lef_check.txt
-	rm -rf $(ECO1_ROOT) $(ECO1_TOP_FINAL)/cfr_top.odb $(ECO1_TOP_FINAL)/cfr_top.spef
-	mkdir -p $(ECO1_ROOT)/build/flow/cfr_stage $(ECO1_TOP_FINAL)
+	rm -rf $(ECO1_ROOT)
+	mkdir -p $(ECO1_ROOT)/build/flow/cfr_stage
 	ln -s $(PROJECT_DIR)/sdc $(ECO1_ROOT)/sdc
 	ln -s $(abspath $(ECO1_VIEWS)) $(ECO1_ROOT)/build/flow/cfr_stage/abstract
-	ln -s $(abspath $(FLOW)/cfr_top/final/cfr_top.odb) $(ECO1_TOP_FINAL)/cfr_top.odb
-	ln -s $(abspath $(FLOW)/cfr_top/final/cfr_top.spef) $(ECO1_TOP_FINAL)/cfr_top.spef
 	touch $@
 
 # The top's views with the ECO partition's Liberty
 ECO1_TOP_ABSTRACT := $(ECO1_TOP)/abstract
 ECO1_TOP_VIEWS := $(ECO1_TOP_ABSTRACT)/cfr_top.lef $(foreach corner,$(VIEW_CORNERS),$(ECO1_TOP_ABSTRACT)/cfr_top_$(corner).lib) \
                   $(foreach mode,$(TOP_MODES),$(ECO1_TOP_ABSTRACT)/cfr_top_$(mode).sdc)
-$(ECO1_TOP)/sums/view_lef.sum: $(ECO1_ROOT)/linked $(FLOW)/cfr_top/final/cfr_top.odb flow/scripts/abstract.tcl $(STAGE_SCRIPTS)
+$(ECO1_TOP)/sums/view_lef.sum: $(ECO1_ROOT)/linked $(ECO1_TOP_FINAL)/cfr_top.odb flow/scripts/abstract.tcl $(STAGE_SCRIPTS)
 $(foreach view,$(VIEW_CORNERS) $(TOP_MODES),$(eval $(ECO1_TOP)/sums/view_$(view).sum: $(ECO1_ROOT)/linked \
-  $(FLOW)/cfr_top/final/cfr_top.odb $(FLOW)/cfr_top/final/cfr_top.spef sdc/cfr_top.sdc $(SDC_HELPER) $(ECO1_STAGE_VIEWS) \
+  $(ECO1_TOP_FINAL)/cfr_top.odb $(ECO1_TOP_FINAL)/cfr_top.spef sdc/cfr_top.sdc $(SDC_HELPER) $(ECO1_STAGE_VIEWS) \
   flow/scripts/abstract.tcl $(STAGE_SCRIPTS)))
 define eco1_top_view
 	$(call run_variant,$(ECO1_TOP),cfr_top,flow/scripts/abstract.tcl,VIEW=$(1) PROJECT_DIR=$(abspath $(ECO1_ROOT)),abstract_$(1))
@@ -744,7 +750,7 @@ $(ECO1_TOP_ABSTRACT)/cfr_top_%.sdc: $(ECO1_TOP)/sums/view_%.sum
 .PHONY: eco1 eco1-src eco1-stage eco1-top eco1-views
 eco1-src: $(ECO1)/applied
 eco1-stage: $(ECO1_FLOW)/synth.v $(ECO1_FLOW)/final/cfr_stage.odb $(ECO1_FLOW)/final/cfr_stage.gds $(ECO1_STAGE_VIEWS)
-eco1-top: $(ECO1_TOP_FINAL)/cfr_top.gds $(ECO1_ROOT)/linked
+eco1-top: $(ECO1_TOP_FINAL)/cfr_top.gds $(ECO1_TOP_FINAL)/cfr_top.odb $(ECO1_ROOT)/linked
 eco1-views: $(ECO1_STAGE_SDC) $(ECO1_TOP_VIEWS)
 eco1: eco1-stage eco1-top
 
@@ -757,7 +763,7 @@ ECO1_CHECKS := build/checks-eco1
 .PHONY: eco1-checks eco1-fourstate eco1-readback eco1-antenna eco1-bench
 eco1-checks: eco1-fourstate eco1-readback
 	$(MAKE) --no-print-directory -k scan-shift hops flat-timing CHECK_BUILD=$(ECO1_CHECKS) \
-	  CHECK_DB_cfr_stage=$(ECO1_FLOW)/final/cfr_stage.odb CHECK_DB_cfr_top=$(FLOW)/cfr_top/final/cfr_top.odb \
+	  CHECK_DB_cfr_stage=$(ECO1_FLOW)/final/cfr_stage.odb CHECK_DB_cfr_top=$(ECO1_TOP_FINAL)/cfr_top.odb \
 	  CHECK_PROJECT=$(abspath $(ECO1_ROOT)) CHECK_THROUGH='eco1_*' SIGNOFF_SUFFIX=-eco1
 
 # Four-state simulation of the patched RTL

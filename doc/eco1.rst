@@ -60,8 +60,8 @@ the patch there. Every ECO target starts from that copy. The testbench of the co
 3. release 1.0's final, GDS and abstract scripts on the ECO's database, in ``build/flow/cfr_stage-eco1``;
 4. a byte comparison of the ECO partition's LEF with release 1.0's, since the top's database holds that abstract;
 5. the top's GDS, streamed from release 1.0's top DEF with the ECO partition's GDS merged in
-   (``build/flow/cfr_top-eco1/final/cfr_top.gds``), and the top's views on the ECO partition's Liberty
-   (``make eco1-views``).
+   (``build/flow/cfr_top-eco1/final/cfr_top.gds``), copies of release 1.0's top database and SPEF beside it, and
+   the top's views on the ECO partition's Liberty (``make eco1-views``).
 
 The ECO stage saves its database as ``15_eco1.odb``, which also stands in the variant's folder as ``14_fill.odb``,
 the name that release 1.0's final script reads. The release's own load and export scripts read the partition's views
@@ -111,6 +111,9 @@ routed database in ``[frozen]``:
   and their vias Via1 to TopVia1 may change. Metal1 changes only by the landing pads of new Via1 cuts, and the router
   draws no Metal1 wire;
 - the top keeps everything: ports, netlist, clock tree, logic, placement, base layers, pins, pin order and outline.
+  Its start is release 1.0's final DEF of the top, written by the release's final stage from the same database,
+  because sign-off refuses a start that is the final database's own file, and the ECO's top database is a copy of
+  release 1.0's.
 
 The ECO's own targets stand as goals in both configurations: no cell added, removed, moved or resized. The top's
 design file lists the patched partition RTL and the patched testbench, since the top's testbench tests the partition

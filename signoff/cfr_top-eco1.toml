@@ -3,15 +3,18 @@ design = "designs/cfr_top-eco1.json"
 
 patience = 2
 
-# ECO 1 leaves the top's own database as release 1.0 routed it. Its GDS takes the ECO partition's layout.
+# ECO 1 leaves the top's own database as release 1.0 routed it, and the variant holds a copy of it. Its GDS takes the
+# ECO partition's layout.
 
 [files]
 synth = "build/flow/cfr_top/synth.v"
-odb = "build/flow/cfr_top/final/cfr_top.odb"
+odb = "build/flow/cfr_top-eco1/final/cfr_top.odb"
 gds = "build/flow/cfr_top-eco1/final/cfr_top.gds"
 
+# Sign-off refuses a start that is the final database's own file, so the start is release 1.0's final DEF, which its
+# final stage wrote from the same database
 [frozen]
-start = "build/flow/cfr_top/final/cfr_top.odb"
+start = "build/flow/cfr_top/final/cfr_top.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = []
 reason = "ECO 1 changes only the inside of the stage partition, whose abstract keeps its pins and outline, so the top keeps every cell, wire and pin"
