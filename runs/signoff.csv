@@ -17,6 +17,24 @@ cfr_stage,setup_slack_ns,0.200246
 cfr_stage,synth_cells,45240
 cfr_stage,timed_endpoints,21886
 cfr_stage,wire_length_um,1.75362e+06
+cfr_stage-eco1,bench_chain_latency_cycles,1145
+cfr_stage-eco1,bench_obs_latency_cycles,4
+cfr_stage-eco1,bench_samples_per_kcycle,1000
+cfr_stage-eco1,bench_workload_end_ns,238574
+cfr_stage-eco1,bench_workload_start_ns,180363
+cfr_stage-eco1,cell_area_um2,620679
+cfr_stage-eco1,core_area_um2,1.64199e+06
+cfr_stage-eco1,die_area_um2,1.69982e+06
+cfr_stage-eco1,excepted_endpoints,348
+cfr_stage-eco1,exceptions,7
+cfr_stage-eco1,hold_slack_ns,0.084564
+cfr_stage-eco1,max_delays_ns,8.138
+cfr_stage-eco1,period_ns,8.138
+cfr_stage-eco1,power_mw,50.8015
+cfr_stage-eco1,setup_slack_ns,0.202409
+cfr_stage-eco1,synth_cells,45027
+cfr_stage-eco1,timed_endpoints,21886
+cfr_stage-eco1,wire_length_um,1.761e+06
 cfr_top,bench_chain_latency_cycles,1145
 cfr_top,bench_obs_latency_cycles,4
 cfr_top,bench_samples_per_kcycle,1000
@@ -36,3 +54,22 @@ cfr_top,setup_slack_ns,0.69992
 cfr_top,synth_cells,23422
 cfr_top,timed_endpoints,17202
 cfr_top,wire_length_um,1.23819e+06
+cfr_top-eco1,bench_chain_latency_cycles,1145
+cfr_top-eco1,bench_obs_latency_cycles,4
+cfr_top-eco1,bench_samples_per_kcycle,1000
+cfr_top-eco1,bench_workload_end_ns,238574
+cfr_top-eco1,bench_workload_start_ns,180363
+cfr_top-eco1,cell_area_um2,425041
+cfr_top-eco1,chain_latency_spread,0
+cfr_top-eco1,core_area_um2,8.40277e+06
+cfr_top-eco1,die_area_um2,8.59763e+06
+cfr_top-eco1,excepted_endpoints,380
+cfr_top-eco1,exceptions,11
+cfr_top-eco1,hold_slack_ns,0.057139
+cfr_top-eco1,max_delays_ns,28.138
+cfr_top-eco1,period_ns,8.138
+cfr_top-eco1,power_mw,229.554
+cfr_top-eco1,setup_slack_ns,0.69992
+cfr_top-eco1,synth_cells,23422
+cfr_top-eco1,timed_endpoints,17202
+cfr_top-eco1,wire_length_um,1.23819e+06

@@ -44,10 +44,9 @@ step() {
 step stage-flow make --no-print-directory -j3 NUM_CORES=$cores cfr_stage-final abstract cfr_top-synth eco1-src \
   build/flow/cfr_stage-eco1/synth.v
 
-# Release 1.0's top to GDS, and ECO 1 on the partition's routed database, side by side
-step top-flow make --no-print-directory NUM_CORES=$cores cfr_top-final &
-step eco1-stage make --no-print-directory NUM_CORES=$cores eco1-stage &
-wait
+# Release 1.0's top to GDS, and ECO 1 on the partition's routed database, side by side in one make, so that the
+# partition's checksum files are read by one process only
+step top-flow-eco1 make --no-print-directory -j2 NUM_CORES=$cores cfr_top-final eco1-stage
 
 # Release 1.0's own sign-off, only when asked for: its layouts are those of its own run
 if [ "${SIGNOFF_RELEASE_1_0:-0}" = 1 ]; then
@@ -56,7 +55,7 @@ if [ "${SIGNOFF_RELEASE_1_0:-0}" = 1 ]; then
 fi
 
 # The ECO's top GDS and both levels' views, then the ECO partition's sign-off beside the stricter antenna deck
-step eco1-top make --no-print-directory NUM_CORES=4 eco1-top eco1-views
+step eco1-top make --no-print-directory -j2 NUM_CORES=$cores eco1-top eco1-views
 step signoff-cfr_stage-eco1 signoff run signoff/cfr_stage-eco1.toml $SIGNOFF_ARGS &
 step antenna make --no-print-directory eco1-antenna &
 wait
