@@ -36,7 +36,9 @@ echo "antenna: deck derived into $out/strict.drc"
 
 # Run it
 echo "antenna: klayout on $gds, cell $top, started $(date -u +%T)"
-klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell="$top" -rd report="$out/antenna.lyrdb" \
+# Name the layout and the report by absolute path, since the deck opens the report relative to the layout's folder
+report=$(realpath -m "$out/antenna.lyrdb")
+klayout -b -r "$out/strict.drc" -rd input="$(realpath "$gds")" -rd topcell="$top" -rd report="$report" \
   > "$out/klayout.log" 2>&1 || { tail -20 "$out/klayout.log"; fail "klayout stopped"; }
 [ -s "$out/antenna.lyrdb" ] || fail "no report $out/antenna.lyrdb"
 echo "antenna: klayout finished $(date -u +%T)"
