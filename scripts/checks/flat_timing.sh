@@ -41,9 +41,9 @@ for level in cfr_stage cfr_top; do
 done
 
 if [ "$source_of_views" = signoff ]; then
-  stage_netlist=build/signoff/cfr_stage/layout/final.v
-  top_netlist=build/signoff/cfr_top/layout/final.v
-  note="extracted by sign-off's whole runs (build/signoff/NAME/parasitics)"
+  stage_netlist=build/signoff/cfr_stage${SIGNOFF_SUFFIX:-}/layout/final.v
+  top_netlist=build/signoff/cfr_top${SIGNOFF_SUFFIX:-}/layout/final.v
+  note="extracted by sign-off's whole runs (build/signoff/NAME${SIGNOFF_SUFFIX:-}/parasitics)"
   tree=1
 else
   for file in cfr_stage.v cfr_top.v cfr_stage.info cfr_top.info; do
