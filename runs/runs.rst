@@ -39,6 +39,12 @@ macros over the core.
    `make_signoff_1`_ top         sign-off     +0.700    0.000     +0.057  0         0      7607 x 1130 um, 86.0%, spares
    `release_1_0`_ partition      release      +0.200    0.000     +0.084  0         0      1659 x 1024 um, 56.7%, spares
    `release_1_0`_ top            release      +0.700    0.000     +0.057  0         0      7607 x 1130 um, 86.0%, spares
+   `eco1`_ partition, first      sign-off     +0.202    0.000     +0.085  0         0      failed frozen: layers misread
+   `eco1`_ partition             sign-off     +0.202    0.000     +0.085  0         0      1659 x 1024 um, 32 spares used
+   `release_1_1`_ partition (1)  release      +0.202    0.000     +0.085  0         0      1659 x 1024 um, 32 spares used
+   `release_1_1`_ top (1)        release      +0.700    0.000     +0.057  0         0      7607 x 1130 um, release 1.0's
+   `release_1_1`_ partition (2)  release      +0.202    0.000     +0.085  0         0      1659 x 1024 um, 32 spares used
+   `release_1_1`_ top (2)        release      +0.700    0.000     +0.057  0         0      7607 x 1130 um, release 1.0's
    ============================  ===========  ========  ========  ======  ========  =====  =================================
 
 .. _stage_grid: stage_grid.rst
@@ -56,6 +62,8 @@ macros over the core.
 .. _top_signoff_2: top_signoff_2.rst
 .. _make_signoff_1: make_signoff_1.rst
 .. _release_1_0: release_1_0.rst
+.. _eco1: eco1.rst
+.. _release_1_1: release_1_1.rst
 
 The partition synthesises to 45,240 cells and the top, with the four partitions as black boxes, to 23,313, ABC
 buffers and ties included (RTL of commit 4db9650). Sign-off figures of the last whole run of each level stand in
@@ -65,3 +73,5 @@ Pictures of the placed levels: ``cfr_stage_placed.png`` and ``cfr_top_placed.png
 ``cfr_stage_routed.png`` and ``cfr_top_routed.png`` (``make pictures``; cells blue, macros ochre, supply stripes on
 the top metal layers red). The pictures are of the databases that ``make signoff`` built at commit a01d674, with
 the spare groups drawn larger than they are, in green. In the routed pictures fill cells cover every free row.
+``cfr_stage_eco1.png`` is the ECO 1 partition of release 1.1 (``make runs/cfr_stage_eco1.png``), with the 32 spare
+gates that ECO 1 used and the routed wires of its new nets in magenta, drawn wider than they are.
