@@ -119,3 +119,30 @@ The ECO's own targets stand as goals in both configurations: no cell added, remo
 design file lists the patched partition RTL and the patched testbench, since the top's testbench tests the partition
 where it stands, and its partition macro points at the ECO partition's views, GDS and sign-off report. A fault in
 both configurations drops the gating from the patched RTL, and the bench must fail on it.
+
+Results
+-------
+
+Release 1.1 is commit 9696565. In ``make signoff`` there, both ECO levels passed ``signoff run --release``
+(runs/release_1_1.rst). The ECO stage wired in 32 gates from the groups ``spare_band_5_2``, ``6_1``, ``6_2``,
+``6_3``, ``7_1``, ``7_2``, ``7_3`` and ``8_2`` (leaves), ``4_2`` (root) and ``3_2`` (gate), cut their used inputs
+from 19 tie nets, added 32 nets and rerouted 145, with no router marker and no antenna violation, and sign-off found
+no cell added, removed, moved or resized. Flat across both levels, the new logic's worst setup path holds +3.809 ns
+at the slow corner and its worst hold path +0.327 ns at the fast corner. The partition's setup slack went from
++0.200 to +0.202 ns and its hold slack from +0.084 to +0.085 ns, and the top's stayed at +0.700 and +0.057 ns.
+
+.. table:: Peaks and overflows on the workload signal with T = 11,500 in all four stages (model, case ``same_threshold``)
+
+   =====  ========================  ========================
+   Stage  Release 1.0               ECO 1
+          (peaks, overflows)        (peaks, overflows)
+   =====  ========================  ========================
+   0      32, 5                     32, 5
+   1      20, 1                     10, 0
+   2      19, 2                     1, 0
+   3      19, 2                     0, 0
+   =====  ========================  ========================
+
+The router reroutes 88 nets of release 1.0's partition, 81 of them clock nets, whenever it routes that database
+again, since it sees spacing violations in the released wiring that the kit's DRC deck passes (runs/eco1.rst).
+

@@ -9,10 +9,12 @@ register ring and scan come in on the south edge. The function and the ports are
 specification and the Alloa-CFR interface specification. This guide gives what you need to place the block, connect
 it and time it.
 
-Both levels passed their whole sign-off runs on the databases below (see `Open items`_). The layout figures in this guide were read from the top's
-final database ``cfr_top.odb``, which ``make signoff`` built from a clean checkout at commit a01d674 with an outline
-of 7,607.04 x 1,130.22 um, from the partition's final database ``cfr_stage.odb`` of the same run, and from the views
-written from those databases, which are the views of this hand-off. They will change when the layout does, so take
+Both levels of release 1.1 passed their release sign-off runs on the databases below (see `Open items`_). The
+layout figures in this guide were read from the top's final database ``cfr_top.odb``, which ``make signoff`` built
+from a clean checkout at commit a01d674 with an outline of 7,607.04 x 1,130.22 um, from the partition's final
+database ``cfr_stage.odb`` of the same run, and from the views written from those databases, which are release 1.0's
+views. Release 1.1 keeps the top's database byte for byte and the partition's outline, pins and cells, so they hold
+for it too, except where this guide gives release 1.1's own figure. They will change when the layout does, so take
 the figures that bind you from the views of the hand-off that you receive.
 
 Hand-off views
@@ -361,11 +363,11 @@ obstructs every layer over the block, add the fill to the merged GDS with a fill
 Open items
 ----------
 
-Both levels are signed off on the databases that ``make signoff`` built at commit a01d674. In that run the top failed
-only its record check, because the spare cells had moved its setup slack from the recorded +0.870 ns to +0.700 ns.
-``make signoff`` at commit 97af4fa renewed the recorded figures on the same layouts (``--record``), and there both
-levels passed their whole sign-off runs. The sign-off configuration's pending list (``signoff/pending``) is empty.
-A check that fails on a later layout is listed there with its figure.
+Release 1.1 is signed off at both levels, ``cfr_stage-eco1`` and ``cfr_top-eco1``, by ``signoff run --release`` in
+``make signoff`` from a fresh clone at commit 21a9b5c and again in its second run at commit 9696565. Release 1.0 is
+signed off on the databases that ``make signoff`` built at commit a01d674, which the runs of release 1.1 rebuilt
+byte for byte. The sign-off configuration's pending list (``signoff/pending``) is empty. A check that fails on a later
+layout is listed there with its figure.
 
 The project's read-back check (``make handoff-readback``) reads the plain SDC files of both levels back into OpenSTA
 in both modes, with each level's final database and SPEF, and compares them with the level's own constraints in the
@@ -381,8 +383,11 @@ seen failing on a partition SDC whose sample inputs arrive 3 ns late.
    ==============  =============  ==========  ==========
    ``cfr_top``     function       +0.930      +0.053
    ``cfr_top``     scan shift     +6.457      +0.053
-   ``cfr_stage``   function       +0.493      +0.090
-   ``cfr_stage``   scan shift     +6.455      +0.090
+   ``cfr_stage``   function       +0.495      +0.091
+   ``cfr_stage``   scan shift     +6.455      +0.091
    ==============  =============  ==========  ==========
+
+The figures are those of release 1.1 (``make eco1-readback`` in ``make signoff`` at commit 21a9b5c). Release 1.0's
+partition read +0.493 and +0.090 ns in both modes, and its top the same as release 1.1's.
 
 The partition's views and GDS of the same run match the checksums that the top's flow recorded when it read them.
