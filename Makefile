@@ -124,17 +124,19 @@ $(1)-clean:
 	rm -rf $(FLOW)/$(1) $(ORFS_RESULTS)/$(1)
 endef
 
-# One stage in its own openroad session, logged beside its database
-define run_stage
-	@mkdir -p $(FLOW)/$(1)/logs $(FLOW)/$(1)/reports
-	@echo "== $(1) $(2)"
-	DESIGN=$(1) BUILD_DIR=$(PROJECT_DIR)/$(FLOW)/$(1) PROJECT_DIR=$(PROJECT_DIR) FLOW_DIR=$(PROJECT_DIR)/flow \
-	  NUM_CORES=$(NUM_CORES) $(3) $(OPENROAD) flow/scripts/$(2).tcl > $(FLOW)/$(1)/logs/$(2).log 2>&1 \
-	  || { tail -20 $(FLOW)/$(1)/logs/$(2).log; exit 1; }
-	@! grep -E 'WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(FLOW)/$(1)/logs/$(2).log \
-	  || { echo "$(1) $(2): a constraint names nothing"; exit 1; }
-	@grep -E '^(Outline|Saved|[a-z_]+:) ' $(FLOW)/$(1)/logs/$(2).log || true
+# One session in its own openroad process, logged beside its database: folder, design, script, environment, log name
+define run_variant
+	@mkdir -p $(1)/logs $(1)/reports
+	@echo "== $(notdir $(1)) $(5)"
+	DESIGN=$(2) BUILD_DIR=$(PROJECT_DIR)/$(1) PROJECT_DIR=$(PROJECT_DIR) FLOW_DIR=$(PROJECT_DIR)/flow \
+	  NUM_CORES=$(NUM_CORES) $(4) $(OPENROAD) $(3) > $(1)/logs/$(5).log 2>&1 || { tail -20 $(1)/logs/$(5).log; exit 1; }
+	@! grep -E 'WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(1)/logs/$(5).log \
+	  || { echo "$(notdir $(1)) $(5): a constraint names nothing"; exit 1; }
+	@grep -E '^(Outline|Saved|[a-z_]+:) ' $(1)/logs/$(5).log || true
 endef
+
+# One stage of a level's own flow: level, script name, environment
+run_stage = $(call run_variant,$(FLOW)/$(1),$(1),flow/scripts/$(2).tcl,$(3),$(2))
 
 # Physical views that the GDS stream reads, and the layouts it merges
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -500,18 +502,19 @@ $(STAGE_VIEWS)/cfr_stage_%.sdc: $(FLOW)/cfr_stage/sums/view_%.sum
 # Read a level's plain SDC of one mode back with its final database and SPEF, against its own constraints
 READBACK := $(CHECK_BUILD)/sdc_readback
 define sdc_readback
-	DESIGN=$(1) MODE=$(2) CHECK_DB=$(FLOW)/$(1)/final/$(1).odb CHECK_SPEF=$(FLOW)/$(1)/final/$(1).spef \
-	  PLAIN_SDC=$(3) OUT=$(4) ABSTRACT_DIR=$(abspath $(STAGE_VIEWS)) PROJECT_DIR=$(PROJECT_DIR) \
+	DESIGN=$(1) MODE=$(2) CHECK_DB=$(or $(5),$(FLOW)/$(1))/final/$(1).odb CHECK_SPEF=$(or $(5),$(FLOW)/$(1))/final/$(1).spef \
+	  PLAIN_SDC=$(3) OUT=$(4) ABSTRACT_DIR=$(abspath $(or $(6),$(STAGE_VIEWS))) PROJECT_DIR=$(PROJECT_DIR) \
 	  FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) NUM_CORES=$(CHECK_THREADS) \
 	  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/checks/sdc_readback.tcl > $(4)/$(1)_$(2).txt
 endef
 
-# Run the read-back of one level and mode, showing what differs on a failure
+# Run the read-back of one level and mode, showing what differs on a failure: level, mode, and for a variant its
+# folder, its partition views and its output folder
 define readback_level
 	@echo "== $(1) $(2) plain SDC read back"
-	$(call sdc_readback,$(1),$(2),$(FLOW)/$(1)/abstract/$(1)_$(2).sdc,$(READBACK)) \
-	  || { grep -E '^(FAIL|sdc readback .*DIFFERS)' $(READBACK)/$(1)_$(2).txt; exit 1; }
-	@grep -E '^(PASS|sdc readback .*(session|worst slack))' $(READBACK)/$(1)_$(2).txt
+	$(call sdc_readback,$(1),$(2),$(or $(3),$(FLOW)/$(1))/abstract/$(1)_$(2).sdc,$(or $(5),$(READBACK)),$(3),$(4)) \
+	  || { grep -E '^(FAIL|sdc readback .*DIFFERS)' $(or $(5),$(READBACK))/$(1)_$(2).txt; exit 1; }
+	@grep -E '^(PASS|sdc readback .*(session|worst slack))' $(or $(5),$(READBACK))/$(1)_$(2).txt
 endef
 
 # Both levels' plain SDC files must time as their own constraints do, in both modes
@@ -605,20 +608,22 @@ handoff: $(TOP_VIEWS) $(STAGE_SDC)
 # ECO 1, peaks with no error: a metal-only change of release 1.0's routed partition
 # =============================================================================
 
-# The patched sources: rtl/, tb/, model/, doc/ and tests/cases/ copied into build/eco1 with eco/eco1.patch applied.
-# Release 1.0's own files stay as they are, so that make still rebuilds its layout.
+# The patched sources: rtl/, tb/, model/, tests/cases/ and the documents that the patch changes, copied into
+# build/eco1 with eco/eco1.patch applied. Release 1.0's own files stay as they are, so that make still rebuilds its
+# layout.
 ECO1 := build/eco1
 ECO1_FLOW := $(FLOW)/cfr_stage-eco1
 ECO1_TOP := $(FLOW)/cfr_top-eco1
-ECO1_COPIED := rtl tb model doc tests/cases
-ECO1_INPUTS := eco/eco1.patch $(sort $(shell find $(ECO1_COPIED) -type f))
+ECO1_DOCS := doc/spec.rst doc/interface.rst doc/verification.rst
+ECO1_INPUTS := eco/eco1.patch $(ECO1_DOCS) $(sort $(shell find rtl tb model tests/cases -type f))
 
 $(ECO1_FLOW)/sums/src.sum: $(ECO1_INPUTS)
 $(ECO1)/applied: $(ECO1_FLOW)/sums/src.sum
 	@echo "== eco1 sources"
 	rm -rf $(ECO1)
-	mkdir -p $(ECO1)/tests
-	cp -r rtl tb model doc $(ECO1)/
+	mkdir -p $(ECO1)/tests $(ECO1)/doc
+	cp -r rtl tb model $(ECO1)/
+	cp $(ECO1_DOCS) $(ECO1)/doc/
 	cp -r tests/cases $(ECO1)/tests/
 	patch -p1 -s -d $(ECO1) --no-backup-if-mismatch < eco/eco1.patch
 	touch $@
@@ -639,17 +644,6 @@ $(ECO1_FLOW)/synth.v: $(ECO1_FLOW)/sums/synth.sum $(ECO1)/applied
 	  $(ORFS_RESULTS)/cfr_stage/eco1/1_2_yosys.v > $(ECO1_FLOW)/logs/0_synth.log 2>&1
 	cp $(ORFS_WORK)/reports/ihp-sg13g2/cfr_stage/eco1/synth_stat.txt $(ECO1_FLOW)/reports/synth_stat.txt
 	cp $(ORFS_RESULTS)/cfr_stage/eco1/1_2_yosys.v $@
-
-# One session of a variant's stage: folder, design, script, environment, log name
-define run_variant
-	@mkdir -p $(1)/logs $(1)/reports
-	@echo "== $(notdir $(1)) $(5)"
-	DESIGN=$(2) BUILD_DIR=$(PROJECT_DIR)/$(1) PROJECT_DIR=$(PROJECT_DIR) FLOW_DIR=$(PROJECT_DIR)/flow \
-	  NUM_CORES=$(NUM_CORES) $(4) $(OPENROAD) $(3) > $(1)/logs/$(5).log 2>&1 || { tail -20 $(1)/logs/$(5).log; exit 1; }
-	@! grep -E 'WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(1)/logs/$(5).log \
-	  || { echo "$(notdir $(1)) $(5): a constraint names nothing"; exit 1; }
-	@grep -E '^(Outline|Saved|[a-z_]+:) ' $(1)/logs/$(5).log || true
-endef
 
 # The ECO stage on the release's final database. Its result also stands in the variant's folder as 14_fill.odb, the
 # database that the release's final script reads, so that the final views, GDS and abstract come from the release's
@@ -771,21 +765,12 @@ eco1-fourstate: $(ECO1)/applied
 	$(ECO1)/tb/fourstate/run.sh $(ECO1_CHECKS)/fourstate
 
 # Both levels' plain SDC read back against their own constraints, the partition's on the ECO's database
-define eco1_readback
-	@echo "== $(1) $(2) plain SDC read back"
-	DESIGN=$(1) MODE=$(2) CHECK_DB=$(3)/final/$(1).odb CHECK_SPEF=$(3)/final/$(1).spef PLAIN_SDC=$(4)/$(1)_$(2).sdc \
-	  OUT=$(ECO1_CHECKS)/sdc_readback ABSTRACT_DIR=$(abspath $(ECO1_VIEWS)) PROJECT_DIR=$(PROJECT_DIR) \
-	  FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) NUM_CORES=$(CHECK_THREADS) openroad -no_init -no_splash \
-	  -threads $(CHECK_THREADS) -exit scripts/checks/sdc_readback.tcl > $(ECO1_CHECKS)/sdc_readback/$(1)_$(2).txt \
-	  || { grep -E '^(FAIL|sdc readback .*DIFFERS)' $(ECO1_CHECKS)/sdc_readback/$(1)_$(2).txt; exit 1; }
-	@grep -E '^(PASS|sdc readback .*(session|worst slack))' $(ECO1_CHECKS)/sdc_readback/$(1)_$(2).txt
-endef
 eco1-readback: $(ECO1_STAGE_SDC) $(foreach mode,$(TOP_MODES),$(ECO1_TOP_ABSTRACT)/cfr_top_$(mode).sdc)
 	@mkdir -p $(ECO1_CHECKS)/sdc_readback
-	$(call eco1_readback,cfr_stage,func,$(ECO1_FLOW),$(ECO1_VIEWS))
-	$(call eco1_readback,cfr_stage,shift,$(ECO1_FLOW),$(ECO1_VIEWS))
-	$(call eco1_readback,cfr_top,func,$(ECO1_TOP),$(ECO1_TOP_ABSTRACT))
-	$(call eco1_readback,cfr_top,shift,$(ECO1_TOP),$(ECO1_TOP_ABSTRACT))
+	$(call readback_level,cfr_stage,func,$(ECO1_FLOW),$(ECO1_VIEWS),$(ECO1_CHECKS)/sdc_readback)
+	$(call readback_level,cfr_stage,shift,$(ECO1_FLOW),$(ECO1_VIEWS),$(ECO1_CHECKS)/sdc_readback)
+	$(call readback_level,cfr_top,func,$(ECO1_TOP),$(ECO1_VIEWS),$(ECO1_CHECKS)/sdc_readback)
+	$(call readback_level,cfr_top,shift,$(ECO1_TOP),$(ECO1_VIEWS),$(ECO1_CHECKS)/sdc_readback)
 
 # The stricter antenna deck on the ECO's top GDS, outside CI
 eco1-antenna:

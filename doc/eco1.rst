@@ -48,9 +48,9 @@ layout. ECO 1 adds:
    ``tests/cases/eco1/``           the bad inputs of the ECO's own checks and the fault that drops the gating
    ==============================  ========================================================================================
 
-``make eco1-src`` copies ``rtl/``, ``tb/``, ``model/``, ``doc/`` and ``tests/cases/`` into ``build/eco1`` and applies
-the patch there. Every ECO target starts from that copy. The testbench of the copy reads its vectors from
-``build/eco1/tests/cases``.
+``make eco1-src`` copies ``rtl/``, ``tb/``, ``model/``, ``tests/cases/`` and the three documents that the patch changes
+(specification, interface specification, verification notes) into ``build/eco1`` and applies the patch there. Every
+ECO target starts from that copy. The testbench of the copy reads its vectors from ``build/eco1/tests/cases``.
 
 ``make eco1`` then runs, in order:
 
