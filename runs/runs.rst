@@ -41,6 +41,9 @@ macros over the core.
    `release_1_0`_ top            release      +0.700    0.000     +0.057  0         0      7607 x 1130 um, 86.0%, spares
    `eco1`_ partition, first      sign-off     +0.202    0.000     +0.085  0         0      failed frozen: layers misread
    `eco1`_ partition             sign-off     +0.202    0.000     +0.085  0         0      1659 x 1024 um, 32 spares used
+   top ECO 1, development        sign-off     +0.700    0.000     +0.057  0         0      failed frozen: start = final file
+   `release_1_1`_ at 7b05795     flow         --        --        --      --        --     stopped: change list redone
+   `release_1_1`_ at 533a1ef     flow         --        --        --      --        --     stopped: two makes raced
    `release_1_1`_ partition (1)  release      +0.202    0.000     +0.085  0         0      1659 x 1024 um, 32 spares used
    `release_1_1`_ top (1)        release      +0.700    0.000     +0.057  0         0      7607 x 1130 um, release 1.0's
    `release_1_1`_ partition (2)  release      +0.202    0.000     +0.085  0         0      1659 x 1024 um, 32 spares used
