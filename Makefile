@@ -21,6 +21,12 @@ FLOW := build/flow
 ORFS_WORK := $(PROJECT_DIR)/$(FLOW)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2
 
+# Release 1.1's tree, extracted from its commit and built by its own Makefile (section Release 1.1 below)
+RELEASE := build/release-1.1
+RELEASE_COMMIT := 969656572ace6a4a1f865453ea80afaa79d06814
+RELEASE_FLOW := $(RELEASE)/build/flow
+RELEASE_SIGNOFF := $(RELEASE)/build/signoff
+
 # RTL of each level from its design file
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 RTL_cfr_stage := $(call design_files,designs/cfr_stage.json)
@@ -163,14 +169,14 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(FLOW)/cfr_stage/sums/abstract_$(corner
 $(FLOW)/cfr_stage/abstract/cfr_stage_%.lib: $(FLOW)/cfr_stage/sums/abstract_%.sum
 	$(call run_stage,cfr_stage,abstract,VIEW=$*)
 
-# Layout pictures of the placed and the routed levels for the run records
-runs/%_placed.png: $(FLOW)/%/10_detail_place.odb scripts/flow/layout_boxes.tcl scripts/flow/layout_png.py
-	PICTURE_DB=$< PICTURE_BOXES=$(FLOW)/$*/reports/layout_boxes.txt $(OPENROAD) scripts/flow/layout_boxes.tcl | tail -1
-	klayout -zz -r scripts/flow/layout_png.py -rd boxes_file=$(FLOW)/$*/reports/layout_boxes.txt -rd png_file=$@ -rd pic_width=$(if $(filter cfr_top,$*),2000,1200)
-$(foreach level,cfr_stage cfr_top,$(eval runs/$(level)_routed.png: $(FLOW)/$(level)/final/$(level).odb))
+# Layout pictures of release 1.0's placed and routed levels, which release 1.1 keeps, for the run records
+runs/%_placed.png: $(RELEASE_FLOW)/%/10_detail_place.odb scripts/flow/layout_boxes.tcl scripts/flow/layout_png.py
+	PICTURE_DB=$< PICTURE_BOXES=$(RELEASE_FLOW)/$*/reports/layout_boxes.txt $(OPENROAD) scripts/flow/layout_boxes.tcl | tail -1
+	klayout -zz -r scripts/flow/layout_png.py -rd boxes_file=$(RELEASE_FLOW)/$*/reports/layout_boxes.txt -rd png_file=$@ -rd pic_width=$(if $(filter cfr_top,$*),2000,1200)
+$(foreach level,cfr_stage cfr_top,$(eval runs/$(level)_routed.png: $(RELEASE_FLOW)/$(level)/final/$(level).odb))
 runs/%_routed.png: scripts/flow/layout_boxes.tcl scripts/flow/layout_png.py
-	PICTURE_DB=$(FLOW)/$*/final/$*.odb PICTURE_BOXES=$(FLOW)/$*/reports/layout_boxes_routed.txt $(OPENROAD) scripts/flow/layout_boxes.tcl | tail -1
-	klayout -zz -r scripts/flow/layout_png.py -rd boxes_file=$(FLOW)/$*/reports/layout_boxes_routed.txt -rd png_file=$@ -rd pic_width=$(if $(filter cfr_top,$*),2000,1200)
+	PICTURE_DB=$(RELEASE_FLOW)/$*/final/$*.odb PICTURE_BOXES=$(RELEASE_FLOW)/$*/reports/layout_boxes_routed.txt $(OPENROAD) scripts/flow/layout_boxes.tcl | tail -1
+	klayout -zz -r scripts/flow/layout_png.py -rd boxes_file=$(RELEASE_FLOW)/$*/reports/layout_boxes_routed.txt -rd png_file=$@ -rd pic_width=$(if $(filter cfr_top,$*),2000,1200)
 
 .PHONY: flow place abstract pictures
 pictures: runs/cfr_stage_routed.png runs/cfr_top_routed.png
@@ -251,7 +257,7 @@ fourstate:
 
 # The test command of the README
 .PHONY: ci
-ci: model bench bench-mutants fourstate ci-flow eco1-model eco1-bench
+ci: model bench bench-mutants fourstate ci-flow release-src release-layouts-fail
 
 # =============================================================================
 # Housekeeping
@@ -409,8 +415,62 @@ size-fail:
 	  --out $(SIZE)/bad_gated.txt
 
 # =============================================================================
-# Both levels built and signed off from a clean checkout: make signoff
+# Release 1.1, built from its own commit and signed off: make signoff
 # =============================================================================
+
+# Release 1.1 is release 1.0 with ECO 1, commit 9696565. Its sources, constraints, settings, flow scripts, ECO stage
+# and patch are taken from that commit into build/release-1.1 and built there by the commit's own Makefile, so that
+# no later change of the mainline reaches its layouts. Release 1.0's RTL, constraints and flow scripts are the same
+# in that commit, which rebuilds release 1.0's layouts before it applies ECO 1.
+RELEASE_LAYOUTS := runs/release_1_1_layouts.txt
+RELEASE_MAKE = $(MAKE) --no-print-directory -C $(RELEASE) NUM_CORES=$(NUM_CORES)
+
+# Extract the commit's tree over any earlier copy, then compare the copy with the commit. A shallow clone lacks
+# the commit.
+.PHONY: release-src
+release-src:
+	@git cat-file -e $(RELEASE_COMMIT)^{commit} 2> /dev/null \
+	  || { echo "release: commit $(RELEASE_COMMIT) is not in this clone; fetch the whole history first"; exit 1; }
+	@mkdir -p $(RELEASE)
+	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE)
+	git archive $(RELEASE_COMMIT) | tar -d -C $(RELEASE)
+	@echo "release: $(RELEASE) holds the tree of commit $(RELEASE_COMMIT)"
+
+# The release's layouts and views, in the steps of its own make signoff. Each step is one make, since two makes
+# side by side would race on the partition's checksum files.
+.PHONY: release-flow
+release-flow: release-src
+	$(RELEASE_MAKE) -j3 cfr_stage-final abstract cfr_top-synth eco1-src build/flow/cfr_stage-eco1/synth.v
+	$(RELEASE_MAKE) -j2 cfr_top-final eco1-stage
+	$(RELEASE_MAKE) -j2 eco1-top eco1-views
+
+# The rebuilt layouts, views and change list must equal those of the release run, file by file
+.PHONY: release-layouts release-layouts-fail
+release-layouts:
+	python3 scripts/flow/layout_sums.py check $(RELEASE_LAYOUTS) $(RELEASE)
+
+release-layouts-fail:
+	@echo "== layout checksums on bad inputs, each expected to fail"
+	! python3 scripts/flow/layout_sums.py check tests/cases/release/wrong_digest.txt .
+	! python3 scripts/flow/layout_sums.py check tests/cases/release/cut_gds.txt .
+	@echo "== layout checksums failed as expected"
+
+# Sign-off of both levels, each run in the release's own build, where its checks look for them
+.PHONY: release-signoff-stage release-signoff-top
+release-signoff-stage:
+	signoff run signoff/cfr_stage-eco1.toml $(SIGNOFF_ARGS) --out $(RELEASE_SIGNOFF)/cfr_stage-eco1
+
+release-signoff-top:
+	signoff run signoff/cfr_top-eco1.toml $(SIGNOFF_ARGS) --out $(RELEASE_SIGNOFF)/cfr_top-eco1
+
+# The release's own project checks on its databases: four-state simulation, plain SDC read-back, scan shift, hops
+# and flat timing, and the stricter antenna deck on the top's GDS
+.PHONY: release-checks release-antenna
+release-checks:
+	$(RELEASE_MAKE) -k eco1-checks CHECK_THREADS=4
+
+release-antenna:
+	$(RELEASE_MAKE) eco1-antenna
 
 # The flow repeats exactly only at a fixed thread count, so every stage of this run uses this one
 SIGNOFF_CORES := 8
@@ -421,13 +481,146 @@ SIGNOFF_ARGS :=
 
 .PHONY: signoff
 signoff:
-	SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_ARGS=$(SIGNOFF_ARGS) scripts/flow/make_signoff.sh $(SIGNOFF_RUN)
+	SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/flow/make_signoff.sh $(SIGNOFF_RUN)
+
+# Layout picture of release 1.1's partition with the used spares and ECO 1's nets marked
+runs/cfr_stage_eco1.png: scripts/flow/layout_boxes.tcl scripts/flow/layout_png.py scripts/flow/eco_boxes.py
+	PICTURE_DB=$(RELEASE_FLOW)/cfr_stage-eco1/final/cfr_stage.odb PICTURE_BOXES=$(RELEASE_FLOW)/cfr_stage-eco1/reports/layout_boxes_eco1.txt \
+	  $(OPENROAD) scripts/flow/layout_boxes.tcl | tail -1
+	python3 scripts/flow/eco_boxes.py $(RELEASE_FLOW)/cfr_stage-eco1/final/cfr_stage.def $(RELEASE_FLOW)/cfr_stage-eco1/eco/changes.txt \
+	  eco1_ $(RELEASE_FLOW)/cfr_stage-eco1/reports/layout_boxes_eco1.txt
+	klayout -zz -r scripts/flow/layout_png.py -rd boxes_file=$(RELEASE_FLOW)/cfr_stage-eco1/reports/layout_boxes_eco1.txt \
+	  -rd png_file=$@ -rd pic_width=1200
 
 # =============================================================================
-# Hand-off views for chip integration: make handoff
+# Release 1.1's hand-off for chip integration: make handoff
 # =============================================================================
 
+# The partition's layout and views after ECO 1, the top's GDS with them merged, the top's views on the ECO
+# partition's Liberty, and release 1.0's top netlist and SPEF, which ECO 1 leaves as they are
 HANDOFF := build/handoff
+ECO1_FLOW := $(RELEASE_FLOW)/cfr_stage-eco1
+ECO1_TOP := $(RELEASE_FLOW)/cfr_top-eco1
+ECO1_VIEWS := $(ECO1_FLOW)/abstract
+RELEASE_TOP_FINAL := $(RELEASE_FLOW)/cfr_top/final
+HANDOFF_DOCS := doc/integration.rst doc/bus_plan.rst doc/eco1.rst
+HANDOFF_FILES := cfr_top.gds:$(ECO1_TOP)/final/cfr_top.gds cfr_top.v:$(RELEASE_TOP_FINAL)/cfr_top.v \
+  cfr_top.spef:$(RELEASE_TOP_FINAL)/cfr_top.spef \
+  $(foreach view,cfr_top.lef $(foreach corner,$(VIEW_CORNERS),cfr_top_$(corner).lib) $(foreach mode,$(TOP_MODES),cfr_top_$(mode).sdc),$(view):$(ECO1_TOP)/abstract/$(view)) \
+  cfr_stage/cfr_stage.gds:$(ECO1_FLOW)/final/cfr_stage.gds cfr_stage/cfr_stage.v:$(ECO1_FLOW)/final/cfr_stage.v \
+  cfr_stage/cfr_stage.spef:$(ECO1_FLOW)/final/cfr_stage.spef cfr_stage/cfr_stage.lef:$(ECO1_VIEWS)/cfr_stage.lef \
+  $(foreach corner,$(VIEW_CORNERS),cfr_stage/cfr_stage_$(corner).lib:$(ECO1_VIEWS)/cfr_stage_$(corner).lib) \
+  $(foreach mode,$(TOP_MODES),cfr_stage/cfr_stage_$(mode).sdc:$(ECO1_VIEWS)/cfr_stage_$(mode).sdc) \
+  cfr_top_spares.txt:$(RELEASE_TOP_FINAL)/cfr_top_spares.txt cfr_stage/cfr_stage_spares.txt:$(ECO1_FLOW)/eco/cfr_stage_spares.txt \
+  cfr_stage/eco1_changes.txt:$(ECO1_FLOW)/eco/changes.txt \
+  $(foreach doc,$(HANDOFF_DOCS),docs/$(notdir $(doc)):$(doc))
+
+.PHONY: handoff
+handoff: release-layouts
+	@echo "== handoff of release 1.1 into $(HANDOFF)"
+	@for pair in $(HANDOFF_FILES); do test -s $${pair#*:} || { echo "handoff: $${pair#*:} is missing or empty"; exit 1; }; done
+	@git diff --quiet HEAD -- $(HANDOFF_DOCS) || { echo "handoff: $(HANDOFF_DOCS) differ from the commit"; exit 1; }
+
+	@# Build the hand-off beside the last one, which it replaces only once it is complete
+	@rm -rf $(HANDOFF).partial
+	@mkdir -p $(HANDOFF).partial/cfr_stage $(HANDOFF).partial/docs
+	@commit=$$(git rev-parse --short HEAD) || exit 1; \
+	  echo "commit $$commit, $$(git status --porcelain --untracked-files=no | wc -l) tracked files modified;" \
+	  "layouts of release 1.1 built from commit $(RELEASE_COMMIT)" > $(HANDOFF).partial/origin.txt
+	@for pair in $(HANDOFF_FILES); do \
+	  cp -p $${pair#*:} $(HANDOFF).partial/$${pair%%:*} || exit 1; \
+	  echo "$${pair%%:*} $$(stat -c '%s bytes, %y' $${pair#*:}) from $$(realpath $${pair#*:})" >> $(HANDOFF).partial/origin.txt; \
+	done
+
+	@# Write the manifest with the commit, the run and the verdicts, and check the copies against it
+	python3 scripts/flow/handoff_manifest.py $(HANDOFF).partial $(SIGNOFF_RUN)/history.txt $(RELEASE_SIGNOFF) -eco1
+	cd $(HANDOFF).partial && find . -type f ! -name manifest.md5 | sort | xargs md5sum > manifest.md5
+	cd $(HANDOFF).partial && md5sum -c --quiet manifest.md5
+	rm -rf $(HANDOFF)
+	mv $(HANDOFF).partial $(HANDOFF)
+	@cd $(HANDOFF) && du -b $$(awk '{print $$2}' manifest.md5)
+
+# The release's checks must fail on bad inputs: a partition LEF with a moved pin, flat timing through nets that are
+# not found, and a hand-off whose partition GDS is not the one that sign-off judged
+RELEASE_BAD := build/checks-release/bad
+.PHONY: release-checks-fail
+release-checks-fail:
+	@mkdir -p $(RELEASE_BAD)
+	@echo "== release checks on bad inputs, each expected to fail"
+	python3 tests/cases/eco1/move_pin.py $(ECO1_VIEWS)/cfr_stage.lef $(RELEASE_BAD)/cfr_stage.lef
+	! cmp $(RELEASE_BAD)/cfr_stage.lef $(RELEASE_FLOW)/cfr_stage/abstract/cfr_stage.lef
+	! ( cd $(RELEASE) && CHECK_THROUGH='no_such_net_*' SIGNOFF_SUFFIX=-eco1 FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+	  scripts/checks/flat_timing.sh $(abspath $(RELEASE_BAD))/flat_timing build/checks-eco1/export ) \
+	  > $(RELEASE_BAD)/flat_timing.log 2>&1
+	grep -E '^FAIL flat timing' $(RELEASE_BAD)/flat_timing.log
+	grep -m1 'no net matches' $(RELEASE_BAD)/flat_timing/func_slow.log
+	rm -rf $(HANDOFF).bad
+	mkdir -p $(HANDOFF).bad/cfr_stage
+	cp $(RELEASE_FLOW)/cfr_stage/final/cfr_stage.gds $(HANDOFF).bad/cfr_stage/
+	cp $(ECO1_TOP)/final/cfr_top.gds $(HANDOFF).bad/
+	! python3 scripts/flow/handoff_manifest.py $(HANDOFF).bad $(SIGNOFF_RUN)/history.txt $(RELEASE_SIGNOFF) -eco1 \
+	  > $(RELEASE_BAD)/handoff.log
+	grep 'is not the layout that' $(RELEASE_BAD)/handoff.log
+	rm -rf $(HANDOFF).bad
+	@echo "== release checks on bad inputs failed as expected"
+
+# =============================================================================
+# Power of release 1.1 in the workload window: make power
+# =============================================================================
+
+# Sign-off's power check alone, on release 1.1's databases, from the first to the last sample of the workload. The
+# top counts each partition with the power of the partition's windowed run, which a generated configuration sets.
+POWER := build/power
+.PHONY: power power-signoff
+power-signoff:
+	signoff run signoff/cfr_stage-baseline.toml --only power --out $(POWER)/cfr_stage-baseline
+	power=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	  $(POWER)/cfr_stage-baseline/report.json) && \
+	  printf '# Generated by make power-signoff from %s\ninclude = "signoff/cfr_top-baseline.toml"\n\n[power]\nmacro_mw.cfr_stage = %s\n' \
+	  $(POWER)/cfr_stage-baseline/report.json $$power > $(POWER)/cfr_top-baseline.toml
+	signoff run $(POWER)/cfr_top-baseline.toml --only power --out $(POWER)/cfr_top-baseline
+
+# Power by kind and by unit from a pair of the levels' runs: the windowed runs above, and the whole runs of release
+# 1.1's sign-off. A run that has no netlist of its own is read with the release's final netlist.
+POWER_LIBERTY := --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach master,$(SRAM_MASTERS),--liberty $(SRAM_DIR)/lib/$(master)_typ_1p20V_25C.lib)
+power_netlist = $(firstword $(wildcard $(1)/layout/final.v) $(RELEASE_FLOW)/$(2)/final/$(3).v)
+POWER_STAGE = python3 scripts/power/power_tables.py --level cfr_stage $(POWER_LIBERTY)
+
+# Tables of one pair of runs: partition run, top run, output name
+define power_tables
+	@mkdir -p $(POWER)/tables
+	$(POWER_STAGE) --netlist $(call power_netlist,$(1),cfr_stage-eco1,cfr_stage) --tsv $(1)/power/instances.tsv \
+	  --report $(1)/report.json --out $(POWER)/tables/cfr_stage_$(3).rst
+	python3 scripts/power/power_tables.py --level cfr_top --netlist $(call power_netlist,$(2),cfr_top,cfr_top) \
+	  $(POWER_LIBERTY) --liberty $(RELEASE_FLOW)/cfr_stage-eco1/abstract/cfr_stage_typ.lib \
+	  --partition cfr_stage=$(1)/report.json --tsv $(2)/power/instances.tsv --report $(2)/report.json \
+	  --out $(POWER)/tables/cfr_top_$(3).rst
+endef
+
+.PHONY: power-tables power-tables-fail
+power-tables:
+	$(call power_tables,$(POWER)/cfr_stage-baseline,$(POWER)/cfr_top-baseline,window)
+	$(call power_tables,$(RELEASE_SIGNOFF)/cfr_stage-eco1,$(RELEASE_SIGNOFF)/cfr_top-eco1,whole)
+
+# The tables must fail on a row that does not parse and on a power_mw that the instances do not add up to
+power-tables-fail:
+	@mkdir -p $(POWER)/bad
+	@echo "== power tables on bad inputs, each expected to fail"
+	$(POWER_STAGE) --netlist $(call power_netlist,$(POWER)/cfr_stage-baseline,cfr_stage-eco1,cfr_stage) \
+	  --tsv tests/cases/power/unparsable.tsv --report $(POWER)/cfr_stage-baseline/report.json \
+	  --out $(POWER)/bad/unparsable.rst > $(POWER)/bad/unparsable.log; test $$? = 1 \
+	  && grep "^FAIL power_tables: cannot parse tests/cases/power/unparsable.tsv line 3" $(POWER)/bad/unparsable.log
+	$(POWER_STAGE) --netlist $(call power_netlist,$(RELEASE_SIGNOFF)/cfr_stage-eco1,cfr_stage-eco1,cfr_stage) \
+	  --tsv $(RELEASE_SIGNOFF)/cfr_stage-eco1/power/instances.tsv --report tests/cases/power/power_mw_off.json \
+	  --out $(POWER)/bad/power_mw_off.rst > $(POWER)/bad/power_mw_off.log; test $$? = 1 \
+	  && grep "^FAIL power_tables: the table by kind adds up to" $(POWER)/bad/power_mw_off.log
+	@echo "== power tables failed as expected"
+
+# =============================================================================
+# Views of the mainline's levels and their read-back
+# =============================================================================
+
 HANDOFF_THREADS := 3
 TOP_ABSTRACT := $(FLOW)/cfr_top/abstract
 TOP_MODES := func shift
@@ -535,329 +728,3 @@ handoff-readback-fail: $(STAGE_VIEWS)/cfr_stage_func.sdc
 	! $(call sdc_readback,cfr_stage,func,$(READBACK)/bad/late_sample_input.sdc,$(READBACK)/bad)
 	grep -E '^(FAIL|sdc readback .*DIFFERS)' $(READBACK)/bad/cfr_stage_func.txt
 	@echo "== plain SDC read-back failed as expected"
-
-# What goes into the hand-off, as destination and source
-HANDOFF_DOCS := doc/integration.rst doc/bus_plan.rst
-HANDOFF_FILES := cfr_top.gds:$(TOP_FINAL)/cfr_top.gds cfr_top.v:$(TOP_FINAL)/cfr_top.v \
-  cfr_top.spef:$(TOP_FINAL)/cfr_top.spef $(foreach view,$(TOP_VIEWS),$(notdir $(view)):$(view)) \
-  cfr_stage/cfr_stage.gds:$(STAGE_FINAL)/cfr_stage.gds cfr_stage/cfr_stage.v:$(STAGE_FINAL)/cfr_stage.v \
-  cfr_stage/cfr_stage.spef:$(STAGE_FINAL)/cfr_stage.spef cfr_stage/cfr_stage.lef:$(STAGE_VIEWS)/cfr_stage.lef \
-  $(foreach corner,$(VIEW_CORNERS),cfr_stage/cfr_stage_$(corner).lib:$(STAGE_VIEWS)/cfr_stage_$(corner).lib) \
-  cfr_top_spares.txt:$(TOP_FINAL)/cfr_top_spares.txt cfr_stage/cfr_stage_spares.txt:$(STAGE_FINAL)/cfr_stage_spares.txt \
-  $(foreach doc,$(HANDOFF_DOCS),docs/$(notdir $(doc)):$(doc)) \
-  $(foreach mode,$(TOP_MODES),cfr_stage/cfr_stage_$(mode).sdc:$(STAGE_VIEWS)/cfr_stage_$(mode).sdc)
-
-# The manifest must refuse a layout that sign-off did not judge: a copy of the hand-off with another top GDS
-.PHONY: handoff-fail
-handoff-fail:
-	rm -rf $(HANDOFF).bad
-	mkdir -p $(HANDOFF).bad/cfr_stage
-	cp $(STAGE_FINAL)/cfr_stage.gds $(HANDOFF).bad/cfr_stage/
-	echo "not the signed-off layout" > $(HANDOFF).bad/cfr_top.gds
-	! python3 scripts/flow/handoff_manifest.py $(HANDOFF).bad $(SIGNOFF_RUN)/history.txt build/signoff
-	rm -rf $(HANDOFF).bad
-
-.PHONY: handoff
-handoff: $(TOP_VIEWS) $(STAGE_SDC)
-	$(same_flow)
-	@echo "== handoff into $(HANDOFF)"
-	@for pair in $(HANDOFF_FILES); do test -s $${pair#*:} || { echo "handoff: $${pair#*:} is missing or empty"; exit 1; }; done
-
-	@# Refuse a view or layout whose inputs changed in content since it was built, as its checksum file records
-	@for sum in $(FLOW)/cfr_stage/sums/gds.sum $(FLOW)/cfr_top/sums/gds.sum \
-	    $(foreach view,lef $(VIEW_CORNERS),$(FLOW)/cfr_stage/sums/abstract_$(view).sum); do \
-	  test -f $$sum || { echo "handoff: no $$sum, so the view's inputs cannot be checked"; exit 1; }; \
-	  grep -v '^settings:' $$sum | md5sum -c --quiet \
-	    || { echo "handoff: inputs changed since $$sum was written, rebuild that view first"; exit 1; }; \
-	done
-
-	@# Take the guides only as the commit holds them
-	@git diff --quiet HEAD -- $(HANDOFF_DOCS) || { echo "handoff: $(HANDOFF_DOCS) differ from the commit"; exit 1; }
-
-	@# Build the hand-off beside the last one, which it replaces only once it is complete
-	@rm -rf $(HANDOFF).partial
-	@mkdir -p $(HANDOFF).partial/cfr_stage $(HANDOFF).partial/docs
-	@commit=$$(git rev-parse --short HEAD) || exit 1; \
-	  echo "commit $$commit, $$(git status --porcelain --untracked-files=no | wc -l) tracked files modified" \
-	  > $(HANDOFF).partial/origin.txt
-
-	@# The partition's views and layout must be those that the top's final stage and GDS were built from, as their
-	@# checksum files record
-	@for sum in $(FLOW)/cfr_top/sums/final.sum:cfr_stage/abstract/ $(FLOW)/cfr_top/sums/gds.sum:cfr_stage/final/; do \
-	  test -f $${sum%%:*} || { echo "handoff: no $${sum%%:*}, so the partition's files cannot be checked"; exit 1; }; \
-	  grep -F $${sum#*:} $${sum%%:*} | md5sum -c --quiet \
-	    || { echo "handoff: the partition's files differ from those in $${sum%%:*}"; exit 1; }; \
-	  echo "checked $$(grep -cF $${sum#*:} $${sum%%:*}) partition files against $${sum%%:*}" >> $(HANDOFF).partial/origin.txt; \
-	done
-
-	@# Copy the views and record where each came from
-	@for pair in $(HANDOFF_FILES); do \
-	  cp -p $${pair#*:} $(HANDOFF).partial/$${pair%%:*} || exit 1; \
-	  echo "$${pair%%:*} $$(stat -c '%s bytes, %y' $${pair#*:}) from $$(realpath $${pair#*:})" >> $(HANDOFF).partial/origin.txt; \
-	done
-
-	@# Write the manifest with the commit, the run and the verdicts, and check the copies against it
-	python3 scripts/flow/handoff_manifest.py $(HANDOFF).partial $(SIGNOFF_RUN)/history.txt build/signoff
-	cd $(HANDOFF).partial && find . -type f ! -name manifest.md5 | sort | xargs md5sum > manifest.md5
-	cd $(HANDOFF).partial && md5sum -c --quiet manifest.md5
-	rm -rf $(HANDOFF)
-	mv $(HANDOFF).partial $(HANDOFF)
-	@cd $(HANDOFF) && du -b $$(awk '{print $$2}' manifest.md5)
-
-# =============================================================================
-# ECO 1, peaks with no error: a metal-only change of release 1.0's routed partition
-# =============================================================================
-
-# The patched sources: rtl/, tb/, model/, tests/cases/ and the documents that the patch changes, copied into
-# build/eco1 with eco/eco1.patch applied. Release 1.0's own files stay as they are, so that make still rebuilds its
-# layout.
-ECO1 := build/eco1
-ECO1_FLOW := $(FLOW)/cfr_stage-eco1
-ECO1_TOP := $(FLOW)/cfr_top-eco1
-ECO1_DOCS := doc/spec.rst doc/interface.rst doc/verification.rst
-ECO1_INPUTS := eco/eco1.patch $(ECO1_DOCS) $(sort $(shell find rtl tb model tests/cases -type f))
-
-$(ECO1_FLOW)/sums/src.sum: $(ECO1_INPUTS)
-$(ECO1)/applied: $(ECO1_FLOW)/sums/src.sum
-	@echo "== eco1 sources"
-	rm -rf $(ECO1)
-	mkdir -p $(ECO1)/tests $(ECO1)/doc
-	cp -r rtl tb model $(ECO1)/
-	cp $(ECO1_DOCS) $(ECO1)/doc/
-	cp -r tests/cases $(ECO1)/tests/
-	patch -p1 -s -d $(ECO1) --no-backup-if-mismatch < eco/eco1.patch
-	touch $@
-
-RTL_cfr_stage-eco1 := $(call design_files,designs/cfr_stage-eco1.json)
-
-# Synthesis of the patched partition, for equivalence with the ECO's netlist
-$(ECO1_FLOW)/sums/synth.sum: $(ECO1_FLOW)/sums/src.sum designs/cfr_stage-eco1.json flow/synth.mk flow/cfr_stage/config.mk \
-  sdc/cfr_stage.sdc
-$(ECO1_FLOW)/sums/synth.sum: private SUM_SETTINGS = $(ORFS_DONT_USE)
-$(ECO1_FLOW)/synth.v: $(ECO1_FLOW)/sums/synth.sum $(ECO1)/applied
-	@mkdir -p $(ECO1_FLOW)/logs $(ECO1_FLOW)/reports
-	@echo "== cfr_stage-eco1 synthesis"
-	rm -rf $(ORFS_RESULTS)/cfr_stage/eco1
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/cfr_stage/config.mk FLOW_VARIANT=eco1 \
-	  PROJECT_DIR=$(PROJECT_DIR) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) \
-	  RTL_FILES="$(addprefix $(PROJECT_DIR)/,$(RTL_cfr_stage-eco1))" DONT_USE_CELLS="$(ORFS_DONT_USE)" \
-	  $(ORFS_RESULTS)/cfr_stage/eco1/1_2_yosys.v > $(ECO1_FLOW)/logs/0_synth.log 2>&1
-	cp $(ORFS_WORK)/reports/ihp-sg13g2/cfr_stage/eco1/synth_stat.txt $(ECO1_FLOW)/reports/synth_stat.txt
-	cp $(ORFS_RESULTS)/cfr_stage/eco1/1_2_yosys.v $@
-
-# The ECO stage on the release's final database. Its result also stands in the variant's folder as 14_fill.odb, the
-# database that the release's final script reads, so that the final views, GDS and abstract come from the release's
-# own scripts.
-RELEASE_STAGE_DB := $(FLOW)/cfr_stage/final/cfr_stage.odb
-$(ECO1_FLOW)/sums/15_eco1.sum: $(RELEASE_STAGE_DB) flow/eco1/eco.tcl flow/cfr_stage/settings.tcl sdc/cfr_stage.sdc \
-  $(STAGE_SCRIPTS)
-$(ECO1_FLOW)/15_eco1.odb: $(ECO1_FLOW)/sums/15_eco1.sum
-	$(call run_variant,$(ECO1_FLOW),cfr_stage,flow/eco1/eco.tcl,RELEASE_DB=$(PROJECT_DIR)/$(RELEASE_STAGE_DB),eco)
-	ln -sf 15_eco1.odb $(ECO1_FLOW)/14_fill.odb
-
-# Final views of the ECO: database, netlist, DEF, SPEF, timing reports
-$(ECO1_FLOW)/sums/final.sum: $(ECO1_FLOW)/15_eco1.odb flow/scripts/final.tcl sdc/cfr_stage.sdc $(STAGE_SCRIPTS)
-$(ECO1_FLOW)/final/cfr_stage.odb $(ECO1_FLOW)/final/cfr_stage.def $(ECO1_FLOW)/final/cfr_stage.spef &: \
-    $(ECO1_FLOW)/sums/final.sum
-	$(call run_variant,$(ECO1_FLOW),cfr_stage,flow/scripts/final.tcl,,final)
-
-$(ECO1_FLOW)/sums/gds.sum: $(ECO1_FLOW)/final/cfr_stage.def flow/scripts/stream.py $(GDS_cfr_stage)
-$(ECO1_FLOW)/final/cfr_stage.gds: $(ECO1_FLOW)/sums/gds.sum
-	@echo "== cfr_stage-eco1 gds"
-	$(PYTHON_EXE) flow/scripts/stream.py cfr_stage $(ECO1_FLOW)/final/cfr_stage.def $@ "$(LEF_cfr_stage)" \
-	  "$(GDS_cfr_stage)" > $(ECO1_FLOW)/logs/gds.log 2>&1 || { tail -20 $(ECO1_FLOW)/logs/gds.log; exit 1; }
-	@tail -1 $(ECO1_FLOW)/logs/gds.log
-
-# The ECO partition's abstract: the LEF, one Liberty view a corner and the plain SDC of each mode
-ECO1_VIEWS := $(ECO1_FLOW)/abstract
-$(ECO1_FLOW)/sums/abstract_lef.sum: $(ECO1_FLOW)/final/cfr_stage.odb flow/scripts/abstract.tcl $(STAGE_SCRIPTS)
-$(foreach view,$(VIEW_CORNERS) $(TOP_MODES),$(eval $(ECO1_FLOW)/sums/abstract_$(view).sum: $(ECO1_FLOW)/final/cfr_stage.odb \
-  $(ECO1_FLOW)/final/cfr_stage.spef flow/scripts/abstract.tcl sdc/cfr_stage.sdc $(SDC_HELPER) $(STAGE_SCRIPTS)))
-$(ECO1_VIEWS)/cfr_stage.lef: $(ECO1_FLOW)/sums/abstract_lef.sum
-	$(call run_variant,$(ECO1_FLOW),cfr_stage,flow/scripts/abstract.tcl,VIEW=lef,abstract_lef)
-$(ECO1_VIEWS)/cfr_stage_%.lib: $(ECO1_FLOW)/sums/abstract_%.sum
-	$(call run_variant,$(ECO1_FLOW),cfr_stage,flow/scripts/abstract.tcl,VIEW=$*,abstract_$*)
-$(ECO1_VIEWS)/cfr_stage_%.sdc: $(ECO1_FLOW)/sums/abstract_%.sum
-	$(call run_variant,$(ECO1_FLOW),cfr_stage,flow/scripts/abstract.tcl,VIEW=$*,abstract_$*)
-	@! grep -E '(WARNING|ERROR) STA-[0-9]+\]' $(ECO1_FLOW)/logs/abstract_$*.log \
-	  || { echo "cfr_stage-eco1 abstract $*: the constraints or parasitics did not read cleanly"; exit 1; }
-ECO1_STAGE_VIEWS := $(ECO1_VIEWS)/cfr_stage.lef $(foreach corner,$(VIEW_CORNERS),$(ECO1_VIEWS)/cfr_stage_$(corner).lib)
-ECO1_STAGE_SDC := $(foreach mode,$(TOP_MODES),$(ECO1_VIEWS)/cfr_stage_$(mode).sdc)
-
-# The top keeps release 1.0's database, whose partition abstract must equal the ECO's
-ECO1_TOP_FINAL := $(ECO1_TOP)/final
-$(ECO1_TOP)/lef_check.txt: $(ECO1_VIEWS)/cfr_stage.lef $(FLOW)/cfr_stage/abstract/cfr_stage.lef
-	@mkdir -p $(@D)
-	cmp $^ || { echo "eco1: the ECO partition's LEF differs from the one that release 1.0's top was built with"; exit 1; }
-	md5sum $^ > $@
-
-# The top's GDS from release 1.0's DEF, with the ECO partition's layout merged in
-$(ECO1_TOP)/sums/gds.sum: $(ECO1_TOP)/lef_check.txt $(FLOW)/cfr_top/final/cfr_top.def flow/scripts/stream.py \
-  $(GDS_cfr_stage) $(ECO1_FLOW)/final/cfr_stage.gds
-$(ECO1_TOP_FINAL)/cfr_top.gds: $(ECO1_TOP)/sums/gds.sum
-	@mkdir -p $(ECO1_TOP)/logs $(@D)
-	@echo "== cfr_top-eco1 gds"
-	$(PYTHON_EXE) flow/scripts/stream.py cfr_top $(FLOW)/cfr_top/final/cfr_top.def $@ "$(LEF_cfr_stage) $(ECO1_VIEWS)/cfr_stage.lef" \
-	  "$(GDS_cfr_stage) $(ECO1_FLOW)/final/cfr_stage.gds" > $(ECO1_TOP)/logs/gds.log 2>&1 \
-	  || { tail -20 $(ECO1_TOP)/logs/gds.log; exit 1; }
-	@tail -1 $(ECO1_TOP)/logs/gds.log
-
-# The top's own database and SPEF are release 1.0's. The variant holds copies of them, since sign-off's frozen check
-# compares the variant's layout with the release's, and the top's views of the ECO are written from them.
-$(ECO1_TOP_FINAL)/cfr_top.odb $(ECO1_TOP_FINAL)/cfr_top.spef &: $(FLOW)/cfr_top/final/cfr_top.odb \
-    $(FLOW)/cfr_top/final/cfr_top.spef $(ECO1_TOP)/lef_check.txt
-	@mkdir -p $(ECO1_TOP_FINAL)
-	rm -f $(ECO1_TOP_FINAL)/cfr_top.odb $(ECO1_TOP_FINAL)/cfr_top.spef
-	cp $(FLOW)/cfr_top/final/cfr_top.odb $(FLOW)/cfr_top/final/cfr_top.spef $(ECO1_TOP_FINAL)/
-
-# The release's load and export scripts read the partition's views under PROJECT_DIR/build/flow/cfr_stage/abstract.
-# The top's sessions of the ECO therefore run with PROJECT_DIR at a folder that links the project's constraints and
-# the ECO partition's views there.
-ECO1_ROOT := $(ECO1_TOP)/root
-$(ECO1_ROOT)/linked: $(ECO1_TOP)/lef_check.txt
-	rm -rf $(ECO1_ROOT)
-	mkdir -p $(ECO1_ROOT)/build/flow/cfr_stage
-	ln -s $(PROJECT_DIR)/sdc $(ECO1_ROOT)/sdc
-	ln -s $(abspath $(ECO1_VIEWS)) $(ECO1_ROOT)/build/flow/cfr_stage/abstract
-	touch $@
-
-# The top's views with the ECO partition's Liberty
-ECO1_TOP_ABSTRACT := $(ECO1_TOP)/abstract
-ECO1_TOP_VIEWS := $(ECO1_TOP_ABSTRACT)/cfr_top.lef $(foreach corner,$(VIEW_CORNERS),$(ECO1_TOP_ABSTRACT)/cfr_top_$(corner).lib) \
-                  $(foreach mode,$(TOP_MODES),$(ECO1_TOP_ABSTRACT)/cfr_top_$(mode).sdc)
-$(ECO1_TOP)/sums/view_lef.sum: $(ECO1_ROOT)/linked $(ECO1_TOP_FINAL)/cfr_top.odb flow/scripts/abstract.tcl $(STAGE_SCRIPTS)
-$(foreach view,$(VIEW_CORNERS) $(TOP_MODES),$(eval $(ECO1_TOP)/sums/view_$(view).sum: $(ECO1_ROOT)/linked \
-  $(ECO1_TOP_FINAL)/cfr_top.odb $(ECO1_TOP_FINAL)/cfr_top.spef sdc/cfr_top.sdc $(SDC_HELPER) $(ECO1_STAGE_VIEWS) \
-  flow/scripts/abstract.tcl $(STAGE_SCRIPTS)))
-define eco1_top_view
-	$(call run_variant,$(ECO1_TOP),cfr_top,flow/scripts/abstract.tcl,VIEW=$(1) PROJECT_DIR=$(abspath $(ECO1_ROOT)),abstract_$(1))
-	@! grep -E '(WARNING|ERROR) STA-[0-9]+\]' $(ECO1_TOP)/logs/abstract_$(1).log \
-	  || { echo "cfr_top-eco1 abstract $(1): the constraints or parasitics did not read cleanly"; exit 1; }
-endef
-$(ECO1_TOP_ABSTRACT)/cfr_top.lef: $(ECO1_TOP)/sums/view_lef.sum
-	$(call eco1_top_view,lef)
-$(ECO1_TOP_ABSTRACT)/cfr_top_%.lib: $(ECO1_TOP)/sums/view_%.sum
-	$(call eco1_top_view,$*)
-$(ECO1_TOP_ABSTRACT)/cfr_top_%.sdc: $(ECO1_TOP)/sums/view_%.sum
-	$(call eco1_top_view,$*)
-
-.PHONY: eco1 eco1-src eco1-stage eco1-top eco1-views
-eco1-src: $(ECO1)/applied
-eco1-stage: $(ECO1_FLOW)/synth.v $(ECO1_FLOW)/final/cfr_stage.odb $(ECO1_FLOW)/final/cfr_stage.gds $(ECO1_STAGE_VIEWS)
-eco1-top: $(ECO1_TOP_FINAL)/cfr_top.gds $(ECO1_TOP_FINAL)/cfr_top.odb $(ECO1_ROOT)/linked
-eco1-views: $(ECO1_STAGE_SDC) $(ECO1_TOP_VIEWS)
-eco1: eco1-stage eco1-top
-
-# =============================================================================
-# ECO 1: the project's checks, the testbench, antennas and the hand-off
-# =============================================================================
-
-# The checks on the ECO partition and release 1.0's top, with the paths through the ECO's nets named
-ECO1_CHECKS := build/checks-eco1
-.PHONY: eco1-checks eco1-fourstate eco1-readback eco1-antenna eco1-bench
-eco1-checks: eco1-fourstate eco1-readback
-	$(MAKE) --no-print-directory -k scan-shift hops flat-timing CHECK_BUILD=$(ECO1_CHECKS) \
-	  CHECK_DB_cfr_stage=$(ECO1_FLOW)/final/cfr_stage.odb CHECK_DB_cfr_top=$(ECO1_TOP_FINAL)/cfr_top.odb \
-	  CHECK_PROJECT=$(abspath $(ECO1_ROOT)) CHECK_THROUGH='eco1_*' SIGNOFF_SUFFIX=-eco1
-
-# Four-state simulation of the patched RTL
-eco1-fourstate: $(ECO1)/applied
-	$(ECO1)/tb/fourstate/run.sh $(ECO1_CHECKS)/fourstate
-
-# Both levels' plain SDC read back against their own constraints, the partition's on the ECO's database
-eco1-readback: $(ECO1_STAGE_SDC) $(foreach mode,$(TOP_MODES),$(ECO1_TOP_ABSTRACT)/cfr_top_$(mode).sdc)
-	@mkdir -p $(ECO1_CHECKS)/sdc_readback
-	$(call readback_level,cfr_stage,func,$(ECO1_FLOW),$(ECO1_VIEWS),$(ECO1_CHECKS)/sdc_readback)
-	$(call readback_level,cfr_stage,shift,$(ECO1_FLOW),$(ECO1_VIEWS),$(ECO1_CHECKS)/sdc_readback)
-	$(call readback_level,cfr_top,func,$(ECO1_TOP),$(ECO1_VIEWS),$(ECO1_CHECKS)/sdc_readback)
-	$(call readback_level,cfr_top,shift,$(ECO1_TOP),$(ECO1_VIEWS),$(ECO1_CHECKS)/sdc_readback)
-
-# The stricter antenna deck on the ECO's top GDS, outside CI
-eco1-antenna:
-	scripts/flow/antenna.sh $(ECO1_TOP_FINAL)/cfr_top.gds cfr_top build/antenna-eco1
-
-# The patched reference model's check, and its vectors against those that the patch holds
-.PHONY: eco1-model
-eco1-model: $(ECO1)/applied
-	cd $(ECO1) && python3 model/check_model.py
-	cd $(ECO1) && python3 model/gen_vectors.py --check
-
-# The testbench on the patched RTL at both levels, in CI
-eco1-bench: $(ECO1)/applied
-	signoff run signoff/cfr_top-eco1.toml --only lock,design,bench --out $(CHECKS)/eco1_bench_top
-	signoff run signoff/cfr_stage-eco1.toml --only lock,design,bench --out $(CHECKS)/eco1_bench_stage
-
-# Layout picture of the ECO partition with the used spares and the ECO's nets marked
-runs/cfr_stage_eco1.png: scripts/flow/layout_boxes.tcl scripts/flow/layout_png.py scripts/flow/eco_boxes.py
-	PICTURE_DB=$(ECO1_FLOW)/final/cfr_stage.odb PICTURE_BOXES=$(ECO1_FLOW)/reports/layout_boxes_eco1.txt \
-	  $(OPENROAD) scripts/flow/layout_boxes.tcl | tail -1
-	python3 scripts/flow/eco_boxes.py $(ECO1_FLOW)/final/cfr_stage.def $(ECO1_FLOW)/eco/changes.txt eco1_ \
-	  $(ECO1_FLOW)/reports/layout_boxes_eco1.txt
-	klayout -zz -r scripts/flow/layout_png.py -rd boxes_file=$(ECO1_FLOW)/reports/layout_boxes_eco1.txt -rd png_file=$@ \
-	  -rd pic_width=1200
-
-# The hand-off of ECO 1: the ECO partition's layout and views, the top's GDS with them merged, the top's views on the
-# ECO partition's Liberty, and release 1.0's top netlist and SPEF, which the ECO leaves as they are
-HANDOFF_ECO1 := build/handoff-eco1
-HANDOFF_ECO1_DOCS := doc/integration.rst doc/bus_plan.rst doc/eco1.rst
-HANDOFF_ECO1_FILES := cfr_top.gds:$(ECO1_TOP_FINAL)/cfr_top.gds cfr_top.v:$(TOP_FINAL)/cfr_top.v \
-  cfr_top.spef:$(TOP_FINAL)/cfr_top.spef $(foreach view,$(ECO1_TOP_VIEWS),$(notdir $(view)):$(view)) \
-  cfr_stage/cfr_stage.gds:$(ECO1_FLOW)/final/cfr_stage.gds cfr_stage/cfr_stage.v:$(ECO1_FLOW)/final/cfr_stage.v \
-  cfr_stage/cfr_stage.spef:$(ECO1_FLOW)/final/cfr_stage.spef cfr_stage/cfr_stage.lef:$(ECO1_VIEWS)/cfr_stage.lef \
-  $(foreach corner,$(VIEW_CORNERS),cfr_stage/cfr_stage_$(corner).lib:$(ECO1_VIEWS)/cfr_stage_$(corner).lib) \
-  $(foreach mode,$(TOP_MODES),cfr_stage/cfr_stage_$(mode).sdc:$(ECO1_VIEWS)/cfr_stage_$(mode).sdc) \
-  cfr_top_spares.txt:$(TOP_FINAL)/cfr_top_spares.txt cfr_stage/cfr_stage_spares.txt:$(ECO1_FLOW)/eco/cfr_stage_spares.txt \
-  cfr_stage/eco1_changes.txt:$(ECO1_FLOW)/eco/changes.txt \
-  $(foreach doc,$(HANDOFF_ECO1_DOCS),docs/$(notdir $(doc)):$(doc))
-
-.PHONY: handoff-eco1
-handoff-eco1: $(ECO1_TOP_VIEWS) $(ECO1_STAGE_SDC)
-	@echo "== handoff of ECO 1 into $(HANDOFF_ECO1)"
-	@for pair in $(HANDOFF_ECO1_FILES); do test -s $${pair#*:} || { echo "handoff: $${pair#*:} is missing or empty"; exit 1; }; done
-
-	@# Refuse a layout or view whose inputs changed in content since it was built, as its checksum file records
-	@for sum in $(ECO1_FLOW)/sums/gds.sum $(ECO1_TOP)/sums/gds.sum \
-	    $(foreach view,lef $(VIEW_CORNERS) $(TOP_MODES),$(ECO1_FLOW)/sums/abstract_$(view).sum $(ECO1_TOP)/sums/view_$(view).sum); do \
-	  test -f $$sum || { echo "handoff: no $$sum, so the view's inputs cannot be checked"; exit 1; }; \
-	  grep -v '^settings:' $$sum | md5sum -c --quiet \
-	    || { echo "handoff: inputs changed since $$sum was written, rebuild that view first"; exit 1; }; \
-	done
-	@git diff --quiet HEAD -- $(HANDOFF_ECO1_DOCS) || { echo "handoff: $(HANDOFF_ECO1_DOCS) differ from the commit"; exit 1; }
-
-	@rm -rf $(HANDOFF_ECO1).partial
-	@mkdir -p $(HANDOFF_ECO1).partial/cfr_stage $(HANDOFF_ECO1).partial/docs
-	@commit=$$(git rev-parse --short HEAD) || exit 1; \
-	  echo "commit $$commit, $$(git status --porcelain --untracked-files=no | wc -l) tracked files modified" \
-	  > $(HANDOFF_ECO1).partial/origin.txt
-	@for pair in $(HANDOFF_ECO1_FILES); do \
-	  cp -p $${pair#*:} $(HANDOFF_ECO1).partial/$${pair%%:*} || exit 1; \
-	  echo "$${pair%%:*} $$(stat -c '%s bytes, %y' $${pair#*:}) from $$(realpath $${pair#*:})" >> $(HANDOFF_ECO1).partial/origin.txt; \
-	done
-	python3 scripts/flow/handoff_manifest.py $(HANDOFF_ECO1).partial $(SIGNOFF_RUN)/history.txt build/signoff -eco1
-	cd $(HANDOFF_ECO1).partial && find . -type f ! -name manifest.md5 | sort | xargs md5sum > manifest.md5
-	cd $(HANDOFF_ECO1).partial && md5sum -c --quiet manifest.md5
-	rm -rf $(HANDOFF_ECO1)
-	mv $(HANDOFF_ECO1).partial $(HANDOFF_ECO1)
-	@cd $(HANDOFF_ECO1) && du -b $$(awk '{print $$2}' manifest.md5)
-
-# The ECO's own checks must fail on bad inputs: a partition LEF with a moved pin, a change whose nets are not found,
-# and a hand-off whose partition GDS is not the one that sign-off judged
-.PHONY: eco1-checks-fail
-eco1-checks-fail:
-	@mkdir -p $(ECO1_CHECKS)/bad
-	@echo "== ECO 1 checks on bad inputs, each expected to fail"
-	python3 tests/cases/eco1/move_pin.py $(ECO1_VIEWS)/cfr_stage.lef $(ECO1_CHECKS)/bad/cfr_stage.lef
-	! cmp $(ECO1_CHECKS)/bad/cfr_stage.lef $(FLOW)/cfr_stage/abstract/cfr_stage.lef
-	! CHECK_THROUGH='no_such_net_*' SIGNOFF_SUFFIX=-eco1 FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) scripts/checks/flat_timing.sh \
-	  $(ECO1_CHECKS)/bad/flat_timing $(ECO1_CHECKS)/export > $(ECO1_CHECKS)/bad/flat_timing.log 2>&1
-	grep -E '^FAIL flat timing' $(ECO1_CHECKS)/bad/flat_timing.log
-	grep -m1 'no net matches' $(ECO1_CHECKS)/bad/flat_timing/func_slow.log
-	rm -rf $(HANDOFF_ECO1).bad
-	mkdir -p $(HANDOFF_ECO1).bad/cfr_stage
-	cp $(FLOW)/cfr_stage/final/cfr_stage.gds $(HANDOFF_ECO1).bad/cfr_stage/
-	cp $(ECO1_TOP_FINAL)/cfr_top.gds $(HANDOFF_ECO1).bad/
-	! python3 scripts/flow/handoff_manifest.py $(HANDOFF_ECO1).bad $(SIGNOFF_RUN)/history.txt build/signoff -eco1 \
-	  > $(ECO1_CHECKS)/bad/handoff.log
-	grep 'is not the layout that' $(ECO1_CHECKS)/bad/handoff.log
-	rm -rf $(HANDOFF_ECO1).bad
-	@echo "== ECO 1 checks on bad inputs failed as expected"

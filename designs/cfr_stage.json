@@ -28,8 +28,8 @@
   "bench": {"top": "cfr_top_tb", "instance": "dut.u_stage0",
             "files": ["rtl/cfr_reset_sync.sv", "rtl/cfr_input_gain.sv", "rtl/cfr_hop_station.sv", "rtl/cfr_clipper.sv", "rtl/cfr_top_regs.sv", "rtl/cfr_counters.sv", "rtl/cfr_top.sv", "tb/cfr_top_tb.sv"],
             "inc": ["tb"], "data": ["tests/cases"], "timescale": "1ns/1ps", "seconds": 40,
-            "plusargs": ["+test=workload", "+test=thresholds", "+test=c51", "+test=c255", "+test=gain_clip",
-                         "+test=saturation", "+test=octaves", "+test=regs", "+test=posted", "+test=reset_clk", "+test=reset_ring", "+test=reset_both"]},
+            "plusargs": ["+test=workload", "+test=thresholds", "+test=c51", "+test=c255", "+test=gain_clip,octaves",
+                         "+test=saturation", "+test=regrant,zero_16650,zero_11500,same_threshold", "+test=regs", "+test=posted", "+test=reset_clk", "+test=reset_ring", "+test=reset_both"]},
   "spec": "doc/spec.rst",
   "model": null,
   "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],

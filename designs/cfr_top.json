@@ -62,9 +62,9 @@
       "+test=thresholds",
       "+test=c51",
       "+test=c255",
-      "+test=gain_clip",
+      "+test=gain_clip,octaves",
       "+test=saturation",
-      "+test=octaves",
+      "+test=regrant,zero_16650,zero_11500,same_threshold",
       "+test=regs",
       "+test=posted",
       "+test=reset_clk",

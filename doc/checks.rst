@@ -148,23 +148,27 @@ The floorplan check in CI (``scripts/flow/check_floorplan.tcl``) also holds the 
 group complete, fixed and dont_touch, in one row within 30 um of its grid point, inputs tied by its own tie cells and
 outputs open. ``make flow-check-fails`` shows it failing on a spare moved out of its group.
 
-Checks of ECO 1
----------------
+Checks of release 1.1
+---------------------
 
-``make eco1-checks`` runs the same checks on ECO 1's databases and writes them under ``build/checks-eco1``: scan
-shift, hops and flat timing on the ECO partition's final database and release 1.0's top database (which ECO 1 leaves
-as it is), the four-state simulation of the patched RTL, and the read-back of both levels' plain SDC files, the top's
-written on the ECO partition's Liberty views. The top's export reads the partition's views through
-``build/flow/cfr_top-eco1/root``, and flat timing takes the views of the whole runs of ``cfr_stage-eco1`` and
-``cfr_top-eco1`` (``SIGNOFF_SUFFIX=-eco1``). With ``CHECK_THROUGH='eco1_*'`` flat timing also reports the worst setup
-and hold path through the ECO's new nets in each partition copy, in every mode and corner, in
-``build/checks-eco1/flat_timing/through.txt``, and fails when no net matches. ``make eco1-antenna`` reads the ECO's
-top GDS with the stricter antenna deck.
+Release 1.1 (release 1.0 with ECO 1) is checked with its own commit's scripts, in its tree under
+``build/release-1.1``. ``make release-checks`` runs the release's ``make eco1-checks`` there, which writes under
+``build/release-1.1/build/checks-eco1``: scan shift, hops and flat timing on the ECO partition's final database and
+release 1.0's top database (which ECO 1 leaves as it is), the four-state simulation of the patched RTL, and the
+read-back of both levels' plain SDC files, the top's written on the ECO partition's Liberty views. The top's export
+reads the partition's views through ``build/flow/cfr_top-eco1/root``, and flat timing takes the views of the whole
+runs of ``cfr_stage-eco1`` and ``cfr_top-eco1``, which ``make signoff`` writes into the release's tree for that
+reason. With ``CHECK_THROUGH='eco1_*'`` flat timing also reports the worst setup and hold path through the ECO's new
+nets in each partition copy, in every mode and corner, in ``flat_timing/through.txt``, and fails when no net matches.
+``make release-antenna`` reads the ECO's top GDS with the stricter antenna deck.
 
-``make eco1-checks-fail`` shows the ECO's own checks failing on bad inputs: the byte comparison of the ECO partition's
-LEF with release 1.0's on a LEF whose first pin has moved by 0.48 um (``tests/cases/eco1/move_pin.py``), flat timing
-through a net pattern that matches nothing, and the ECO's hand-off manifest on a copy that holds release 1.0's
-partition GDS. It needs the whole run of ``cfr_stage-eco1`` and a ``make signoff`` history.
+``make release-layouts`` compares the rebuilt layouts and views with the digests of the release run
+(``scripts/flow/layout_sums.py``), and ``make release-layouts-fail`` shows it failing on a wrong digest and on a GDS
+cut off in its second record. ``make release-checks-fail`` shows the release's checks failing on bad inputs: the byte
+comparison of the ECO partition's LEF with release 1.0's on a LEF whose first pin has moved by 0.48 um
+(``tests/cases/eco1/move_pin.py``), flat timing through a net pattern that matches nothing, and the hand-off manifest
+on a copy that holds release 1.0's partition GDS. It needs the whole run of ``cfr_stage-eco1`` and a ``make signoff``
+history.
 
 What is not covered
 -------------------

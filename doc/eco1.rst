@@ -33,10 +33,10 @@ resynthesised RTL agree register by register.
 How it is built
 ---------------
 
-Release 1.0's RTL, testbench, model and flow scripts stay as they are, so ``make`` still rebuilds release 1.0's
-layout. ECO 1 adds:
+ECO 1 was released as release 1.1 at commit 9696565. In that commit release 1.0's RTL, testbench, model and flow
+scripts stand unchanged, and ECO 1 adds:
 
-.. table:: What ECO 1 adds
+.. table:: What ECO 1 adds in release 1.1's commit
 
    ==============================  ========================================================================================
    File                            Contents
@@ -48,25 +48,35 @@ layout. ECO 1 adds:
    ``tests/cases/eco1/``           the bad inputs of the ECO's own checks and the fault that drops the gating
    ==============================  ========================================================================================
 
-``make eco1-src`` copies ``rtl/``, ``tb/``, ``model/``, ``tests/cases/`` and the three documents that the patch changes
-(specification, interface specification, verification notes) into ``build/eco1`` and applies the patch there. Every
-ECO target starts from that copy. The testbench of the copy reads its vectors from ``build/eco1/tests/cases``.
+The mainline has since taken ECO 1's changes as its own RTL, specification, interface specification, verification
+notes, model, vectors and testbench, and no longer holds the patch or the ECO stage. Release 1.1 is rebuilt from its
+own commit, so that no later change of the mainline reaches it. ``make release-src`` extracts the commit's tree into
+``build/release-1.1`` and compares the copy with the commit. Every step below runs there, with the commit's own
+Makefile and scripts, and every path in this section is inside that tree.
 
-``make eco1`` then runs, in order:
+``make eco1-src`` copies ``rtl/``, ``tb/``, ``model/``, ``tests/cases/`` and the documents into ``build/eco1`` and
+applies the patch there. The testbench of the copy reads its vectors from ``build/eco1/tests/cases``. ``make
+release-flow`` in the mainline then runs, in order, by the release's Makefile:
 
-1. the synthesis of the patched partition (``build/flow/cfr_stage-eco1/synth.v``), which ``equiv`` compares with the
+1. release 1.0's partition and top to GDS, and the partition's abstract, from release 1.0's RTL and scripts;
+2. the synthesis of the patched partition (``build/flow/cfr_stage-eco1/synth.v``), which ``equiv`` compares with the
    ECO's netlist;
-2. the ECO stage on ``build/flow/cfr_stage/final/cfr_stage.odb``, release 1.0's final partition database;
-3. release 1.0's final, GDS and abstract scripts on the ECO's database, in ``build/flow/cfr_stage-eco1``;
-4. a byte comparison of the ECO partition's LEF with release 1.0's, since the top's database holds that abstract;
-5. the top's GDS, streamed from release 1.0's top DEF with the ECO partition's GDS merged in
+3. the ECO stage on ``build/flow/cfr_stage/final/cfr_stage.odb``, release 1.0's final partition database;
+4. release 1.0's final, GDS and abstract scripts on the ECO's database, in ``build/flow/cfr_stage-eco1``;
+5. a byte comparison of the ECO partition's LEF with release 1.0's, since the top's database holds that abstract;
+6. the top's GDS, streamed from release 1.0's top DEF with the ECO partition's GDS merged in
    (``build/flow/cfr_top-eco1/final/cfr_top.gds``), copies of release 1.0's top database and SPEF beside it, and
-   the top's views on the ECO partition's Liberty (``make eco1-views``).
+   the top's views on the ECO partition's Liberty.
 
 The ECO stage saves its database as ``15_eco1.odb``, which also stands in the variant's folder as ``14_fill.odb``,
 the name that release 1.0's final script reads. The release's own load and export scripts read the partition's views
 under ``PROJECT_DIR/build/flow/cfr_stage/abstract``, so the top's sessions of the ECO run with ``PROJECT_DIR`` at
-``build/flow/cfr_top-eco1/root``, which links the project's constraints and the ECO partition's views there.
+``build/flow/cfr_top-eco1/root``, which links the release's constraints and the ECO partition's views there.
+
+``make release-layouts`` compares 39 rebuilt files (databases, DEF, netlists, SPEF, GDS, LEF, Liberty and SDC views,
+the change list and the spare list) with the digests of release 1.1's own ``make signoff`` run in
+``runs/release_1_1_layouts.txt``. The mainline's ``signoff/*-eco1.toml`` and ``designs/*-eco1.json`` name the
+release's files, constraints and patched copy inside ``build/release-1.1``.
 
 The ECO stage
 -------------

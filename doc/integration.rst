@@ -20,14 +20,12 @@ the figures that bind you from the views of the hand-off that you receive.
 Hand-off views
 --------------
 
-Run ``make handoff`` in a checkout where ``make signoff`` has built both levels to their final stage and GDS and
-signed them off. It reads the final results under ``build/flow`` and never reruns a flow stage. It writes the top's
-LEF abstract, its Liberty views and its SDC files from the top's final database, each in an OpenROAD session of its
-own, and the partition's SDC files from the partition's final database, and then copies everything into
-``build/handoff``. It rewrites a view of the top whose inputs have changed. It stops with a ``handoff:`` line naming
-the file when an input is missing, and when the inputs of a layout or of a partition's view have changed since it was
-written. It also refuses the hand-off when the two guides differ from the commit, and when a level's sign-off report
-judged another GDS than the one handed off.
+Run ``make handoff`` in a checkout where ``make signoff`` has rebuilt release 1.1 and signed it off. It reads the
+release's final results and views in its tree under ``build/release-1.1/build/flow`` and never reruns a flow stage.
+It first compares them with the digests of the release run (``make release-layouts``), then copies everything into
+``build/handoff``. It stops with a ``handoff:`` line naming the file when an input is missing. It also refuses the
+hand-off when its guides differ from the commit, and when a level's sign-off report judged another GDS than the one
+handed off.
 
 .. table:: ``build/handoff``
 
@@ -81,8 +79,8 @@ Release 1.1 and ECO 1
 ---------------------
 
 Release 1.1 is release 1.0 with ECO 1, a metal-only change of the partition that drops a qualified peak whose
-computed error is zero in both I and Q (the Alloa-CFR ECO 1 document). ``make handoff-eco1`` writes its hand-off into
-``build/handoff-eco1``, with the same checks as ``make handoff`` and the files of the table above, from these sources:
+computed error is zero in both I and Q (the Alloa-CFR ECO 1 document). ``make handoff`` writes its hand-off with the
+files of the table above. Against release 1.0's hand-off, these files change:
 
 .. table:: What ECO 1 changes in the hand-off
 
@@ -387,7 +385,7 @@ seen failing on a partition SDC whose sample inputs arrive 3 ns late.
    ``cfr_stage``   scan shift     +6.455      +0.091
    ==============  =============  ==========  ==========
 
-The figures are those of release 1.1 (``make eco1-readback`` in ``make signoff`` at commit 21a9b5c). Release 1.0's
+The figures are those of release 1.1 (the release's ``make eco1-readback``, in ``make signoff`` at commit 21a9b5c). Release 1.0's
 partition read +0.493 and +0.090 ns in both modes, and its top the same as release 1.1's.
 
 The partition's views and GDS of the same run match the checksums that the top's flow recorded when it read them.

@@ -43,7 +43,8 @@ Ports of the partition
 
 ``cfr_stage`` has the same sample, observation, ring, clock, reset and scan ports as the top, with four scan chains
 (bits 0 to 2 on ``clk``, bit 3 on ``ring_clk``), and two event outputs, ``evt_peak`` and ``evt_overflow``, one-cycle
-pulses on ``clk`` from registers. Its ``rst_n`` and ``ring_rst_n`` are synchronous to their clocks. The sample and
+pulses on ``clk`` from registers, for each qualified peak whose computed error is not zero and for each such peak
+that found no free allocator. Its ``rst_n`` and ``ring_rst_n`` are synchronous to their clocks. The sample and
 ring inputs and ``obs_out`` are on its west edge, the sample and ring outputs and ``obs_in`` on its east edge, and the
 clocks, resets, scan ports and events on its south edge. It has one parameter, ALLOCATORS (1 to 3, default 2), which
 the top never overrides.
@@ -158,6 +159,9 @@ Write rules and outcomes:
 - A counter snapshot and an event in the same cycle: the snapshot holds the count before that event, and the event is
   in the next snapshot. Counters wrap at 2^32 and are cleared only by reset.
 - ``SNAPSHOT`` reads as 0. Writing ``ID`` or a counter is an error.
+- ``PEAK_COUNT`` counts the peaks that stage k qualified while enabled and whose computed error e is not zero in both
+  I and Q. ``OVERFLOW_COUNT`` counts those of them that found no free allocator. A qualified peak whose e is zero in I
+  and in Q counts in neither (release 1.0 counted it in both, as a peak and, with no allocator free, as an overflow).
 - The snapshot is taken at the counters, which count the events one cycle after the event stations register them.
 
 Registers of a stage (hop count k + 1)

@@ -103,7 +103,7 @@ first cycle and their sum in the second arrived at 7.1 ns before placement, whic
    t10         f = 65,536 - min(K >> (15 - s), 65,535)
    t11, t12    error multiplier: partial products, then I x f and Q x f
    t13         e = (x f + 2^15) >>> 16
-   t14         q and e at the arbiter; the grant is decided in this cycle
+   t14         q, cleared where e was zero in I and Q, and e at the arbiter; the grant is decided in this cycle
    t15         queue entry written, evt_peak and evt_overflow registers
    t15 + j     SRAM address register holds tap j, for j from 255 - C to 255 + C
    t16 + j     SRAM read; DOUT valid at the end of the cycle
@@ -163,6 +163,11 @@ f = 32,770 and e = (10,001, 0), one LSB from the exact 10,000. The reference mod
 Allocator arbiter
 ~~~~~~~~~~~~~~~~~
 
+A qualified peak whose e is zero in both I and Q is no peak. The flag register of t14 takes q AND (e != 0) from the
+flag and the error former's output registers at t13, so such a peak gets no grant, raises no event and passes
+uncancelled, which leaves its sample as it was, since its pulse would have been zero. A peak with e zero in I alone,
+or in Q alone, is a peak.
+
 ``cfr_alloc_arbiter`` sees the qualified-peak flag and e at t14. Allocator *a* is free when both hold:
 
 - its last grant was decided at least 2C + 1 cycles before (an age counter, reset to 511 and saturating there);
@@ -170,7 +175,7 @@ Allocator arbiter
 
 When the stage is enabled, a qualified peak goes to the lowest-numbered free allocator, using the flags as they stand
 in that cycle, and the grant updates them for the next cycle. A qualified peak with no free allocator is passed on
-uncancelled. ``evt_peak`` is a one-cycle pulse for every qualified peak of an enabled stage and ``evt_overflow`` one
+uncancelled. ``evt_peak`` is a one-cycle pulse for every peak of an enabled stage and ``evt_overflow`` one
 for every such peak that found no free allocator. A disabled stage grants nothing and raises no event.
 
 Allocator
@@ -225,10 +230,15 @@ samples with the same latency. Every stage leaves reset disabled, since its puls
 Thresholds from stage to stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A peak that one stage leaves less than one LSB above T is qualified again by a later stage with the same T. Its
-error rounds to zero, yet it holds an allocator for 2C + 1 cycles and can make a real peak overflow. On the workload
-signal with T = 11,500 in all four stages, 10 of 19 grants of stage 1 had e = 0, and almost all of those of stages 2
-and 3. Set each stage's threshold a little above the previous one's (the workload case raises it by 20 a stage).
+A peak that one stage leaves just above T is qualified again by a later stage with the same T. Its computed error is
+zero for peaks up to about 2.8 LSB above T, not only under one LSB, because g is rounded down and e is rounded to the
+nearest LSB: T = 16,650 and x = (-15,363, -6,426) give g = 65,534, f = 2 and e = (0, 0), against an exact error of
+(-3, -1), and T = 11,500 with x = (9,679, 6,213) also gives e = (0, 0). Such a peak is dropped ahead of the arbiter
+(see the allocator arbiter), so it takes no allocator from a real peak that follows, and every stage can use the
+same threshold. Release 1.0 granted it: on the workload signal with T = 11,500 in all four stages, 10 of 19 grants of
+stage 1 had e = 0, and 16 of 17 in stage 2 and all 17 in stage 3. On that signal release 1.0 counts 32, 20, 19 and 19
+peaks and 5, 1, 2 and 2 overflows in stages 0 to 3, and ECO 1 counts 32, 10, 1 and 0 peaks and 5, 0, 0 and 0
+overflows (the model on case ``same_threshold``).
 
 Observation station
 ~~~~~~~~~~~~~~~~~~~
@@ -426,6 +436,10 @@ inputs) and outputs are left open. The cells are fixed, marked dont_touch agains
 ``spare_<region>_<column>_<row>_<cell>`` (for example ``spare_band_3_2_nand2``). Each group takes 90.7 um², which adds
 about 1% to each level's cell area, and the groups fit inside the outlines of the floorplan below, which are sized
 before the spares are placed.
+
+ECO 1 takes 32 gates from ten groups of the partition's band: eight groups around the error former's output registers
+(columns 5 to 8 of rows 1 to 3) form the zero test, ``spare_band_4_2`` joins their results, and the ``mux2`` of
+``spare_band_3_2`` gates the peak flag beside ``peak_pipe[4]``. 318 spare gates are left in each partition.
 
 Floorplan
 ---------

@@ -3,7 +3,8 @@ Alloa-CFR verification
 
 The testbench (``tb/cfr_top_tb.sv`` with its tests in ``tb/cfr_top_tb_tests.svh``) drives the top through its ports
 and compares every output sample, every observation word and every ring answer with the reference model's vectors in
-``tests/cases``. Sign-off runs it twelve times, once for each test that ``designs/cfr_top.json`` lists, on the RTL
+``tests/cases``. Sign-off runs it twelve times, once for each entry that ``designs/cfr_top.json`` lists (an entry may name
+several tests, run in turn), on the RTL
 (``bench``), on the RTL with coverage (``coverage``), on mutants of the RTL (``mutants``) and on the synthesized and
 final netlists from random start states (``gatesim``). The partition is tested through the top, as the four stage
 instances.
@@ -17,16 +18,30 @@ instances.
    ``thresholds``   each stage at its own threshold and window
    ``c51``          pulses of half-length C = 51 in every stage
    ``c255``         pulses of the longest half-length, C = 255
-   ``gain_clip``    input gain and clipper at and around Tc, with GAIN and CLIP_CTRL writes that take effect
-                    together
+   ``gain_clip,``   input gain and clipper at and around Tc, with GAIN and CLIP_CTRL writes that take effect
+   ``octaves``      together; then, from a new reset, the clipper alone at Tc = 1, stages disabled, over inputs of
+                    every magnitude octave
    ``saturation``   samples of every magnitude octave and full-scale corners against extreme tables
-   ``octaves``      the clipper alone at Tc = 1, stages disabled, over inputs of every magnitude octave
+   ``regrant,``     peaks whose error is zero: a peak that stage 0 leaves just above T and stage 1 drops, so that
+   ``zero_16650,``  allocator 0 takes the real peak that follows; both review points (T = 16,650 and T = 11,500),
+   ``zero_11500,``  dropped, beside peaks with e zero in I alone or Q alone, granted; the workload signal with
+   ``same_``        T = 11,500 in all four stages. Each case starts from a new reset.
+   ``threshold``
    ``regs``         every register through the ring, status codes, refused and cut packets at every node
    ``posted``       posted writes and the end of a pulse on every allocator queue entry
    ``reset_clk``    ``rst_n`` alone, allocator state after a short reset
    ``reset_ring``   ``ring_rst_n`` alone
    ``reset_both``   both resets together and apart
    ===============  ==========================================================================================
+
+The ECO 1 cases check the dropped peaks through the output samples and the counters, which are read at the end of
+each case. The events themselves are not watched cycle by cycle, and which allocator takes a peak cannot be seen at
+the ports, since both allocators hold the same table. The model's layout checks hold each case to its designed
+pattern (``python3 model/check_model.py``). Under ECO 1 the peaks of the age test in ``reset_clk`` are
+(32,767, 3,000), with e = (141, 13), since the earlier (32,767, 100) has e = (0, 0) and is no longer a peak. Every
+new case fails on release 1.0's behaviour except the one-sided peaks, which both grant. Sign-off's own mutants did
+not fall on the gating at either level, so both ECO configurations list a fault that drops it, and the bench must
+fail on that copy.
 
 For the ``posted`` and ``gain_clip`` tests, which need the exact ``clk`` cycle in which a ring access is served, the
 testbench locks ``ring_clk`` to 2.5 periods of ``clk`` for a stretch and lets it run free at 20 ns elsewhere.

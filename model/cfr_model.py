@@ -253,7 +253,8 @@ class Stage:
             # Arbiter: the peak of sample n is decided at t14
             granted = None
             sample = cycle - T_ARBITER
-            if config.enable and 0 <= sample < count and flags[sample]:
+            # A peak whose error rounds to zero in I and in Q is dropped before the arbiter
+            if config.enable and 0 <= sample < count and flags[sample] and errors[sample] != (0, 0):
                 peaks += 1
                 for index, allocator in enumerate(allocators):
                     if allocator.free(span, self.queue_depth):

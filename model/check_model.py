@@ -74,6 +74,11 @@ def reference_stage(config, samples, queue_depth=3, allocators=2):
             continue
         if not config.enable:
             continue
+
+        # A peak whose error rounds to zero in I and in Q is no peak
+        terms = model.error_terms(samples[n][1], samples[n][2], config.threshold)
+        if (terms.error_i, terms.error_q) == (0, 0):
+            continue
         peaks += 1
         for allocator in range(allocators):
             history = grants[allocator]
@@ -81,7 +86,6 @@ def reference_stage(config, samples, queue_depth=3, allocators=2):
             occupied = sum(1 for m in history if n - m <= 256 + halflen)
             if aged and occupied < queue_depth:
                 history.append(n)
-                terms = model.error_terms(samples[n][1], samples[n][2], config.threshold)
                 pulses.append((n, terms.error_i, terms.error_q))
                 break
         else:
@@ -257,6 +261,56 @@ def check_thresholds_layout():
            not failures, "; ".join(failures) or f"{len(layout)} groups")
 
 
+def check_regrant_layout():
+    config, samples, layout = gen_vectors.regrant_layout()
+    result = model.run_chain(config, samples)
+    first_stage, second_stage = result.stages[0], result.stages[1]
+    stage_input = first_stage.out
+    threshold = config.stages[1].threshold
+    flags = model.qualify_peaks([i * i + q * q for _, i, q in stage_input], threshold, config.stages[1].window)
+    first_grants = [(g.sample, g.allocator) for g in first_stage.grants]
+    second_grants = [(g.sample, g.allocator) for g in second_stage.grants]
+    failures = []
+    for first, second, real in layout:
+        if first_grants.count((first, 0)) != 1 or first_grants.count((second, 1)) != 1:
+            failures.append(f"stage 0 did not grant {first} and {second} to allocators 0 and 1")
+        if real not in first_stage.overflowed:
+            failures.append(f"stage 0 did not overflow {real}")
+        for position in (first, second):
+            terms = model.error_terms(stage_input[position][1], stage_input[position][2], threshold)
+            if not flags[position] or (terms.error_i, terms.error_q) != (0, 0):
+                failures.append(f"stage 1 does not qualify {position} with e = (0, 0)")
+            if second_stage.out[position] != stage_input[position]:
+                failures.append(f"stage 1 changed the residual at {position}")
+    expected = [(real, 0) for _, _, real in layout]
+    if second_grants != expected or second_stage.overflows != 0 or second_stage.peaks != len(layout):
+        failures.append(f"stage 1 grants {second_grants}, {second_stage.overflows} overflows")
+    report("regrant case: stage 1 drops both zero-error residuals of every group and allocator 0 takes "
+           "the peak 2C later", not failures, "; ".join(failures) or f"{len(layout)} groups")
+
+
+def check_zero_error_layout(name):
+    config, samples, index, layout = gen_vectors.zero_error_layout(name)
+    result = model.run_chain(config, samples)
+    stage = result.stages[index]
+    grants = [(g.sample, g.allocator) for g in stage.grants]
+    failures = []
+    for kind, first, second, real in layout:
+        if kind == "zero":
+            if any(sample in (first, second) for sample, _ in grants):
+                failures.append(f"{first} or {second} granted")
+            if (real, 0) not in grants:
+                failures.append(f"{real} not on allocator 0")
+            if result.out[first] != samples[first] or result.out[second] != samples[second]:
+                failures.append(f"{first} or {second} changed")
+        elif (first, 0) not in grants or (second, 1) not in grants or real not in stage.overflowed:
+            failures.append(f"one-sided group at {first}: grants {grants}, overflows {stage.overflowed}")
+    if stage.peaks != len(grants) + stage.overflows:
+        failures.append(f"{stage.peaks} peaks for {len(grants)} grants and {stage.overflows} overflows")
+    report(f"{name} case: zero-error peaks pass unchanged with no grant, one-sided zeros are granted",
+           not failures, "; ".join(failures) or f"stage {index}: peaks {stage.peaks}, overflows {stage.overflows}")
+
+
 def check_c51(rng):
     halflen = 51
     span = 2 * halflen + 1
@@ -336,16 +390,21 @@ def check_random_against_reference(rng, runs):
     failures = 0
     for run in range(runs):
         count = 1500
+        threshold = rng.randint(3000, 20000)
         samples = quiet_samples(rng, count, rng.randint(100, 3000))
         for _ in range(rng.randint(5, 40)):
             position = rng.randrange(count)
             samples[position] = gen_vectors.polar(rng.uniform(5000, 32767), rng.uniform(-3, 3))
+
+        # Add peaks within 3 LSB above T, most of whose errors round to zero
+        for _ in range(rng.randint(0, 20)):
+            position = rng.randrange(count)
+            samples[position] = gen_vectors.polar(threshold + rng.uniform(0.0, 3.0), rng.uniform(-3, 3))
         for _ in range(rng.randint(0, 60)):
             samples[rng.randrange(count)] = model.EMPTY
         halflen = rng.randint(51, 255)
         table = random_table(rng) if run % 2 else gen_vectors.pulse_table(halflen)
-        config = stage_config(rng.randint(3000, 20000), rng.randint(1, 4), halflen, table,
-                              enable=run % 7 != 3)
+        config = stage_config(threshold, rng.randint(1, 4), halflen, table, enable=run % 7 != 3)
         result = model.Stage(config).run(samples)
         reference, peaks, overflows, _ = reference_stage(config, samples)
         if result.out != reference or (result.peaks, result.overflows) != (peaks, overflows):
@@ -498,6 +557,9 @@ def main():
     check_detector()
     check_isolated_peak(rng)
     check_thresholds_layout()
+    check_regrant_layout()
+    check_zero_error_layout("zero_16650")
+    check_zero_error_layout("zero_11500")
     check_c51(rng)
     check_occupancy(rng)
     check_c255(rng)

@@ -399,6 +399,162 @@ def inputs_with_power(gain, target, wanted=3):
     raise ValueError(f"no input reaches power {target} after the gain")
 
 
+# Peaks whose error rounds to zero
+# A peak just above T gets e = (0, 0) from the error former and is no peak for the stage: it is
+# neither granted nor counted and passes uncancelled. Release 1.0 granted it like any other.
+def error_of(slot, threshold):
+    terms = model.error_terms(slot[1], slot[2], threshold)
+    return terms.error_i, terms.error_q
+
+
+def qualified_with_zero_error(slot, threshold):
+    _, i, q = slot
+    return i * i + q * q > threshold * threshold and error_of(slot, threshold) == (0, 0)
+
+
+def stage_output(slot, products):
+    # The canceller sums the products at full width and saturates the difference
+    valid, i, q = slot
+    return (valid, model.sat(i - sum(p[0] for p in products)), model.sat(q - sum(p[1] for p in products)))
+
+
+# Draw pairs of peaks until the stage leaves both just above T with e = (0, 0)
+def residual_pair(rng, threshold, table, distance):
+    centre = model.CENTRE_TAP
+    for _ in range(1000):
+        first = peak_slot(rng, threshold + 1500, threshold + 4000)
+        second = peak_slot(rng, threshold + 1500, threshold + 4000)
+        first_error = error_of(first, threshold)
+        second_error = error_of(second, threshold)
+        residuals = (
+            stage_output(first, [model.pulse_product(table[centre], first_error),
+                                 model.pulse_product(table[centre - distance], second_error)]),
+            stage_output(second, [model.pulse_product(table[centre], second_error),
+                                  model.pulse_product(table[centre + distance], first_error)]),
+        )
+        if all(qualified_with_zero_error(residual, threshold) for residual in residuals):
+            return first, second
+    raise ValueError(f"no pair of peaks leaves two zero-error residuals at T = {threshold}")
+
+
+# A point just above T whose error is zero in I alone, and its quarter turn, zero in Q alone
+def one_sided_zero_points(threshold):
+    for i in range(threshold // 8, threshold):
+        low = math.isqrt(threshold * threshold - i * i) + 1
+        for q in range(low, low + 4):
+            point = (1, -i, q)
+            turned = rotated(point)
+            error = error_of(point, threshold)
+            turned_error = error_of(turned, threshold)
+            if error[0] == 0 and error[1] != 0 and turned_error[0] != 0 and turned_error[1] == 0:
+                return point, turned
+    raise ValueError(f"no one-sided zero error near T = {threshold}")
+
+
+# Case: residuals that stage 0 leaves just above T, qualified again by stage 1
+# Stages 0 and 1 share T and C = 51, and stages 2 and 3 are off. In each group two peaks 50
+# slots apart take both allocators of stage 0, so a third peak 2C slots after the first
+# overflows there and reaches stage 1 whole. Stage 0 leaves the first two just above T with
+# e = (0, 0), so stage 1 qualifies them again. Release 1.0 granted them to allocators 0 and 1 in
+# stage 1, where the third peak then overflowed and left uncancelled (counts 9, 9, 0, 0 and
+# 3, 3, 0, 0). ECO 1 drops them, and allocator 0 of stage 1 takes and cancels the third peak
+# (counts 9, 3, 0, 0 and 3, 0, 0, 0).
+REGRANT_THRESHOLD = 14000
+REGRANT_HALFLEN = 51
+PAIR_DISTANCE = 50
+GROUP_LEAD = 100
+GROUP_PITCH = 400
+
+
+def regrant_layout():
+    rng = random.Random(1008)
+    table = pulse_table(REGRANT_HALFLEN, "hann")
+    span = 2 * REGRANT_HALFLEN
+    groups = 3
+    samples = background(rng, GROUP_LEAD + GROUP_PITCH * groups, 250)
+    layout = []
+    for group in range(groups):
+        base = GROUP_LEAD + GROUP_PITCH * group
+        first, second = residual_pair(rng, REGRANT_THRESHOLD, table, PAIR_DISTANCE)
+        samples[base] = first
+        samples[base + PAIR_DISTANCE] = second
+        samples[base + span] = peak_slot(rng, REGRANT_THRESHOLD + 2000, REGRANT_THRESHOLD + 5000)
+        layout.append((base, base + PAIR_DISTANCE, base + span))
+
+    stages = [stage(True, REGRANT_THRESHOLD, 4, REGRANT_HALFLEN, table) for _ in range(2)]
+    stages += [disabled_stage(), disabled_stage()]
+    config = model.ChainConfig(stages, gain=model.UNITY_GAIN)
+    return config, samples, layout
+
+
+def case_regrant():
+    config, samples, _ = regrant_layout()
+    return config, samples
+
+
+# Cases: the two zero-error points of the specification (Thresholds from stage to stage), each
+# in a stage of its own
+# Every group has two peaks 50 slots apart and a real peak 2C slots after the first. The
+# zero-error groups hold the point and turns of it, all with e = (0, 0): they pass unchanged,
+# and allocator 0 takes the real peak. Release 1.0 granted them, and the real peak overflowed
+# (9 peaks and 3 overflows in the stage under test, against 5 and 1 with ECO 1). In the
+# one-sided group the errors are (0, 1) and (-1, 0): both are granted and the real peak
+# overflows, as in release 1.0.
+ZERO_ERROR_POINTS = {
+    "zero_16650": (0, 16650, (1, -15363, -6426)),
+    "zero_11500": (3, 11500, (1, 9679, 6213)),
+}
+ZERO_ERROR_HALFLEN = 51
+
+
+def zero_error_layout(name):
+    index, threshold, point = ZERO_ERROR_POINTS[name]
+    rng = random.Random(1009 + index)
+    table = pulse_table(ZERO_ERROR_HALFLEN, "hann")
+    span = 2 * ZERO_ERROR_HALFLEN
+    zero_in_i, zero_in_q = one_sided_zero_points(threshold)
+    pairs = [
+        ("zero", point, rotated(point)),
+        ("one-sided", zero_in_i, zero_in_q),
+        ("zero", rotated(rotated(point)), conjugate(point)),
+    ]
+    samples = background(rng, GROUP_LEAD + GROUP_PITCH * len(pairs), 250)
+    layout = []
+    for group, (kind, first, second) in enumerate(pairs):
+        if kind == "zero" and not all(qualified_with_zero_error(p, threshold) for p in (first, second)):
+            raise ValueError(f"{name}: a point of group {group} is not a zero-error peak")
+        base = GROUP_LEAD + GROUP_PITCH * group
+        samples[base] = first
+        samples[base + PAIR_DISTANCE] = second
+        samples[base + span] = peak_slot(rng, threshold + 2000, threshold + 5000)
+        layout.append((kind, base, base + PAIR_DISTANCE, base + span))
+
+    stages = [disabled_stage() for _ in range(model.STAGE_COUNT)]
+    stages[index] = stage(True, threshold, 4, ZERO_ERROR_HALFLEN, table)
+    config = model.ChainConfig(stages, gain=model.UNITY_GAIN)
+    return config, samples, index, layout
+
+
+def case_zero_16650():
+    config, samples, _, _ = zero_error_layout("zero_16650")
+    return config, samples
+
+
+def case_zero_11500():
+    config, samples, _, _ = zero_error_layout("zero_11500")
+    return config, samples
+
+
+# Case: the workload signal with T = 11,500 in every stage
+# Release 1.0 counted 32, 20, 19, 19 peaks and 5, 1, 2, 2 overflows, and 10 of the 19 grants of
+# stage 1 had e = (0, 0). ECO 1 counts 32, 10, 1, 0 peaks and 5, 0, 0, 0 overflows.
+def case_same_threshold():
+    config, samples = case_workload()
+    for stage_config in config.stages:
+        stage_config.threshold = 11500
+    return config, samples
+
+
 CASES = {
     "workload": case_workload,
     "thresholds": case_thresholds,
@@ -407,6 +563,10 @@ CASES = {
     "gain_clip": case_gain_clip,
     "saturation": case_saturation,
     "octaves": case_octaves,
+    "regrant": case_regrant,
+    "zero_16650": case_zero_16650,
+    "zero_11500": case_zero_11500,
+    "same_threshold": case_same_threshold,
 }
 
 

@@ -54,6 +54,7 @@ module cfr_stage #(
   logic [15:0]              e_i;
   logic [15:0]              e_q;
   logic [4:0]               peak_pipe;
+  logic                     error_nonzero;
   logic [15:0]              grant_e_i;
   logic [15:0]              grant_e_q;
   logic [ALLOCATORS-1:0]    queue_full;
@@ -149,6 +150,10 @@ module cfr_stage #(
     .e_q(e_q)
   );
 
+  // Drop a peak whose error rounds to zero in I and in Q at t13, on its way into peak_pipe[4], so that it holds no
+  // allocator and counts as no peak
+  assign error_nonzero = |{e_i, e_q};
+
   // Bring the peak flag from t9 and the error from t13 to the arbiter at t14
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -156,7 +161,7 @@ module cfr_stage #(
       grant_e_i <= 16'd0;
       grant_e_q <= 16'd0;
     end else begin
-      peak_pipe <= {peak_pipe[3:0], peak};
+      peak_pipe <= {peak_pipe[3] & error_nonzero, peak_pipe[2:0], peak};
       grant_e_i <= e_i;
       grant_e_q <= e_q;
     end

@@ -6,12 +6,12 @@ patience = 2
 # ECO 1 on release 1.0's routed partition: the patched RTL's synthesis, and the layout that the ECO stage wrote
 
 [files]
-synth = "build/flow/cfr_stage-eco1/synth.v"
-odb = "build/flow/cfr_stage-eco1/final/cfr_stage.odb"
-gds = "build/flow/cfr_stage-eco1/final/cfr_stage.gds"
+synth = "build/release-1.1/build/flow/cfr_stage-eco1/synth.v"
+odb = "build/release-1.1/build/flow/cfr_stage-eco1/final/cfr_stage.odb"
+gds = "build/release-1.1/build/flow/cfr_stage-eco1/final/cfr_stage.gds"
 
 [frozen]
-start = "build/flow/cfr_stage/final/cfr_stage.odb"
+start = "build/release-1.1/build/flow/cfr_stage/final/cfr_stage.odb"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia2", "TopMetal2"]
 reason = "a metal-only change: the gates come from the spare groups that release 1.0 placed, so cells, places, pins and the clock tree's cells stay, and only the signal routing layers Metal2 to TopMetal1 and their vias Via1 to TopVia1 are rerouted. Metal1 is not listed because each new Via1 cut brings its landing pad on Metal1; the router draws no Metal1 wire."
@@ -36,11 +36,11 @@ max = 0
 
 [[mode]]
 name = "func"
-sdc = ["sdc/cfr_stage.sdc"]
+sdc = ["build/release-1.1/sdc/cfr_stage.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["sdc/cfr_stage.sdc"]
+sdc = ["build/release-1.1/sdc/cfr_stage.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

@@ -133,3 +133,9 @@ reason = "operation, address and data stay still on the ring side from before th
 scheme = "qualified"
 from = ["u_ring_node.response_code", "u_ring_node.response_data"]
 reason = "status and read data stay still on the clk side from before the acknowledge rises until the request falls, and the ring side loads them only once the synchronised acknowledge is high"
+
+# The bench must catch the loss of the zero-error gating of the peak flag
+
+[[fault]]
+patch = "tests/cases/faults/drop_gating.patch"
+fails = "bench"

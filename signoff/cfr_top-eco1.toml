@@ -7,14 +7,14 @@ patience = 2
 # ECO partition's layout.
 
 [files]
-synth = "build/flow/cfr_top/synth.v"
-odb = "build/flow/cfr_top-eco1/final/cfr_top.odb"
-gds = "build/flow/cfr_top-eco1/final/cfr_top.gds"
+synth = "build/release-1.1/build/flow/cfr_top/synth.v"
+odb = "build/release-1.1/build/flow/cfr_top-eco1/final/cfr_top.odb"
+gds = "build/release-1.1/build/flow/cfr_top-eco1/final/cfr_top.gds"
 
 # Sign-off refuses a start that is the final database's own file, so the start is release 1.0's final DEF, which its
 # final stage wrote from the same database
 [frozen]
-start = "build/flow/cfr_top/final/cfr_top.def"
+start = "build/release-1.1/build/flow/cfr_top/final/cfr_top.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = []
 reason = "ECO 1 changes only the inside of the stage partition, whose abstract keeps its pins and outline, so the top keeps every cell, wire and pin"
@@ -37,11 +37,11 @@ max = 0
 
 [[mode]]
 name = "func"
-sdc = ["sdc/cfr_top.sdc"]
+sdc = ["build/release-1.1/sdc/cfr_top.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["sdc/cfr_top.sdc"]
+sdc = ["build/release-1.1/sdc/cfr_top.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -51,10 +51,10 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "cfr_stage"
-lef = "build/flow/cfr_stage-eco1/abstract/cfr_stage.lef"
-gds = "build/flow/cfr_stage-eco1/final/cfr_stage.gds"
-lib = { slow = "build/flow/cfr_stage-eco1/abstract/cfr_stage_slow.lib", fast = "build/flow/cfr_stage-eco1/abstract/cfr_stage_fast.lib", typical = "build/flow/cfr_stage-eco1/abstract/cfr_stage_typ.lib" }
-report = "build/signoff/cfr_stage-eco1/report.json"
+lef = "build/release-1.1/build/flow/cfr_stage-eco1/abstract/cfr_stage.lef"
+gds = "build/release-1.1/build/flow/cfr_stage-eco1/final/cfr_stage.gds"
+lib = { slow = "build/release-1.1/build/flow/cfr_stage-eco1/abstract/cfr_stage_slow.lib", fast = "build/release-1.1/build/flow/cfr_stage-eco1/abstract/cfr_stage_fast.lib", typical = "build/release-1.1/build/flow/cfr_stage-eco1/abstract/cfr_stage_typ.lib" }
+report = "build/release-1.1/build/signoff/cfr_stage-eco1/report.json"
 
 # Scan: the partitions' chains on their own ports, and the top's two, stitched by the flow after placement
 

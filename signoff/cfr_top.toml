@@ -73,3 +73,9 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "the tester holds both reset pins still while it shifts, so the bypass carries no edge between clocks"
+
+# The bench must catch the loss of the zero-error gating of the peak flag
+
+[[fault]]
+patch = "tests/cases/faults/drop_gating.patch"
+fails = "bench"

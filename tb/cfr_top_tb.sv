@@ -101,6 +101,8 @@ module cfr_top_tb;
   string   test_name = "";
   string   cases_dir = "tests/cases";
   int      error_count = 0;
+  int      fail_calls = 0;
+  int      case_fail_base = 0;
   bit      run_complete = 0;
   longint  chain_latency = -1;
   longint  obs_latency = -1;
@@ -108,9 +110,10 @@ module cfr_top_tb;
 
   function automatic void fail(input string message);
     error_count = error_count + 1;
-    if (error_count <= 40) begin
+    fail_calls = fail_calls + 1;
+    if (fail_calls - case_fail_base <= 40) begin
       $display("BENCH FAIL: %s: %s (at %0.3f ns)", test_name, message, $realtime);
-    end else if (error_count == 41) begin
+    end else if (fail_calls - case_fail_base == 41) begin
       $display("BENCH FAIL: %s: further failures are counted but not printed", test_name);
     end
   endfunction
@@ -381,6 +384,7 @@ module cfr_top_tb;
   // Output checks at every falling edge of clk
 
   int          chain_mismatches = 0;
+  int          case_mismatch_base = 0;
   longint      window_start = -1;
   longint      window_end = -1;
   longint      window_valid = 0;
@@ -420,7 +424,7 @@ module cfr_top_tb;
       end
       if (expected[33] && got != expected[32:0] && !(tolerated && got == tolerate_slot[32:0])) begin
         chain_mismatches = chain_mismatches + 1;
-        if (chain_mismatches <= 12) begin
+        if (chain_mismatches - case_mismatch_base <= 12) begin
           fail($sformatf("smp_out at cycle %0d: expected %s, got %s", clk_cycle, slot_text(expected[32:0]), slot_text(got)));
         end else begin
           error_count = error_count + 1;
@@ -952,6 +956,18 @@ module cfr_top_tb;
     measure_chain_latency();
   endtask
 
+  // A later case of the same run starts from both resets again once the chain and the ring are quiet.
+  // The pins go through set_rst_n and set_ring_rst_n here, since the clocks are running.
+  task automatic restart_run();
+    background_valid_pct = 0;
+    drain_chain();
+    while (ring_tx_queue.size() > 0) wait_ring(1);
+    wait_ring(4);
+    initial_reset();
+    note("reset done");
+    measure_chain_latency();
+  endtask
+
   // Scan inputs toggle in function mode and must change nothing
   always @(negedge clk) begin : drive_scan
     if (!scan_en) scan_in = 18'($urandom);
@@ -985,20 +1001,62 @@ module cfr_top_tb;
 
 `include "cfr_top_tb_tests.svh"
 
-  initial begin : main
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    void'($value$plusargs("cases=%s", cases_dir));
-    note($sformatf("clk period %0.3f ns, ring_clk period %0.3f ns", clk_period_ns, ring_period_ns));
-    case (test_name)
-      "workload", "thresholds", "c51", "c255", "gain_clip", "saturation", "octaves":
-        run_vectors(test_name, test_name == "workload");
-      "regs":       run_regs();
-      "posted":     run_posted();
-      "reset_clk":  run_reset_clk();
-      "reset_ring": run_reset_ring();
-      "reset_both": run_reset_both();
-      default:      fail($sformatf("unknown test %s", test_name));
+  // Split the test list of a run at its commas
+  function automatic void split_tests(input string list, output string names[$]);
+    int start;
+    names.delete();
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic bit is_vector_case(input string name);
+    case (name)
+      "workload", "thresholds", "c51", "c255", "gain_clip", "saturation", "octaves", "regrant", "zero_16650",
+      "zero_11500", "same_threshold":
+        return 1;
+      default:
+        return 0;
     endcase
+  endfunction
+
+  // A run takes one test, or several vector cases in turn, each from a fresh reset
+  initial begin : main
+    string run_tests;
+    string tests[$];
+    if (!$value$plusargs("test=%s", run_tests)) run_tests = "workload";
+    void'($value$plusargs("cases=%s", cases_dir));
+    split_tests(run_tests, tests);
+    test_name = tests[0];
+    note($sformatf("clk period %0.3f ns, ring_clk period %0.3f ns", clk_period_ns, ring_period_ns));
+    foreach (tests[t]) begin
+      test_name = tests[t];
+      run_complete = 0;
+      case_fail_base = fail_calls;
+      if (t > 0 && !(is_vector_case(test_name) && is_vector_case(tests[0]))) begin
+        fail($sformatf("%s cannot share a run with %s, since only vector cases follow one another", test_name,
+                       tests[0]));
+        break;
+      end
+      if (t > 0) watchdog_ns = $realtime + 2.0e6;
+      case (test_name)
+        "regs":       run_regs();
+        "posted":     run_posted();
+        "reset_clk":  run_reset_clk();
+        "reset_ring": run_reset_ring();
+        "reset_both": run_reset_both();
+        default: begin
+          if (is_vector_case(test_name)) run_vectors(test_name, test_name == "workload", t == 0);
+          else fail($sformatf("unknown test %s", test_name));
+        end
+      endcase
+      if (!run_complete) break;
+    end
+    test_name = run_tests;
     finish_run();
   end
 

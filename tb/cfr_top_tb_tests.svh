@@ -72,12 +72,14 @@
     note($sformatf("%s: %0d writes done, %0d refusals resent", what, writes, batch_refusals));
   endtask
 
-  task automatic run_vectors(input string name, input bit workload);
+  task automatic run_vectors(input string name, input bit workload, input bit first);
     int          slots;
     int          writes;
     longint      first_out;
     logic [31:0] expected_counts[0:7];
-    start_run();
+    if (first) start_run();
+    else restart_run();
+    case_mismatch_base = chain_mismatches;
     load_vectors(name, slots, writes);
     if (slots == 0 || writes == 0) return;
     note($sformatf("%s: %0d configuration writes, %0d slots", name, writes, slots));
@@ -95,7 +97,7 @@
     note($sformatf("streaming %0d slots", slots));
     drain_chain();
     if (workload) $display("FIGURE workload_end_ns %0d", longint'($realtime));
-    note($sformatf("%0d slots compared, %0d mismatches", slots, chain_mismatches));
+    note($sformatf("%0d slots compared, %0d mismatches", slots, chain_mismatches - case_mismatch_base));
     if (workload) begin
       $display("FIGURE samples_per_kcycle %0d", (window_valid * 1000) / slots);
     end
@@ -1193,13 +1195,15 @@
   endtask
 
   // A reset clears the allocators' ages
-  // Stage 0 runs with its reset values, so C = 255 and T = 32767. Peaks of (32767, 100) have an error
-  // of zero in the error former's arithmetic, so their pulses change no sample whatever the table
-  // holds. Allocator 0 takes a peak just before a 4-cycle rst_n. After the reset both allocators are
-  // free at once, so of three peaks 10 slots apart, well inside 2C + 1 of the one before the reset,
-  // the first two are granted and only the third overflows.
+  // Stage 0 runs with its reset values, so C = 255 and T = 32767. Peaks of (32767, 3000) have the
+  // error (141, 13), so they are granted. Every valid slot within 255 of them meets only taps 204 to
+  // 306, which this run has zeroed, and the slots around are empty, so their pulses change no sample.
+  // A peak whose error rounds to zero would be no peak at all. Allocator 0 takes a peak just before
+  // a 4-cycle rst_n. After the reset both allocators are free at once, so of three peaks 10 slots
+  // apart, well inside 2C + 1 of the one before the reset, the first two are granted and only the
+  // third overflows.
   task automatic reset_clears_ages();
-    localparam logic [32:0] AGE_PEAK = {1'b1, 16'd32767, 16'd100};
+    localparam logic [32:0] AGE_PEAK = {1'b1, 16'd32767, 16'd3000};
     logic [31:0] counts[0:7];
     longint      drive;
     longint      first;

@@ -1,7 +1,6 @@
 #!/bin/bash
-# Build release 1.0 and ECO 1, and sign off the ECO at both levels
-# Usage: scripts/flow/make_signoff.sh OUT_DIR (SIGNOFF_CORES threads for every flow stage, SIGNOFF_ARGS
-# for signoff, SIGNOFF_RELEASE_1_0=1 to sign off release 1.0's levels too)
+# Rebuild release 1.1 from its commit and sign it off at both levels
+# Usage: scripts/flow/make_signoff.sh OUT_DIR (SIGNOFF_CORES threads for every flow stage, SIGNOFF_ARGS for signoff)
 set -o pipefail
 
 out=${1:?usage: make_signoff.sh OUT_DIR}
@@ -39,31 +38,33 @@ step() {
   return $status
 }
 
+# Release 1.1's tree from its commit
+step release-src make --no-print-directory release-src
+
 # Release 1.0's partition to GDS with its abstract, and beside it the top's synthesis, the ECO's patched sources and
-# their synthesis
-step stage-flow make --no-print-directory -j3 NUM_CORES=$cores cfr_stage-final abstract cfr_top-synth eco1-src \
-  build/flow/cfr_stage-eco1/synth.v
+# their synthesis, all by the release's own Makefile
+release_make() {
+  make --no-print-directory -C build/release-1.1 NUM_CORES=$cores "$@"
+}
+step stage-flow release_make -j3 cfr_stage-final abstract cfr_top-synth eco1-src build/flow/cfr_stage-eco1/synth.v
 
 # Release 1.0's top to GDS, and ECO 1 on the partition's routed database, side by side in one make, so that the
 # partition's checksum files are read by one process only
-step top-flow-eco1 make --no-print-directory -j2 NUM_CORES=$cores cfr_top-final eco1-stage
+step top-flow-eco1 release_make -j2 cfr_top-final eco1-stage
 
-# Release 1.0's own sign-off, only when asked for: its layouts are those of its own run
-if [ "${SIGNOFF_RELEASE_1_0:-0}" = 1 ]; then
-  step signoff-cfr_stage signoff run signoff/cfr_stage.toml $SIGNOFF_ARGS
-  step signoff-cfr_top signoff run signoff/cfr_top.toml $SIGNOFF_ARGS
-fi
+# The ECO's top GDS and both levels' views, then the rebuilt files against the release run's checksums
+step eco1-top release_make -j2 eco1-top eco1-views
+step layouts make --no-print-directory release-layouts
 
-# The ECO's top GDS and both levels' views, then the ECO partition's sign-off beside the stricter antenna deck
-step eco1-top make --no-print-directory -j2 NUM_CORES=$cores eco1-top eco1-views
-step signoff-cfr_stage-eco1 signoff run signoff/cfr_stage-eco1.toml $SIGNOFF_ARGS &
-step antenna make --no-print-directory eco1-antenna &
+# The ECO partition's sign-off beside the stricter antenna deck
+step signoff-cfr_stage-eco1 make --no-print-directory release-signoff-stage SIGNOFF_ARGS="$SIGNOFF_ARGS" &
+step antenna make --no-print-directory release-antenna &
 wait
 
-# The top's sign-off, which reads the partition's report, then the project's checks, whose flat timing reads both
+# The top's sign-off, which reads the partition's report, then the release's checks, whose flat timing reads both
 # sign-off runs' netlists and parasitics
-step signoff-cfr_top-eco1 signoff run signoff/cfr_top-eco1.toml $SIGNOFF_ARGS
-step checks make --no-print-directory -k eco1-checks CHECK_THREADS=4
+step signoff-cfr_top-eco1 make --no-print-directory release-signoff-top SIGNOFF_ARGS="$SIGNOFF_ARGS"
+step checks make --no-print-directory release-checks
 
 echo "finished $(date -u '+%F %T') UTC, $(awk -v s=$SECONDS 'BEGIN { printf "%.1f", s / 60 }') min" >> "$summary"
 
