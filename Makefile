@@ -572,6 +572,8 @@ release-checks-fail:
 # top counts each partition with the power of the partition's windowed run, which a generated configuration sets.
 POWER := build/power
 .PHONY: power power-signoff
+power: power-signoff activity
+
 power-signoff:
 	signoff run signoff/cfr_stage-baseline.toml --only power --out $(POWER)/cfr_stage-baseline
 	power=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
@@ -580,6 +582,21 @@ power-signoff:
 	  $(POWER)/cfr_stage-baseline/report.json $$power > $(POWER)/cfr_top-baseline.toml
 	signoff run $(POWER)/cfr_top-baseline.toml --only power --out $(POWER)/cfr_top-baseline
 
+# The workload run with a monitor bound into the RTL, counted between the bench's workload_start_ns and
+# workload_end_ns and over the whole run. The mainline's RTL and testbench are release 1.1's function.
+ACTIVITY := $(POWER)/activity
+
+.PHONY: activity activity-fail
+activity:
+	python3 scripts/power/activity.py --build $(ACTIVITY) --out $(ACTIVITY)/activity.txt
+
+# The count must fail on a window that holds no clk edge
+activity-fail:
+	@mkdir -p $(ACTIVITY)
+	! python3 scripts/power/activity.py --build $(ACTIVITY) --figures tests/cases/power/empty_window.txt \
+	  --out $(ACTIVITY)/empty_window.txt > $(ACTIVITY)/empty_window.log 2>&1
+	grep -E '^FAIL activity: the window from 180363 ns to 180364 ns is empty' $(ACTIVITY)/empty_window.log
+
 # Power by kind and by unit from a pair of the levels' runs: the windowed runs above, and the whole runs of release
 # 1.1's sign-off. A run that has no netlist of its own is read with the release's final netlist.
 POWER_LIBERTY := --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -587,15 +604,16 @@ POWER_LIBERTY := --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib 
 power_netlist = $(firstword $(wildcard $(1)/layout/final.v) $(RELEASE_FLOW)/$(2)/final/$(3).v)
 POWER_STAGE = python3 scripts/power/power_tables.py --level cfr_stage $(POWER_LIBERTY)
 
-# Tables of one pair of runs: partition run, top run, output name
+# Tables of one pair of runs: partition run, top run, output name. The power baseline document includes them.
+POWER_DOC := doc/power_tables
 define power_tables
-	@mkdir -p $(POWER)/tables
+	@mkdir -p $(POWER_DOC)
 	$(POWER_STAGE) --netlist $(call power_netlist,$(1),cfr_stage-eco1,cfr_stage) --tsv $(1)/power/instances.tsv \
-	  --report $(1)/report.json --out $(POWER)/tables/cfr_stage_$(3).rst
+	  --report $(1)/report.json --out $(POWER_DOC)/cfr_stage_$(3).rst
 	python3 scripts/power/power_tables.py --level cfr_top --netlist $(call power_netlist,$(2),cfr_top,cfr_top) \
 	  $(POWER_LIBERTY) --liberty $(RELEASE_FLOW)/cfr_stage-eco1/abstract/cfr_stage_typ.lib \
 	  --partition cfr_stage=$(1)/report.json --tsv $(2)/power/instances.tsv --report $(2)/report.json \
-	  --out $(POWER)/tables/cfr_top_$(3).rst
+	  --out $(POWER_DOC)/cfr_top_$(3).rst
 endef
 
 .PHONY: power-tables power-tables-fail

@@ -98,3 +98,49 @@ registers at t13 through the RTL and found three minor faults, each fixed in the
      - The top's design file lists rtl/cfr_stage.sv and the release 1.0 cases, so the top's ECO run would fail ``levels`` or run the old function.
      - The top's ECO design file lists the patched RTL and cases, and the interface specification restates the counters.
      - the whole run of ``cfr_top-eco1``, its ``levels`` check
+
+The low-power revision (release 2.0) was reviewed in the same way, against the requirements, the revision's plan and
+release 1.1's RTL, specification and run records. The review found four serious faults and two minor ones, each
+fixed in the plan. Findings P1 and P2 concern the revision's RTL and are covered by its tests, which do not exist yet.
+P3 to P5 are covered by the power baseline of release 1.1 (the Alloa-CFR power baseline document) and by the release
+build, P6 by the revision's floorplan.
+
+.. list-table:: Low-power revision findings
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - serious
+     - A lowered T lets a slot be flagged whose error path never loaded. Stage disabled at T = 12,000, T = 10,000 posted and applied when the allocators go idle, enable served in the next cycle c. The slot at t0 = c - 3 with x = (11,000, 0) passes the t3 candidate test with 12,000² and the detector's test with 10,000². Release 1.1 grants e = (1,000, 0); a gated error path passes a stale e or drops the peak.
+     - The error path's gates stay open for every slot that any T² in flight could flag, about 16 cycles after the threshold register loads, and a formal proof shows that a set flag in ``peak_pipe[3]`` implies a loaded e at t13.
+     - the revision's proof, and its side-by-side simulation against release 1.1 with the enable served in each of the 16 cycles after a posted write applies (not yet written)
+   * - P2
+     - serious
+     - "No pulse in flight" stops the allocator in cycles where it works. Table writes and reads happen while both allocators are idle, so a stopped capture register returns a stale tap to the ``regs`` read-back. The grant cycle loads ``stamp <= now`` with no pulse in flight, so taps come one cycle late at C = 51 and tap 0 is lost at C = 255. A product register stopped with the last tap subtracts h[255 + C]·e from every later sample.
+     - Each register's enable is stated: the counter, address and control registers while a grant, a pulse, a table write or a table read is in progress; the capture register in the cycle after any macro read; the multiplier pipeline while a valid bit is set and one cycle more. New gates are open in reset.
+     - the testbench runs ``regs``, ``c51`` and ``c255``, which stay as they are for the revision, and its side-by-side simulation (not yet written)
+   * - P3
+     - serious
+     - Sign-off has no power window, so it averages over the whole workload run while samples flow only from 180.4 to 238.6 us. At least 75% of the run is ring configuration with empty slots, and a saving under traffic moves the figure by at most a quarter of itself.
+     - Power is measured in the window (``from_ns = "workload_start_ns"``, ``to_ns = "workload_end_ns"``) at both levels, with the whole-run figure beside it, and the revision's targets are set from that baseline.
+     - the windowed runs ``cfr_stage-baseline`` and ``cfr_top-baseline`` of ``make power`` and the power baseline document; the revision's own sign-off configurations
+   * - P4
+     - serious
+     - Release 1.1's RTL has no home once the revision edits the mainline. The first gating commit changes ``rtl/``, so ``cfr_stage-eco1``'s ``equiv`` compares the ungated ECO netlist with the revised RTL and fails, and a side-by-side simulation has no release 1.1 RTL.
+     - Releases keep frozen sources, read by their design files and the ECO stage.
+     - release 1.1's tree, extracted from its commit into ``build/release-1.1`` (``make release-src``), and ``make signoff`` at the head, which rebuilds release 1.1 byte for byte and signs it off
+   * - P5
+     - minor
+     - The plan counted an SRAM saving that is already taken: ``A_MEN`` is already the OR of tap fire, table write and table read.
+     - Measure 2 is ranked on registers only.
+     - the power baseline document (SRAM accesses per cycle and port, and the SRAM floor)
+   * - P6
+     - minor
+     - The floorplan derives the height from the synthesized area, so about 165 um² more cells add a 3.78 um row: 1,706,088 um² against the goal of 1,700,000 um².
+     - The revision's floorplan reads release 1.1's outline.
+     - the revision's sign-off (die-area goal, frozen pins and outline), not yet run

@@ -1,0 +1,216 @@
+Power baseline of release 1.1
+=============================
+
+Alloa-CFR draws its power at the typical corner (1.20 V, 25 C) in four stage partitions and the top's own logic.
+This document measures release 1.1 where the engine works, in the workload window, explains where the power goes,
+and proposes the targets of the low-power revision (release 2.0). Every figure comes from sign-off's power check on
+release 1.1's databases, or from the workload's activity on release 1.1's RTL, in the runs named with it. The
+release's function and layout are not changed by anything here.
+
+Workload and window
+-------------------
+
+The workload is the testbench run ``+test=workload`` with the vectors ``tests/cases/workload.*``, which
+``model/gen_vectors.py`` generates (function ``case_workload``). Sign-off's power check simulates it on the final
+netlist and reads each instance's activity. The run first loads every stage's tables and registers over the ring,
+with empty slots, and then feeds 6,000 samples at one a cycle (122.88 MS/s) and drains the chain.
+
+.. table:: Workload
+
+   ===============================  ===================================================================================
+   Item                             Value
+   ===============================  ===================================================================================
+   carriers                         three OFDM-like carriers of 128-sample symbols, one subcarrier every 0.96 MHz:
+                                    QPSK at -23.35 MHz (16 subcarriers, 15.36 MHz wide), 16-QAM at +2.46 MHz (20,
+                                    19.2 MHz) and 16-QAM at +28.26 MHz (12, 11.52 MHz), at subcarrier amplitudes 1.0,
+                                    0.9 and 0.8
+   level                            5,000 LSB RMS, peak 15,884 (PAPR 10.0 dB); input gain 1.020, so 5,100 LSB RMS
+                                    into stage 0
+   stage thresholds T               10,500, 10,520, 10,540 and 10,560 (stages 0 to 3)
+   pulse half-length C              100, 96, 104 and 100 (2C + 1 taps, Kaiser window, beta 6)
+   clipper threshold Tc             10,530, clipper enabled
+   output                           PAPR 6.4 dB (peak 10,531, 5,015 LSB RMS)
+   length                           6,000 samples and a drain of 1,153 cycles: 7,153 cycles of ``clk`` from
+                                    ``workload_start_ns`` = 180,363 ns to ``workload_end_ns`` = 238,574 ns, 19.7% of
+                                    the run's 296,124 ns
+   ===============================  ===================================================================================
+
+Sign-off's default averages the power over the whole run, of which more than three quarters is ring configuration
+with empty slots. The baseline is therefore taken in the window, from ``workload_start_ns`` to ``workload_end_ns``,
+with the whole-run figure beside it. The configurations ``signoff/cfr_stage-baseline.toml`` and
+``signoff/cfr_top-baseline.toml`` include the release's configurations and add that window. ``make power`` runs their
+power check alone (``--only power``) on release 1.1's databases. Sign-off simulates only ``u_stage0`` for the
+partition and counts each of the four copies with that run's power, so the windowed top run is given the windowed
+partition figure (``power.macro_mw.cfr_stage``) in a configuration that make writes from the partition's report.
+
+Power in the window and over the whole run
+------------------------------------------
+
+.. table:: Sign-off's power of release 1.1 (mW, typical corner, mode ``func``)
+
+   ===============================  ====================  ====================  ====================  ====================
+   Figure                           Partition, window     Partition, whole run  Top, window           Top, whole run
+   ===============================  ====================  ====================  ====================  ====================
+   power                            65.24                 50.80                 295.15                229.55
+   of which the four partitions     --                    --                    260.95                203.21
+   of which the top's own logic     --                    --                    34.20                 26.35
+   internal                         51.18                 42.21                 24.63 (own)           20.48 (own)
+   switching                        14.05                 8.59                  9.56 (own)            5.86 (own)
+   leakage                          0.009                 0.009                 0.006 (own)           0.006 (own)
+   clock (sign-off's group)         20.96                 21.00                 14.38                 14.38
+   sequential                       20.69                 16.83                 13.74                 10.40
+   combinational                    8.82                  2.22                  6.08                  1.57
+   macros (SRAMs or partitions)     14.78                 10.75                 260.95                203.21
+   energy (nJ)                      3,798 in 58.2 us      15,044 in 296.1 us    17,181 in 58.2 us     67,976 in 296.1 us
+   ===============================  ====================  ====================  ====================  ====================
+
+The window figures come from the runs ``cfr_stage-baseline`` and ``cfr_top-baseline`` of ``make power``, the
+whole-run figures from release 1.1's sign-off runs ``cfr_stage-eco1`` and ``cfr_top-eco1`` (``--release``, in
+``make signoff`` at commit 9696565). The clock network draws the same in both, since the clock runs in every cycle,
+and so does the delay line's SRAM. What the samples drive (registers' data, logic, the allocators' SRAM reads) rises
+from the whole run to the window, and the partition's power rises by 28%. Leakage is negligible at this corner.
+Glitches are not counted, since sign-off's activity comes from a simulation without cell delays.
+
+By kind and by unit
+-------------------
+
+``make power-tables`` splits sign-off's per-instance power (``power/instances.tsv``) of each run by kind and by unit
+(``scripts/power/power_tables.py``). The units are those of the specification's size table (section Size). Each
+table adds up to sign-off's ``power_mw`` of its run, which the script checks. The tables of the window follow. Those
+of the whole run are in ``doc/power_tables/cfr_stage_whole.rst`` and ``doc/power_tables/cfr_top_whole.rst``.
+
+.. include:: power_tables/cfr_stage_window.rst
+
+.. include:: power_tables/cfr_top_window.rst
+
+Three kinds carry the partition: the clock network (32%), the registers (29% internal, clock pins included, and 3%
+on their outputs) and the SRAMs (23%). The combinational logic draws 14% and leakage nothing. The tree builder drew
+every buffer that drives the partition's clock tree as ``sg13g2_buf_16``: the 450 leaf buffers, with about 8 sinks
+each, draw 8.01 mW of internal power and 2.80 mW on their nets, the 466 buffers of the trunk 5.06 and 3.33 mW, and the
+271 load cells that it added for balance (buffers and inverters that drive nothing) 1.35 mW. By unit, the error former (``u_error``) is the
+largest, 13.7 mW, ahead of each allocator (11.4 and 9.9 mW, SRAM included) and the delay line (10.5 mW, almost all
+SRAM). At the top the four partitions are 88% of the level, and of the top's own 34.2 mW the clipper takes 22.2 mW
+and the clock network 14.4 mW.
+
+Activity in the window
+----------------------
+
+``make activity`` runs the workload on the RTL with a monitor bound into each stage, the clipper and every clock gate
+(``scripts/power/activity_monitor.sv``, ``scripts/power/activity.py``), and counts each ``clk`` cycle of the window.
+The mainline's RTL and testbench, which it builds, are release 1.1's function. Its whole-run event counts equal the
+testbench's counter read-back (peaks 69, 35, 9 and 3, overflows 29, 9, 2 and 0).
+
+.. table:: Activity of each stage in the window (count, and share of the 7,153 cycles; accesses per cycle for SRAMs)
+
+   ==========================================  =============  =============  =============  =============
+   Signal                                      Stage 0        Stage 1        Stage 2        Stage 3
+   ==========================================  =============  =============  =============  =============
+   valid slots in                              6,000 (0.839)  6,000 (0.839)  6,000 (0.839)  6,000 (0.839)
+   P > T² (candidates of the error former)     87 (0.0122)    42 (0.0059)    11 (0.0015)    3 (0.0004)
+   peaks qualified                             69 (0.0096)    35 (0.0049)    9 (0.0013)     3 (0.0004)
+   peaks with e not zero (``peak_pipe[4]``)    69             35             9              3
+   grants, allocator 0 and 1                   21, 19         14, 12         6, 1           2, 1
+   overflows                                   29             9              2              0
+   allocator 0 busy                            0.818          0.624          0.302          0.100
+   allocator 1 busy                            0.811          0.562          0.050          0.050
+   delay line, port A writes a cycle           1.000          1.000          1.000          1.000
+   delay line, port B reads a cycle            1.000          1.000          1.000          1.000
+   allocator 0 SRAM reads a cycle              0.590          0.378          0.175          0.056
+   allocator 1 SRAM reads a cycle              0.534          0.324          0.029          0.028
+   ==========================================  =============  =============  =============  =============
+
+The error former computes e in every cycle, and a stage uses it for 1.2% of the cycles in stage 0 and 0.04% in stage
+3. At the top, 9 slots (0.13% of the cycles) exceed Tc and all nine are clipped. No allocator SRAM is written in the
+window (its 201 table words are loaded during configuration). ECO 1's zero test drops no peak in this workload, whose
+thresholds rise from stage to stage. Stage 0 is saturated: its allocators are busy 81% of the window and 29 of its 69
+peaks overflow. An allocator is busy for 256 + C cycles a pulse but reads its SRAM for 2C + 1 of them, so its reads
+lag its busy share. Apart from the allocators' slot gates (open at each grant) and the event counters' gates, no
+clock gate opens in the window: the registers behind the existing gates are still, and the clock network's cost lies
+in the ungated registers. Sign-off's partition figure is that of stage 0, the busiest, for all four copies; stages 1
+to 3 do less of everything that the samples drive.
+
+The SRAM floor
+--------------
+
+The delay line writes and reads its dual-port SRAM in every cycle by design, in configuration as in the window, and
+draws 9.76 mW: 79.4 pJ a cycle for one write and one read. Each allocator's single-port SRAM is selected only in the
+cycles that read or write it, and draws 36.3 pJ a read (2.63 and 2.39 mW in stage 0 at 0.59 and 0.53 reads a cycle);
+with no access it draws nothing in sign-off's model. The floor of the function is therefore 14.78 mW in stage 0, 23% of
+the partition, and about 10.1 mW at stage 3's reads. No measure below changes it.
+
+Candidate measures
+------------------
+
+Each estimate is taken from the window tables of stage 0's partition run and the top's run, with the assumption
+stated. Where two measures act on the same power, it is counted once in the total.
+
+.. table:: Estimated saving of each measure in the window
+
+   ===================================  ==================  ==================================================================
+   Measure                              Saving (mW)         Assumption
+   ===================================  ==================  ==================================================================
+   1. Hold the error path of slots      partition 9.5 to    All of ``u_error``'s registers (946, every one in the error path
+   that cannot be peaks                 13.6                from t4 to t13) load only in the 1.2% of cycles with a candidate.
+                                                            Its registers (6.94 mW) and logic (2.69 mW) then stop; its own
+                                                            clock buffers (4.10 mW) stop too when the gates stand above them.
+   1. the same in the clipper           top 6.4 to 9.6      The clipper's error former holds 626 of its 1,474 registers and
+                                                            4.49 of its 10.36 mW of register power. Its logic and clock power
+                                                            are taken in the same proportion (1.88 and 3.24 mW). Candidates
+                                                            are 0.13% of the cycles.
+   2. Stop idle allocators' registers   partition 2.0 to    The SRAM is already deselected when idle. Counter, address and
+                                        4.8, or 3.0 to 7.1  control registers stop outside busy (0.82 and 0.81); at most, the
+                                        with their own      tap pipeline stops outside its reads (0.59 and 0.53) as well. The
+                                        clock buffers       allocators' registers and logic draw 5.69 and 5.32 mW, their own
+                                                            clock buffers 3.04 and 2.22 mW.
+   3. The clock network: size the tree  partition 8.5,      Not in the plan. The 450 leaf buffers and the top's 262 are
+   and drop its load cells              top 4.1             ``sg13g2_buf_16`` for 8 sinks each. ``sg13g2_buf_4`` draws 0.24
+                                                            of its internal energy an edge (typical Liberty, 97 ps input
+                                                            slew, small load) and loads its net with 3.7 fF instead of 17.1
+                                                            fF: 6.1 mW of leaf power and 1.1 mW on the trunk's nets at the
+                                                            partition. The load cells draw 1.35 mW. The tree must still meet
+                                                            the clock slew, skew and latency of the views.
+   3. The clock network: gate idle      within measures     Each bank that the baseline shows idle is one that measures 1
+   banks, place gates by their sinks    1 and 2             and 2 gate; the existing gates' banks are already still.
+   4. Recovery after routing            partition about     Downsizing cells with slack to spare removes about 10% of the
+                                        0.9, top about 0.6  combinational power (8.82 and 6.08 mW), at release 1.1's setup
+                                                            margin at the slow corner.
+   ===================================  ==================  ==================================================================
+
+Taken together without double counting (measures 1 and 2 at their lower figures without clock buffers, which are
+left to measure 3), the partition can save about 20.9 mW of 65.24 (32%), and the top's own logic about 11.1 mW of
+34.20 (32%). The clock tree's buffer size is the largest saving that the plan does not name. The
+non-default rule of the clock nets is weighed in the record of the router's spacing markers (runs/drt_markers.rst).
+
+Proposed targets of release 2.0
+-------------------------------
+
+In the workload window, at the typical corner, from sign-off's power check as in this baseline:
+
+.. table:: Proposed power targets of release 2.0
+
+   ===============================  ===============  ===============  ===========
+   Level                            Release 1.1      Target           Change
+   ===============================  ===============  ===============  ===========
+   partition (``cfr_stage``)        65.24 mW         52.0 mW          -20%
+   top's own logic, beside the      34.20 mW         27.0 mW          -21%
+   four partitions
+   top (``cfr_top``)                295.15 mW        235.0 mW         -20%
+   ===============================  ===============  ===============  ===========
+
+The plan's first estimate was about 15% less at each level. The lower ends of the estimates above come to a third
+of each level, of which the SRAM floor (23% of the partition) takes no part. A target of a fifth leaves a margin for
+the new clock gates and enable logic, for the gates kept open for 16 cycles after each threshold write, for a tree
+that needs ``sg13g2_buf_8`` rather than ``sg13g2_buf_4`` at its leaves (6.0 mW instead of 8.5 at the partition),
+and for repair buffers that the held paths may bring. The whole-run figures will fall by less, since more than three
+quarters of that run is configuration, where the clock tree and the delay line draw as in the window.
+
+What was not measured
+---------------------
+
+- Only ``u_stage0``'s power is simulated at the partition, and sign-off counts it for all four copies, so the top's
+  figures overstate stages 1 to 3, which do less. No run gives their own power.
+- The estimates are arithmetic on the tables and on the typical Liberty, not runs of a changed design. The clock
+  buffers' power is not split between their input and output pins, and the registers' clock-pin power is not split
+  from their internal power.
+- Glitch power is not counted. Only the typical corner is measured.
+- The activity is taken on the RTL, the power on the final netlists. Both use the same testbench, vectors and window.
