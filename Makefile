@@ -453,6 +453,7 @@ release-layouts-fail:
 	@echo "== layout checksums on bad inputs, each expected to fail"
 	! python3 scripts/flow/layout_sums.py check tests/cases/release/wrong_digest.txt .
 	! python3 scripts/flow/layout_sums.py check tests/cases/release/cut_gds.txt .
+	! python3 scripts/flow/layout_sums.py check tests/cases/release/open_group.txt .
 	@echo "== layout checksums failed as expected"
 
 # Sign-off of both levels, each run in the release's own build, where its checks look for them

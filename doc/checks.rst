@@ -163,8 +163,10 @@ nets in each partition copy, in every mode and corner, in ``flat_timing/through.
 ``make release-antenna`` reads the ECO's top GDS with the stricter antenna deck.
 
 ``make release-layouts`` compares the rebuilt layouts and views with the digests of the release run
-(``scripts/flow/layout_sums.py``), and ``make release-layouts-fail`` shows it failing on a wrong digest and on a GDS
-cut off in its second record. ``make release-checks-fail`` shows the release's checks failing on bad inputs: the byte
+(``scripts/flow/layout_sums.py``), and ``make release-layouts-fail`` shows it failing on a wrong digest, on a GDS
+cut off in its second record and on a Liberty file whose groups are not closed. GDS files are compared without their
+dates, SPEF files without their date line, and Liberty files without the order of groups within their parent, since
+OpenSTA writes the timing arcs of a pin in an order that changes from run to run. ``make release-checks-fail`` shows the release's checks failing on bad inputs: the byte
 comparison of the ECO partition's LEF with release 1.0's on a LEF whose first pin has moved by 0.48 um
 (``tests/cases/eco1/move_pin.py``), flat timing through a net pattern that matches nothing, and the hand-off manifest
 on a copy that holds release 1.0's partition GDS. It needs the whole run of ``cfr_stage-eco1`` and a ``make signoff``

@@ -75,7 +75,8 @@ under ``PROJECT_DIR/build/flow/cfr_stage/abstract``, so the top's sessions of th
 
 ``make release-layouts`` compares 39 rebuilt files (databases, DEF, netlists, SPEF, GDS, LEF, Liberty and SDC views,
 the change list and the spare list) with the digests of release 1.1's own ``make signoff`` run in
-``runs/release_1_1_layouts.txt``. The mainline's ``signoff/*-eco1.toml`` and ``designs/*-eco1.json`` name the
+``runs/release_1_1_layouts.txt``: byte for byte, but for the dates in GDS and SPEF and the order of a Liberty file's
+groups. The mainline's ``signoff/*-eco1.toml`` and ``designs/*-eco1.json`` name the
 release's files, constraints and patched copy inside ``build/release-1.1``.
 
 The ECO stage

@@ -1,0 +1,3 @@
+library (open_group) {
+  cell (gate) {
+    area : 1;
