@@ -637,6 +637,37 @@ power-tables-fail:
 	@echo "== power tables failed as expected"
 
 # =============================================================================
+# Router markers of a routed partition: make markers
+# =============================================================================
+
+# The router's first pass in a new session on release 1.0's routed partition lists the markers that it sees, and the
+# check fails on any marker that is not on the router's own taper of a clock net's non-default rule or on a pin. It
+# reads the database and changes nothing. MARKERS_DB names another routed database.
+MARKERS := build/markers
+MARKERS_DB ?= $(RELEASE_FLOW)/cfr_stage/final/cfr_stage.odb
+MARKERS_RUN = DESIGN=cfr_stage PROJECT_DIR=$(abspath $(RELEASE)) MARKERS_CHECK=1 \
+  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flow/drt_markers.tcl
+
+.PHONY: markers markers-fail
+markers:
+	@mkdir -p $(MARKERS)
+	MARKERS_DB=$(MARKERS_DB) MARKERS_OUT=$(MARKERS)/$(basename $(notdir $(MARKERS_DB))) $(MARKERS_RUN) \
+	  > $(MARKERS)/$(basename $(notdir $(MARKERS_DB))).log 2>&1 || { tail -5 $(MARKERS)/$(basename $(notdir $(MARKERS_DB))).log; exit 1; }
+	grep '^drt_markers:' $(MARKERS)/$(basename $(notdir $(MARKERS_DB))).log
+
+# The check must fail on a marker beside a ruled wire and on a marker list that ends inside a marker
+markers-fail:
+	@mkdir -p $(MARKERS)/bad
+	@echo "== marker check on bad inputs, each expected to fail"
+	! MARKERS_DB=$(MARKERS_DB) MARKERS_OUT=$(MARKERS)/bad/ruled MARKERS_REPORT=tests/cases/flow/route_drc_ruled.rpt \
+	  $(MARKERS_RUN) > $(MARKERS)/bad/ruled.log 2>&1
+	grep '^FAIL drt_markers: 1 of 1 markers are not on a rule' $(MARKERS)/bad/ruled.log
+	! MARKERS_DB=$(MARKERS_DB) MARKERS_OUT=$(MARKERS)/bad/cut MARKERS_REPORT=tests/cases/flow/route_drc_cut.rpt \
+	  $(MARKERS_RUN) > $(MARKERS)/bad/cut.log 2>&1
+	grep '^FAIL drt_markers: .* ends inside a marker' $(MARKERS)/bad/cut.log
+	@echo "== marker check failed as expected"
+
+# =============================================================================
 # Views of the mainline's levels and their read-back
 # =============================================================================
 

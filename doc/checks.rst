@@ -172,6 +172,20 @@ comparison of the ECO partition's LEF with release 1.0's on a LEF whose first pi
 on a copy that holds release 1.0's partition GDS. It needs the whole run of ``cfr_stage-eco1`` and a ``make signoff``
 history.
 
+Router markers and power
+------------------------
+
+``make markers`` runs the router's first pass in a new session on a routed partition database (release 1.0's by
+default, ``MARKERS_DB`` for another) with ``scripts/flow/drt_markers.tcl``. It lists every marker with its two
+objects and the gap between them, checks that the router's own count agrees, and fails on any marker that is not on
+the router's taper of a clock net's non-default rule or on a pin. ``make markers-fail`` shows it failing on a marker
+beside a ruled wire and on a marker list that ends inside a marker.
+
+``make power-tables`` fails when a row of sign-off's instance power cannot be read, when an instance is missing from
+the netlist or the netlist from it, and when a table does not add up to sign-off's ``power_mw``; ``make
+power-tables-fail`` shows the first and the last. ``make activity`` fails when the workload run does not pass, when
+its window is missing or empty, or when a counted signal is not found; ``make activity-fail`` shows an empty window.
+
 What is not covered
 -------------------
 

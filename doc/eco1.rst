@@ -155,5 +155,8 @@ at the slow corner and its worst hold path +0.327 ns at the fast corner. The par
    =====  ========================  ========================
 
 The router reroutes 88 nets of release 1.0's partition, 81 of them clock nets, whenever it routes that database
-again, since it sees spacing violations in the released wiring that the kit's DRC deck passes (runs/eco1.rst).
+again, since it sees spacing violations in the released wiring that the kit's DRC deck passes (runs/eco1.rst). They
+are the router's own tapers of the clock nets' non-default rule at pins, which it writes without the rule and a new
+session holds to the rule's double spacing. Release 1.1's partition shows 68 markers of the same kind
+(runs/drt_markers.rst).
 

@@ -67,8 +67,9 @@ clock nets:
 
 Those 88 nets are all among the 145 of the ECO, so the ECO's own change rerouted 57 nets: the 32 error nets, the
 flag, the 19 tie nets and five neighbours of the new routes. Sign-off's DRC with the kit's deck found no violation in
-release 1.0's layout (runs/release_1_0.rst), so the 129 are the router's own stricter view of the released wiring,
-most likely the double spacing of the clock nets' non-default rule, which sign-off holds to the LEF's spacing only.
+release 1.0's layout (runs/release_1_0.rst), so the 129 are the router's own stricter view of the released wiring:
+the router's tapers of the clock nets' non-default rule at pins, written without the rule and held to its double
+spacing by a new session (runs/drt_markers.rst).
 Any later detailed routing of this database will reroute the same nets. Sign-off's ``frozen`` check counts 174 nets
 rerouted where the change list has 177, by its own rule. The slack of the partition moved by 2 ps (below).
 

@@ -48,6 +48,11 @@ macros over the core.
    `release_1_1`_ top (1)        release      +0.700    0.000     +0.057  0         0      7607 x 1130 um, release 1.0's
    `release_1_1`_ partition (2)  release      +0.202    0.000     +0.085  0         0      1659 x 1024 um, 32 spares used
    `release_1_1`_ top (2)        release      +0.700    0.000     +0.057  0         0      7607 x 1130 um, release 1.0's
+   `drt_markers`_ 1.0 partition  router pass  --        --        --      --        129    markers on tapers and pins only
+   `drt_markers`_ 1.1 partition  router pass  --        --        --      --        68     markers on tapers and pins only
+   `power_baseline`_ partition   power        --        --        --      --        --     65.24 mW in the window
+   `power_baseline`_ top         power        --        --        --      --        --     295.15 mW in the window
+   `bench_p2_probe`_             bench        --        --        --      --        --     4 allocator faults, all caught
    ============================  ===========  ========  ========  ======  ========  =====  =================================
 
 .. _stage_grid: stage_grid.rst
@@ -67,6 +72,9 @@ macros over the core.
 .. _release_1_0: release_1_0.rst
 .. _eco1: eco1.rst
 .. _release_1_1: release_1_1.rst
+.. _drt_markers: drt_markers.rst
+.. _power_baseline: power_baseline.rst
+.. _bench_p2_probe: bench_p2_probe.rst
 
 The partition synthesises to 45,240 cells and the top, with the four partitions as black boxes, to 23,313, ABC
 buffers and ties included (RTL of commit 4db9650). Sign-off figures of the last whole run of each level stand in
