@@ -40,8 +40,8 @@ the ports, since both allocators hold the same table. The model's layout checks 
 pattern (``python3 model/check_model.py``). Under ECO 1 the peaks of the age test in ``reset_clk`` are
 (32,767, 3,000), with e = (141, 13), since the earlier (32,767, 100) has e = (0, 0) and is no longer a peak. Every
 new case fails on release 1.0's behaviour except the one-sided peaks, which both grant. Sign-off's own mutants did
-not fall on the gating at either level, so both ECO configurations list a fault that drops it, and the bench must
-fail on that copy.
+not fall on the gating at either level, so every configuration, the mainline's and release 1.1's, lists a fault that
+drops it, and the bench must fail on that copy.
 
 For the ``posted`` and ``gain_clip`` tests, which need the exact ``clk`` cycle in which a ring access is served, the
 testbench locks ``ring_clk`` to 2.5 periods of ``clk`` for a stretch and lets it run free at 20 ns elsewhere.

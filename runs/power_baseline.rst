@@ -44,4 +44,6 @@ second partition run that gave 65.238 mW again:
 The whole-run figures are those of release 1.1's sign-off at commit 9696565. ``make power-tables`` split all four
 runs by kind and unit and found each table's total equal to sign-off's figure. ``make activity`` counted the
 workload's activity in the same window on the RTL in 69 s with its build, and its whole-run event counts equal the
-testbench's counters. Not run: any corner but the typical one, and the partition's own power for stages 1 to 3.
+testbench's counters. In the fresh clone of ``make signoff`` at 5251287, ``make power`` gave 65.238 and 295.15 mW
+and the same activity again (runs/make_signoff_2.rst). Not run: any corner but the typical one, and the partition's
+own power for stages 1 to 3.

@@ -53,6 +53,10 @@ macros over the core.
    `power_baseline`_ partition   power        --        --        --      --        --     65.24 mW in the window
    `power_baseline`_ top         power        --        --        --      --        --     295.15 mW in the window
    `bench_p2_probe`_             bench        --        --        --      --        --     4 allocator faults, all caught
+   `make_signoff_2`_ partition   release      +0.202    0.000     +0.085  0         0      dadb80f: Liberty order differed
+   `make_signoff_2`_ top         release      +0.700    0.000     +0.057  0         0      dadb80f: Liberty order differed
+   `make_signoff_2`_ partition   release      +0.202    0.000     +0.085  0         0      5251287, 32 spares used
+   `make_signoff_2`_ top         release      +0.700    0.000     +0.057  0         0      5251287, release 1.0's
    ============================  ===========  ========  ========  ======  ========  =====  =================================
 
 .. _stage_grid: stage_grid.rst
@@ -75,6 +79,7 @@ macros over the core.
 .. _drt_markers: drt_markers.rst
 .. _power_baseline: power_baseline.rst
 .. _bench_p2_probe: bench_p2_probe.rst
+.. _make_signoff_2: make_signoff_2.rst
 
 The partition synthesises to 45,240 cells and the top, with the four partitions as black boxes, to 23,313, ABC
 buffers and ties included (RTL of commit 4db9650). Sign-off figures of the last whole run of each level stand in
