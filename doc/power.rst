@@ -149,8 +149,8 @@ stated. Where two measures act on the same power, it is counted once in the tota
    ===================================  ==================  ==================================================================
    Measure                              Saving (mW)         Assumption
    ===================================  ==================  ==================================================================
-   1. Hold the error path of slots      partition 9.5 to    All of ``u_error``'s registers (946, every one in the error path
-   that cannot be peaks                 13.6                from t4 to t13) load only in the 1.2% of cycles with a candidate.
+   1. Hold the error path of slots      partition 9.5 to    All of ``u_error``'s 946 registers are taken as the held path
+   that cannot be peaks                 13.6                from t4 to t13 and load only in the 1.2% of cycles with a candidate.
                                                             Its registers (6.94 mW) and logic (2.69 mW) then stop; its own
                                                             clock buffers (4.10 mW) stop too when the gates stand above them.
    1. the same in the clipper           top 6.4 to 9.6      The clipper's error former holds 626 of its 1,474 registers and
