@@ -92,7 +92,8 @@ failing on a bad input), and runs `signoff run --early` on both levels (`make ci
 1.1's tree from its commit and compares it with the commit (`make release-src`), and shows the release's layout
 checksums failing on bad inputs (`make release-layouts-fail`). `.ci/run` installs what it needs, fetches the whole
 history in a shallow clone, and calls it. From a fresh clone with an empty HOME it passed at commit 0dbc996 in
-1,095 seconds on five cores of a 15-core machine, beside two `make signoff` runs.
+1,095 seconds on five cores of a 15-core machine, beside two `make signoff` runs, and at 3689b61 in 827 seconds on
+eleven cores.
 
 ## Sign-off from a clean checkout
 
