@@ -536,6 +536,31 @@ runs/cfr_stage_eco1.png: scripts/flow/layout_boxes.tcl scripts/flow/layout_png.p
 	klayout -zz -r scripts/flow/layout_png.py -rd boxes_file=$(RELEASE_FLOW)/cfr_stage-eco1/reports/layout_boxes_eco1.txt \
 	  -rd png_file=$@ -rd pic_width=1200
 
+# The recipe of a hand-off: release, folder, files (name:source pairs), documents that must equal the commit, origin
+# of the layouts, and the manifest's arguments (the release run's history, sign-off's folder and the levels' suffix)
+define handoff_recipe
+	@echo "== handoff of release $(1) into $(2)"
+	@for pair in $(3); do test -s $${pair#*:} || { echo "handoff: $${pair#*:} is missing or empty"; exit 1; }; done
+	@git diff --quiet HEAD -- $(4) || { echo "handoff: $(4) differ from the commit"; exit 1; }
+	@# Build the hand-off beside the last one, which it replaces only once it is complete
+	@rm -rf $(2).partial
+	@mkdir -p $(2).partial/cfr_stage $(2).partial/docs
+	@commit=$$(git rev-parse --short HEAD) || exit 1; \
+	  echo "commit $$commit, $$(git status --porcelain --untracked-files=no | wc -l) tracked files modified;" \
+	  "$(5)" > $(2).partial/origin.txt
+	@for pair in $(3); do \
+	  cp -p $${pair#*:} $(2).partial/$${pair%%:*} || exit 1; \
+	  echo "$${pair%%:*} $$(stat -c '%s bytes, %y' $${pair#*:}) from $$(realpath $${pair#*:})" >> $(2).partial/origin.txt; \
+	done
+	@# Write the manifest with the commit, the run and the verdicts, and check the copies against it
+	python3 scripts/flow/handoff_manifest.py $(2).partial $(6)
+	cd $(2).partial && find . -type f ! -name manifest.md5 | sort | xargs md5sum > manifest.md5
+	cd $(2).partial && md5sum -c --quiet manifest.md5
+	rm -rf $(2)
+	mv $(2).partial $(2)
+	@cd $(2) && du -b $$(awk '{print $$2}' manifest.md5)
+endef
+
 # =============================================================================
 # Release 1.1's hand-off for chip integration: make handoff-1.1
 # =============================================================================
@@ -561,28 +586,7 @@ HANDOFF_FILES_1_1 := cfr_top.gds:$(ECO1_TOP)/final/cfr_top.gds cfr_top.v:$(RELEA
 
 .PHONY: handoff-1.1
 handoff-1.1: release-layouts
-	@echo "== handoff of release 1.1 into $(HANDOFF_1_1)"
-	@for pair in $(HANDOFF_FILES_1_1); do test -s $${pair#*:} || { echo "handoff: $${pair#*:} is missing or empty"; exit 1; }; done
-	@git diff --quiet HEAD -- $(HANDOFF_DOCS_1_1) || { echo "handoff: $(HANDOFF_DOCS_1_1) differ from the commit"; exit 1; }
-
-	@# Build the hand-off beside the last one, which it replaces only once it is complete
-	@rm -rf $(HANDOFF_1_1).partial
-	@mkdir -p $(HANDOFF_1_1).partial/cfr_stage $(HANDOFF_1_1).partial/docs
-	@commit=$$(git rev-parse --short HEAD) || exit 1; \
-	  echo "commit $$commit, $$(git status --porcelain --untracked-files=no | wc -l) tracked files modified;" \
-	  "layouts of release 1.1 built from commit $(RELEASE_COMMIT)" > $(HANDOFF_1_1).partial/origin.txt
-	@for pair in $(HANDOFF_FILES_1_1); do \
-	  cp -p $${pair#*:} $(HANDOFF_1_1).partial/$${pair%%:*} || exit 1; \
-	  echo "$${pair%%:*} $$(stat -c '%s bytes, %y' $${pair#*:}) from $$(realpath $${pair#*:})" >> $(HANDOFF_1_1).partial/origin.txt; \
-	done
-
-	@# Write the manifest with the commit, the run and the verdicts, and check the copies against it
-	python3 scripts/flow/handoff_manifest.py $(HANDOFF_1_1).partial $(SIGNOFF_RUN_1_1)/history.txt $(RELEASE_SIGNOFF) -eco1
-	cd $(HANDOFF_1_1).partial && find . -type f ! -name manifest.md5 | sort | xargs md5sum > manifest.md5
-	cd $(HANDOFF_1_1).partial && md5sum -c --quiet manifest.md5
-	rm -rf $(HANDOFF_1_1)
-	mv $(HANDOFF_1_1).partial $(HANDOFF_1_1)
-	@cd $(HANDOFF_1_1) && du -b $$(awk '{print $$2}' manifest.md5)
+	$(call handoff_recipe,1.1,$(HANDOFF_1_1),$(HANDOFF_FILES_1_1),$(HANDOFF_DOCS_1_1),layouts of release 1.1 built from commit $(RELEASE_COMMIT),$(SIGNOFF_RUN_1_1)/history.txt $(RELEASE_SIGNOFF) -eco1)
 
 # The release's checks must fail on bad inputs: a partition LEF with a moved pin, flat timing through nets that are
 # not found, and a hand-off whose partition GDS is not the one that sign-off judged
@@ -884,27 +888,6 @@ HANDOFF_FILES := cfr_top.gds:$(TOP_FINAL)/cfr_top.gds cfr_top.v:$(TOP_FINAL)/cfr
 
 .PHONY: handoff
 handoff:
-	@echo "== handoff of release 2.0 into $(HANDOFF)"
-	@for pair in $(HANDOFF_FILES); do test -s $${pair#*:} || { echo "handoff: $${pair#*:} is missing or empty"; exit 1; }; done
-	@git diff --quiet HEAD -- $(HANDOFF_DOCS) || { echo "handoff: $(HANDOFF_DOCS) differ from the commit"; exit 1; }
-
-	@# Build the hand-off beside the last one, which it replaces only once it is complete
-	@rm -rf $(HANDOFF).partial
-	@mkdir -p $(HANDOFF).partial/cfr_stage $(HANDOFF).partial/docs
-	@commit=$$(git rev-parse --short HEAD) || exit 1; \
-	  echo "commit $$commit, $$(git status --porcelain --untracked-files=no | wc -l) tracked files modified;" \
-	  "layouts of release 2.0 built by make signoff in this checkout" > $(HANDOFF).partial/origin.txt
-	@for pair in $(HANDOFF_FILES); do \
-	  cp -p $${pair#*:} $(HANDOFF).partial/$${pair%%:*} || exit 1; \
-	  echo "$${pair%%:*} $$(stat -c '%s bytes, %y' $${pair#*:}) from $$(realpath $${pair#*:})" >> $(HANDOFF).partial/origin.txt; \
-	done
-
-	@# Write the manifest with the commit, the run and the verdicts, and check the copies against it
-	python3 scripts/flow/handoff_manifest.py $(HANDOFF).partial $(SIGNOFF_RUN)/history.txt $(SIGNOFF_OUT)
-	cd $(HANDOFF).partial && find . -type f ! -name manifest.md5 | sort | xargs md5sum > manifest.md5
-	cd $(HANDOFF).partial && md5sum -c --quiet manifest.md5
-	rm -rf $(HANDOFF)
-	mv $(HANDOFF).partial $(HANDOFF)
-	@cd $(HANDOFF) && du -b $$(awk '{print $$2}' manifest.md5)
+	$(call handoff_recipe,2.0,$(HANDOFF),$(HANDOFF_FILES),$(HANDOFF_DOCS),layouts of release 2.0 built by make signoff in this checkout,$(SIGNOFF_RUN)/history.txt $(SIGNOFF_OUT))
 
 include $(sort $(wildcard mk/*.mk))

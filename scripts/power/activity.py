@@ -9,18 +9,11 @@ import re
 import shutil
 import subprocess
 import sys
-import time
+
+from bench_run import GATE_MODEL, SRAM_MODELS, STAGES, check_bench, read_figures, run
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 MONITOR = "scripts/power/activity_monitor.sv"
-GATE_MODEL = "scripts/checks/sg13g2_slgcp_1.v"
-SRAM_MODELS = [
-    "RM_IHPSG13_1P_512x32_c2_bm_bist.v",
-    "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-    "RM_IHPSG13_2P_512x32_c2_bm_bist.v",
-    "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
-]
-STAGES = [f"u_stage{index}" for index in range(4)]
 
 STAGE_ROWS = [
     ("cycles", "clk cycles, every one worked by the error former"),
@@ -84,45 +77,6 @@ def fail(message):
 def note(message):
     print(f"activity: {message}", flush=True)
 
-
-def run(command, log, timeout, what):
-    start = time.time()
-    try:
-        with open(log, "w") as handle:
-            result = subprocess.run(command, cwd=REPOSITORY, stdout=handle, stderr=subprocess.STDOUT,
-                                    timeout=timeout)
-    except subprocess.TimeoutExpired:
-        fail(f"{what} ran past {timeout} s, see {log}")
-    except OSError as error:
-        fail(f"{what} could not start: {error}")
-    return result.returncode, time.time() - start
-
-
-def read_figures(lines, where):
-    figures = {}
-    for line in lines:
-        words = line.split()
-        if len(words) == 3 and words[0] == "FIGURE" and words[1] in ("workload_start_ns", "workload_end_ns"):
-            if words[1] in figures:
-                fail(f"{where} gives {words[1]} twice")
-            if not re.fullmatch(r"-?\d+", words[2]):
-                fail(f"{where}: unparsed line: {line.strip()}")
-            figures[words[1]] = int(words[2])
-    for name in ("workload_start_ns", "workload_end_ns"):
-        if name not in figures:
-            fail(f"the window is missing: {where} gives no FIGURE {name}")
-    return figures["workload_start_ns"], figures["workload_end_ns"]
-
-
-def check_bench(lines, code, log):
-    if code != 0:
-        fail(f"the bench exited with {code}, see {log}")
-    verdicts = [line.strip() for line in lines if line.startswith("BENCH ")]
-    if not verdicts:
-        fail(f"the run does not end with BENCH PASS: it gives no verdict, see {log}")
-    failures = [verdict for verdict in verdicts if verdict != "BENCH PASS"]
-    if failures:
-        fail(f"the run does not end with BENCH PASS: {failures[0]}, see {log}")
 
 
 def read_activity(lines, log):
@@ -209,7 +163,7 @@ else:
     if os.path.isdir(objects):
         shutil.rmtree(objects)
     build_log = os.path.join(build, "build.log")
-    code, seconds = run(verilate, build_log, 1800, "Verilator")
+    code, seconds = run(verilate, build_log, 1800, "Verilator", fail)
     if code != 0:
         log_text = open(build_log).read()
         missing = re.findall(r"%Error.*(?:Can't find definition|Cannot find|not found).*", log_text)
@@ -217,7 +171,7 @@ else:
             fail(f"a counted signal is not found: {missing[0].strip()}")
         print(log_text[-3000:])
         fail(f"Verilator failed, see {build_log}")
-    code, seconds_compile = run(compile_command, os.path.join(build, "compile.log"), 3600, "the C++ compile")
+    code, seconds_compile = run(compile_command, os.path.join(build, "compile.log"), 3600, "the C++ compile", fail)
     if code != 0 or not os.path.isfile(binary):
         fail(f"the C++ compile failed, see {os.path.join(build, 'compile.log')}")
     open(stamp, "w").write(digest.hexdigest() + "\n")
@@ -232,15 +186,15 @@ if options.window:
 elif options.figures:
     if not os.path.isfile(options.figures):
         fail(f"missing {options.figures}")
-    start_ns, end_ns = read_figures(open(options.figures).readlines(), options.figures)
+    start_ns, end_ns = read_figures(open(options.figures).readlines(), options.figures, fail)
     window_source = f"the FIGURE lines of {options.figures}"
 else:
     first_log = os.path.join(build, "run_figures.log")
     note(f"running the workload once for its window: {' '.join(bench_command)}")
-    code, seconds = run(bench_command, first_log, 600, "the first bench run")
+    code, seconds = run(bench_command, first_log, 600, "the first bench run", fail)
     first_lines = open(first_log).readlines()
-    check_bench(first_lines, code, first_log)
-    start_ns, end_ns = read_figures(first_lines, first_log)
+    check_bench(first_lines, code, first_log, fail)
+    start_ns, end_ns = read_figures(first_lines, first_log, fail)
     window_source = "the FIGURE lines of the same bench run"
     note(f"window {start_ns} ns to {end_ns} ns, run took {seconds:.1f} s")
 if end_ns <= start_ns:
@@ -250,11 +204,11 @@ if end_ns <= start_ns:
 window_log = os.path.join(build, "run_window.log")
 window_command = bench_command + [f"+activity_from_ns={start_ns}", f"+activity_to_ns={end_ns}"]
 note(f"running the workload with the window: {' '.join(window_command)}")
-code, seconds = run(window_command, window_log, 600, "the windowed bench run")
+code, seconds = run(window_command, window_log, 600, "the windowed bench run", fail)
 lines = open(window_log).readlines()
-check_bench(lines, code, window_log)
+check_bench(lines, code, window_log, fail)
 note(f"run took {seconds:.1f} s")
-run_start_ns, run_end_ns = read_figures(lines, window_log)
+run_start_ns, run_end_ns = read_figures(lines, window_log, fail)
 if (run_start_ns, run_end_ns) != (start_ns, end_ns):
     if not options.window and not options.figures:
         fail(f"the second run's window {run_start_ns} to {run_end_ns} ns differs from the first's")

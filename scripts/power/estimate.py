@@ -11,20 +11,13 @@ import subprocess
 import sys
 import time
 
+from bench_run import GATE_MODEL, SRAM_MODELS, STAGES, check_bench, read_figures, run
 from rst_tables import read_table
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 HERE = "scripts/power"
 WRAPPER = f"{HERE}/estimate_tb.sv"
-GATE_MODEL = "scripts/checks/sg13g2_slgcp_1.v"
-SRAM_MODELS = [
-    "RM_IHPSG13_1P_512x32_c2_bm_bist.v",
-    "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-    "RM_IHPSG13_2P_512x32_c2_bm_bist.v",
-    "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
-]
 LEVEL_SOURCES = {"cfr_stage": "cfr_stage.sv", "cfr_top": "cfr_top.sv"}
-STAGES = [f"u_stage{index}" for index in range(4)]
 DIODES = {"sg13g2_antennanp"}
 PARTITION = "cfr_stage"
 RUN_SECONDS = 900
@@ -39,45 +32,6 @@ def fail(message):
 def note(message):
     print(f"[{time.time() - started:7.1f} s] estimate: {message}", flush=True)
 
-
-def run(command, log, timeout, what, env=None):
-    begin = time.time()
-    try:
-        with open(log, "w") as handle:
-            result = subprocess.run(command, cwd=REPOSITORY, stdout=handle, stderr=subprocess.STDOUT,
-                                    timeout=timeout, env=env)
-    except subprocess.TimeoutExpired:
-        fail(f"{what} ran past {timeout} s, see {log}")
-    except OSError as error:
-        fail(f"{what} could not start: {error}")
-    return result.returncode, time.time() - begin
-
-
-def read_figures(lines, where):
-    figures = {}
-    for line in lines:
-        words = line.split()
-        if len(words) == 3 and words[0] == "FIGURE" and words[1] in ("workload_start_ns", "workload_end_ns"):
-            if words[1] in figures:
-                fail(f"{where} gives {words[1]} twice")
-            if not re.fullmatch(r"-?\d+", words[2]):
-                fail(f"{where}: unparsed line: {line.strip()}")
-            figures[words[1]] = int(words[2])
-    for name in ("workload_start_ns", "workload_end_ns"):
-        if name not in figures:
-            fail(f"the window is missing: {where} gives no FIGURE {name}")
-    return figures["workload_start_ns"], figures["workload_end_ns"]
-
-
-def check_bench(lines, code, log):
-    if code != 0:
-        fail(f"the bench exited with {code}, see {log}")
-    verdicts = [line.strip() for line in lines if line.startswith("BENCH ")]
-    if not verdicts:
-        fail(f"the run does not end with BENCH PASS: it gives no verdict, see {log}")
-    failures = [verdict for verdict in verdicts if verdict != "BENCH PASS"]
-    if failures:
-        fail(f"the run does not end with BENCH PASS: {failures[0]}, see {log}")
 
 
 def read_info(path):
@@ -166,7 +120,7 @@ environment = dict(os.environ, ESTIMATE_LEVEL=level, ESTIMATE_DB=database, ESTIM
                    ESTIMATE_INFO=info_path, FLOW_HOME=flow_home, PDK_ROOT=pdk_root)
 openroad = ["openroad", "-no_init", "-no_splash", "-threads", str(options.threads), "-exit"]
 code, seconds = run(openroad + [f"{HERE}/estimate_export.tcl"], os.path.join(out, "export.log"), 600,
-                    "the netlist export", environment)
+                    "the netlist export", fail, environment)
 if code != 0 or not os.path.isfile(info_path):
     fail(f"the netlist export failed, see {os.path.join(out, 'export.log')}")
 info = read_info(info_path)
@@ -202,7 +156,7 @@ sim = os.path.abspath(options.sim or os.path.join(out, "sim"))
 os.makedirs(sim, exist_ok=True)
 cells = os.path.join(sim, "sg13g2_cells.v")
 code, _ = run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {liberty}; write_verilog -noattr {cells}"],
-              os.path.join(sim, "cells.log"), 300, "the cell models")
+              os.path.join(sim, "cells.log"), 300, "the cell models", fail)
 if code != 0 or not os.path.isfile(cells):
     fail(f"the cell models failed, see {os.path.join(sim, 'cells.log')}")
 dut = "estimate_tb.bench.dut"
@@ -247,11 +201,11 @@ else:
         shutil.rmtree(objects)
     shutil.copyfile(netlist, sim_netlist)
     build_log = os.path.join(sim, "build.log")
-    code, seconds = run(verilate, build_log, 1800, "Verilator")
+    code, seconds = run(verilate, build_log, 1800, "Verilator", fail)
     if code != 0:
         print(open(build_log).read()[-3000:])
         fail(f"Verilator failed, see {build_log}")
-    code, seconds_compile = run(compile_command, os.path.join(sim, "compile.log"), 3600, "the C++ compile")
+    code, seconds_compile = run(compile_command, os.path.join(sim, "compile.log"), 3600, "the C++ compile", fail)
     if code != 0 or not os.path.isfile(binary):
         fail(f"the C++ compile failed, see {os.path.join(sim, 'compile.log')}")
     open(stamp, "w").write(digest + "\n")
@@ -265,17 +219,17 @@ if options.window:
     start_ns, end_ns = options.window
     window_source = "the command line"
 elif options.figures:
-    start_ns, end_ns = read_figures(open(options.figures).readlines(), options.figures)
+    start_ns, end_ns = read_figures(open(options.figures).readlines(), options.figures, fail)
     window_source = f"the FIGURE lines of {options.figures}"
 elif options.vcd:
     fail("--vcd needs the window that it was dumped for, by --window or --figures")
 else:
     first_log = os.path.join(out, "run_figures.log")
     note(f"running the whole workload on the netlist for its window: {' '.join(bench_command[1:])}")
-    code, seconds = run(bench_command, first_log, RUN_SECONDS, "the whole bench run")
+    code, seconds = run(bench_command, first_log, RUN_SECONDS, "the whole bench run", fail)
     first_lines = open(first_log).readlines()
-    check_bench(first_lines, code, first_log)
-    start_ns, end_ns = read_figures(first_lines, first_log)
+    check_bench(first_lines, code, first_log, fail)
+    start_ns, end_ns = read_figures(first_lines, first_log, fail)
     window_source = "the FIGURE lines of the whole run on the same netlist, which ended with BENCH PASS"
     note(f"window {start_ns} ns to {end_ns} ns, the run took {seconds:.1f} s and ended with BENCH PASS")
 if end_ns <= start_ns:
@@ -291,7 +245,7 @@ if not options.vcd:
     window_command = bench_command + [f"+estimate_vcd={vcd}", f"+estimate_from_ns={start_ns}",
                                       f"+estimate_to_ns={end_ns}"]
     note(f"dumping {scope} from {start_ns} ns to {end_ns} ns")
-    code, seconds = run(window_command, window_log, RUN_SECONDS, "the windowed bench run")
+    code, seconds = run(window_command, window_log, RUN_SECONDS, "the windowed bench run", fail)
     lines = open(window_log).readlines()
     failures = [line.strip() for line in lines if line.startswith(("ESTIMATE FAIL", "BENCH FAIL"))]
     if code != 0 or failures:
@@ -319,7 +273,7 @@ if level == "cfr_top":
     environment["ESTIMATE_PARTITION_LIB"] = os.path.abspath(options.partition_lib)
 power_log = os.path.join(out, "power.log")
 note(f"reading the VCD and estimating the power at the typical corner ({power_log})")
-code, seconds = run(openroad + [f"{HERE}/estimate_power.tcl"], power_log, 1800, "the power session", environment)
+code, seconds = run(openroad + [f"{HERE}/estimate_power.tcl"], power_log, 1800, "the power session", fail, environment)
 if code != 0 or not os.path.isfile(figures_path):
     print(open(power_log).read()[-3000:])
     fail(f"the power session failed, see {power_log}")
@@ -401,7 +355,7 @@ figures["window_to_ns"] = end_ns
 report["parasitics"] = parasitics
 report["pins"] = pins
 json.dump(report, open(os.path.join(out, "report.json"), "w"), indent=1)
-code, seconds = run(tables_command, os.path.join(out, "tables.log"), 600, "the power tables")
+code, seconds = run(tables_command, os.path.join(out, "tables.log"), 600, "the power tables", fail)
 if code != 0:
     print(open(os.path.join(out, "tables.log")).read()[-2000:])
     fail(f"the power tables failed, see {os.path.join(out, 'tables.log')}")
