@@ -133,9 +133,9 @@ all of them together.
    clock tree cells (partition)      1,209 ``sg13g2_buf_16``      1,058 (216 ``buf_4``, 842 ``buf_8``)
    ================================  ===========================  ===========================================
 
-The insertion delays of the other corners, the reference pins that the plain SDC files name and the read-back
-figures of the section `Clocks and modes`_ and `Open items`_ are release 1.1's; read release 2.0's from the views of
-the hand-off. The interface, its registers and their reset values are unchanged; only what ``PEAK_COUNT`` and
+The insertion delays of the other corners and the reference pins that the plain SDC files name in the section
+`Clocks and modes`_ are release 1.1's; read release 2.0's from the views of the hand-off. The section `Open items`_
+gives the read-back figures of both releases. The interface, its registers and their reset values are unchanged; only what ``PEAK_COUNT`` and
 ``OVERFLOW_COUNT`` count changed, at release 1.1. A stage's error path is held open while the stage is disabled and in
 the first cycle after it is enabled, so a workload that toggles a stage's enable often draws a little more than one
 that leaves it on.
@@ -395,8 +395,11 @@ obstructs every layer over the block, add the fill to the merged GDS with a fill
 Open items
 ----------
 
-Release 1.1 is signed off at both levels, ``cfr_stage-eco1`` and ``cfr_top-eco1``, by ``signoff run --release`` in
-``make signoff`` from a fresh clone at commit 21a9b5c and again in its second run at commit 9696565. Release 1.0 is
+Release 2.0 is signed off at both levels, ``cfr_stage`` and ``cfr_top``, by ``signoff run --release`` in ``make
+signoff`` from a fresh clone at commit c791e23, which built the layouts of its hand-off. Release 1.1 is signed off at
+both levels, ``cfr_stage-eco1`` and ``cfr_top-eco1``, by ``signoff run --release`` in ``make signoff`` from a fresh
+clone at commit 21a9b5c and again in its second run at commit 9696565, and again by ``make signoff-1.1`` from a fresh
+clone at commit 77043b8, which rebuilt its layouts to the release run's digests. Release 1.0 is
 signed off on the databases that ``make signoff`` built at commit a01d674, which the runs of release 1.1 rebuilt
 byte for byte. The sign-off configuration's pending list (``signoff/pending``) is empty. A check that fails on a later
 layout is listed there with its figure.
@@ -419,7 +422,19 @@ seen failing on a partition SDC whose sample inputs arrive 3 ns late.
    ``cfr_stage``   scan shift     +6.455      +0.091
    ==============  =============  ==========  ==========
 
-The figures are those of release 1.1 (the release's ``make eco1-readback``, in ``make signoff`` at commit 21a9b5c). Release 1.0's
-partition read +0.493 and +0.090 ns in both modes, and its top the same as release 1.1's.
+The figures above are those of release 1.1 (the release's ``make eco1-readback``, in ``make signoff`` at commit 21a9b5c). Release 1.0's
+partition read +0.493 and +0.090 ns in both modes, and its top the same as release 1.1's. Release 2.0's, from
+``make signoff`` at commit c791e23, again with 0 of 51 items differing in each comparison:
+
+.. table:: Worst slack of release 2.0's plain SDC files read back (ns)
+
+   ==============  =============  ==========  ==========
+   Level           Mode           Setup       Hold
+   ==============  =============  ==========  ==========
+   ``cfr_top``     function       +0.648      +0.165
+   ``cfr_top``     scan shift     +6.698      +0.150
+   ``cfr_stage``   function       +0.282      +0.062
+   ``cfr_stage``   scan shift     +6.488      +0.062
+   ==============  =============  ==========  ==========
 
 The partition's views and GDS of the same run match the checksums that the top's flow recorded when it read them.

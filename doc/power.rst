@@ -222,7 +222,9 @@ Release 2.0
 Release 2.0 takes measures 1 to 3 into its RTL and flow (the Alloa-CFR specification, section on error path clock
 gating, and runs/revision_clock_tree.rst). Its figures come from sign-off's whole runs of ``cfr_stage`` and
 ``cfr_top`` in the development build at commit 00a8c29 (partition run 5 and top run 5, runs/release_2_0.rst), whose ``[power]`` takes the workload window, and from ``make power-whole`` in the same
-build for the whole run. The top counts every partition copy with ``u_stage0``'s power, as for release 1.1.
+build for the whole run. The release run, ``make signoff`` from a fresh clone at commit c791e23 with ``--release``
+(runs/make_signoff_4.rst), built the same layouts and measured the same window figures. The top counts every
+partition copy with ``u_stage0``'s power, as for release 1.1.
 
 .. table:: Power of release 2.0 against release 1.1 and the targets (mW, typical corner)
 

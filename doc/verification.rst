@@ -150,6 +150,15 @@ mutants`` (28 of 30 and 17 of 20, two more of each proved equivalent by sign-off
                                                       same 16 steps, and the squarer's gate closes at 0.
    =====  ==========================================  ==========================================================
 
+At a release, sign-off leaves an ``[[extra_bench]]`` out of its mutant runs and counts the locked testbench alone.
+In the release run of release 2.0 (``make signoff`` at commit c791e23, runs/make_signoff_4.rst) the partition's counts
+were the same, 29 of 30 and 18 of 20, and the top's 28 of 30 and 16 of 20 (bars 26 and 14): top control mutant 90,
+``u_stage0.window_open`` inverted in the error former's load (``candidate | window_open``), survives the locked
+testbench. It is not equivalent at the ports: the error path then loads every slot while the stage is enabled and
+past its open window, but only candidates while it is disabled and in the cycle after it is enabled, so a slot
+flagged against a T lowered while the stage was disabled loses its error. The lowered-T bench catches it (in the whole runs of the development build, with the bench as
+an extra bench), and the locked testbench has no test that loads a threshold so close to a sample.
+
 The tests added for the mutants that did not survive compare queue entries with each other, not with an absolute
 cycle, and assume that two writes sent the same way to the same node are served in the same ``clk`` cycle. A change
 to the ring crossing that moves a pulse's end outside the swept peak positions (20 to 320) makes ``posted`` fail with

@@ -72,5 +72,5 @@ markers, the partition with 957, all on tapers or pins.
    antenna, strict deck    PASS, worst ratio 200.5, none above 220
    ======================  ==========================================================================================
 
-Release 2.0 has not yet been built from a fresh clone and signed off with ``--release``; its figures now stand in
-``runs/signoff.csv`` for that run to compare with.
+These figures stand in ``runs/signoff.csv``. The release run, ``make signoff`` from a fresh clone at commit c791e23
+with ``--release`` at both levels, built the same layouts and passed with the same figures (runs/make_signoff_4.rst).

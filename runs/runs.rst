@@ -70,6 +70,8 @@ macros over the core.
    `release_2_0`_ top 5          sign-off     +0.508    0.000     +0.147  0         0      86.2%, 181.152 mW, PASS
    `make_signoff_3`_ 1.1 stage   release      +0.202    0.000     +0.085  0         0      77043b8, from a fresh clone
    `make_signoff_3`_ 1.1 top     release      +0.700    0.000     +0.057  0         0      77043b8, from a fresh clone
+   `make_signoff_4`_ 2.0 stage   release      +0.061    0.000     +0.066  0         0      c791e23, fresh clone, 40.243 mW
+   `make_signoff_4`_ 2.0 top     release      +0.508    0.000     +0.147  0         0      c791e23, fresh clone, 181.152 mW
    ============================  ===========  ========  ========  ======  ========  =====  =================================
 
 .. _stage_grid: stage_grid.rst
@@ -98,6 +100,7 @@ macros over the core.
 .. _release_2_0: release_2_0.rst
 .. _revision_checks: revision_checks.rst
 .. _make_signoff_3: make_signoff_3.rst
+.. _make_signoff_4: make_signoff_4.rst
 
 The partition synthesises to 45,240 cells and the top, with the four partitions as black boxes, to 23,313, ABC
 buffers and ties included (RTL of commit 4db9650). Sign-off figures of the last whole run of each level stand in

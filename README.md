@@ -8,7 +8,7 @@ four hardened partitions in a row and carries the predistorter's 72-bit observat
 
 ![cfr_top of release 2.0 routed: four partitions in a row, the top's logic in the west and east zones, stations in the south strip](runs/release_2_0_cfr_top.png)
 
-**Status: release 2.0, the low-power revision, built and signed off in whole runs at both levels; its release run from a fresh clone is still to come.** Release 2.0 does release 1.1's work at every port in
+**Status: release 2.0, the low-power revision, signed off: `make signoff` from a fresh clone at commit c791e23 gave SIGNOFF PASS with `--release` at both levels, and every project check passed.** Release 2.0 does release 1.1's work at every port in
 every cycle, with the same pins, pin order, outlines, latency (1,145 cycles), memories, timing targets and hand-off
 views, for less power. The error former of each stage and the clipper's load only for a slot that can become a peak,
 each allocator stops its registers while idle, and the clock tree is built for its loads (doc/spec.rst, section
@@ -18,7 +18,7 @@ Error path clock gating; runs/revision_clock_tree.rst). In the workload window, 
 (doc/power.rst). ![release 2.0's routed partition](runs/release_2_0_cfr_stage.png) and
 runs/release_2_0_cfr_top.png show the routed levels.
 
-In the development build at commit 00a8c29, `signoff run signoff/cfr_stage.toml --record` gave SIGNOFF PASS (30 passed) and `signoff run signoff/cfr_top.toml --record` SIGNOFF PASS (31 passed), with every power goal met, and the project's checks passed on the same layouts: scan shift through every chain, hops and stations, flat timing at both corners in both modes, the plain SDC read-back and the stricter antenna deck (runs/release_2_0.rst). These are whole runs: `make signoff` from a fresh clone, which signs off with `--release`, and `make handoff` have not run on release 2.0 yet.
+`make signoff` from a fresh clone at commit c791e23 built both levels in 55.1 minutes and gave `SIGNOFF PASS cfr_stage: 30 passed` and `SIGNOFF PASS cfr_top: 31 passed` with `--release`, every power goal met, and its project checks passed: scan shift through every chain, hops and stations, flat timing at both corners in both modes, the plain SDC read-back, the stricter antenna deck, the four-state simulation, the proof, the long side-by-side run (148 million cycles) and the lowered-T bench on both releases (runs/make_signoff_4.rst). Its layouts equal those of the development build's whole runs at commit 00a8c29 (runs/release_2_0.rst), whose figures it repeated. `make handoff` wrote the hand-off from it at commit 3abf3f4.
 
 Release 1.1 (release 1.0 with ECO 1, commit 9696565) keeps its own sources and still builds: `make release-src`
 extracts that commit's tree into `build/release-1.1`, and `make signoff-1.1` builds release 1.0's layouts and ECO 1
@@ -38,11 +38,12 @@ again: a partition of 1,659.36 x 1,024.38 um and a die of 7,607.04 x 1,130.22 um
 
 ## Targets and results
 
-The figures are release 2.0's, from the whole sign-off runs `signoff run signoff/cfr_stage.toml --record` and
-`signoff run signoff/cfr_top.toml --record` on the layouts that the development build made at commit 00a8c29 (partition
-run 5 and top run 5, runs/release_2_0.rst), and from `make power-whole` on the same layouts for the whole-run power.
-These are whole runs, not release runs: `make signoff` with `--release` from a fresh clone has not run yet on release
-2.0. `runs/signoff.csv` holds the figures that sign-off recorded. Release 1.1's figures are in runs/make_signoff_2.rst,
+The figures are release 2.0's, from its release run, `make signoff` from a fresh clone at commit c791e23
+(runs/make_signoff_4.rst), whose sign-off figures equal, but for the top's control mutants, those of the whole runs
+`signoff run signoff/cfr_stage.toml --record` and `signoff run signoff/cfr_top.toml --record` on the same layouts,
+made by the development build at commit 00a8c29 (partition run 5 and top run 5, runs/release_2_0.rst). The whole-run
+power comes from `make power-whole` on the development build's layouts, which equal the release run's.
+`runs/signoff.csv` holds the figures that sign-off recorded. Release 1.1's figures are in runs/make_signoff_2.rst,
 runs/make_signoff_3.rst and runs/release_1_1.rst.
 
 | Target | Specification | Result | Run |
@@ -62,7 +63,7 @@ runs/make_signoff_3.rst and runs/release_1_1.rst.
 | Gating proof | a flagged slot loaded its error path | proved with `OPEN_CYCLES` = 1, counterexample at 0 | `make proof` |
 | Size | 34,000 cells a stage, 26,000 at the top (1.5 times allowed) | partition 36,508 logic cells, top 22,297 | sign-off `size` |
 | Registers behind a clock gate | not specified | partition 73.8% (release 1.1 16.7%), top 53.7% (30.6%) | doc/spec.rst, synthesis |
-| Testbench quality | 90% line and branch coverage; 26 of 30 and 14 of 20 mutants | top 99.78% lines, 99.23% branches; mutants 29/30 and 18/20 (partition), 28/30 and 17/20 (top); faults 3 of 3 at the partition | sign-off `coverage`, `mutants`, `faults` |
+| Testbench quality | 90% line and branch coverage; 26 of 30 and 14 of 20 mutants | top 99.78% lines, 99.23% branches; mutants 29/30 and 18/20 (partition), 28/30 and 16/20 (top; 17/20 in the whole run, where the lowered-T bench counts); faults 3 of 3 at the partition | sign-off `coverage`, `mutants`, `faults` |
 
 
 ## Tools
@@ -103,7 +104,7 @@ read-back (`make handoff-readback`), the four-state simulation, the proof, the l
 bench on both releases' RTL. Every flow stage runs at a pinned 8 threads. It prints each step's result and time
 (build/signoff_run/summary.txt), fails when any step fails, and only SIGNOFF PASS at both levels counts as signed
 off. `make signoff-1.1` does the same for release 1.1 from its own commit (build/signoff_run_1_1). Times on a machine
-of 15 cores and 48 GiB: `make signoff-1.1` took 97.8 minutes from a fresh clone at f60c348 and, with every flow stage current, 50.7 minutes at 77043b8, each beside release 2.0's layout runs (runs/make_signoff_3.rst). `make signoff` has not yet run on release 2.0 from a fresh clone; its flow stages took 30 minutes for the partition and about 25 for the top in the development build, and the whole sign-off runs 21 minutes for the partition.
+of 15 cores and 48 GiB: `make signoff-1.1` took 97.8 minutes from a fresh clone at f60c348 and, with every flow stage current, 50.7 minutes at 77043b8, each beside release 2.0's layout runs (runs/make_signoff_3.rst). `make signoff` took 55.1 minutes from a fresh clone at c791e23 (partition flow 18.6, top flow 17.1, partition sign-off 10.7 and top sign-off 8.9 minutes, the function checks and the antenna deck beside them; runs/make_signoff_4.rst), with only a power estimate of another checkout beside it at the start.
 
 ## Power
 
@@ -141,11 +142,20 @@ the figures, the measures' savings against their estimates and what was not meas
 levels' GDS, LEF, Liberty views at three corners, netlists, SPEF and SDC of each mode, both spare lists, the
 integration guide and the bus plan, and a manifest with the commit, the `make signoff` run and each level's verdict.
 doc/integration.rst is the guide for the team that places the engine; its section Release 2.0 says what changes for
-the integrator. `make handoff-1.1` writes release 1.1's hand-off from the release's tree after `make signoff-1.1`.
+the integrator. Each Liberty view is written in an OpenROAD session of its own corner, so the fast view holds the fast
+corner's delays. In the clone of the release run, `make handoff` wrote 24 files with their checksums in 2 s, and its
+manifest reads SIGNOFF PASS from the release run at both levels (runs/make_signoff_4.rst). `make handoff-1.1` writes
+release 1.1's hand-off from the release's tree after `make signoff-1.1`.
 
 ## Open items and limits of the checks
 
-`signoff/pending` is empty: both levels pass their whole sign-off runs. Release 2.0 has not yet been built and signed off with `--release` from a fresh clone, and its hand-off has not been written.
+`signoff/pending` is empty: both levels pass their release sign-off.
+
+- At a release, sign-off does not count the lowered-T bench (an extra bench) in its mutant runs: top control mutant
+  90 (`window_open` inverted in the error former's load) survives the locked testbench, which loads no threshold
+  close to a sample; the lowered-T bench catches it (doc/verification.rst, section Mutants).
+- The partition's setup slack at sign-off is thin (+0.061 ns). The flow's own timing reads about 0.3 ns better than
+  sign-off's, so repair at global route keeps a 0.3 ns setup margin (runs/release_2_0.rst).
 
 - The locked testbench does not reach the clock gating: no locked test loads a threshold close to an enable. The
   revision's proof, side-by-side run and lowered-T bench carry it (doc/verification.rst), and `cfr_stage` lists two
