@@ -25,33 +25,33 @@ Buses
      - west zone to stage 0, stage to stage across the three channels, stage 3 to the east zone
      - 5, one a hop: ``u_hop0`` in the west zone, ``u_hop1`` to ``u_hop3`` in channels 0-1, 1-2 and 2-3,
        ``u_hop4`` in the east zone
-     - pins on Metal3, west and east edges; routed on Metal2 27%, Metal3 25%, Metal4 48%
-     - setup +3.784 (slow), hold +0.254 (slow), +0.101 (fast)
+     - pins on Metal3, west and east edges; routed on Metal2 23%, Metal3 35%, Metal4 42%
+     - setup +4.148 (slow), hold +0.720 (slow), +0.254 (fast)
    * - Observation
      - 72
      - feedthrough in each partition, east pins to west pins, then across the channel to the next partition
      - 4, one a partition (``u_obs`` of each stage)
-     - pins on Metal3, west and east edges; routed on Metal3 38%, Metal5 60%, Metal2 2%
-     - setup +0.619 (slow), hold +0.829 (slow), +0.211 (fast)
+     - pins on Metal3, west and east edges; routed on Metal5 64%, Metal3 32%, Metal2 2%, Metal4 1%
+     - setup +0.244 (slow), hold +0.881 (slow), +0.257 (fast)
    * - Ring
      - 10
      - node 0 in the west zone to stage 0, stage to stage across the channels, stage 3 to ``ring_out_*``
      - none, node register to node register
-     - partition pins on Metal3, top pins on Metal4 (south edge); routed on Metal4 51%, Metal3 34%,
-       Metal2 10%, Metal5 5%
-     - setup +7.847 (slow), hold +0.558 (slow), +0.143 (fast)
+     - partition pins on Metal3, top pins on Metal4 (south edge); routed on Metal4 46%, Metal3 29%,
+       Metal2 14%, Metal5 11%
+     - setup +7.813 (slow), hold +0.590 (slow), +0.164 (fast)
    * - Events
      - 8
      - each partition's south edge to its event station in the south strip, then to the counters in the west zone
      - one a bit, two under each partition (``u_counters.peak_station[k]`` and ``overflow_station[k]``)
-     - partition pins on Metal4, south edge; routed on Metal4 58%, Metal3 37%, Metal2 5%
-     - setup +6.085 (slow), hold +0.224 (slow), +0.086 (fast)
+     - partition pins on Metal4, south edge; routed on Metal4 54%, Metal3 38%, Metal2 7%
+     - setup +5.919 (slow), hold +0.660 (slow), +0.238 (fast)
 
 A bus's width counts one direction of one link: the sample chain is ``valid``, I and Q, the ring is ``valid``,
 ``first`` and eight data bits, and the events are ``evt_peak`` and ``evt_overflow`` of four stages.
 
 The pins' layers are set by the flow's pin stage. The routed layers are the shares of wire length, on the top's
-final database built by ``make signoff`` at commit a01d674, of the nets that reach each bus's pins on the partitions or the die edge,
+final database of release 2.0 built by ``make signoff`` at commit c791e23, of the nets that reach each bus's pins on the partitions or the die edge,
 read from its DEF by ``scripts/flow/bus_layers.py``. The top routes its signals on Metal2 to Metal5 and the partitions on Metal2 to TopMetal1. Note
 that the plan puts the event lines on Metal5, while their pins stand on Metal4 with the other south pins and their
 short runs to the stations under each partition stay on Metal2 to Metal4.
@@ -94,8 +94,8 @@ netlist, which printed ``workload: chain latency 1145 cycles, observation bus 4 
 Flat-timing run
 ---------------
 
-The slacks above come from the project's checks in the first run of ``make signoff`` (commit a01d674), on the routed
-levels that it built, with the netlists and parasitics that sign-off extracted in its whole runs of both levels,
+The slacks above are release 2.0's, from the project's checks in its release run, ``make signoff`` from a fresh
+clone at commit c791e23 (runs/make_signoff_4.rst), on the routed levels that it built, with the netlists and parasitics that sign-off extracted in its whole runs of both levels,
 propagated clocks, and the top's constraints (5% derates, 250 ps setup and 50 ps hold uncertainty) in ``func`` at the
 slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners. Each bus figure is the worst slack over the paths through
 that bus's partition pins.
@@ -105,10 +105,19 @@ that bus's partition pins.
    =====  ======  =======  =======  ============================================================
    Mode   Corner  Setup    Hold     Worst endpoints
    =====  ======  =======  =======  ============================================================
-   func   slow    +0.200   +0.147   allocator multiplier in stage 3 (setup), clipper scan path (hold)
-   func   fast    +2.484   +0.052   ``smp_out_q`` (hold)
-   shift  slow    +6.364   +0.147
-   shift  fast    +7.472   +0.052
+   func   slow    +0.143   +0.236   clock gate enable of allocator 1 in stage 0 (setup), allocator
+                                    product register's scan input in stage 0 (hold)
+   func   fast    +2.350   +0.066   observation station in stage 3 (setup), allocator product
+                                    register's scan input in stage 1 (hold)
+   shift  slow    +6.383   +0.236
+   shift  fast    +7.518   +0.066
    =====  ======  =======  =======  ============================================================
 
 Flat timing passes in both modes at both corners, and every path through the partitions' pins is annotated.
+
+Release 1.0's layouts, which release 1.1 keeps at the top (``make signoff`` at commit a01d674), read in ``func``:
+sample chain setup +3.784 ns (slow), hold +0.254 (slow) and +0.101 ns (fast); observation +0.619, +0.829 and +0.211
+ns; ring +7.847, +0.558 and +0.143 ns; events +6.085, +0.224 and +0.086 ns; the whole design +0.200 ns setup (slow)
+and +0.052 ns hold (fast), and in ``shift`` +6.364 and +0.052 ns. Their routed layers were: sample chain Metal2 27%,
+Metal3 25%, Metal4 48%; observation Metal3 38%, Metal5 60%, Metal2 2%; ring Metal4 51%, Metal3 34%, Metal2 10%,
+Metal5 5%; events Metal4 58%, Metal3 37%, Metal2 5%.
