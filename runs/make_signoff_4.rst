@@ -87,5 +87,6 @@ Hand-off
 checksums in ``manifest.md5``. The manifest's verdicts read
 ``cfr_stage: SIGNOFF PASS, release run of signoff 1.6d, on this cfr_stage/cfr_stage.gds`` and the same for
 ``cfr_top.gds``. It ran again at commit f3d7d05, whose integration guide gives release 2.0's sign-off and read-back
-figures, with the same result; the manifest names that commit. The partition's Liberty views are written in a session a corner, and each holds its own corner's
+figures, and at commit 5cda1af, whose bus plan gives release 2.0's flat-timing slacks and routed layers, each time
+with the same verdicts; the last manifest names commit 5cda1af. The partition's Liberty views are written in a session a corner, and each holds its own corner's
 delays: the first rising-edge arc's table of the slow, typical and fast views begins at 2.078, 1.316 and 0.891 ns.

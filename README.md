@@ -18,7 +18,7 @@ Error path clock gating; runs/revision_clock_tree.rst). In the workload window, 
 (doc/power.rst). ![release 2.0's routed partition](runs/release_2_0_cfr_stage.png) and
 runs/release_2_0_cfr_top.png show the routed levels.
 
-`make signoff` from a fresh clone at commit c791e23 built both levels in 55.1 minutes and gave `SIGNOFF PASS cfr_stage: 30 passed` and `SIGNOFF PASS cfr_top: 31 passed` with `--release`, every power goal met, and its project checks passed: scan shift through every chain, hops and stations, flat timing at both corners in both modes, the plain SDC read-back, the stricter antenna deck, the four-state simulation, the proof, the long side-by-side run (148 million cycles) and the lowered-T bench on both releases (runs/make_signoff_4.rst). Its layouts equal those of the development build's whole runs at commit 00a8c29 (runs/release_2_0.rst), whose figures it repeated. `make handoff` wrote the hand-off from it at commit f3d7d05.
+`make signoff` from a fresh clone at commit c791e23 built both levels in 55.1 minutes and gave `SIGNOFF PASS cfr_stage: 30 passed` and `SIGNOFF PASS cfr_top: 31 passed` with `--release`, every power goal met, and its project checks passed: scan shift through every chain, hops and stations, flat timing at both corners in both modes, the plain SDC read-back, the stricter antenna deck, the four-state simulation, the proof, the long side-by-side run (148 million cycles) and the lowered-T bench on both releases (runs/make_signoff_4.rst). Its layouts equal those of the development build's whole runs at commit 00a8c29 (runs/release_2_0.rst), whose figures it repeated. `make handoff` wrote the hand-off from it at commit 5cda1af.
 
 Release 1.1 (release 1.0 with ECO 1, commit 9696565) keeps its own sources and still builds: `make release-src`
 extracts that commit's tree into `build/release-1.1`, and `make signoff-1.1` builds release 1.0's layouts and ECO 1
