@@ -5,7 +5,7 @@ make signoff from a fresh clone: the release run of release 2.0
 ``signoff run --release``. It ran from a fresh clone of commit c791e23 with ``build/`` a link to an empty folder, on a
 machine of 15 cores and 48 GiB, every flow stage at 8 threads, with nothing else running beside it but a power
 estimate and an activity run of the development checkout in the first 15 minutes. ``make handoff`` then ran in the
-same clone, brought to commit 3abf3f4, whose changes touch no flow input (the power scripts' shared helpers and the
+same clone, brought to commit 3abf3f4, whose changes touch no flow input (the power scripts' common bench-run functions and the
 hand-off recipes).
 
 Steps
