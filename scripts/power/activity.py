@@ -78,7 +78,6 @@ def note(message):
     print(f"activity: {message}", flush=True)
 
 
-
 def read_activity(lines, log):
     counts = {}
     for line in lines:

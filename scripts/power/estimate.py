@@ -33,7 +33,6 @@ def note(message):
     print(f"[{time.time() - started:7.1f} s] estimate: {message}", flush=True)
 
 
-
 def read_info(path):
     info = {}
     for line in open(path):
