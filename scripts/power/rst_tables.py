@@ -16,11 +16,16 @@ def read_table(path, caption, fail, last_columns=()):
     if len(rules) != 3:
         fail(f"{path}: the table '{caption}' does not end")
     header = lines[rules[0] + 1].split()
-    if "Total" not in header:
-        fail(f"{path}: the table '{caption}' has no column Total")
     if last_columns and header[-len(last_columns):] != list(last_columns):
         fail(f"{path}: the table '{caption}' does not end in the columns {' '.join(last_columns)}")
     spans = [(match.start(), match.end()) for match in re.finditer(r"=+", lines[rules[0]])]
+    # The Total column is the one whose rule stands under the header word Total
+    word = re.search(r"\bTotal\b", lines[rules[0] + 1])
+    if word is None:
+        fail(f"{path}: the table '{caption}' has no column Total")
+    total = next((column for column, (begin, end) in enumerate(spans) if begin <= word.start() < end), None)
+    if total is None:
+        fail(f"{path}: the header Total of '{caption}' stands under no column")
     rows = {}
     for line in lines[rules[1] + 1:rules[2]]:
         cells = [line[begin:end].strip() if column < len(spans) - 1 else line[begin:].strip()
@@ -28,7 +33,7 @@ def read_table(path, caption, fail, last_columns=()):
         label = cells[0].replace("``", "").replace("*", "")
         label = re.sub(r" \(\d+ x \w+\)$", "", label)
         try:
-            rows[label] = float(cells[len(spans) - 2].replace(",", ""))
+            rows[label] = float(cells[total].replace(",", ""))
         except ValueError:
             fail(f"{path}: cannot parse the row '{line.strip()}' of '{caption}'")
     return rows
