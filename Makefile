@@ -710,7 +710,7 @@ define power_tables_2_0
 	  --out $(POWER_DOC_2_0)/cfr_top_$(3).rst
 	$(foreach level,cfr_stage cfr_top,python3 scripts/power/compare_tables.py --level $(level) \
 	  --before $(POWER_DOC)/$(level)_$(3).rst --after $(POWER_DOC_2_0)/$(level)_$(3).rst --title "$(4)" \
-	  --out $(POWER_DOC_2_0)/$(level)_$(3)_compared.rst;)
+	  --out $(POWER_DOC_2_0)/$(level)_$(3)_compared.rst || exit 1;)
 endef
 
 .PHONY: power-tables-2.0
