@@ -89,7 +89,7 @@ and shows the release's layout checksums failing on bad inputs (`make release-la
 revision's checks of the clock gating, each beside its bad inputs: the proof (`make proof`, `make proof-fail`), the
 short side-by-side run against release 1.1 (`make sidebyside`, `make sidebyside-fail`) and the lowered-T bench on both
 releases' RTL (`make lowered-t`, `make lowered-t-fail`). `.ci/run` installs what it needs, fetches the whole history
-in a shallow clone, and calls it. From a fresh clone with an empty HOME it passed at commit f3d7d05 in 13.2 minutes on eleven cores of a quiet machine (30.1 minutes at 00a8c29 beside a layout run and a `make signoff-1.1` run).
+in a shallow clone, and calls it. From a fresh clone with an empty HOME it passed at commit c23708a in 12 minutes on the 15 cores of a quiet machine, and at f3d7d05 in 13.2 minutes on eleven (30.1 minutes at 00a8c29 beside a layout run and a `make signoff-1.1` run).
 
 ## Sign-off from a clean checkout
 
