@@ -21,7 +21,7 @@ FLOW := build/flow
 ORFS_WORK := $(PROJECT_DIR)/$(FLOW)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2
 
-# Release 1.1's tree, extracted from its commit and built by its own Makefile (section Release 1.1 below)
+# Release 1.1's tree and build, which the pictures, the power baseline, the estimates and the marker check read
 RELEASE := build/release-1.1
 RELEASE_COMMIT := 969656572ace6a4a1f865453ea80afaa79d06814
 RELEASE_FLOW := $(RELEASE)/build/flow
@@ -437,13 +437,20 @@ size-fail:
 	  --out $(SIZE)/bad_gated.txt
 
 # =============================================================================
-# Release 2.0, the mainline, built and signed off: make signoff
+# Release 3.0, the mainline, built and signed off: make signoff
 # =============================================================================
 
 SIGNOFF_RUN := build/signoff_run
 SIGNOFF_OUT := build/signoff
 
-.PHONY: signoff signoff-stage signoff-top release-rtl
+# The flow repeats exactly only at a fixed thread count, so every stage of a sign-off run uses this one
+SIGNOFF_CORES := 8
+
+# More options for sign-off. make signoff and signoff-2.0 add --release, which sign-off refuses beside --record, so
+# the figures in runs/signoff.csv are renewed by make signoff-stage and signoff-top with SIGNOFF_ARGS=--record.
+SIGNOFF_ARGS :=
+
+.PHONY: signoff signoff-stage signoff-top
 signoff:
 	SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_ARGS="$(SIGNOFF_ARGS) --release" scripts/flow/make_signoff.sh $(SIGNOFF_RUN)
 
@@ -453,44 +460,52 @@ signoff-stage:
 signoff-top:
 	signoff run signoff/cfr_top.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/cfr_top
 
-# Release 1.1's RTL, ECO 1's patch applied to a copy of the release's sources by the release's own Makefile
-release-rtl: release-src
-	$(MAKE) --no-print-directory -C $(RELEASE) eco1-src
-
 # =============================================================================
-# Release 1.1, built from its own commit and signed off: make signoff-1.1
+# Release 2.0, built from its own commit and signed off: make signoff-2.0
 # =============================================================================
 
-# Release 1.1 is release 1.0 with ECO 1, commit 9696565. Its sources, constraints, settings, flow scripts, ECO stage
-# and patch are taken from that commit into build/release-1.1 and built there by the commit's own Makefile, so that
-# no later change of the mainline reaches its layouts. Release 1.0's RTL, constraints and flow scripts are the same
-# in that commit, which rebuilds release 1.0's layouts before it applies ECO 1.
-RELEASE_LAYOUTS := runs/release_1_1_layouts.txt
-RELEASE_MAKE = $(MAKE) --no-print-directory -C $(RELEASE) NUM_CORES=$(NUM_CORES)
+# Release 2.0 is commit c791e23, whose make signoff from a fresh clone was the release run. Its sources, constraints,
+# settings and flow scripts are taken from that commit into build/release-2.0 and built there by the commit's own
+# Makefile, so that no later change of the mainline reaches its layouts. The mainline's side-by-side run, lowered-T
+# bench and faults read the RTL of that tree as the reference.
+RELEASE_2_0 := build/release-2.0
+RELEASE_2_0_COMMIT := c791e23c29215fa14500b8a87bcab5826c4557ae
+RELEASE_2_0_LAYOUTS := runs/release_2_0_layouts.txt
+RELEASE_2_0_MAKE = $(MAKE) --no-print-directory -C $(RELEASE_2_0) -o release-src NUM_CORES=$(SIGNOFF_CORES)
+SIGNOFF_RUN_2_0 := build/signoff_run_2_0
 
-# Extract the commit's tree over any earlier copy, then compare the copy with the commit. A shallow clone lacks
-# the commit.
-.PHONY: release-src
+# Extract a commit's tree into a folder, then compare the copy with the commit: commit, folder. A copy that already
+# equals the commit is left alone, so that a run reading it beside this one never finds a file missing. A shallow
+# clone lacks the commit.
+define release_tree
+	@git cat-file -e $(1)^{commit} 2> /dev/null \
+	  || { echo "release: commit $(1) is not in this clone; fetch the whole history first"; exit 1; }
+	@mkdir -p $(2)
+	@set -o pipefail; git archive $(1) | tar -d -C $(2) > /dev/null 2>&1 \
+	  || { echo "release: extracting commit $(1) into $(2)"; git archive $(1) | tar -x -C $(2); }
+	set -o pipefail; git archive $(1) | tar -d -C $(2)
+	@echo "release: $(2) holds the tree of commit $(1)"
+endef
+
+.PHONY: release-src release-2.0-src release-1.1-src
 release-src:
-	@git cat-file -e $(RELEASE_COMMIT)^{commit} 2> /dev/null \
-	  || { echo "release: commit $(RELEASE_COMMIT) is not in this clone; fetch the whole history first"; exit 1; }
-	@mkdir -p $(RELEASE)
-	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE)
-	git archive $(RELEASE_COMMIT) | tar -d -C $(RELEASE)
-	@echo "release: $(RELEASE) holds the tree of commit $(RELEASE_COMMIT)"
+	$(call release_tree,$(RELEASE_2_0_COMMIT),$(RELEASE_2_0))
 
-# The release's layouts and views, in the steps of its own make signoff. Each step is one make, since two makes
-# side by side would race on the partition's checksum files.
-.PHONY: release-flow
-release-flow: release-src
-	$(RELEASE_MAKE) -j3 cfr_stage-final abstract cfr_top-synth eco1-src build/flow/cfr_stage-eco1/synth.v
-	$(RELEASE_MAKE) -j2 cfr_top-final eco1-stage
-	$(RELEASE_MAKE) -j2 eco1-top eco1-views
+# Release 2.0's own function checks and faults read release 1.1's tree at build/release-1.1 inside release 2.0's
+# tree, where the release's release-src target would take it from a repository. The extracted tree has none, so
+# release 1.1's tree is taken there from this repository, and the release's own release-rtl applies ECO 1's patch to
+# a copy of it. Every later make in the tree takes release-src as done (make -o).
+release-2.0-src: release-src
+	$(call release_tree,$(RELEASE_COMMIT),$(RELEASE_2_0)/build/release-1.1)
+	$(RELEASE_2_0_MAKE) release-rtl
 
-# The rebuilt layouts, views and change list must equal those of the release run, file by file
-.PHONY: release-layouts release-layouts-fail
+# The rebuilt layouts and views must equal those of the release run, file by file. LAYOUTS_UNDER takes only the
+# files under some folders of the list, such as one level's, and LAYOUTS_ROOT names another tree.
+LAYOUTS_UNDER :=
+LAYOUTS_ROOT := $(RELEASE_2_0)
+.PHONY: release-layouts release-layouts-fail release-layouts-damaged
 release-layouts:
-	python3 scripts/flow/layout_sums.py check $(RELEASE_LAYOUTS) $(RELEASE)
+	python3 scripts/flow/layout_sums.py check $(RELEASE_2_0_LAYOUTS) $(LAYOUTS_ROOT) $(LAYOUTS_UNDER)
 
 release-layouts-fail:
 	@echo "== layout checksums on bad inputs, each expected to fail"
@@ -499,33 +514,40 @@ release-layouts-fail:
 	! python3 scripts/flow/layout_sums.py check tests/cases/release/open_group.txt .
 	@echo "== layout checksums failed as expected"
 
-# Sign-off of both levels, each run in the release's own build, where its checks look for them
-.PHONY: release-signoff-stage release-signoff-top
-release-signoff-stage:
-	signoff run signoff/cfr_stage-eco1.toml $(SIGNOFF_ARGS) --out $(RELEASE_SIGNOFF)/cfr_stage-eco1
+# The comparison must fail on a rebuilt tree in which one file differs: every file of the list is linked from the
+# tree, but the partition's spare list has one spare moved by a site
+LAYOUTS_DAMAGED := build/checks-release/bad/layouts
+LAYOUTS_DAMAGED_FILE := build/flow/cfr_stage/final/cfr_stage_spares.txt
+release-layouts-damaged:
+	@echo "== layout checksums on a tree with a moved spare, expected to fail"
+	rm -rf $(LAYOUTS_DAMAGED)
+	@for name in $$(awk '!/^#/ && NF == 2 { print $$2 }' $(RELEASE_2_0_LAYOUTS)); do \
+	  test -s $(LAYOUTS_ROOT)/$$name || { echo "release: $(LAYOUTS_ROOT)/$$name is missing or empty"; exit 1; }; \
+	  mkdir -p $(LAYOUTS_DAMAGED)/$$(dirname $$name) \
+	    && ln -s $(abspath $(LAYOUTS_ROOT))/$$name $(LAYOUTS_DAMAGED)/$$name || exit 1; \
+	done
+	rm $(LAYOUTS_DAMAGED)/$(LAYOUTS_DAMAGED_FILE)
+	sed -f tests/cases/release/moved_spare.sed $(LAYOUTS_ROOT)/$(LAYOUTS_DAMAGED_FILE) \
+	  > $(LAYOUTS_DAMAGED)/$(LAYOUTS_DAMAGED_FILE)
+	! cmp -s $(LAYOUTS_ROOT)/$(LAYOUTS_DAMAGED_FILE) $(LAYOUTS_DAMAGED)/$(LAYOUTS_DAMAGED_FILE)
+	! python3 scripts/flow/layout_sums.py check $(RELEASE_2_0_LAYOUTS) $(LAYOUTS_DAMAGED) > $(LAYOUTS_DAMAGED).log
+	grep -x 'DIFFERS $(LAYOUTS_DAMAGED_FILE)' $(LAYOUTS_DAMAGED).log
+	grep '^FAIL layout_sums: 1 of [0-9]* files differ' $(LAYOUTS_DAMAGED).log
+	@echo "== layout checksums failed as expected"
 
-release-signoff-top:
-	signoff run signoff/cfr_top-eco1.toml $(SIGNOFF_ARGS) --out $(RELEASE_SIGNOFF)/cfr_top-eco1
+# The release's layouts and views, its sign-off at both levels and its project checks, in the steps of its release run
+.PHONY: signoff-2.0
+signoff-2.0:
+	SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_ARGS="$(SIGNOFF_ARGS) --release" scripts/flow/make_signoff_2_0.sh $(SIGNOFF_RUN_2_0)
 
-# The release's own project checks on its databases: four-state simulation, plain SDC read-back, scan shift, hops
-# and flat timing, and the stricter antenna deck on the top's GDS
-.PHONY: release-checks release-antenna
-release-checks:
-	$(RELEASE_MAKE) -k eco1-checks CHECK_THREADS=4
+# =============================================================================
+# Release 1.1's tree and picture
+# =============================================================================
 
-release-antenna:
-	$(RELEASE_MAKE) eco1-antenna
-
-# The flow repeats exactly only at a fixed thread count, so every stage of this run uses this one
-SIGNOFF_CORES := 8
-SIGNOFF_RUN_1_1 := build/signoff_run_1_1
-
-# Give SIGNOFF_ARGS=--record to renew the figures in runs/signoff.csv after a change that moves them
-SIGNOFF_ARGS :=
-
-.PHONY: signoff-1.1
-signoff-1.1:
-	SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_ARGS="$(SIGNOFF_ARGS) --release" scripts/flow/make_signoff_1_1.sh $(SIGNOFF_RUN_1_1)
+# Release 1.1's own sign-off has retired. Its tree is still extracted from its commit, for the reads of its build
+# (the pictures, the power baseline and estimate, the marker check), and inside release 2.0's tree.
+release-1.1-src:
+	$(call release_tree,$(RELEASE_COMMIT),$(RELEASE))
 
 # Layout picture of release 1.1's partition with the used spares and ECO 1's nets marked
 runs/cfr_stage_eco1.png: scripts/flow/layout_boxes.tcl scripts/flow/layout_png.py scripts/flow/eco_boxes.py
@@ -560,57 +582,6 @@ define handoff_recipe
 	mv $(2).partial $(2)
 	@cd $(2) && du -b $$(awk '{print $$2}' manifest.md5)
 endef
-
-# =============================================================================
-# Release 1.1's hand-off for chip integration: make handoff-1.1
-# =============================================================================
-
-# The partition's layout and views after ECO 1, the top's GDS with them merged, the top's views on the ECO
-# partition's Liberty, and release 1.0's top netlist and SPEF, which ECO 1 leaves as they are
-HANDOFF_1_1 := build/handoff-1.1
-ECO1_FLOW := $(RELEASE_FLOW)/cfr_stage-eco1
-ECO1_TOP := $(RELEASE_FLOW)/cfr_top-eco1
-ECO1_VIEWS := $(ECO1_FLOW)/abstract
-RELEASE_TOP_FINAL := $(RELEASE_FLOW)/cfr_top/final
-HANDOFF_DOCS_1_1 := doc/integration.rst doc/bus_plan.rst doc/eco1.rst
-HANDOFF_FILES_1_1 := cfr_top.gds:$(ECO1_TOP)/final/cfr_top.gds cfr_top.v:$(RELEASE_TOP_FINAL)/cfr_top.v \
-  cfr_top.spef:$(RELEASE_TOP_FINAL)/cfr_top.spef \
-  $(foreach view,cfr_top.lef $(foreach corner,$(VIEW_CORNERS),cfr_top_$(corner).lib) $(foreach mode,$(TOP_MODES),cfr_top_$(mode).sdc),$(view):$(ECO1_TOP)/abstract/$(view)) \
-  cfr_stage/cfr_stage.gds:$(ECO1_FLOW)/final/cfr_stage.gds cfr_stage/cfr_stage.v:$(ECO1_FLOW)/final/cfr_stage.v \
-  cfr_stage/cfr_stage.spef:$(ECO1_FLOW)/final/cfr_stage.spef cfr_stage/cfr_stage.lef:$(ECO1_VIEWS)/cfr_stage.lef \
-  $(foreach corner,$(VIEW_CORNERS),cfr_stage/cfr_stage_$(corner).lib:$(ECO1_VIEWS)/cfr_stage_$(corner).lib) \
-  $(foreach mode,$(TOP_MODES),cfr_stage/cfr_stage_$(mode).sdc:$(ECO1_VIEWS)/cfr_stage_$(mode).sdc) \
-  cfr_top_spares.txt:$(RELEASE_TOP_FINAL)/cfr_top_spares.txt cfr_stage/cfr_stage_spares.txt:$(ECO1_FLOW)/eco/cfr_stage_spares.txt \
-  cfr_stage/eco1_changes.txt:$(ECO1_FLOW)/eco/changes.txt \
-  $(foreach doc,$(HANDOFF_DOCS_1_1),docs/$(notdir $(doc)):$(doc))
-
-.PHONY: handoff-1.1
-handoff-1.1: release-layouts
-	$(call handoff_recipe,1.1,$(HANDOFF_1_1),$(HANDOFF_FILES_1_1),$(HANDOFF_DOCS_1_1),layouts of release 1.1 built from commit $(RELEASE_COMMIT),$(SIGNOFF_RUN_1_1)/history.txt $(RELEASE_SIGNOFF) -eco1)
-
-# The release's checks must fail on bad inputs: a partition LEF with a moved pin, flat timing through nets that are
-# not found, and a hand-off whose partition GDS is not the one that sign-off judged
-RELEASE_BAD := build/checks-release/bad
-.PHONY: release-checks-fail
-release-checks-fail:
-	@mkdir -p $(RELEASE_BAD)
-	@echo "== release checks on bad inputs, each expected to fail"
-	python3 tests/cases/eco1/move_pin.py $(ECO1_VIEWS)/cfr_stage.lef $(RELEASE_BAD)/cfr_stage.lef
-	! cmp $(RELEASE_BAD)/cfr_stage.lef $(RELEASE_FLOW)/cfr_stage/abstract/cfr_stage.lef
-	! ( cd $(RELEASE) && CHECK_THROUGH='no_such_net_*' SIGNOFF_SUFFIX=-eco1 FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
-	  scripts/checks/flat_timing.sh $(abspath $(RELEASE_BAD))/flat_timing build/checks-eco1/export ) \
-	  > $(RELEASE_BAD)/flat_timing.log 2>&1
-	grep -E '^FAIL flat timing' $(RELEASE_BAD)/flat_timing.log
-	grep -m1 'no net matches' $(RELEASE_BAD)/flat_timing/func_slow.log
-	rm -rf $(HANDOFF_1_1).bad
-	mkdir -p $(HANDOFF_1_1).bad/cfr_stage
-	cp $(RELEASE_FLOW)/cfr_stage/final/cfr_stage.gds $(HANDOFF_1_1).bad/cfr_stage/
-	cp $(ECO1_TOP)/final/cfr_top.gds $(HANDOFF_1_1).bad/
-	! python3 scripts/flow/handoff_manifest.py $(HANDOFF_1_1).bad $(SIGNOFF_RUN_1_1)/history.txt $(RELEASE_SIGNOFF) -eco1 \
-	  > $(RELEASE_BAD)/handoff.log
-	grep 'is not the layout that' $(RELEASE_BAD)/handoff.log
-	rm -rf $(HANDOFF_1_1).bad
-	@echo "== release checks on bad inputs failed as expected"
 
 # =============================================================================
 # Power of release 1.1 in the workload window: make power

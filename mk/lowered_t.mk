@@ -1,15 +1,13 @@
 # Lowered threshold bench
 
 LOWERED_T := build/lowered_t
-RELEASE ?= build/release-1.1
 
 .PHONY: lowered-t lowered-t-fail
 
-# Run the bench on the mainline's RTL and on release 1.1's patched RTL; both must pass
+# Run the bench on the mainline's RTL and on release 2.0's, each in its own design file's order; both must pass
 lowered-t: release-src
-	$(MAKE) --no-print-directory -C $(RELEASE) eco1-src
 	scripts/lowered_t/run.sh rtl $(LOWERED_T)/mainline
-	scripts/lowered_t/run.sh $(RELEASE)/build/eco1/rtl $(LOWERED_T)/release-1.1
+	scripts/lowered_t/run.sh $(RELEASE_2_0)/rtl $(LOWERED_T)/release-2.0 $(RELEASE_2_0)/designs/cfr_top.json
 
 # Apply each fault of the open window to a copy of the mainline's RTL; the bench must fail on each
 lowered-t-fail:

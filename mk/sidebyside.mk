@@ -1,26 +1,23 @@
 # =============================================================================
-# Side-by-side simulation of release 1.1 and the revised RTL: make sidebyside
+# Side-by-side simulation of release 2.0 and the revised RTL: make sidebyside
 # =============================================================================
 
-# Release 1.1's RTL is its ECO-patched copy in its own extracted tree. The short run is for CI; the long run,
-# several seeds of millions of cycles each, runs outside it.
+# Release 2.0's RTL is read in its own extracted tree. The short run is for CI; the long run, several seeds of
+# millions of cycles each, runs outside it.
 SIDEBYSIDE := build/sidebyside
-SIDEBYSIDE_RUN := python3 scripts/sidebyside/run.py --release-root $(RELEASE) --jobs 4
+SIDEBYSIDE_RUN := python3 scripts/sidebyside/run.py --release-root $(RELEASE_2_0) --jobs 4
 SIDEBYSIDE_FAULTS := $(basename $(notdir $(wildcard tests/cases/sidebyside/*.patch)))
 SIDEBYSIDE_BAD_LISTS := clash prefix_clash unknown_module open_comment
 
-.PHONY: sidebyside sidebyside-long sidebyside-fail sidebyside-release
-sidebyside-release: release-src
-	$(MAKE) --no-print-directory -C $(RELEASE) eco1-src
-
-sidebyside: sidebyside-release
+.PHONY: sidebyside sidebyside-long sidebyside-fail
+sidebyside: release-src
 	$(SIDEBYSIDE_RUN) --mode short --build $(SIDEBYSIDE)/short
 
-sidebyside-long: sidebyside-release
+sidebyside-long: release-src
 	$(SIDEBYSIDE_RUN) --mode long --build $(SIDEBYSIDE)/long
 
 # The renaming must refuse each bad file list, and the short run must catch each faulty copy of the RTL
-sidebyside-fail: sidebyside-release
+sidebyside-fail: release-src
 	@echo "== renaming on bad file lists, each expected to fail"
 	@for list in $(SIDEBYSIDE_BAD_LISTS); do \
 	  mkdir -p $(SIDEBYSIDE)/bad; \

@@ -158,15 +158,26 @@ says = "counterexample to: flagged_slot_loaded"
 
 [[fault]]
 patch = "tests/cases/faults/product_hold.patch"
-command = "python3 scripts/sidebyside/run.py --release-root build/release-1.1 --mode short --build build/sidebyside/fault"
+command = "python3 scripts/sidebyside/run.py --release-root build/release-2.0 --mode short --build build/sidebyside/fault"
 says = "SIDEBYSIDE FAIL"
 
-# Power in the workload window, where samples flow, and the revision's target there
+# Power in the workload window, where samples flow
 
 [power]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
+# Release 3.0's targets: size from sign-off's size check, the outline, and power in the workload window (release
+# 2.0's 40.24 mW plus 2%)
+
+[[goal]]
+figure = "logic_cells"
+max = 29000
+
+[[goal]]
+figure = "die_area_um2"
+max = 1550000
+
 [[goal]]
 figure = "power_mw"
-max = 52.0
+max = 41.0

@@ -88,18 +88,28 @@ top = "lowered_t_tb"
 files = ["tests/benches/lowered_t_tb.sv"]
 plusargs = ["+test=lowered_t"]
 
-# Power in the workload window, where samples flow, and the revision's targets there: the whole top, and its own
-# logic beside the four partitions
+# Power in the workload window, where samples flow
 
 [power]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
+# Release 3.0's targets: size, outline, and power in the workload window (release 2.0's 181.15 mW and 20.18 mW of
+# the top's own logic, plus 2%)
+
+[[goal]]
+figure = "logic_cells"
+max = 18500
+
+[[goal]]
+figure = "die_area_um2"
+max = 7950000
+
 [[goal]]
 figure = "power_mw"
-max = 235.0
+max = 185.0
 
 [[goal]]
 figure = "own_power_mw"
 value = "power_mw - macro_power_mw"
-max = 27.0
+max = 20.6

@@ -101,7 +101,7 @@ def file_digest(path):
 
 # Write the list of a built release, or check a build against it
 if len(sys.argv) < 4 or sys.argv[1] not in ("write", "check"):
-    fail("usage: layout_sums.py write LIST ROOT [--from=TEXT] FILE... | check LIST ROOT")
+    fail("usage: layout_sums.py write LIST ROOT [--from=TEXT] FILE... | check LIST ROOT [FOLDER...]")
 action, list_path, root = sys.argv[1:4]
 
 if action == "write":
@@ -131,6 +131,13 @@ with open(list_path) as handle:
         expected.append(words)
 if not expected:
     fail(f"{list_path} lists no file")
+
+# Keep the files under the folders given, if any
+folders = [folder.rstrip("/") + "/" for folder in sys.argv[4:]]
+if folders:
+    expected = [entry for entry in expected if entry[1].startswith(tuple(folders))]
+    if not expected:
+        fail(f"{list_path} lists no file under {' '.join(sys.argv[4:])}")
 
 differ = 0
 for digest, name in expected:

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Build release 2.0 at both levels and sign it off
+# Build release 3.0 at both levels and sign it off
 # Usage: scripts/flow/make_signoff.sh OUT_DIR (SIGNOFF_CORES threads for every flow stage, SIGNOFF_ARGS for signoff)
 set -o pipefail
 
@@ -8,8 +8,8 @@ cores=${SIGNOFF_CORES:?SIGNOFF_CORES is not set}
 title="make signoff"
 source "$(dirname "$0")/signoff_steps.sh"
 
-# Release 1.1's tree, whose RTL the side-by-side run reads
-step release-src make --no-print-directory release-src release-rtl
+# Release 2.0's tree, whose RTL the side-by-side run and the lowered-T bench read
+step release-src make --no-print-directory release-src
 
 # Partition to GDS with its abstract, and the top's synthesis beside it
 step stage-flow make --no-print-directory -j2 NUM_CORES=$cores cfr_stage-final abstract cfr_top-synth

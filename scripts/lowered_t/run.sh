@@ -1,10 +1,11 @@
 #!/bin/bash
 # Lowered threshold bench on one RTL folder
-# Usage: scripts/lowered_t/run.sh RTL_DIR [OUT_DIR]
+# Usage: scripts/lowered_t/run.sh RTL_DIR [OUT_DIR [DESIGN_FILE]]
 set -o pipefail
 
 rtl=$1
 out=${2:-build/lowered_t/$(echo "${rtl%/}" | tr '/.' '__')}
+design=${3:-designs/cfr_top.json}
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 threads=${LOWERED_T_THREADS:-4}
 assertions=${LOWERED_T_ASSERT:-1}
@@ -16,14 +17,14 @@ fail() {
   exit 1
 }
 
-[ -n "$rtl" ] || fail "usage: scripts/lowered_t/run.sh RTL_DIR [OUT_DIR]"
+[ -n "$rtl" ] || fail "usage: scripts/lowered_t/run.sh RTL_DIR [OUT_DIR [DESIGN_FILE]]"
 [ -d "$rtl" ] || fail "no folder $rtl"
 command -v verilator > /dev/null || fail "no verilator"
 command -v python3 > /dev/null || fail "no python3"
 
 # Take the top's file order from its design file, with the folder in place of rtl/
 names=$(python3 -c 'import json, os, sys; print("\n".join(os.path.basename(f) for f in json.load(open(sys.argv[1]))["files"]))' \
-  designs/cfr_top.json) || fail "cannot read designs/cfr_top.json"
+  "$design") || fail "cannot read $design"
 files=()
 for name in $names; do
   [ -s "$rtl/$name" ] || fail "missing $rtl/$name"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Side-by-side simulation of release 1.1 and the revised RTL
+# Side-by-side simulation of release 2.0 and the revised RTL
 
 import argparse
 import concurrent.futures
@@ -15,9 +15,9 @@ import time
 REPOSITORY = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 LEVELS = {
     "cfr_stage": {"bench": "tests/benches/sidebyside_stage_tb.sv", "top": "sidebyside_stage_tb",
-                  "design": "designs/cfr_stage.json", "release": "designs/cfr_stage-eco1.json"},
+                  "design": "designs/cfr_stage.json", "release": "designs/cfr_stage.json"},
     "cfr_top": {"bench": "tests/benches/sidebyside_top_tb.sv", "top": "sidebyside_top_tb",
-                "design": "designs/cfr_top.json", "release": "designs/cfr_top-eco1.json"},
+                "design": "designs/cfr_top.json", "release": "designs/cfr_top.json"},
 }
 SRAM_MODELS = ["RM_IHPSG13_1P_512x32_c2_bm_bist.v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
                "RM_IHPSG13_2P_512x32_c2_bm_bist.v", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
@@ -125,10 +125,10 @@ def run_seed(level, binary, seed, cycles, out, timeout):
     return (level, seed, int(match.group(1)), True, f"{passes[0]} [{seconds:.0f} s]", 0)
 
 
-parser = argparse.ArgumentParser(description="Side-by-side simulation of release 1.1 and the revised RTL")
+parser = argparse.ArgumentParser(description="Side-by-side simulation of release 2.0 and the revised RTL")
 parser.add_argument("--mode", choices=sorted(RUNS), default="short")
 parser.add_argument("--rtl", default="rtl", help="folder of the revised RTL")
-parser.add_argument("--release-root", default="build/release-1.1", help="release 1.1's extracted tree")
+parser.add_argument("--release-root", default="build/release-2.0", help="release 2.0's extracted tree")
 parser.add_argument("--build", default="build/sidebyside")
 parser.add_argument("--cases", default="tests/cases")
 parser.add_argument("--jobs", type=int, default=4)
@@ -145,15 +145,14 @@ if shutil.which("verilator") is None:
     fail("no verilator on the PATH")
 os.makedirs(options.build, exist_ok=True)
 
-# Rename release 1.1's modules. Release 1.1's square_ready_when_enabled is wrong after a reset of rst_n alone, which
-# restarts the Tc squarer while a packet already in the ring node can enable the clipper, with no valid sample in
-# reach; the mainline states the assertion for valid samples only.
+# Rename the release's modules. The benches instantiate them under the prefix r11_, from when release 1.1 was the
+# reference.
 release = os.path.join(options.build, "release")
 rename = [sys.executable, "scripts/sidebyside/rename.py", "--design",
           os.path.join(options.release_root, LEVELS["cfr_top"]["release"]), "--root", options.release_root,
-          "--against", LEVELS["cfr_top"]["design"], "--drop-assertion", "square_ready_when_enabled", "--out", release]
+          "--against", LEVELS["cfr_top"]["design"], "--prefix", "r11_", "--out", release]
 if subprocess.run(rename).returncode != 0:
-    fail("renaming release 1.1's modules failed")
+    fail("renaming release 2.0's modules failed")
 
 # Build both levels side by side, then run the seeds
 runs = [(level, options.seeds or seeds, options.cycles or cycles) for level, seeds, cycles in RUNS[options.mode]
