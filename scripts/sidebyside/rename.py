@@ -145,7 +145,7 @@ def main():
     parser = argparse.ArgumentParser(description="Copy release RTL with its modules renamed")
     parser.add_argument("--design", required=True, help="the release's design file (JSON)")
     parser.add_argument("--root", required=True, help="folder that the design file's paths are relative to")
-    parser.add_argument("--prefix", default="r11_")
+    parser.add_argument("--prefix", default="r20_")
     parser.add_argument("--against", action="append", default=[],
                         help="design file whose modules the renamed ones must not meet (paths relative to the cwd)")
     parser.add_argument("--drop-assertion", action="append", default=[],

@@ -145,12 +145,11 @@ if shutil.which("verilator") is None:
     fail("no verilator on the PATH")
 os.makedirs(options.build, exist_ok=True)
 
-# Rename the release's modules. The benches instantiate them under the prefix r11_, from when release 1.1 was the
-# reference.
+# Rename the release's modules under the prefix that the benches instantiate
 release = os.path.join(options.build, "release")
 rename = [sys.executable, "scripts/sidebyside/rename.py", "--design",
           os.path.join(options.release_root, LEVELS["cfr_top"]["release"]), "--root", options.release_root,
-          "--against", LEVELS["cfr_top"]["design"], "--prefix", "r11_", "--out", release]
+          "--against", LEVELS["cfr_top"]["design"], "--prefix", "r20_", "--out", release]
 if subprocess.run(rename).returncode != 0:
     fail("renaming release 2.0's modules failed")
 

@@ -82,7 +82,7 @@
                                    input logic [71:0] mainline, input logic [71:0] release_value);
     mismatches = mismatches + 1;
     if (mismatches <= MAX_PRINTED) begin
-      $display("MISMATCH %s cycle %0d port %s: revised %0h, release 1.1 %0h", domain, cycle, port, mainline,
+      $display("MISMATCH %s cycle %0d port %s: revised %0h, release 2.0 %0h", domain, cycle, port, mainline,
                release_value);
     end
   endfunction

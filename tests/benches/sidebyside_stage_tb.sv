@@ -27,7 +27,7 @@ module sidebyside_stage_tb;
   logic        ring_in_first;
   logic [7:0]  ring_in_data;
 
-  // Outputs of the revised RTL and of release 1.1
+  // Outputs of the revised RTL and of release 2.0
 
   logic [3:0]  scan_out;
   logic        smp_out_valid;
@@ -78,7 +78,7 @@ module sidebyside_stage_tb;
     .evt_overflow   (evt_overflow)
   );
 
-  r11_cfr_stage release_dut (
+  r20_cfr_stage release_dut (
     .clk            (clk),
     .ring_clk       (ring_clk),
     .rst_n          (rst_n),
@@ -105,7 +105,7 @@ module sidebyside_stage_tb;
     .evt_overflow   (release_evt_overflow)
   );
 
-  // Probes of release 1.1's stage registers, which are frozen
+  // Probes of release 2.0's stage registers, which are frozen
 
   logic [15:0]       probe_thresh[0:STAGES-1];
   logic [15:0]       probe_clip_thresh;

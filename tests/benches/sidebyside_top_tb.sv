@@ -27,7 +27,7 @@ module sidebyside_top_tb;
   logic        ring_in_first;
   logic [7:0]  ring_in_data;
 
-  // Outputs of the revised RTL and of release 1.1
+  // Outputs of the revised RTL and of release 2.0
 
   logic [17:0] scan_out;
   logic        smp_out_valid;
@@ -72,7 +72,7 @@ module sidebyside_top_tb;
     .ring_out_data  (ring_out_data)
   );
 
-  r11_cfr_top release_dut (
+  r20_cfr_top release_dut (
     .clk            (clk),
     .ring_clk       (ring_clk),
     .rst_n          (rst_n),
@@ -97,7 +97,7 @@ module sidebyside_top_tb;
     .ring_out_data  (release_ring_out_data)
   );
 
-  // Probes of release 1.1's stage and top registers, which are frozen
+  // Probes of release 2.0's stage and top registers, which are frozen
 
   logic [15:0]       probe_thresh[0:STAGES-1];
   logic [15:0]       probe_clip_thresh;

@@ -10,7 +10,7 @@ module cfr_hold (
 
 endmodule
 
-module r11_cfr_hold (
+module r20_cfr_hold (
   input  logic clk,
   input  logic d,
   output logic q
