@@ -1,10 +1,12 @@
 # Stage partition settings
 
-# Floorplan. The outline is release 1.1's, in um, taken from its final database and not sized again from the
-# synthesized area: the die-area goal leaves less than one row of cells to spare.
+# Floorplan. The outline in um is derived from the synthesized area of the frozen RTL at the starting utilization,
+# and stated here so that a change of the netlist stops the flow instead of moving the outline.
 set die_box {0 0 1659.36 1024.38}
 set core_box {10.08 11.34 1649.28 1013.04}
 set utilization 0.52
+set die_margin_x 10.08
+set die_margin_y 11.34
 set sram_edge_gap 40.0
 set sram_gap 20.0
 set macro_halo 10.0
@@ -56,8 +58,13 @@ set early_clock_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2
 set early_clock_terms {A_CLK B_CLK}
 set early_clock_lead 0.7
 
-# Repair
+# Repair margins in ns, each set from sign-off's reading of release 2.0's partition
+# Placement setup, none: its clocks are ideal, and the tree and global route repair again
+# Tree setup, none: its placement estimates read every endpoint within 0.5 ns at least 0.07 ns worse than sign-off
+# Hold at the tree and at global route: endpoints left within 0.05 ns of the margin lost up to 0.05 ns by sign-off
 set hold_margin 0.1
+# Setup at global route: the clock gates' enables from rst_n lost 0.15 ns, their long nets estimated a third as heavy
+set route_setup_margin 0.2
 
 # Global routing capacity left to the router on each layer, lowest where the cells' pins crowd Metal2 and Metal3
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

@@ -1,7 +1,7 @@
 # Top settings
 
-# Floorplan. The outline and zone widths are release 1.1's, in um, taken from its final database and not sized again
-# from the synthesized area.
+# Floorplan. The outline and zone widths in um are derived from the partition's outline and the synthesized area of
+# the frozen RTL, and stated here so that a change of either stops the flow instead of moving the outline.
 set die_box {0 0 7607.04 1130.22}
 set core_box {10.08 11.34 7596.96 1118.88}
 set west_zone_width 286.08
@@ -10,6 +10,10 @@ set stage_count 4
 set channel_width 39.84
 set macro_halo 4.0
 set south_strip 80.0
+set zone_utilization 0.38
+set min_zone_width 120.0
+set die_margin_x 10.08
+set die_margin_y 11.34
 
 # Units that each zone holds, by instance name
 set zones {
@@ -66,9 +70,13 @@ set trunk_slew 0.1
 # Clock pin slew in ns that the tree must meet at the slow corner
 set clock_slew_limit 0.15
 
-# Repair. Hold keeps 0.2 ns in hand: with 0.1 the first top of release 2.0 read -0.012 ns of removal at the fast
-# corner in shift mode on the reset synchroniser's retiming registers, which its trunk's balance pads clock late.
+# Repair margins in ns, each set from sign-off's reading of release 2.0's top
+# Placement setup, none: its clocks are ideal, and the tree and global route repair again
+# Tree setup, none: its placement estimates read every endpoint within 0.5 ns at least 0.38 ns worse than sign-off
+# Hold at the tree and at global route: the reset synchroniser's late-clocked retiming registers lost 0.12 ns of removal
 set hold_margin 0.2
+# Setup at global route: a partition's rst_n pin lost 0.30 ns, as the estimate clocked that partition 0.30 ns late
+set route_setup_margin 0.35
 
 # Global routing capacity left to the router on each layer, lowest where the cells' pins crowd Metal2 and Metal3
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

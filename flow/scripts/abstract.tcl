@@ -29,7 +29,7 @@ if {$::env(VIEW) in {func shift}} {
 set ::abstract_view 1
 set ::clock_tree_built 1
 read_constraints
-read_spef $build/final/$design.spef
+read_corner_spef $build/final/$design.spef
 
 # Time the test pins too, which the flow's mode leaves out
 sta::unset_path_exceptions -from [get_ports {scan_en scan_mode}]

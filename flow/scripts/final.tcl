@@ -25,12 +25,13 @@ foreach inst [lsort -dictionary -command {apply {{a b} {string compare [$a getNa
 }
 close $spares
 
-# Extract with the platform's rules, which are nominal, and time both corners with the SPEF as read back. Timing
-# straight after extract_parasitics read the clock tree about 20% faster at the slow corner than the same SPEF does.
+# Extract with the platform's rules, which are nominal, and time each corner with the SPEF as read back, scaled for
+# the corner. Timing straight after extract_parasitics read the clock tree about 20% faster at the slow corner than
+# the same SPEF does.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final/$design.spef
 puts "Saved $build/final/$design.spef"
-read_spef $build/final/$design.spef
+read_corner_spef $build/final/$design.spef
 report_corners final
 report_worst_paths final
 report_electrical final

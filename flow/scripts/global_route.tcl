@@ -47,14 +47,20 @@ foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustm
 pin_access
 global_route -congestion_report_file $build/reports/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
+
+# Read the SDC again, so that the port budgets count from the register nearest the mean clock arrival on the routes
+# rather than on the bare pins of the loaded database
+read_constraints
+estimate_parasitics -global_routing
 report_corners global_route_routed
 
 # Repair slew, capacitance and fanout with the routes' parasitics, then setup and hold at both corners. A repeater
 # can land over a partition, whose nearest rows lie up to a partition's height away, so legalization may move far.
 set displacement {1000 1100}
 
-# Keep 30% of capacitance in hand, since sign-off's slow corner reads the extraction rules' capacitance times 1.12.
-# A level may also cap the length of a signal wire, where a register drives a port across the die.
+# Keep 30% of capacitance in hand, since global routing estimates long nets light: on release 2.0's partition, nets
+# that extract at 100 to 200 fF read a quarter less, those over 200 fF less than half. A level may also cap the length
+# of a signal wire, where a register drives a port across the die.
 set cap_margin [expr {max($repair_cap_margin, 30)}]
 set wire_args {}
 if {[file exists $::env(FLOW_DIR)/$design/route_repair.tcl]} {
@@ -67,11 +73,8 @@ detailed_placement -max_displacement $displacement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 
-# Repair setup with a margin, since sign-off, with its own extraction and derates, reads setup about 0.3 ns worse
-# than the flow's final report (release 1.1's partition: +0.495 ns in the flow, +0.202 ns at sign-off). The gates'
-# enables, which all take the reset, are the first paths to feel it.
-set setup_margin 0.3
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+# Repair setup and hold with the level's margins
+repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement -max_displacement $displacement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt

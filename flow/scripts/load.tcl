@@ -29,6 +29,10 @@ foreach corner $corners {
   if {$design eq "cfr_top"} { read_liberty -corner $corner $abstract_dir/cfr_stage_$corner.lib }
 }
 
+# Wire capacitance at each corner over the extraction rules, which are nominal. Sign-off's SPEF carries the rules'
+# capacitance times 1.12 at the slow corner and 0.88 at the fast one, so the estimates and the final SPEF take the same.
+set capacitance_scale {slow 1.12 fast 0.88 typ 1.0}
+
 # Read the database of the previous stage, or the physical views for the first one
 proc read_physical {} {
   global platform sram_dir sram_masters design abstract_dir
@@ -39,14 +43,50 @@ proc read_physical {} {
 }
 
 proc read_constraints {} {
-  global project design
+  global project design platform corners capacitance_scale
 
   # Keep the platform's exclusions, less sg13g2_slgcp_1, which the RTL instantiates in cfr_clock_gate
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
   set ::env(SIGNOFF_MODE) flow
   read_sdc $project/sdc/$design.sdc
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+  # Estimate wires with the platform's layer values, their capacitance scaled at each corner
+  set rc_lines [lsearch -all -inline -regexp [split [exec cat $platform/setRC.tcl] \n] {^set_(layer|wire)_rc }]
+  if {![llength $rc_lines]} { error "read_constraints: no layer values in $platform/setRC.tcl" }
+  foreach corner $corners {
+    foreach line $rc_lines {
+      if {[regexp {^(.* -capacitance )(\S+)(.*)$} $line -> head capacitance tail]} {
+        set line "$head[expr {$capacitance * [dict get $capacitance_scale $corner]}]$tail"
+      }
+      {*}$line -corner $corner
+    }
+  }
+}
+
+# Read an extracted SPEF at each corner through a copy whose C_UNIT carries the corner's scale, as sign-off does. The
+# SDC is then read again, because it picks the port budgets' reference register on the parasitics it finds (picked on
+# bare pins, release 2.0's partition counted from one 0.06 ns early), and the SPEF once more, because a load set after
+# the SDC's arrival query is timed wrongly until the parasitics are read again.
+proc read_corner_spef {spef} {
+  global corners capacitance_scale
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  if {![regexp {\*C_UNIT ([0-9.]+) (\S+)} $text -> unit unit_name]} { error "read_corner_spef: $spef has no C_UNIT" }
+  set copies {}
+  foreach corner $corners {
+    set copy [file rootname $spef]_$corner.spef
+    set file [open $copy w]
+    set scaled [expr {$unit * [dict get $capacitance_scale $corner]}]
+    puts -nonewline $file [regsub {\*C_UNIT [^\n]*} $text "*C_UNIT $scaled $unit_name"]
+    close $file
+    dict set copies $corner $copy
+  }
+  dict for {corner copy} $copies { read_spef -corner $corner $copy }
+  read_constraints
+  dict for {corner copy} $copies { read_spef -corner $corner $copy }
+  file delete {*}[dict values $copies]
 }
 
 proc load_stage {name} {
