@@ -278,7 +278,7 @@ fourstate:
 
 # The test command of the README
 .PHONY: ci
-ci: model bench bench-mutants fourstate ci-flow release-src release-layouts-fail proof proof-fail sidebyside \
+ci: model bench bench-mutants fourstate ci-flow release-src release-layouts-fail proof proof-fail arith arith-fail sidebyside \
   sidebyside-fail lowered-t lowered-t-fail
 
 # =============================================================================

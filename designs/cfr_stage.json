@@ -4,6 +4,7 @@
     "rtl/cfr_sync.sv",
     "rtl/cfr_clock_gate.sv",
     "rtl/cfr_mult.sv",
+    "rtl/cfr_square.sv",
     "rtl/cfr_rsqrt.sv",
     "rtl/cfr_sram_sp512x32.sv",
     "rtl/cfr_sram_dp512x32.sv",

@@ -61,13 +61,14 @@ module cfr_allocator (
   logic [2:0]   tap_valid;
   logic [31:0]  entry_error;
   logic [31:0]  read_error;
-  logic [31:0]  capture_error;
+  logic [49:0]  capture_error;
   logic [15:0]  tap_e_i;
-  logic [15:0]  tap_e_q;
-  logic [31:0]  product_ii;
-  logic [31:0]  product_qq;
-  logic [31:0]  product_iq;
-  logic [31:0]  product_qi;
+  logic [16:0]  tap_e_difference;
+  logic [16:0]  tap_e_sum;
+  logic [16:0]  tap_sum;
+  logic [32:0]  product_k1;
+  logic [32:0]  product_k2;
+  logic [32:0]  product_k3;
   logic [2:0]   product_valid;
   logic         product_last;
   logic [32:0]  sum_i;
@@ -291,17 +292,22 @@ module cfr_allocator (
     end
   end
 
+  // Form e's difference and sum on the error side, off the tap path
   always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
-      capture_error <= 32'd0;
+      capture_error <= 50'd0;
     end else begin
-      capture_error <= read_error;
+      capture_error <= error_terms(read_error);
     end
   end
 
   assign tbl_rdata = tap;
-  assign tap_e_i = capture_error[31:16];
-  assign tap_e_q = capture_error[15:0];
+  assign tap_e_i = capture_error[49:34];
+  assign tap_e_difference = capture_error[33:17];
+  assign tap_e_sum = capture_error[16:0];
+
+  // Add the tap's I and Q
+  assign tap_sum = {tap[31], tap[31:16]} + {tap[15], tap[15:0]};
 
   // Multiply the tap by its error, clocking each stage only while its own valid bit is set
   cfr_clock_gate u_partial_gate (
@@ -318,60 +324,47 @@ module cfr_allocator (
     .gated_clk(product_clk)
   );
 
+  // Form k1 = ei (ti + tq), k2 = (eq - ei) ti and k3 = (ei + eq) tq
   cfr_mult #(
-    .A_WIDTH(16),
+    .A_WIDTH(17),
     .B_WIDTH(16),
     .A_SIGNED(1),
     .B_SIGNED(1)
-  ) u_mult_ii (
+  ) u_mult_k1 (
     .clk(partial_clk),
     .product_clk(product_clk),
     .rst_n(rst_n),
-    .a(tap[31:16]),
+    .a(tap_sum),
     .b(tap_e_i),
-    .p(product_ii)
+    .p(product_k1)
   );
 
   cfr_mult #(
-    .A_WIDTH(16),
+    .A_WIDTH(17),
     .B_WIDTH(16),
     .A_SIGNED(1),
     .B_SIGNED(1)
-  ) u_mult_qq (
+  ) u_mult_k2 (
     .clk(partial_clk),
     .product_clk(product_clk),
     .rst_n(rst_n),
-    .a(tap[15:0]),
-    .b(tap_e_q),
-    .p(product_qq)
+    .a(tap_e_difference),
+    .b(tap[31:16]),
+    .p(product_k2)
   );
 
   cfr_mult #(
-    .A_WIDTH(16),
+    .A_WIDTH(17),
     .B_WIDTH(16),
     .A_SIGNED(1),
     .B_SIGNED(1)
-  ) u_mult_iq (
+  ) u_mult_k3 (
     .clk(partial_clk),
     .product_clk(product_clk),
     .rst_n(rst_n),
-    .a(tap[31:16]),
-    .b(tap_e_q),
-    .p(product_iq)
-  );
-
-  cfr_mult #(
-    .A_WIDTH(16),
-    .B_WIDTH(16),
-    .A_SIGNED(1),
-    .B_SIGNED(1)
-  ) u_mult_qi (
-    .clk(partial_clk),
-    .product_clk(product_clk),
-    .rst_n(rst_n),
-    .a(tap[15:0]),
-    .b(tap_e_i),
-    .p(product_qi)
+    .a(tap_e_sum),
+    .b(tap[15:0]),
+    .p(product_k3)
   );
 
   // Sum the real and imaginary parts
@@ -392,13 +385,15 @@ module cfr_allocator (
     .gated_clk(sum_clk)
   );
 
+  // The sums need no guard bit, because k1 - k3 and k1 + k2 are the parts of h e, which lie within 2^31 in
+  // magnitude.
   always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_i <= 33'd0;
       sum_q <= 33'd0;
     end else begin
-      sum_i <= {product_ii[31], product_ii} - {product_qq[31], product_qq};
-      sum_q <= {product_iq[31], product_iq} + {product_qi[31], product_qi};
+      sum_i <= product_k1 - product_k3;
+      sum_q <= product_k1 + product_k2;
     end
   end
 
@@ -435,6 +430,12 @@ module cfr_allocator (
     end
   endfunction
 
+  function automatic logic [49:0] error_terms(input logic [31:0] error);
+    error_terms = {error[31:16],
+                   {error[15], error[15:0]} - {error[31], error[31:16]},
+                   {error[31], error[31:16]} + {error[15], error[15:0]}};
+  endfunction
+
 `ifndef SYNTHESIS
   // Judge nothing until the cycle after the first reset, since a random start state need not be a reachable one
   bit reset_seen = 1'b0;
@@ -455,7 +456,7 @@ module cfr_allocator (
     || (occupied[2] && (stamps[26:18] + address + 9'd1 == now) && (errors[95:64] == entry_error)));
 
   tap_error_carried: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
-    !tap_valid[2] || ($past(tap_valid[0], 2) && (capture_error == $past(entry_error, 2))));
+    !tap_valid[2] || ($past(tap_valid[0], 2) && (capture_error == error_terms($past(entry_error, 2)))));
 
   no_table_access_under_taps: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(fire && (tbl_we || tbl_re)));
@@ -463,6 +464,20 @@ module cfr_allocator (
   // Check the gated stages: each tap was captured, and the product is zero in every cycle after one without a tap
   tap_captured: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !tap_valid[2] || $past(read_last));
+
+  // Check each sum against the four-product form of the tap and error that it was formed from
+  function automatic logic [65:0] four_products(input logic [31:0] tap_word, input logic [31:0] error);
+    logic signed [32:0] tap_i, tap_q, error_i, error_q;
+    tap_i = 33'($signed(tap_word[31:16]));
+    tap_q = 33'($signed(tap_word[15:0]));
+    error_i = 33'($signed(error[31:16]));
+    error_q = 33'($signed(error[15:0]));
+    four_products = {33'(tap_i * error_i - tap_q * error_q), 33'(tap_i * error_q + tap_q * error_i)};
+  endfunction
+
+  sum_of_four_products: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    !product_valid[2]
+    || ($past(tap_valid[1], 4) && ({sum_i, sum_q} == four_products($past(tap, 3), $past(read_error, 4)))));
 
   product_zero_between_taps: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     $past(product_valid[2]) || ((product_i == 16'd0) && (product_q == 16'd0)));

@@ -63,31 +63,25 @@ module cfr_clipper (
   end
 
   // Square I and Q (t2)
-  cfr_mult #(
-    .A_WIDTH  (16),
-    .B_WIDTH  (16),
-    .A_SIGNED (1),
-    .B_SIGNED (1)
+  cfr_square #(
+    .WIDTH  (16),
+    .SIGNED (1)
   ) u_square_i (
     .clk         (clk),
     .product_clk (clk),
     .rst_n       (rst_n),
     .a           (y_i),
-    .b           (y_i),
     .p           ({square_i_unused, square_i})
   );
 
-  cfr_mult #(
-    .A_WIDTH  (16),
-    .B_WIDTH  (16),
-    .A_SIGNED (1),
-    .B_SIGNED (1)
+  cfr_square #(
+    .WIDTH  (16),
+    .SIGNED (1)
   ) u_square_q (
     .clk         (clk),
     .product_clk (clk),
     .rst_n       (rst_n),
     .a           (y_q),
-    .b           (y_q),
     .p           ({square_q_unused, square_q})
   );
 

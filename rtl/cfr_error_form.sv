@@ -25,7 +25,6 @@ module cfr_error_form #(
   logic [15:0]  b_high;
   logic [15:0]  b_low_unused;
   logic [31:0]  a_product;
-  logic [16:0]  c3_delayed;
   logic [32:0]  d_product;
   logic [32:0]  a_scaled;
   logic [19:0]  shift_source;
@@ -66,10 +65,11 @@ module cfr_error_form #(
     );
   end
 
-  // Normalise the power (t4) and look up y0 and c3 (t5)
+  // Normalise the power (t4) and look up y0 (t5) and c3 (t6)
   cfr_rsqrt u_rsqrt (
     .clk(stage_clk[4]),
     .table_clk(stage_clk[5]),
+    .cube_clk(stage_clk[6]),
     .rst_n(rst_n),
     .power(power),
     .shift(shift),
@@ -118,20 +118,12 @@ module cfr_error_form #(
     .product_clk(stage_clk[8]),
     .rst_n(rst_n),
     .a(b_high),
-    .b(c3_delayed),
+    .b(c3),
     .p(d_product)
   );
 
-  // Delay c3 and the shift to meet their partners, and A as A + A / 2, which
+  // Delay the shift to meet its partner, and A as A + A / 2, which
   // takes the first addition of the Newton step out of the cycle of K
-  always_ff @(posedge stage_clk[6] or negedge rst_n) begin
-    if (!rst_n) begin
-      c3_delayed <= 17'd0;
-    end else begin
-      c3_delayed <= c3;
-    end
-  end
-
   always_ff @(posedge stage_clk[8] or negedge rst_n) begin
     if (!rst_n) begin
       a_scaled <= 33'd0;

@@ -34,46 +34,37 @@ module cfr_peak_detect (
   logic         window_4;
 
   // Square I and Q
-  cfr_mult #(
-    .A_WIDTH(16),
-    .B_WIDTH(16),
-    .A_SIGNED(1),
-    .B_SIGNED(1)
+  cfr_square #(
+    .WIDTH(16),
+    .SIGNED(1)
   ) u_square_i (
     .clk(clk),
     .product_clk(clk),
     .rst_n(rst_n),
     .a(x_i),
-    .b(x_i),
     .p({square_i_unused, square_i})
   );
 
-  cfr_mult #(
-    .A_WIDTH(16),
-    .B_WIDTH(16),
-    .A_SIGNED(1),
-    .B_SIGNED(1)
+  cfr_square #(
+    .WIDTH(16),
+    .SIGNED(1)
   ) u_square_q (
     .clk(clk),
     .product_clk(clk),
     .rst_n(rst_n),
     .a(x_q),
-    .b(x_q),
     .p({square_q_unused, square_q})
   );
 
   // Square the threshold
-  cfr_mult #(
-    .A_WIDTH(16),
-    .B_WIDTH(16),
-    .A_SIGNED(0),
-    .B_SIGNED(0)
+  cfr_square #(
+    .WIDTH(16),
+    .SIGNED(0)
   ) u_square_thresh (
     .clk(clk),
     .product_clk(clk),
     .rst_n(rst_n),
     .a(thresh),
-    .b(thresh),
     .p(thresh_square)
   );
 

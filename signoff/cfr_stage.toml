@@ -161,6 +161,13 @@ patch = "tests/cases/faults/product_hold.patch"
 command = "python3 scripts/sidebyside/run.py --release-root build/release-2.0 --mode short --build build/sidebyside/fault"
 says = "SIDEBYSIDE FAIL"
 
+# The exhaustive check's sampled run must catch a Booth digit whose negation drops its +1
+
+[[fault]]
+patch = "tests/cases/faults/booth_correction.patch"
+command = "python3 scripts/arith/check.py --mode sampled --build build/arith/fault"
+says = "product mismatch"
+
 # Power in the workload window, where samples flow
 
 [power]

@@ -2,8 +2,8 @@
 
 # Floorplan. The outline in um is derived from the synthesized area of the frozen RTL at the starting utilization,
 # and stated here so that a change of the netlist stops the flow instead of moving the outline.
-set die_box {0 0 1659.36 1024.38}
-set core_box {10.08 11.34 1649.28 1013.04}
+set die_box {0 0 1659.36 892.08}
+set core_box {10.08 11.34 1649.28 880.74}
 set utilization 0.52
 set die_margin_x 10.08
 set die_margin_y 11.34
@@ -38,7 +38,7 @@ set feedthrough_stations {u_obs.*}
 set place_density 0.62
 
 # Spare groups on a grid of columns by rows over the logic band
-set spare_grid {band {10 5}}
+set spare_grid {band {9 4}}
 
 # Clock tree: Liberty's fanout limit of 8 binds the tree too. Leaf buffers are sized for their clusters and the
 # root for the trunk.

@@ -2,10 +2,10 @@
 
 # Floorplan. The outline and zone widths in um are derived from the partition's outline and the synthesized area of
 # the frozen RTL, and stated here so that a change of either stops the flow instead of moving the outline.
-set die_box {0 0 7607.04 1130.22}
-set core_box {10.08 11.34 7596.96 1118.88}
-set west_zone_width 286.08
-set east_zone_width 543.84
+set die_box {0 0 7578.72 997.92}
+set core_box {10.08 11.34 7568.64 986.58}
+set west_zone_width 293.28
+set east_zone_width 508.32
 set stage_count 4
 set channel_width 39.84
 set macro_halo 4.0
@@ -48,7 +48,7 @@ set strip_window 200.0
 set place_density 0.60
 
 # Spare groups on a grid of columns by rows over each zone, and one under each partition in the south strip
-set spare_grid {west {2 5} east {3 6} strip {4 1}}
+set spare_grid {west {2 4} east {3 4} strip {4 1}}
 
 # Clock tree: Liberty's fanout limit of 8 binds the tree too. The tree builder balances each partition's clock pin
 # against the insertion delay that its view gives.

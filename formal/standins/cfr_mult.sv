@@ -4,8 +4,7 @@ module cfr_mult #(
   parameter integer A_WIDTH = 16,
   parameter integer B_WIDTH = 16,
   parameter integer A_SIGNED = 1,
-  parameter integer B_SIGNED = 1,
-  parameter integer FREE_PRODUCT = 0
+  parameter integer B_SIGNED = 1
 ) (
   input  logic                       clk,
   input  logic                       product_clk,
@@ -17,16 +16,14 @@ module cfr_mult #(
 
   localparam integer P_WIDTH = A_WIDTH + B_WIDTH;
 
-  (* anyseq *) logic [P_WIDTH-1:0] any_product;
   logic [P_WIDTH-1:0] product;
 
-  // Place a above b, which is injective and increases with a. Take any value in every cycle instead where the
-  // harness sets FREE_PRODUCT.
+  // Place a above b
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product <= '0;
     end else begin
-      product <= (FREE_PRODUCT != 0) ? any_product : {a, b};
+      product <= {a, b};
     end
   end
 
