@@ -173,3 +173,43 @@ two serious faults and one minor one, each fixed in the plan, and corrected P1's
      - The stated allocator enables miss the cycle that enters a pulse into the multiplier pipeline: at C = 100 the first tap is fired with no valid bit set yet, so "while a valid bit is set" never loads the pipeline's entry stage and the pulse is lost.
      - The entry stage loads whenever a tap is fired, each later stage while its own valid bit is set, and the product register one cycle more.
      - the testbench's ``c51``, ``c255`` and ``workload``; ``make sidebyside``
+
+Area revision review
+--------------------
+
+The review of the area revision, release 3.0, read the requirements, the plan's section on the revision, and release
+2.0's RTL of the multiplier, allocator, detector, error former, clipper and input gain, its proof files, sign-off
+configurations and run records. It found two serious faults and two minor ones, each fixed in the plan, and found
+closed the partition outline, the logic band's utilisation with the unchanged macros, the die, the three-multiplier
+product (exact at 17 x 16 signed, its sums within 33 bits) and the power goals' sum (4 x 41.0 + 20.6 = 184.6 mW
+against 185.0).
+
+.. list-table:: Area revision findings
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - A1
+     - serious
+     - The gating proof cannot read the folded squarers, or cannot finish with them. It sets ``FREE_PRODUCT`` on ``u_detect.u_square_i`` and ``u_square_q`` of the ``cfr_mult`` stand-in, and with exact squarers the proof timed out.
+     - A squarer stand-in with the same clocks, two-cycle pipeline and ``FREE_PRODUCT``, whose product ``{a, a}`` (65,537 a) is injective and increasing. The instances keep their names.
+     - ``make proof`` and ``make proof-fail`` on the revised RTL; the ``window_short`` fault of ``cfr_stage``
+   * - A2
+     - serious
+     - Measure 3 puts a 17-bit adder in series on the tap path, and a placed slack says little, since the flow read the partition about 0.3 ns kinder than sign-off.
+     - Measure 3 is decided before the RTL freeze on a routed trial partition judged by sign-off's timing check, and kept only with at least release 2.0's +0.061 ns there.
+     - the trial's sign-off timing run (+0.736 ns, measure kept) and its run record; the flow's timing now reads as sign-off does
+   * - A3
+     - minor
+     - Storing e's sum and difference from the grant widens the queue entries and ``entry_error``, ``read_error`` and ``capture_error`` from 32 to 50 bits, 108 flip-flops an allocator.
+     - The sum and difference are formed between ``read_error`` and ``capture_error``, off the tap path, and the queue stays 32 bits wide.
+     - the size table by unit (17 flip-flops added to ``capture_error`` an allocator)
+   * - A4
+     - minor
+     - The top has nine multipliers, not seven: five in the clipper's error former, the clipper's two squarers and the input gain's two. On seven the top's cell target did not close.
+     - Count corrected to nine; the clipper's two squarers are folded like the detector's.
+     - sign-off's size check at the top

@@ -60,6 +60,49 @@ Number formats
 Every rounding adds half an LSB and shifts right arithmetically (round half up). Every saturation is symmetric to
 ±32,767. The shorthand ``sat(v)`` below is ``min(max(v, -32767), 32767)`` and ``>>>`` is an arithmetic right shift.
 
+Multipliers and squarers
+------------------------
+
+Every product is formed in two cycles by ``cfr_mult`` (a x b) or ``cfr_square`` (a²). In the first cycle the partial
+products are reduced to two carry-save rows, which are registered on ``clk``. In the second the two rows are added
+into the product register on ``product_clk``. ``rst_n`` clears both registers, so a product reads zero after a reset.
+The error former and the allocators drive the two clocks from different gates. The product is exact: it equals
+a x b (or a²) for every operand, within the product's width.
+
+.. table:: Parameter sets
+
+   ==============  ==========================  ==================================================================
+   Module          Operands                    Instances
+   ==============  ==========================  ==================================================================
+   ``cfr_mult``    17 x 16, signed x signed    complex multiplier of each allocator (three)
+   ``cfr_mult``    16 x 16, unsigned           error former: B = T x m16, A = T x Y0
+   ``cfr_mult``    16 x 17, unsigned           error former: D = (B >> 16) x C3
+   ``cfr_mult``    16 x 17, signed x unsigned  error former: I x f, Q x f
+   ``cfr_mult``    16 x 16, signed x unsigned  input gain (two)
+   ``cfr_square``  16, signed                  I² and Q² of the peak detector and of the clipper
+   ``cfr_square``  16, unsigned                T² of the peak detector
+   ==============  ==========================  ==================================================================
+
+The error former's five multipliers stand in each stage and in the clipper.
+
+``cfr_mult`` is a radix-4 Booth multiplier. One operand is recoded into digits from -2 to +2, three bits a digit
+with one bit of overlap. It is the operand that gives fewer digits, which is the signed one where the other is
+unsigned, since an unsigned operand takes a zero above its top bit: a 16-bit signed operand gives eight digits, a
+16-bit or 17-bit unsigned one nine. Each digit selects 0, M or 2M of the other operand (M, sign-extended by one bit)
+and inverts the row for a negative digit. The +1 that completes the negation sits two columns below the next row's
+partial product, in that row. Each row's sign bit is inverted, and one constant row makes up for all the inversions,
+so that no row is sign-extended. The constant row also takes the last digit's +1. The digit rows and the constant
+row, nine or ten, are reduced to two rows three at a time, with a full adder in a column where all three rows can
+be nonzero and a half adder where two can: four levels for nine rows and five for ten.
+
+``cfr_square`` is a folded squarer. a² is the sum of every bit a_i at column 2i and of every pair a_i a_j (i < j) once,
+at column i + j + 1, that is at twice its weight. For 16 bits that is 136 partial product bits against the 256 of a
+multiplier, each an AND gate. The pairs of a_i stand in one row with a_i, from column 2i to column i + 16, and rows i
+and i + 9 never overlap, so the 16 rows fit in nine, reduced in four levels. Where a is signed, the pairs with the
+sign bit a_15 weigh -2^(i + 16): they are inverted, and the constant 2^31 + 2^16 makes up for the inversion. Its
+2^31 fills the empty top column of the first row, and its 2^16 is taken by leaving a_0 a_15 as it is and adding its
+inverse one column higher.
+
 Input gain
 ----------
 
@@ -79,12 +122,9 @@ meets the peak sample at the subtractor.
 Look-ahead pipeline
 ~~~~~~~~~~~~~~~~~~~
 
-Times are in cycles after the input port register holds sample *n* (t0). Every multiplier in the stage and in the
-top is ``cfr_mult``: operands from registers at *t*, partial products registered at *t* + 1 and the product at
-*t* + 2. A synthesis of one 16 x 16 multiplier at the slow corner (1.08 V, 125 C) with Yosys and ABC, timed in
-OpenSTA with a 5% late derate, needed 8.9 ns in one cycle and 7.5 ns for the slower half of a two-cycle split into
-two 16 x 8 products, against a period of 8.138 ns. Three partial products (6, 5 and 5 bits of one operand) in the
-first cycle and their sum in the second arrived at 7.1 ns before placement, which is the split used.
+Times are in cycles after the input port register holds sample *n* (t0). Every product in the stage and in the top
+takes two cycles (see multipliers and squarers): operands from registers at *t*, two carry-save rows registered at
+*t* + 1 and the product at *t* + 2.
 
 .. table:: Stage pipeline for sample *n*
 
@@ -92,25 +132,25 @@ first cycle and their sum in the second arrived at 7.1 ns before placement, whic
    Cycle       Register contents
    ==========  ===========================================================================================
    t0          input port register: valid, I, Q (zero when empty)
-   t1, t2      squarers: partial products, then I² and Q²
+   t1, t2      squarers: carry-save rows, then I² and Q²
    t3          P = I² + Q²
    t4          normaliser: s, idx, m16 (see the reciprocal square root)
-   t5          table: Y0, C3; B = T x m16 first cycle
-   t6          B; A = T x Y0 first cycle; C3 delayed
+   t5          table: Y0 and the table index; B = T x m16 first cycle
+   t6          B; A = T x Y0 first cycle; C3 from the index of t5
    t7          A; D = (B >> 16) x C3 first cycle
    t8          D; A delayed; window comparisons of P[n] against P[n-4] to P[n+4] and T²
    t9          K = A + (A >> 1) - D, clamped at 0; qualified-peak flag q
    t10         f = 65,536 - min(K >> (15 - s), 65,535)
-   t11, t12    error multiplier: partial products, then I x f and Q x f
+   t11, t12    error multiplier: carry-save rows, then I x f and Q x f
    t13         e = (x f + 2^15) >>> 16
    t14         q, cleared where e was zero in I and Q, and e at the arbiter; the grant is decided in this cycle
    t15         queue entry written, evt_peak and evt_overflow registers
    t15 + j     SRAM address register holds tap j, for j from 255 - C to 255 + C
    t16 + j     SRAM read; DOUT valid at the end of the cycle
    t17 + j     tap capture register at the macro's DOUT pins, no logic between; e of the pulse beside it
-   t18 + j     complex multiplier, partial products
-   t19 + j     the four real products
-   t20 + j     sums: h_I e_I - h_Q e_Q and h_I e_Q + h_Q e_I
+   t18 + j     complex multiplier: tap sum h_I + h_Q, carry-save rows
+   t19 + j     the three real products k1, k2 and k3
+   t20 + j     sums: k1 - k3 = h_I e_I - h_Q e_Q and k1 + k2 = h_I e_Q + h_Q e_I
    t21 + j     allocator product ``p = sat((sum + 2^14) >>> 15)``
    t22 + j     canceller: sum of the allocators' products
    t277        delay line capture register holds sample *n*
@@ -129,7 +169,7 @@ Peak detector
 ``cfr_peak_detect`` forms P = I² + Q² for every slot (zero for an empty slot) and qualifies sample *n* as a peak when
 all of these hold:
 
-- P[n] > T², with T² formed by a ``cfr_mult`` from the threshold register;
+- P[n] > T², with T² formed by a ``cfr_square`` from the threshold register;
 - P[n] > P[n - k] for k = 1 to W;
 - P[n] >= P[n + k] for k = 1 to W.
 
@@ -153,8 +193,9 @@ integers unless noted.
 4. Ratio. Since 1 / sqrt(P) = y1 2^(s - 16), the ratio T / abs(x) in Q0.16 is g = min(K >> (15 - s), 65,535).
 5. Error. f = 65,536 - g (17 bits) and e = (x f + 2^15) >>> 16 for I and Q. abs(e) < abs(x), so e needs no saturation.
 
-Folding the threshold into the Newton step removes two multipliers from the serial path: the table lookup runs
-beside B, and only D waits for a product. The error is ready at t13.
+Folding the threshold into the Newton step removes two multipliers from the serial path: the table lookups run
+beside B and A, and only D waits for a product. C3 is looked up from the index registered beside Y0, one cycle later,
+where D needs it. The error is ready at t13.
 
 For T = 10,000 and x = (20,000, 0): z = 3, s = 1, idx = 23, m16 = 24,414, Y0 = 54,076, C3 = 73,635,
 A = 540,760,000, B = 244,140,000, D = 3,725 x 73,635 = 274,290,375, K = 536,849,625, g = 32,766 (exactly 32,768),
@@ -198,6 +239,17 @@ fourth entry, which is why the HALFLEN register refuses values under 51.
 The product is ``p = sat((h e + 2^14) >>> 15)`` for the real and imaginary parts, with h the tap and e the error, and
 zero in cycles with no tap.
 
+The complex product takes three real multipliers. With h = h_I + j h_Q and e = e_I + j e_Q, it forms
+k1 = e_I (h_I + h_Q), k2 = h_I (e_Q - e_I) and k3 = h_Q (e_I + e_Q), so that k1 - k3 = h_I e_I - h_Q e_Q and
+k1 + k2 = h_I e_Q + h_Q e_I. e stays constant for a whole pulse, so its difference and sum are formed as
+``capture_error`` loads from ``read_error``, off the tap path, and only h_I + h_Q is added between the tap register and
+the multipliers. The queue entries, ``entry_error`` and ``read_error`` keep e in 32 bits, and ``capture_error`` holds
+e_I, e_Q - e_I and e_I + e_Q in 50. h_I + h_Q and e_I + e_Q lie in [-65,536, 65,534] and e_Q - e_I in
+[-65,535, 65,535], so each multiplier is 17 x 16 bits, signed. \|k1\| and \|k3\| reach at most 2^31 and \|k2\| at most
+2^31 - 2^15, within the 33-bit products. The real part lies within ±(2^31 - 2^15) and the imaginary part in
+[-2^31 + 2^16, 2^31], so the 33-bit sums are exact and equal the four-product sums in every bit. The imaginary part
+reaches 2^31 only when all four operands are -32,768.
+
 An idle allocator stops its registers. Each register group has its own clock gate and loads only in the cycles
 below. In any other cycle nothing reads the group, or what is read gives the same result as a register that loads
 in every cycle. The SRAM itself is selected only in the cycles that read or write it, as in release 1.1.
@@ -217,9 +269,9 @@ in every cycle. The SRAM itself is selected only in the cycles that read or writ
    ``entry_error`` (*f* + 1)                      ``u_entry_gate``        a tap fired (``fire``)
    ``read_error`` (*f* + 2)                       ``u_read_gate``         ``tap_valid[0]``
    ``capture_error`` (*f* + 3)                    ``u_capture_gate``      ``tap_valid[1]``
-   partial products of the four                   ``u_partial_gate``      ``tap_valid[2]``
+   carry-save rows of the three                   ``u_partial_gate``      ``tap_valid[2]``
    multipliers (*f* + 4)
-   products of the four multipliers (*f* + 5)     ``u_product_gate``      ``product_valid[0]``
+   products of the three multipliers (*f* + 5)    ``u_product_gate``      ``product_valid[0]``
    ``sum_i``, ``sum_q`` (*f* + 6)                 ``u_sum_gate``          ``product_valid[1]``
    ``product_i``, ``product_q`` (*f* + 7)         ``u_output_gate``       ``product_valid[2]`` or ``product_last``
    ``tap_valid``, ``product_valid``,              none                    every cycle, so that they clear
@@ -280,13 +332,13 @@ exactly when the slot it takes is flagged.
    Gated clock        Enable             Registers
    =================  =================  ===============================================================
    ``stage_clk[4]``   ``load``           normaliser (s, m16), sample at t4
-   ``stage_clk[5]``   ``load_pipe[4]``   table (Y0, C3), partial products of B, s at t5, sample at t5
-   ``stage_clk[6]``   ``load_pipe[5]``   B, partial products of A, ``c3_delayed``, s at t6, sample at t6
-   ``stage_clk[7]``   ``load_pipe[6]``   A, partial products of D, s at t7, sample at t7
+   ``stage_clk[5]``   ``load_pipe[4]``   Y0, table index, carry-save rows of B, s at t5, sample at t5
+   ``stage_clk[6]``   ``load_pipe[5]``   B, carry-save rows of A, C3, s at t6, sample at t6
+   ``stage_clk[7]``   ``load_pipe[6]``   A, carry-save rows of D, s at t7, sample at t7
    ``stage_clk[8]``   ``load_pipe[7]``   D, ``a_scaled``, s at t8, sample at t8
    ``stage_clk[9]``   ``load_pipe[8]``   K, s at t9, sample at t9
    ``stage_clk[10]``  ``load_pipe[9]``   f, sample at t10
-   ``stage_clk[11]``  ``load_pipe[10]``  partial products of I x f and Q x f
+   ``stage_clk[11]``  ``load_pipe[10]``  carry-save rows of I x f and Q x f
    ``stage_clk[12]``  ``load_pipe[11]``  I x f, Q x f
    ``stage_clk[13]``  ``load_pipe[12]``  e
    =================  =================  ===============================================================
@@ -442,14 +494,70 @@ The macros' input hold at the slow corner is 0.85 to 0.92 ns, so their clock pin
 Size
 ----
 
-ALLOCATORS is 2 in every stage, which gives the twelve SRAMs. The stage holds 16 multipliers (two squarers, T², five
-in the error former and eight in the two complex multipliers), and SG13G2 has no full-adder cell, so they take most
-of its logic. The planned size is the size that the frozen RTL measures: 36,424 logic cells a stage and 22,297 at the
-top, counted by sign-off's size check on the synthesized netlists without buffers and tie cells. The first plan's
-estimate of 17,000 and 13,000 cells was too low. The sign-off limits keep 34,000 and 26,000 cells as their size
-setting, the figures of an earlier synthesis, and both levels lie within the 1.5 times of it that sign-off allows.
+ALLOCATORS is 2 in every stage, which gives the twelve SRAMs. The stage holds three squarers (I², Q² and T²) and 11
+multipliers (five in the error former and three in each complex multiplier), and SG13G2 has no full-adder cell, so
+they take most of its logic. Release 3.0's frozen RTL measures 24,499 logic cells a stage and 16,109 at the top,
+counted without buffers and tie cells on the synthesized netlists (``make size``), against release 2.0's 36,508 and
+22,297. Its goals are at most 29,000 and 18,500 cells, held by sign-off's size check. The sign-off limits keep 34,000
+and 26,000 cells as their size setting, the figures of an earlier synthesis.
 
-.. table:: Synthesized cells by unit (``make size``, synthesis of the frozen RTL)
+.. table:: Synthesized cells by unit, release 3.0 (``make size``, synthesis of the frozen RTL of commit 045fd11)
+
+   ================================  ===========  =========  ===========  ===========  ==============
+   Unit                              Logic cells  Registers  Clock gates  Buffers      Area (um²)
+   ================================  ===========  =========  ===========  ===========  ==============
+   ``gen_alloc[0].u_alloc``          5,536        690        13           1,417        95,871
+   ``gen_alloc[1].u_alloc``          5,530        690        13           1,507        95,840
+   ``u_error`` (error former)        8,109        919        10           2,074        136,808
+   ``u_detect`` (peak detector)      3,279        420        0            971          55,287
+   ``u_ring_node``                   857          282        12           203          20,699
+   ``u_cancel``                      527          67         0            173          9,045
+   ``u_arbiter``                     143          22         0            45           2,368
+   ``u_regs`` (register block)       164          79         4            24           4,815
+   ``u_delay`` (SRAM interface)      98           51         0            21           3,081
+   ``u_obs`` (observation station)   72           72         0            0            3,527
+   port registers and glue           184          105        0            9            5,764
+   **partition**                     **24,499**   **3,397**  **52**       **6,444**    **433,105**
+   ``u_clipper``                     11,069       1,422      12           753          171,229
+   ``u_input_gain``                  2,582        216        0            186          35,923
+   ``u_ring_node``                   1,086        282        12           93           22,021
+   ``u_counters``                    1,084        520        9            17           32,454
+   ``u_hop0`` to ``u_hop4``          165          165        0            0            8,085
+   ``u_top_regs``                    91           34         2            9            2,219
+   reset synchronisers and glue      32           14         0            4            853
+   **top**                           **16,109**   **2,653**  **35**       **1,062**    **272,782**
+   ================================  ===========  =========  ===========  ===========  ==============
+
+Each measure of the area revision was synthesised in turn with the same settings, and a lone module of each kind
+against release 2.0's ``cfr_mult`` (Yosys and ABC to the typical library, flip-flops in).
+
+.. table:: Savings of the area revision's measures, measured against the plan's estimates
+
+   ===================================  ==================================  ==========================================
+   Measure                              Estimate                            Measured
+   ===================================  ==================================  ==========================================
+   1. radix-4 Booth ``cfr_mult``        about 30% of each multiplier,       16 x 16 signed: 1,596 to 1,092 cells
+                                        20 to 25% of a partition's logic    (-31.6%); partition 36,508 to 26,463
+                                                                            logic cells (-27.5%), area -19.0%; top
+                                                                            -25.9% cells, -15.0% area
+   2. folded ``cfr_square``             about 40% of each squarer           16 signed: 1,367 to 753 cells (-44.9%),
+                                                                            16 unsigned -37.7%; partition -906 cells
+                                                                            and -11,893 um², top -459 cells
+   3. three-multiplier complex product  the outline needs it                partition 25,427 to 24,499 logic cells
+                                                                            and 448,398 to 433,105 um²; six rows
+                                                                            (22.68 um) of the outline
+   4. carry registers                   counted by unit                     the 17-bit C3 delay becomes a 6-bit
+                                                                            index: 11 registers an error former;
+                                                                            cells within synthesis noise
+   ===================================  ==================================  ==========================================
+
+The outline follows from the cell area at the starting utilisation (section Floorplan): 1,659.36 x 892.08 um
+(1,480,282 um²) a partition against release 2.0's 1,659.36 x 1,024.38 um (1,699,815 um²), and a die of
+7,578.72 x 997.92 um (7,562,956 um²) against 7,607.04 x 1,130.22 um (8,597,629 um²).
+
+Release 2.0's sizes follow, from the same synthesis settings.
+
+.. table:: Synthesized cells by unit, release 2.0 (``make size``, synthesis of release 2.0's frozen RTL)
 
    ================================  ===========  =========  ===========  ===========  ==============
    Unit                              Logic cells  Registers  Clock gates  Buffers      Area (um²)
@@ -555,14 +663,18 @@ meet. The observation bus crosses the logic band as a feedthrough with its stati
 The SRAM row is 416.64 + 416.64 + 685.49 = 1,518.8 um of macros, and with 20 um between macros and 40 um at each
 side the partition's core is 1,639.2 um wide. The macros' area is 2 x 79,720 + 150,650 = 310,090 um². At the starting
 utilisation of 52% (cells, counted at their scan size, and macros over the core) the core is
-(cell area + 310,090) / 0.52, which the flow computes from the synthesized netlist: 1,639.2 x 1,001.7 um (51.99%),
-and a partition outline of 1,659.36 x 1,024.38 um.
+(cell area + 310,090) / 0.52, rounded up to whole rows of 3.78 um, which the floorplan stage derives from the
+synthesized netlist. Release 3.0's 429,771 um² of cells give 1,639.2 x 869.4 um (51.9%) and a partition outline of
+1,659.36 x 892.08 um, 1,480,282 um² against the goal of 1,550,000 um².
 
-The die's core is as high as a partition and the south strip (80 um), rounded up to whole rows: 1,107.54 um. Each zone
+The die's core is as high as a partition and the south strip (80 um), rounded up to whole rows: 975.24 um. Each zone
 is as wide as the area of its units' cells (flops at their scan size) at 38% utilisation over that height, rounded up
-to the 0.48 um site: 120,289 um² gives a west zone of 286.08 um and 228,763 um² an east zone of 543.84 um. With the
-four partitions and three channels of 39.84 um the core is 7,586.88 um wide, and with the margins for the power rings
-the die is 7,607.04 x 1,130.22 um. These figures come from the flow run on RTL commit 6402d51 (see the run records).
+to the 0.48 um site: 108,572 um² gives a west zone of 293.28 um and 188,371 um² an east zone of 508.32 um. With the
+four partitions and three channels of 39.84 um the core is 7,558.56 um wide, and with the margins for the power rings
+the die is 7,578.72 x 997.92 um, 7,562,956 um² against the goal of 7,950,000 um². The outlines were fixed at the RTL
+freeze of commit 045fd11 and stand in the flow's settings; the floorplan stage derives them again and stops unless
+they are the stated ones. Release 2.0's outlines, those of release 1.0's RTL, were 1,659.36 x 1,024.38 um and
+7,607.04 x 1,130.22 um.
 
 Port budgets
 ------------

@@ -62,18 +62,19 @@ its tests loads a threshold close to an enable, so three checks of the revision'
                           flagged in ``peak_pipe[3]`` passed every gate of the error former from t4 to t13 open,
                           over any sequence of register writes and resets of ``rst_n``. A cover reaches a slot that
                           only the open window loads. An undecided proof fails.
-   ``make sidebyside``    Release 1.1's RTL, taken from its commit and with every module renamed, simulated beside
+   ``make sidebyside``    Release 2.0's RTL, taken from its commit and with every module renamed, simulated beside
                           the mainline's at both levels on the same stimulus, with every output port compared at every
                           edge of ``clk`` and ``ring_clk``, valid or not. ``make sidebyside-long`` runs more seeds for
                           longer, outside CI.
    ``make lowered-t``     The directed case of a lowered T (``tests/benches/lowered_t_tb.sv``), on the mainline's and
-                          on release 1.1's RTL. Sign-off runs it as an extra bench of both levels, where it counts
+                          on release 2.0's RTL. Sign-off runs it as an extra bench of both levels, where it counts
                           for coverage and mutants.
    =====================  ==========================================================================================
 
 The proof abstracts what the property does not depend on, and says so in its file. Each multiplier is a two-cycle
-pipeline whose product is ``{a, b}``, so that T² becomes an increasing function of T, and the samples' squares are
-free, so that P can take any value. The allocators, the delay line's SRAM and the ring node are replaced by stand-ins:
+pipeline whose product is ``{a, b}`` and each squarer one whose product is ``{a, a}``, so that T² becomes an
+increasing function of T (65,537 T). The squares of the samples are free in every cycle (``FREE_PRODUCT``), so that
+P can take any value. The allocators, the delay line's SRAM and the ring node are replaced by stand-ins:
 ``busy``, ``queue_full`` and the products are free in every cycle, read data is free, and the ring node issues free
 accesses on the register block's interface in the way that the real node does (an access starts only when none is
 open, ``acc_valid`` lasts one cycle and the fields stay until ``acc_done``). ``scan_en`` is held low. Clock gates are
@@ -87,11 +88,9 @@ The side-by-side run drives random samples of mixed amplitudes, ring writes of T
 255 among them), the pulse table (writes and reads), the enable, Tc and the clipper's enable, posted writes, resets of
 ``rst_n`` alone, ``ring_rst_n`` alone and both, and a stretch of the workload signal. With ``ring_clk`` locked to 2.5
 periods of ``clk``, a directed phase moves the end of a pulse so that the enable write is served in each cycle from 0
-to 16 after a posted write applies, and puts slots between the old and the new T around the load. Release 1.1's
-clipper assertion ``square_ready_when_enabled`` is left out of its copy: a reset of ``rst_n`` alone restarts the Tc
-squarer, and a packet already in the ring node can then enable the clipper within the squarer's 18 cycles. No valid
-sample reaches the clipper in that time, so no port changes, and the mainline's assertion now states the rule for
-valid samples.
+to 16 after a posted write applies, and puts slots between the old and the new T around the load. Release 2.0 was
+checked against release 1.1 this way, and release 3.0 is checked against release 2.0 with the same stimulus, seeds
+and lengths.
 
 The lowered-T bench locks ``ring_clk`` as the testbench does, finds at the ports the cycle in which the enable is
 served and the last pulse position at which it is still accepted after the posted T, so that T loads in cycle *w* and
@@ -104,6 +103,41 @@ the bench expects exactly that.
 Each check is seen to fail on bad inputs (``make proof-fail``, ``make sidebyside-fail``, ``make lowered-t-fail``),
 and ``cfr_stage`` lists two faults of the gating that sign-off plants: a window cut by a cycle, which the proof
 catches, and an allocator product register that no longer returns to zero, which the side-by-side run catches.
+
+Checks of the area revision
+---------------------------
+
+Release 3.0 forms every product with a Booth multiplier or a folded squarer and the allocators' complex product with
+three multipliers (see the specification's sections on multipliers and squarers and on the allocator). The testbench
+and its vectors stay those of release 1.1, whose function release 3.0 keeps, so these checks carry the new
+arithmetic.
+
+.. table:: Checks of the arithmetic
+
+   ==========================  ==================================================================================
+   Check                       What it shows
+   ==========================  ==================================================================================
+   ``make arith``              Each parameter set of ``cfr_mult`` and ``cfr_square`` that the RTL instantiates,
+                               listed from the RTL by ``scripts/arith/instances.py``, in a Verilator model of its
+                               own against the product in 64-bit C++: corner operands and 4,000,000 random pairs a
+                               multiplier, every operand of a squarer, the reset value, one pair a clock. In CI.
+   ``make arith-exhaustive``   Every operand pair of every set (2^32 or 2^33 a multiplier), counted, outside CI and
+                               in ``make signoff``. A set that runs past an hour fails.
+   ``make sidebyside``         Release 2.0's RTL beside release 3.0's at both levels, every output port at every
+                               edge (above). ``make sidebyside-long`` in ``make signoff``.
+   ``make alloc-product``      Release 2.0's allocator beside release 3.0's on the same grants, table and taps,
+                               with every corner combination of tap and error and random operands, ports and sums
+                               compared in every cycle.
+   ==========================  ==================================================================================
+
+Each check is seen to fail on bad inputs (``make arith-fail``, ``make alloc-product-fail``), and ``cfr_stage`` lists
+a fault that drops the +1 of a Booth digit's negation, which the sampled check catches. The proof of the gating reads
+a squarer stand-in with the same clocks, pipeline and ``FREE_PRODUCT`` as the multiplier's. The RTL also asserts,
+in simulation, that every sum of the allocator equals the four-product form of the tap and error that it came from.
+
+In the development build at commit 045fd11, ``make arith-exhaustive`` passed every set; with four threads beside
+layout runs the 2^33 sets took about a quarter of an hour each. The long run's times in ``make signoff`` stand in its
+run record.
 
 Mutants
 -------
