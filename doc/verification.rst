@@ -135,16 +135,18 @@ a fault that drops the +1 of a Booth digit's negation, which the sampled check c
 a squarer stand-in with the same clocks, pipeline and ``FREE_PRODUCT`` as the multiplier's. The RTL also asserts,
 in simulation, that every sum of the allocator equals the four-product form of the tap and error that it came from.
 
-In the development build at commit 045fd11, ``make arith-exhaustive`` passed every set; with four threads beside
-layout runs the 2^33 sets took about a quarter of an hour each. The long run's times in ``make signoff`` stand in its
-run record.
+In the development build at commit 045fd11, ``make arith-exhaustive`` passed every set on four threads beside
+layout runs: 509 and 564 s for the two 16 x 16 sets, 1,039 to 1,156 s for the three sets of 2^33 pairs, and well under
+a second for each squarer, 72 minutes in all.
 
 Mutants
 -------
 
 A mutant that survives the testbench gets a test that kills it, unless no port can tell it from the design. The
-mutants below survive because they are equivalent at the ports in every legal use. They come from the mutant runs on
-the revised RTL of commit ce218d0, with the lowered-T bench as an extra bench: ``signoff run signoff/cfr_stage.toml
+mutants below survive because they are equivalent at the ports in every legal use. On release 3.0's RTL (commit
+045fd11) the partition's run caught 28 of 30 and 18 of 20 control mutants with the locked testbench alone; its
+survivors are 21 (allocator 1's ``product_i`` never reset, as 18 below), 28 (below), 101 and 103. The rest of the
+table comes from the mutant runs on release 2.0's revised RTL of commit ce218d0, with the lowered-T bench as an extra bench: ``signoff run signoff/cfr_stage.toml
 --only mutants`` (29 of 30 mutants and 18 of 20 control mutants caught) and ``signoff run signoff/cfr_top.toml --only
 mutants`` (28 of 30 and 17 of 20, two more of each proved equivalent by sign-off). Release 1.1's RTL had 30 of 30 and
 19 of 20 at the partition and 27 of 30 and 19 of 20 at the top, with a draw that the revision's new expressions move.
@@ -179,6 +181,11 @@ mutants`` (28 of 30 and 17 of 20, two more of each proved equivalent by sign-off
           1's ``mem_enable``                          its address register while idle. ``mem_write`` is
                                                       unchanged, the captured taps reach the products only with
                                                       a valid bit, and the read-back comes from allocator 0.
+   stage  28, ``triple[1] & triple[0]``               The Booth digit 111 (-0) of allocator 1's ``u_mult_k3``
+          stuck at 0 in ``negative``                  becomes a negated zero row, all ones, whose +1 makes it
+                                                      zero again. Equivalent: the exhaustive check of the 17 x
+                                                      16 signed set passed every one of 2^33 operand pairs on a
+                                                      copy of the RTL with this mutant in every digit (1,021 s).
    top    108, bit 4 of ``square_count - 1``          The count is only tested for zero. From 16 the mutant steps
           inverted                                    31, 14, 29, 12 and so on to 17 and 0, non-zero for the
                                                       same 16 steps, and the squarer's gate closes at 0.

@@ -72,6 +72,14 @@ macros over the core.
    `make_signoff_3`_ 1.1 top     release      +0.700    0.000     +0.057  0         0      77043b8, from a fresh clone
    `make_signoff_4`_ 2.0 stage   release      +0.061    0.000     +0.066  0         0      c791e23, fresh clone, 40.243 mW
    `make_signoff_4`_ 2.0 top     release      +0.508    0.000     +0.147  0         0      c791e23, fresh clone, 181.152 mW
+   `release_2_0_rebuild`_ stage  sign-off     --        --        --      0         --     33e85c5, layouts differ, PASS
+   `release_2_0_rebuild`_ top    sign-off     +0.663    0.000     +0.119  0         --     609.5 fF on one pin, FAIL
+   `measure3_trial`_ A           global rt.   +0.228    0.000     +0.100  0         --     1659 x 915 um, no measure 3
+   `measure3_trial`_ B           sign-off     +0.736    0.000     +0.054  0         0      1659 x 892 um, timing only
+   `release_3_0_first`_ stage 1  sign-off     +0.827    0.000     +0.045  0         0      port skew 0.502 ns, FAIL
+   `release_3_0_first`_ stage 2  sign-off     +0.807    0.000     +0.045  0         0      1659 x 892 um, 36.48 mW, PASS
+   `release_3_0_first`_ top 1    global rt.   -2.205    --        +0.120  0         --     7579 x 998 um, repair stopped
+   `release_3_0_first`_ top 2    final        -1.349    -1.379    +0.165  0         0      10 slew and cap limits
    ============================  ===========  ========  ========  ======  ========  =====  =================================
 
 .. _stage_grid: stage_grid.rst
@@ -101,6 +109,9 @@ macros over the core.
 .. _revision_checks: revision_checks.rst
 .. _make_signoff_3: make_signoff_3.rst
 .. _make_signoff_4: make_signoff_4.rst
+.. _release_2_0_rebuild: release_2_0_rebuild.rst
+.. _measure3_trial: measure3_trial.rst
+.. _release_3_0_first: release_3_0_first.rst
 
 The partition synthesises to 45,240 cells and the top, with the four partitions as black boxes, to 23,313, ABC
 buffers and ties included (RTL of commit 4db9650). Sign-off figures of the last whole run of each level stand in

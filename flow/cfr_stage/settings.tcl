@@ -53,6 +53,10 @@ set cts_leaf_buffer sg13g2_buf_4
 set cts_max_wire_length 450
 set clock_slew_limit 0.15
 
+# Latest register clock arrival after its clock's mean at the slow corner that the tree may leave, in ns, against
+# sign-off's 0.5 ns for registers at ports
+set clock_trim_limit 0.35
+
 # Tap the SRAM clock pins from the tree ahead of the registers that drive them, which covers the macros' input hold
 set early_clock_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 set early_clock_terms {A_CLK B_CLK}

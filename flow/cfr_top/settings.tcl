@@ -45,6 +45,11 @@ set scan_first_port 16
 # in a window under the middle of each.
 set feedthrough_stations {}
 set strip_window 200.0
+
+# The clipper's copy of Tc, loaded from the register block in the west zone, stands in the east zone: left to the
+# placer, release 3.0's first top put some of its bits in the west, 6.8 mm from the squarer and compare logic that
+# they drive, a path 1.5 ns short of the period at global route
+set zone_anchors {east {u_clipper.thresh_in*}}
 set place_density 0.60
 
 # Spare groups on a grid of columns by rows over each zone, and one under each partition in the south strip
@@ -91,3 +96,6 @@ set capture_masters {}
 # over the partitions, where no repeater can stand.
 set repair_slew_margin 50
 set repair_cap_margin 60
+
+# Rounds of repair at global route, the second on the routes that the antenna repair left
+set route_repair_rounds 2

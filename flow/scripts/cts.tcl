@@ -197,6 +197,65 @@ detailed_placement
 estimate_parasitics -placement
 report_corners cts_attached
 
+# Take out delay buffers ahead of the latest registers while any register's clock arrives more than
+# clock_trim_limit after its clock's mean at the slow corner. The builder balances a clock gate's subtree with
+# delay buffers from its own estimates, and on release 3.0's partition it left allocator 1's read gate 0.47 ns
+# after the mean, where sign-off allows registers at ports 0.5 ns. The buffer nearest the register goes first.
+proc latest_register {clock} {
+  set arrivals {}
+  foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > -1e9} { lappend arrivals [list $pin $arrival] }
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals { lindex $item 1 }]] / [llength $arrivals]}]
+  return [list {*}[lindex [lsort -real -decreasing -index 1 $arrivals] 0] $mean]
+}
+
+proc delay_buffers_above {pin} {
+  set found {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {[string match delaybuf_* [$inst getName]]} { lappend found [$inst getName] }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} { set input $iterm }
+    }
+    if {$input eq ""} break
+    set net [$input getNet]
+  }
+  return $found
+}
+
+if {[info exists clock_trim_limit]} {
+  set removed 0
+  foreach clock [lmap clock [all_clocks] { get_full_name $clock }] {
+    while {1} {
+      lassign [latest_register $clock] pin arrival mean
+      if {$arrival - $mean <= $clock_trim_limit} break
+      set buffers [delay_buffers_above $pin]
+      if {![llength $buffers]} {
+        puts [format "Clock trim: %s at %.3f ns, %.3f after the mean, has no delay buffer above it" [get_full_name $pin] $arrival \
+          [expr {$arrival - $mean}]]
+        break
+      }
+      puts [format "Clock trim: %s at %.3f ns, %.3f after the mean; removing %s" [get_full_name $pin] $arrival \
+        [expr {$arrival - $mean}] \
+        [lindex $buffers 0]]
+      remove_buffers [get_cells [lindex $buffers 0]]
+      estimate_parasitics -placement
+      incr removed
+    }
+  }
+  puts "clock_trim_removed: $removed"
+  detailed_placement
+  estimate_parasitics -placement
+  report_corners cts_trimmed
+}
+
 # Repair setup and hold at both corners, then legalize
 repair_timing -setup -hold -hold_margin $hold_margin -verbose
 detailed_placement

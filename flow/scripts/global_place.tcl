@@ -29,6 +29,29 @@ foreach inst [$block getInsts] {
 }
 puts "Station registers fixed halfway: [llength $stations]"
 
+# Fix a level's zone anchors, registers that take a signal across the die, in a column at the middle of their zone
+# for global placement alone, so that the long wire ends at the register and the logic behind it stays in the zone
+if {[info exists zone_anchors]} {
+  source $::env(FLOW_DIR)/$design/units.tcl
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {zone patterns} $zone_anchors {
+    set width [expr {round([[odb::dbDoubleProperty_find $block ${zone}_zone_width] getValue] * $dbu)}]
+    set x [expr {$zone eq "west" ? [$core xMin] + $width / 2 : [$core xMax] - $width / 2}]
+    set y [expr {([$core yMin] + [$core yMax]) / 2}]
+    set anchors 0
+    foreach inst [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+      if {![matches_any $patterns [$inst getName]]} continue
+      $inst setLocation $x [expr {$y + $anchors * round(3.78 * $dbu)}]
+      $inst setPlacementStatus LOCKED
+      lappend stations $inst
+      incr anchors
+    }
+    if {!$anchors} { error "no register matches the $zone zone's anchors {$patterns}" }
+    puts "Zone anchors fixed in the $zone zone: $anchors"
+  }
+}
+
 # Keep a top's zones together during global placement alone, and let repair and legalization use the whole strip
 set guards {}
 if {[info exists strip_window]} {

@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 # Put a diode beside each partition input and each gate that a partition drives. The abstract has no antenna values,
 # so neither the router's check nor repair_antennas sees the partition's side of those nets.
 set diodes 0
+set partition_diodes {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "cfr_stage"} continue
   foreach iterm [$inst getITerms] {
@@ -30,13 +31,19 @@ foreach inst [$block getInsts] {
       [$diode findITerm A] connect $net
       $diode setLocation $x $y
       $diode setPlacementStatus PLACED
+      lappend partition_diodes $diode
       incr diodes
     }
   }
 }
+
+# Hold the diodes where legalization puts them, so that the repair's later legalizations leave them alone. On release
+# 3.0's first top the repair stopped on a diode that the router's incremental update did not know (DRT-9419, inst
+# not found in insts_set_).
 if {$diodes} {
   global_connect
   detailed_placement
+  foreach diode $partition_diodes { $diode setPlacementStatus FIRM }
   puts "Partition pin diodes: $diodes"
 }
 
@@ -82,6 +89,22 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 # Repair antennas with diodes
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
+
+# Repair again on the routes that the antenna repair and the last incremental route left, where a level asks for it.
+# On release 3.0's top they moved a clip_thresh bit's repeater chain into the south strip after the repair had seen
+# it short, and a sg13g2_buf_2 drove 1.07 pF there.
+if {[info exists route_repair_rounds]} {
+  for {set round 1} {$round < $route_repair_rounds} {incr round} {
+    estimate_parasitics -global_routing
+    repair_design -slew_margin $repair_slew_margin -cap_margin $cap_margin {*}$wire_args
+    repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin $hold_margin -verbose
+    global_route -start_incremental
+    detailed_placement -max_displacement $displacement
+    global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    check_placement -verbose
+  }
+}
 check_antennas -report_file $build/reports/global_route_antennas.txt
 global_connect
 
