@@ -41,7 +41,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 # of its inputs, which is rewritten only when one of them changes in content. make therefore restarts from the first
 # stage whose inputs changed, and a new date alone (a checkout, a stage that wrote the same database) redoes nothing.
 STAGES := 1_floorplan 2_macros 3_pins 4_tapcells 5_scan_replace 6_pdn 7_global_place 8_scan_stitch 9_spares \
-          10_detail_place 11_cts 12_global_route 13_detail_route 14_fill
+          10_detail_place 11_cts 12_global_route 13_detail_route 13_eco 14_fill
 STAGE_SCRIPTS := flow/scripts/load.tcl flow/scripts/tracks.tcl
 
 # Rewrite a checksum file only when its inputs or settings changed. The recipe runs under make -n and -t too, so
@@ -103,14 +103,22 @@ $(call stage_rule,$(1),12_global_route,global_route,$(FLOW)/$(1)/11_cts.odb flow
 $(call stage_rule,$(1),13_detail_route,detail_route,$(FLOW)/$(1)/12_global_route.odb flow/scripts/detail_route.tcl \
   flow/$(1)/settings.tcl)
 
+# Electrical ECO on the routed database: a session that extracts and lists the nets over a slew or capacitance limit,
+# then one that sizes their buffers up and routes them again
+$(FLOW)/$(1)/sums/13_eco.sum: $(FLOW)/$(1)/13_detail_route.odb flow/scripts/eco.tcl flow/$(1)/settings.tcl sdc/$(1).sdc \
+  $(STAGE_SCRIPTS) $(ABSTRACT_$(1))
+$(FLOW)/$(1)/13_eco.odb: $(FLOW)/$(1)/sums/13_eco.sum
+	$$(call run_variant,$(FLOW)/$(1),$(1),flow/scripts/eco.tcl,ECO_MEASURE=1,eco_measure)
+	$$(call run_stage,$(1),eco)
+
 # Router markers of the routed database, listed by the router's first pass in a new session. The stage fails on a
 # marker that is not on a taper of the clock nets' non-default rule or on a pin, and fill waits for it.
-$(FLOW)/$(1)/sums/markers.sum: $(FLOW)/$(1)/13_detail_route.odb scripts/flow/drt_markers.tcl flow/$(1)/settings.tcl
+$(FLOW)/$(1)/sums/markers.sum: $(FLOW)/$(1)/13_eco.odb scripts/flow/drt_markers.tcl flow/$(1)/settings.tcl
 $(FLOW)/$(1)/reports/markers/summary.txt: $(FLOW)/$(1)/sums/markers.sum
-	$$(call run_variant,$(FLOW)/$(1),$(1),scripts/flow/drt_markers.tcl,MARKERS_DB=$(PROJECT_DIR)/$(FLOW)/$(1)/13_detail_route.odb \
+	$$(call run_variant,$(FLOW)/$(1),$(1),scripts/flow/drt_markers.tcl,MARKERS_DB=$(PROJECT_DIR)/$(FLOW)/$(1)/13_eco.odb \
 	  MARKERS_OUT=$(PROJECT_DIR)/$(FLOW)/$(1)/reports/markers MARKERS_CHECK=1,markers)
 
-$(call stage_rule,$(1),14_fill,fill,$(FLOW)/$(1)/13_detail_route.odb $(FLOW)/$(1)/reports/markers/summary.txt \
+$(call stage_rule,$(1),14_fill,fill,$(FLOW)/$(1)/13_eco.odb $(FLOW)/$(1)/reports/markers/summary.txt \
   flow/scripts/fill.tcl flow/scripts/timing.tcl sdc/$(1).sdc)
 
 # Final views: database, netlist, DEF, SPEF and timing reports
@@ -188,14 +196,14 @@ runs/%_routed.png: scripts/flow/layout_boxes.tcl scripts/flow/layout_png.py
 	PICTURE_DB=$(RELEASE_FLOW)/$*/final/$*.odb PICTURE_BOXES=$(RELEASE_FLOW)/$*/reports/layout_boxes_routed.txt $(OPENROAD) scripts/flow/layout_boxes.tcl | tail -1
 	klayout -zz -r scripts/flow/layout_png.py -rd boxes_file=$(RELEASE_FLOW)/$*/reports/layout_boxes_routed.txt -rd png_file=$@ -rd pic_width=$(if $(filter cfr_top,$*),2000,1200)
 
-# Layout pictures of release 2.0's routed levels
-runs/release_2_0_%.png: scripts/flow/layout_boxes.tcl scripts/flow/layout_png.py
+# Layout pictures of release 3.0's routed levels (release 2.0's, made the same way, are kept beside them)
+runs/release_3_0_%.png: scripts/flow/layout_boxes.tcl scripts/flow/layout_png.py
 	@mkdir -p $(FLOW)/$*/reports
 	PICTURE_DB=$(FLOW)/$*/final/$*.odb PICTURE_BOXES=$(FLOW)/$*/reports/layout_boxes_routed.txt $(OPENROAD) scripts/flow/layout_boxes.tcl | tail -1
 	klayout -zz -r scripts/flow/layout_png.py -rd boxes_file=$(FLOW)/$*/reports/layout_boxes_routed.txt -rd png_file=$@ -rd pic_width=$(if $(filter cfr_top,$*),2000,1200)
 
 .PHONY: flow place abstract pictures
-pictures: runs/cfr_stage_routed.png runs/cfr_top_routed.png runs/release_2_0_cfr_stage.png runs/release_2_0_cfr_top.png
+pictures: runs/cfr_stage_routed.png runs/cfr_top_routed.png runs/release_3_0_cfr_stage.png runs/release_3_0_cfr_top.png
 
 place: cfr_stage-place cfr_top-place
 flow: cfr_stage-final cfr_top-final

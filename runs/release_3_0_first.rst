@@ -3,7 +3,7 @@ Release 3.0: first layouts
 
 The first layouts of release 3.0 were built in the development build from the frozen RTL of commit 045fd11, with
 the flow reading timing as sign-off does (run record Flow timing against sign-off), at 8 threads. The partition
-reached SIGNOFF PASS on its second run. The top did not close in this session.
+reached SIGNOFF PASS on its second run and the top on its fourth.
 
 Partition
 ---------
@@ -84,6 +84,39 @@ south strip, and the final report read -1.349 ns with 10 slew and capacitance li
 
 ``place7486`` is a ``sg13g2_buf_2`` that the repair sized for a short route; the partitions' abstracts block every
 layer, so a top net between the zones runs through a channel and the 80 um south strip. Run 3 repairs a second time
-on the routes that the antenna repair leaves (``route_repair_rounds`` in the top's settings).
+on the routes that the antenna repair leaves (``route_repair_rounds`` in the top's settings). Its second round found
+one endpoint again and global route ended at -0.601 ns with 4 limits broken, but detailed routing closed it: the
+final report read +0.533 ns of setup and +0.163 ns of hold, with one pin over its capacitance limit, which sign-off
+saw as well::
 
-Not done in this session: the top's run 3 to sign-off, the top's record run and the release run of release 3.0.
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place7444/X 646.6 fF (at most 600)
+
+The last violations are now fixed by a scripted ECO stage on the routed database (``flow/scripts/eco.tcl``, stage
+``13_eco`` of both levels). A session of its own extracts the routed database, reads the SPEF scaled for each corner
+as sign-off does and lists the nets over a slew or capacitance limit. A second session sizes each such net's driving
+buffer up one step, legalises the sized cells alone, routes their nets again and repairs antennas as the routing
+stage does. On run 3's database it sized ``place7444`` from ``sg13g2_buf_2`` to ``sg13g2_buf_4``, and the final report
+read +0.545 ns of setup, +0.166 ns of hold and no limit broken (run 4). On the partition the stage finds nothing and
+keeps the database as it is.
+
+.. table:: Top runs (flow's final report; setup at the slow corner, hold over both corners)
+
+   =====  ===========================================  ==========  =========  ====================
+   Run    Flow                                         Setup (ns)  Hold (ns)  Limits broken
+   =====  ===========================================  ==========  =========  ====================
+   1      flow of commit 045fd11                       --          --         repair stopped
+   2      ``thresh_in`` anchored, diodes held          -1.349      +0.165     10
+   3      and a second repair round                    +0.533      +0.163     1 (646.6 fF)
+   4      run 3 with the ECO stage                     +0.545      +0.166     0
+   =====  ===========================================  ==========  =========  ====================
+
+Run 4 passed sign-off, recorded into ``runs/signoff.csv`` (``make signoff-top SIGNOFF_ARGS=--record``)::
+
+   SIGNOFF PASS cfr_top: 31 passed; not applicable: frozen, rebuilt, record
+
+with +0.545 ns of setup, +0.166 ns of hold, 165.32 mW in the workload window (goal 185.0, release 2.0 181.15), 19.41
+mW of it the top's own logic (goal 20.6), 16,109 logic cells (goal 18,500) and a die of 7,562,956 um² (goal
+7,950,000). The top's mutant run caught 28 of 30 and 16 of 20 control mutants with the locked testbench alone.
+Runs 2 to 4 used partition run 2's views. Run 4's ECO, fill and final stages were run by hand in the development build
+with the stage scripts, since make would have rebuilt the partition after a change of the stage list; a clean build
+runs them through make.

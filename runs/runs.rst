@@ -80,6 +80,8 @@ macros over the core.
    `release_3_0_first`_ stage 2  sign-off     +0.807    0.000     +0.045  0         0      1659 x 892 um, 36.48 mW, PASS
    `release_3_0_first`_ top 1    global rt.   -2.205    --        +0.120  0         --     7579 x 998 um, repair stopped
    `release_3_0_first`_ top 2    final        -1.349    -1.379    +0.165  0         0      10 slew and cap limits
+   `release_3_0_first`_ top 3    final        +0.533    0.000     +0.163  0         0      646.6 fF on one pin
+   `release_3_0_first`_ top 4    sign-off     +0.545    0.000     +0.166  0         0      ECO, 165.32 mW, PASS
    ============================  ===========  ========  ========  ======  ========  =====  =================================
 
 .. _stage_grid: stage_grid.rst

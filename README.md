@@ -14,12 +14,14 @@ cycle, latency (1,145 cycles), pins, pin order and edges, memories, timing targe
 Booth multipliers, folded squarers and a complex product of three multipliers in each allocator (doc/spec.rst,
 sections Multipliers and squarers, Allocator and Size). Its RTL is frozen at commit 045fd11, and its outlines, derived
 from that synthesis at 52% starting utilisation, are 1,659.36 x 892.08 um a partition and 7,578.72 x 997.92 um the die.
-Its partition passed sign-off in the development build (`SIGNOFF PASS cfr_stage: 30 passed`, recorded in
-`runs/signoff.csv`); its top has not yet routed clean, so neither `make signoff` of release 3.0 nor its hand-off has
-run (runs/release_3_0_first.rst).
+Both levels passed sign-off in the development build at commit 045fd11's RTL with this revision's flow
+(`SIGNOFF PASS cfr_stage: 30 passed`, `SIGNOFF PASS cfr_top: 31 passed`, recorded in `runs/signoff.csv`;
+runs/release_3_0_first.rst), but release 3.0's own `make signoff` from a fresh clone, which signs it off, has not yet
+passed, and its hand-off has not been written.
 
-![release 2.0's routed partition](runs/release_2_0_cfr_stage.png) and runs/release_2_0_cfr_top.png show release
-2.0's routed levels.
+![release 3.0's routed partition](runs/release_3_0_cfr_stage.png) and runs/release_3_0_cfr_top.png show release
+3.0's routed levels in the development build, and runs/release_2_0_cfr_stage.png and runs/release_2_0_cfr_top.png
+release 2.0's.
 
 Release 2.0 (the low-power revision) was signed off by `make signoff` from a fresh clone at commit c791e23: SIGNOFF
 PASS with `--release` at both levels and every project check passing, in 55.1 minutes (runs/make_signoff_4.rst). Its
@@ -43,24 +45,24 @@ stated in the flow's settings.
 
 ## Targets and results
 
-Release 3.0's partition figures come from sign-off's run on the development build at commit 045fd11 with the flow
-changes of this revision (partition run 2 of runs/release_3_0_first.rst, `make signoff-stage SIGNOFF_ARGS=--record`);
-they are not yet a release run's. The top has no release 3.0 figures yet. Release 2.0's figures are from its release
+Release 3.0's figures come from sign-off's runs on the development build with the RTL of commit 045fd11 and the flow
+of commit COMMIT_FLOW (partition run 2 and top run 4 of runs/release_3_0_first.rst, `make signoff-stage` and `make
+signoff-top` with `SIGNOFF_ARGS=--record`); they are not yet a release run's. Release 2.0's figures are from its release
 run (runs/make_signoff_4.rst) and its whole runs at commit 00a8c29 (runs/release_2_0.rst), with the worst path of
 each level, mode and corner in runs/release_2_0_paths.rst.
 
 | Target | Specification | Release 3.0 | Release 2.0 |
 |---|---|---|---|
-| Logic cells (sign-off `size`) | release 3.0: at most 29,000 a partition, 18,500 at the top | partition 24,498; top 16,109 at synthesis (`make size`) | 36,508; 22,297 |
+| Logic cells (sign-off `size`) | release 3.0: at most 29,000 a partition, 18,500 at the top | partition 24,498; top 16,109 | 36,508; 22,297 |
 | Die outline | release 3.0: at most 1,550,000 um² a partition, 7,950,000 um² the die | 1,480,282 um² and 7,562,956 um² | 1,699,815 and 8,597,629 um² |
-| Power in the workload window, typical corner | release 3.0: partition 41.0 mW, top 185.0, top's own logic 20.6 | partition 36.48 mW; top not measured | 40.24, 181.15 and 20.18 mW |
-| Main clock setup at slow (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | 8.138 ns, slack >= 0 | partition +0.807 ns; top open (flow's run 2: -1.349 ns) | +0.061, +0.508 ns |
-| Hold at slow and fast, 50 ps uncertainty | slack >= 0 | partition +0.045 ns | +0.066, +0.147 ns |
-| Clock slew, skew at port registers | sign-off's limits (port skew at most 0.5 ns) | partition within both | 72.3 ps, 0.307 ns; top 73.0 ps, 0.832 ns (its own limit) |
-| Static IR drop, DRC, LVS | 3% per rail and 1.5% a level; none; match | partition passed | passed at both levels |
-| Chain latency | at most 1,150 cycles | 1,145 (partition bench and gate-level runs) | 1,145 |
+| Power in the workload window, typical corner | release 3.0: partition 41.0 mW, top 185.0, top's own logic 20.6 | partition 36.48 mW, top 165.32 mW, own logic 19.41 mW | 40.24, 181.15 and 20.18 mW |
+| Main clock setup at slow (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | 8.138 ns, slack >= 0 | partition +0.807 ns, top +0.545 ns | +0.061, +0.508 ns |
+| Hold at slow and fast, 50 ps uncertainty | slack >= 0 | partition +0.045 ns, top +0.166 ns | +0.066, +0.147 ns |
+| Clock slew, skew at port registers | sign-off's limits (port skew at most 0.5 ns) | both levels within sign-off's limits | 72.3 ps, 0.307 ns; top 73.0 ps, 0.832 ns (its own limit) |
+| Static IR drop, DRC, LVS | 3% per rail and 1.5% a level; none; match | passed at both levels | passed at both levels |
+| Chain latency | at most 1,150 cycles | 1,145 (bench and gate-level runs, both levels) | 1,145 |
 | Function against release 2.0 | every port, every cycle | short side-by-side run passed at both levels (245k cycles); every multiplier and squarer equal to `*` on every operand pair; allocator product equal on every corner combination | against release 1.1: passed, 148M cycles |
-| Testbench quality | 90% line and branch coverage; 26 of 30 and 14 of 20 mutants | partition 28/30 and 18/20 | see runs/make_signoff_4.rst |
+| Testbench quality | 90% line and branch coverage; 26 of 30 and 14 of 20 mutants | partition 28/30 and 18/20; top 28/30 and 16/20 | see runs/make_signoff_4.rst |
 
 ## Tools
 
@@ -153,13 +155,11 @@ not been written.
 `signoff/pending` is empty: the partition of release 3.0 passes its sign-off in the development build, and the
 top's sign-off has not run.
 
-- Release 3.0's top does not close yet. Its first run placed the clipper's copy of Tc up to 6.8 mm from its logic and
-  its repair stopped on DRT-9419; with that register fixed in the east zone the top routes at -0.103 ns before
-  repair, but the antenna repair's last incremental route left clip_thresh repeaters under-sized (-1.349 ns and 10
-  slew and capacitance limits in the flow's final report of run 2). A second repair round on the final global routes
-  is the next attempt (runs/release_3_0_first.rst). Until the top signs off, `make signoff` of release 3.0, its
-  hand-off, its power tables, the bus plan's release 3.0 slacks and the integration guide's release 3.0 section are
-  not done.
+- Release 3.0's top closed in the development build only after four runs: the clipper's copy of Tc is fixed in the
+  east zone for global placement, the repair runs a second round after the antenna repair, and a scripted ECO stage
+  sizes up the buffers of nets that the routed database leaves over a slew or capacitance limit (one buffer in top
+  run 4). Its release run, hand-off, power tables by kind and unit, the bus plan's release 3.0 slacks and the
+  integration guide's release 3.0 section are not done (runs/release_3_0_first.rst).
 - Release 2.0's rebuild from its own tree does not repeat the release run's layouts, since the installed OpenROAD's
   `optimize_mirroring` depends on the process environment, and the rebuilt top fails sign-off's capacitance limit on
   one pin (runs/release_2_0_rebuild.rst). Release 3.0's flow runs the same step, so its layouts too repeat only in the
