@@ -46,7 +46,7 @@ stated in the flow's settings.
 ## Targets and results
 
 Release 3.0's figures come from sign-off's runs on the development build with the RTL of commit 045fd11 and the flow
-of commit COMMIT_FLOW (partition run 2 and top run 4 of runs/release_3_0_first.rst, `make signoff-stage` and `make
+of commit f0fe253 (partition run 2 and top run 4 of runs/release_3_0_first.rst, `make signoff-stage` and `make
 signoff-top` with `SIGNOFF_ARGS=--record`); they are not yet a release run's. Release 2.0's figures are from its release
 run (runs/make_signoff_4.rst) and its whole runs at commit 00a8c29 (runs/release_2_0.rst), with the worst path of
 each level, mode and corner in runs/release_2_0_paths.rst.
