@@ -140,6 +140,43 @@ gives the read-back figures of both releases. The interface, its registers and t
 the first cycle after it is enabled, so a workload that toggles a stage's enable often draws a little more than one
 that leaves it on.
 
+Release 3.0
+-----------
+
+Release 3.0 does release 2.0's work on less silicon: its multipliers are radix-4 Booth multipliers, its squarers are
+folded, and each allocator forms its complex product with three multipliers (the Alloa-CFR specification, sections
+Multipliers and squarers and Allocator). Function, latency, pins, pin order and edges, memories, supply pins, timing
+targets and the views handed off are release 2.0's. The outlines are derived again from the smaller synthesis at the
+same 52% starting utilisation, so release 3.0 is not a physical drop-in: the block is 132.3 um lower and 28.3 um
+narrower, every partition is 132.3 um lower, and the pins on the west and east edges stand closer together. Take
+every file of its hand-off together, LEF and GDS included.
+
+.. table:: What changes for the integrator in release 3.0 (development build, figures of sign-off's runs)
+
+   ================================  ===========================  ===========================================
+   Item                              Release 2.0                  Release 3.0
+   ================================  ===========================  ===========================================
+   block outline                     7,607.04 x 1,130.22 um       7,578.72 x 997.92 um
+   partition outline                 1,659.36 x 1,024.38 um       1,659.36 x 892.08 um
+   west and east zones               286.08 and 543.84 um         293.28 and 508.32 um
+   partitions' lower left x          296.16, 1,995.36, 3,694.56,  303.36, 2,002.56, 3,701.76, 5,400.96
+                                     5,393.76 um                  (y 94.50 um, R0)
+   power in the workload window      181.15 mW (20.18 own)        165.32 mW (19.41 own)
+   partition power, window           40.24 mW                     36.48 mW
+   partition's ``clk`` insertion     0.791 to 1.900 ns            0.904 to 2.031 ns
+   delay, slow view
+   partition's ``ring_clk``          0.976 to 1.201 ns            1.032 to 1.198 ns
+   insertion delay, slow view
+   top's ``clk`` insertion delay,    1.191 to 3.886 ns            1.119 to 3.500 ns
+   slow view
+   top's ``ring_clk`` insertion      1.241 to 2.799 ns            1.356 to 2.829 ns
+   delay, slow view
+   ================================  ===========================  ===========================================
+
+These figures come from the development build's layouts that passed sign-off (the run record Release 3.0: first
+layouts); the release run of release 3.0 and its hand-off are still to come, and their figures replace these. The
+sections below give release 2.0's placement and pin positions.
+
 Outline and placement
 ---------------------
 

@@ -307,3 +307,23 @@ What release 2.0's figures leave out
 - The error path's open window after an enable is closed throughout the window, where every stage stays enabled; a
   workload that toggles the enable often would load the error path in the cycles after each enable.
 - Glitch power, corners other than typical, and the SRAMs' power beyond their Liberty tables are not measured.
+
+Release 3.0
+-----------
+
+Release 3.0, the area revision, has no power measure of its own; its goals hold it at release 2.0's power plus 2%.
+Its figures come from sign-off's runs of ``cfr_stage`` and ``cfr_top`` in the development build (partition run 2 and
+top run 4 of the run record Release 3.0: first layouts), in the workload window at the typical corner.
+
+.. table:: Power of release 3.0 against release 2.0 and the goals (mW, typical corner, workload window)
+
+   ===============================  ============  ============  ============  ============
+   Level                            Release 2.0   Release 3.0   Change        Goal
+   ===============================  ============  ============  ============  ============
+   partition (``cfr_stage``)        40.24         36.48         -9.3%         41.0
+   top's own logic                  20.18         19.41         -3.8%         20.6
+   top (``cfr_top``)                181.15        165.32        -8.7%         185.0
+   ===============================  ============  ============  ============  ============
+
+The smaller multipliers switch less logic. The whole-run figures and the tables by kind and by unit of release 3.0
+were not made yet; they follow its release run.
