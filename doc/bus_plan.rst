@@ -121,3 +121,26 @@ ns; ring +7.847, +0.558 and +0.143 ns; events +6.085, +0.224 and +0.086 ns; the 
 and +0.052 ns hold (fast), and in ``shift`` +6.364 and +0.052 ns. Their routed layers were: sample chain Metal2 27%,
 Metal3 25%, Metal4 48%; observation Metal3 38%, Metal5 60%, Metal2 2%; ring Metal4 51%, Metal3 34%, Metal2 10%,
 Metal5 5%; events Metal4 58%, Metal3 37%, Metal2 5%.
+
+Release 3.0
+-----------
+
+Release 3.0's release run, ``make signoff`` from a fresh clone at commit 1357b12 (runs/make_signoff_5.rst), ran the
+same flat-timing check on its routed levels. Every bus keeps its plan, and the hop and station check found every path
+as planned (165, 72, 50 and 8 paths).
+
+.. table:: Worst slack through each bus's partition pins in release 3.0's release run, ``func`` (ns)
+
+   ============  ===========  ===========  ===========  ===========
+   Bus           Setup, slow  Hold, slow   Setup, fast  Hold, fast
+   ============  ===========  ===========  ===========  ===========
+   sample chain  +3.922       +0.480       +6.365       +0.214
+   observation   +0.451       +0.752       +2.439       +0.193
+   ring          +7.542       +1.054       +8.953       +0.359
+   events        +5.686       +0.535       +6.973       +0.220
+   whole design  +0.451       +0.188       +2.439       +0.045
+   ============  ===========  ===========  ===========  ===========
+
+The observation bus is now the worst path of the whole design at setup (``u_stage3/u_obs.obs_out[55]``), and an
+allocator SRAM's data input in stage 0 at hold. In shift mode the worst setup slack is +6.184 ns. The routed layers
+of release 3.0's buses were not read; the shares above are release 2.0's.

@@ -8,16 +8,15 @@ four hardened partitions in a row and carries the predistorter's 72-bit observat
 
 ![cfr_top of release 2.0 routed: four partitions in a row, the top's logic in the west and east zones, stations in the south strip](runs/release_2_0_cfr_top.png)
 
-**Status: release 3.0, the area revision, is in progress and not signed off. Release 2.0 (commit c791e23) is the
-signed-off release.** Release 3.0 does release 2.0's work on less silicon: the same function at every port in every
+**Status: release 3.0, the area revision, signed off: `make signoff` from a fresh clone at commit 1357b12 gave SIGNOFF
+PASS with `--release` at both levels, and every project check passed (runs/make_signoff_5.rst). Its hand-off has not
+been written yet.** Release 3.0 does release 2.0's work on less silicon: the same function at every port in every
 cycle, latency (1,145 cycles), pins, pin order and edges, memories, timing targets and hand-off views, with radix-4
 Booth multipliers, folded squarers and a complex product of three multipliers in each allocator (doc/spec.rst,
 sections Multipliers and squarers, Allocator and Size). Its RTL is frozen at commit 045fd11, and its outlines, derived
 from that synthesis at 52% starting utilisation, are 1,659.36 x 892.08 um a partition and 7,578.72 x 997.92 um the die.
-Both levels passed sign-off in the development build at commit 045fd11's RTL with this revision's flow
-(`SIGNOFF PASS cfr_stage: 30 passed`, `SIGNOFF PASS cfr_top: 31 passed`, recorded in `runs/signoff.csv`;
-runs/release_3_0_first.rst), but release 3.0's own `make signoff` from a fresh clone, which signs it off, has not yet
-passed, and its hand-off has not been written.
+The release run built the same layouts as the development build's sign-off runs (runs/release_3_0_first.rst), with
+both final netlists byte-equal, and gave `SIGNOFF PASS cfr_stage: 30 passed` and `SIGNOFF PASS cfr_top: 31 passed`.
 
 ![release 3.0's routed partition](runs/release_3_0_cfr_stage.png) and runs/release_3_0_cfr_top.png show release
 3.0's routed levels in the development build, and runs/release_2_0_cfr_stage.png and runs/release_2_0_cfr_top.png
@@ -45,9 +44,10 @@ stated in the flow's settings.
 
 ## Targets and results
 
-Release 3.0's figures come from sign-off's runs on the development build with the RTL of commit 045fd11 and the flow
-of commit f0fe253 (partition run 2 and top run 4 of runs/release_3_0_first.rst, `make signoff-stage` and `make
-signoff-top` with `SIGNOFF_ARGS=--record`); they are not yet a release run's. Release 2.0's figures are from its release
+Release 3.0's figures come from its release run, `make signoff` from a fresh clone at commit 1357b12
+(runs/make_signoff_5.rst), whose figures equal those of the development build's sign-off runs recorded in
+`runs/signoff.csv` (partition run 2 and top run 4 of runs/release_3_0_first.rst, RTL of commit 045fd11, flow of
+commit f0fe253). Release 2.0's figures are from its release
 run (runs/make_signoff_4.rst) and its whole runs at commit 00a8c29 (runs/release_2_0.rst), with the worst path of
 each level, mode and corner in runs/release_2_0_paths.rst.
 
@@ -61,7 +61,7 @@ each level, mode and corner in runs/release_2_0_paths.rst.
 | Clock slew, skew at port registers | sign-off's limits (port skew at most 0.5 ns) | both levels within sign-off's limits | 72.3 ps, 0.307 ns; top 73.0 ps, 0.832 ns (its own limit) |
 | Static IR drop, DRC, LVS | 3% per rail and 1.5% a level; none; match | passed at both levels | passed at both levels |
 | Chain latency | at most 1,150 cycles | 1,145 (bench and gate-level runs, both levels) | 1,145 |
-| Function against release 2.0 | every port, every cycle | short side-by-side run passed at both levels (245k cycles); every multiplier and squarer equal to `*` on every operand pair; allocator product equal on every corner combination | against release 1.1: passed, 148M cycles |
+| Function against release 2.0 | every port, every cycle | long side-by-side run passed (148,043,111 cycles, both levels); every multiplier and squarer equal to `*` on every operand pair (`make arith-exhaustive`); allocator product equal on every corner combination | against release 1.1: passed, 148M cycles |
 | Testbench quality | 90% line and branch coverage; 26 of 30 and 14 of 20 mutants | partition 28/30 and 18/20; top 28/30 and 16/20 | see runs/make_signoff_4.rst |
 
 ## Tools
@@ -89,7 +89,9 @@ the sampled check of every multiplier and squarer against the `*` operator (`mak
 allocator's three-multiplier product against release 2.0's (`make alloc-product`, `make alloc-product-fail`), the
 short side-by-side run against release 2.0 (`make sidebyside`, `make sidebyside-fail`) and the lowered-T bench on both
 releases' RTL (`make lowered-t`, `make lowered-t-fail`). `.ci/run` installs what it needs, fetches the whole history
-in a shallow clone, and calls it. From a fresh clone with an empty HOME it passed at commit c23708a in 12 minutes on the 15 cores of a quiet machine, before release 3.0's checks were added.
+in a shallow clone, and calls it. From a fresh clone with an empty HOME it passed at commit 1357b12 in 45 minutes at low priority beside the release
+run of release 3.0 and layout runs, and at 973e9c0 in 23 minutes beside layout runs; on a quiet machine it took 12
+minutes at c23708a, before release 3.0's checks were added.
 
 ## Sign-off from a clean checkout
 
@@ -104,7 +106,9 @@ read-back (`make handoff-readback`), the four-state simulation, the proof, the e
 squarer (`make arith-exhaustive`, beside the whole build), the long side-by-side run against release 2.0 and the
 lowered-T bench on both releases' RTL. Every flow stage runs at a pinned 8 threads. It prints each step's result and
 time (build/signoff_run/summary.txt), fails when any step fails, and only SIGNOFF PASS at both levels counts as signed
-off. It has not yet run for release 3.0. `make signoff-2.0` does the same for release 2.0 in its own tree
+off. From a fresh clone at commit 1357b12 it took 75.3 minutes on the machine of 15 cores and 48 GiB, with CI beside it
+at low priority for 45 minutes (partition flow 14.3, top flow 23.7, function checks 31.6 and the exhaustive check
+75.3 minutes beside them; runs/make_signoff_5.rst). `make signoff-2.0` does the same for release 2.0 in its own tree
 (build/signoff_run_2_0); from a fresh clone at commit 33e85c5 it took 104.5 minutes on a machine of 15 cores and 48
 GiB shared with two trial layouts and the exhaustive check, and failed as described above. Release 2.0's own `make
 signoff` took 55.1 minutes from a fresh clone at c791e23 (runs/make_signoff_4.rst).
@@ -155,11 +159,11 @@ not been written.
 `signoff/pending` is empty: the partition of release 3.0 passes its sign-off in the development build, and the
 top's sign-off has not run.
 
-- Release 3.0's top closed in the development build only after four runs: the clipper's copy of Tc is fixed in the
-  east zone for global placement, the repair runs a second round after the antenna repair, and a scripted ECO stage
-  sizes up the buffers of nets that the routed database leaves over a slew or capacitance limit (one buffer in top
-  run 4). Its release run, hand-off, power tables by kind and unit, the bus plan's release 3.0 slacks and the
-  integration guide's release 3.0 section are not done (runs/release_3_0_first.rst).
+- Release 3.0's top closed after four development runs: the clipper's copy of Tc is fixed in the east zone for global
+  placement, the repair runs a second round after the antenna repair, and a scripted ECO stage sizes up the buffers
+  of nets that the routed database leaves over a slew or capacitance limit (one buffer of the top). Release 3.0's
+  hand-off, whole-run power, power tables by kind and unit and the bus plan's release 3.0 slacks and layers are not
+  done; the integration guide's release 3.0 section gives the sign-off runs' figures (runs/release_3_0_first.rst).
 - Release 2.0's rebuild from its own tree does not repeat the release run's layouts, since the installed OpenROAD's
   `optimize_mirroring` depends on the process environment, and the rebuilt top fails sign-off's capacitance limit on
   one pin (runs/release_2_0_rebuild.rst). Release 3.0's flow runs the same step, so its layouts too repeat only in the
