@@ -9,8 +9,9 @@ four hardened partitions in a row and carries the predistorter's 72-bit observat
 ![cfr_top of release 2.0 routed: four partitions in a row, the top's logic in the west and east zones, stations in the south strip](runs/release_2_0_cfr_top.png)
 
 **Status: release 3.0, the area revision, signed off: `make signoff` from a fresh clone at commit 1357b12 gave SIGNOFF
-PASS with `--release` at both levels, and every project check passed (runs/make_signoff_5.rst). Its hand-off has not
-been written yet.** Release 3.0 does release 2.0's work on less silicon: the same function at every port in every
+PASS with `--release` at both levels, and every project check passed (runs/make_signoff_5.rst). `make handoff` wrote
+its hand-off in that clone, with the manifest reading SIGNOFF PASS at both levels; its integration guide predates the
+guide's release 3.0 section.** Release 3.0 does release 2.0's work on less silicon: the same function at every port in every
 cycle, latency (1,145 cycles), pins, pin order and edges, memories, timing targets and hand-off views, with radix-4
 Booth multipliers, folded squarers and a complex product of three multipliers in each allocator (doc/spec.rst,
 sections Multipliers and squarers, Allocator and Size). Its RTL is frozen at commit 045fd11, and its outlines, derived
@@ -162,7 +163,7 @@ top's sign-off has not run.
 - Release 3.0's top closed after four development runs: the clipper's copy of Tc is fixed in the east zone for global
   placement, the repair runs a second round after the antenna repair, and a scripted ECO stage sizes up the buffers
   of nets that the routed database leaves over a slew or capacitance limit (one buffer of the top). Release 3.0's
-  hand-off, whole-run power, power tables by kind and unit and the bus plan's release 3.0 slacks and layers are not
+  whole-run power, power tables by kind and unit and the bus plan's release 3.0 slacks and layers are not
   done; the integration guide's release 3.0 section gives the sign-off runs' figures (runs/release_3_0_first.rst).
 - Release 2.0's rebuild from its own tree does not repeat the release run's layouts, since the installed OpenROAD's
   `optimize_mirroring` depends on the process environment, and the rebuilt top fails sign-off's capacitance limit on
