@@ -6,7 +6,7 @@ waveform's peaks in four identical stage partitions, each with a 512-word look-a
 allocators, clips what is left, and hands the sample to the predistorter exactly 1,145 cycles later. The top joins the
 four hardened partitions in a row and carries the predistorter's 72-bit observation bus through them.
 
-![cfr_top of release 2.0 routed: four partitions in a row, the top's logic in the west and east zones, stations in the south strip](runs/release_2_0_cfr_top.png)
+![cfr_top of release 3.0 routed: four partitions in a row, the top's logic in the west and east zones, stations in the south strip](runs/release_3_0_cfr_top.png)
 
 **Status: release 3.0, the area revision, signed off: `make signoff` from a fresh clone at commit 1357b12 gave SIGNOFF
 PASS with `--release` at both levels, and every project check passed (runs/make_signoff_5.rst). `make handoff` wrote
@@ -18,10 +18,13 @@ sections Multipliers and squarers, Allocator and Size). Its RTL is frozen at com
 from that synthesis at 52% starting utilisation, are 1,659.36 x 892.08 um a partition and 7,578.72 x 997.92 um the die.
 The release run built the same layouts as the development build's sign-off runs (runs/release_3_0_first.rst), with
 both final netlists byte-equal, and gave `SIGNOFF PASS cfr_stage: 30 passed` and `SIGNOFF PASS cfr_top: 31 passed`.
+Still open for release 3.0: its whole-run power and power tables by kind and unit, the bus plan's routed layers, and a
+hand-off with the current guide; release 2.0's rebuild from its own tree does not repeat its release run (see Open
+items).
 
-![release 3.0's routed partition](runs/release_3_0_cfr_stage.png) and runs/release_3_0_cfr_top.png show release
-3.0's routed levels in the development build, and runs/release_2_0_cfr_stage.png and runs/release_2_0_cfr_top.png
-release 2.0's.
+![release 3.0's routed partition](runs/release_3_0_cfr_stage.png) and the picture above show release 3.0's routed
+levels (development build, the same layouts as the release run's), and runs/release_2_0_cfr_stage.png and
+runs/release_2_0_cfr_top.png release 2.0's.
 
 Release 2.0 (the low-power revision) was signed off by `make signoff` from a fresh clone at commit c791e23: SIGNOFF
 PASS with `--release` at both levels and every project check passing, in 55.1 minutes (runs/make_signoff_4.rst). Its
