@@ -609,7 +609,7 @@ power-signoff:
 	  $(POWER)/cfr_stage-baseline/report.json $$power > $(POWER)/cfr_top-baseline.toml
 	signoff run $(POWER)/cfr_top-baseline.toml --only power --out $(POWER)/cfr_top-baseline
 
-# Release 2.0's power over the whole workload run, beside sign-off's figure of the window
+# The current release's power over the whole workload run, beside sign-off's figure of the window
 .PHONY: power-whole
 power-whole:
 	signoff run signoff/cfr_stage-whole.toml --only power --out $(POWER)/cfr_stage-whole
@@ -675,27 +675,29 @@ power-tables-fail:
 	grep "^FAIL compare_tables: .* add up to" $(POWER)/bad/compare.log
 	@echo "== power tables failed as expected"
 
-# Release 2.0's tables from its sign-off runs (window) and make power-whole's runs (whole run), each beside release
-# 1.1's of the same span
+# Release 3.0's tables from its sign-off runs (window) and make power-whole's runs (whole run), each beside release
+# 2.0's of the same span. Release 2.0's tables in doc/power_tables/release_2_0 were written by this recipe at commit
+# c791e23 from release 2.0's own runs, and stay as they are.
 POWER_DOC_2_0 := doc/power_tables/release_2_0
-power_netlist_2_0 = $(firstword $(wildcard $(1)/layout/final.v) $(FLOW)/$(2)/final/$(2).v)
-define power_tables_2_0
-	@mkdir -p $(POWER_DOC_2_0)
-	$(POWER_STAGE) --netlist $(call power_netlist_2_0,$(1),cfr_stage) --tsv $(1)/power/instances.tsv \
-	  --report $(1)/report.json --out $(POWER_DOC_2_0)/cfr_stage_$(3).rst
-	python3 scripts/power/power_tables.py --level cfr_top --netlist $(call power_netlist_2_0,$(2),cfr_top) \
+POWER_DOC_3_0 := doc/power_tables/release_3_0
+power_netlist_3_0 = $(firstword $(wildcard $(1)/layout/final.v) $(FLOW)/$(2)/final/$(2).v)
+define power_tables_3_0
+	@mkdir -p $(POWER_DOC_3_0)
+	$(POWER_STAGE) --netlist $(call power_netlist_3_0,$(1),cfr_stage) --tsv $(1)/power/instances.tsv \
+	  --report $(1)/report.json --out $(POWER_DOC_3_0)/cfr_stage_$(3).rst
+	python3 scripts/power/power_tables.py --level cfr_top --netlist $(call power_netlist_3_0,$(2),cfr_top) \
 	  $(POWER_LIBERTY) --liberty $(FLOW)/cfr_stage/abstract/cfr_stage_typ.lib \
 	  --partition cfr_stage=$(1)/report.json --tsv $(2)/power/instances.tsv --report $(2)/report.json \
-	  --out $(POWER_DOC_2_0)/cfr_top_$(3).rst
+	  --out $(POWER_DOC_3_0)/cfr_top_$(3).rst
 	$(foreach level,cfr_stage cfr_top,python3 scripts/power/compare_tables.py --level $(level) \
-	  --before $(POWER_DOC)/$(level)_$(3).rst --after $(POWER_DOC_2_0)/$(level)_$(3).rst --title "$(4)" \
-	  --out $(POWER_DOC_2_0)/$(level)_$(3)_compared.rst || exit 1;)
+	  --before $(POWER_DOC_2_0)/$(level)_$(3).rst --after $(POWER_DOC_3_0)/$(level)_$(3).rst --title "$(4)" \
+	  --out $(POWER_DOC_3_0)/$(level)_$(3)_compared.rst || exit 1;)
 endef
 
-.PHONY: power-tables-2.0
-power-tables-2.0:
-	$(call power_tables_2_0,$(SIGNOFF_OUT)/cfr_stage,$(SIGNOFF_OUT)/cfr_top,window,in the workload window)
-	$(call power_tables_2_0,$(POWER)/cfr_stage-whole,$(POWER)/cfr_top-whole,whole,over the whole workload run)
+.PHONY: power-tables-3.0
+power-tables-3.0:
+	$(call power_tables_3_0,$(SIGNOFF_OUT)/cfr_stage,$(SIGNOFF_OUT)/cfr_top,window,in the workload window)
+	$(call power_tables_3_0,$(POWER)/cfr_stage-whole,$(POWER)/cfr_top-whole,whole,over the whole workload run)
 
 # =============================================================================
 # Router markers of a routed partition: make markers
@@ -849,7 +851,7 @@ handoff-readback-fail: $(STAGE_VIEWS)/cfr_stage_func.sdc
 top-views: $(TOP_VIEWS)
 
 # =============================================================================
-# Release 2.0's hand-off for chip integration: make handoff
+# Release 3.0's hand-off for chip integration: make handoff
 # =============================================================================
 
 # The mainline's final results and views, which make signoff built and signed off. The final results are read, never
@@ -867,6 +869,6 @@ HANDOFF_FILES := cfr_top.gds:$(TOP_FINAL)/cfr_top.gds cfr_top.v:$(TOP_FINAL)/cfr
 
 .PHONY: handoff
 handoff:
-	$(call handoff_recipe,2.0,$(HANDOFF),$(HANDOFF_FILES),$(HANDOFF_DOCS),layouts of release 2.0 built by make signoff in this checkout,$(SIGNOFF_RUN)/history.txt $(SIGNOFF_OUT))
+	$(call handoff_recipe,3.0,$(HANDOFF),$(HANDOFF_FILES),$(HANDOFF_DOCS),layouts of release 3.0 built by make signoff in this checkout,$(SIGNOFF_RUN)/history.txt $(SIGNOFF_OUT))
 
 include $(sort $(wildcard mk/*.mk))

@@ -142,5 +142,21 @@ as planned (165, 72, 50 and 8 paths).
    ============  ===========  ===========  ===========  ===========
 
 The observation bus is now the worst path of the whole design at setup (``u_stage3/u_obs.obs_out[55]``), and an
-allocator SRAM's data input in stage 0 at hold. In shift mode the worst setup slack is +6.184 ns. The routed layers
-of release 3.0's buses were not read; the shares above are release 2.0's.
+allocator SRAM's data input in stage 0 at hold. In shift mode the worst setup slack is +6.184 ns.
+
+The routed layers were read by ``scripts/flow/bus_layers.py`` from the top's final DEF of the same release run (the
+development build's DEF at the same commit is byte-equal). The pins keep their layers and edges.
+
+.. table:: Routed layers of release 3.0's buses, shares of wire length
+
+   ============  ====  ========  ======  ======  ======  ======
+   Bus           Nets  Length    Metal2  Metal3  Metal4  Metal5
+   ============  ====  ========  ======  ======  ======  ======
+   sample chain  330   22.3 mm   24%     30%     44%     1%
+   observation   504   69.8 mm   2%      28%     --      69%
+   ring          70    9.0 mm    15%     43%     40%     2%
+   events        8     0.2 mm    22%     37%     41%     --
+   ============  ====  ========  ======  ======  ======  ======
+
+A dash is under 1%. Against release 2.0 the observation bus moved a little more onto Metal5 (64% to 69%) and the
+ring off it (11% to 2%), onto Metal3.

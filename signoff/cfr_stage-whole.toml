@@ -1,4 +1,4 @@
-# Release 2.0's partition over the whole workload run, for the power figure beside the window's (--only power)
+# The current release's partition over the whole workload run, for the power figure beside the window's (--only power)
 
 include = "signoff/cfr_stage.limits.toml"
 design = "designs/cfr_stage.json"

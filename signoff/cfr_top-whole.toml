@@ -1,4 +1,4 @@
-# Release 2.0's top over the whole workload run, for the power figure beside the window's (--only power). Sign-off
+# The current release's top over the whole workload run, for the power figure beside the window's (--only power). Sign-off
 # counts each partition with its own run's power, so make power-whole writes a configuration that includes this one
 # and sets the partition's power from the partition's whole run.
 
