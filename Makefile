@@ -690,7 +690,7 @@ define power_tables_3_0
 	  --partition cfr_stage=$(1)/report.json --tsv $(2)/power/instances.tsv --report $(2)/report.json \
 	  --out $(POWER_DOC_3_0)/cfr_top_$(3).rst
 	$(foreach level,cfr_stage cfr_top,python3 scripts/power/compare_tables.py --level $(level) \
-	  --before $(POWER_DOC_2_0)/$(level)_$(3).rst --after $(POWER_DOC_3_0)/$(level)_$(3).rst --title "$(4)" \
+	  --before $(POWER_DOC_2_0)/$(level)_$(3).rst --after $(POWER_DOC_3_0)/$(level)_$(3).rst --names "release 2.0" "release 3.0" --title "$(4)" \
 	  --out $(POWER_DOC_3_0)/$(level)_$(3)_compared.rst || exit 1;)
 endef
 
