@@ -312,18 +312,41 @@ Release 3.0
 -----------
 
 Release 3.0, the area revision, has no power measure of its own; its goals hold it at release 2.0's power plus 2%.
-Its figures come from sign-off's runs of ``cfr_stage`` and ``cfr_top`` in the development build (partition run 2 and
-top run 4 of the run record Release 3.0: first layouts), in the workload window at the typical corner.
+Its window figures come from sign-off's runs of ``cfr_stage`` and ``cfr_top`` in its release run, ``make signoff``
+from a fresh clone at commit 1357b12 (runs/make_signoff_5.rst), which equal those of the development build's runs
+(partition run 2 and top run 4 of the run record Release 3.0: first layouts). The whole-run figures come from ``make
+power-whole`` on the same layouts in the release run's checkout, and the tables from ``make power-tables-3.0`` there,
+beside release 2.0's tables of the same span. Both levels are measured at the typical corner.
 
-.. table:: Power of release 3.0 against release 2.0 and the goals (mW, typical corner, workload window)
+.. table:: Power of release 3.0 against release 2.0 and the goals (mW, typical corner)
 
-   ===============================  ============  ============  ============  ============
-   Level                            Release 2.0   Release 3.0   Change        Goal
-   ===============================  ============  ============  ============  ============
-   partition (``cfr_stage``)        40.24         36.48         -9.3%         41.0
-   top's own logic                  20.18         19.41         -3.8%         20.6
-   top (``cfr_top``)                181.15        165.32        -8.7%         185.0
-   ===============================  ============  ============  ============  ============
+   ===============================  ============  ============  ============  ============  ============  ============
+   Level                            Release 2.0   Release 3.0   Change        Goal          Whole run,    Whole run,
+                                    window        window                                    release 2.0   release 3.0
+   ===============================  ============  ============  ============  ============  ============  ============
+   partition (``cfr_stage``)        40.24         36.48         -9.3%         41.0          29.09         28.05
+   top's own logic                  20.18         19.41         -3.8%         20.6          14.14         13.69
+   top (``cfr_top``)                181.15        165.32        -8.7%         185.0         130.48        125.90
+   ===============================  ============  ============  ============  ============  ============  ============
 
-The smaller multipliers switch less logic. The whole-run figures and the tables by kind and by unit of release 3.0
-were not made yet; they follow its release run.
+The partition saves 3.77 mW in the window, most of it in the arithmetic that the revision rebuilt. Combinational power
+falls by 2.20 mW (34%) and the registers' internal power by 1.15 mW, with 231 fewer registers a partition (3,397
+against 3,628 at synthesis, the Alloa-CFR specification, section Size). By unit, the two allocators save 2.81 mW and
+the detector 1.05 mW. The clock tree shared by several units grows by 0.32 mW; the tree was built again on the new
+outline, and the cause of that growth was not traced. The SRAMs and the delay line are unchanged. At the top the four
+partitions account for 15.11 mW of the 15.83 mW saved, and the clipper, whose two squarers are folded, for 0.82 mW.
+Over the whole run the partition saves only 1.03 mW, since the allocators, which hold six of its eleven multipliers,
+are idle and stopped for most of the run (1.63 and 1.49 mW there against 7.34 and 6.77 mW in the window).
+
+.. include:: power_tables/release_3_0/cfr_stage_window_compared.rst
+
+.. include:: power_tables/release_3_0/cfr_top_window_compared.rst
+
+.. include:: power_tables/release_3_0/cfr_stage_whole_compared.rst
+
+.. include:: power_tables/release_3_0/cfr_top_whole_compared.rst
+
+The tables of release 2.0 that these compare with were written by the same recipe at commit c791e23 from release
+2.0's own runs, and stay in ``doc/power_tables/release_2_0``. The top counts every partition copy with ``u_stage0``'s
+power, as for the earlier releases, so what is said under release 2.0 about stages 1 to 3, glitch power and corners
+holds for release 3.0 too.

@@ -59,7 +59,7 @@ each level, mode and corner in runs/release_2_0_paths.rst.
 |---|---|---|---|
 | Logic cells (sign-off `size`) | release 3.0: at most 29,000 a partition, 18,500 at the top | partition 24,498; top 16,109 | 36,508; 22,297 |
 | Die outline | release 3.0: at most 1,550,000 um² a partition, 7,950,000 um² the die | 1,480,282 um² and 7,562,956 um² | 1,699,815 and 8,597,629 um² |
-| Power in the workload window, typical corner | release 3.0: partition 41.0 mW, top 185.0, top's own logic 20.6 | partition 36.48 mW, top 165.32 mW, own logic 19.41 mW | 40.24, 181.15 and 20.18 mW |
+| Power in the workload window, typical corner | release 3.0: partition 41.0 mW, top 185.0, top's own logic 20.6 | partition 36.48 mW, top 165.32 mW, own logic 19.41 mW (whole run 28.05, 125.90 and 13.69 mW) | 40.24, 181.15 and 20.18 mW (whole run 29.09, 130.48 and 14.14) |
 | Main clock setup at slow (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | 8.138 ns, slack >= 0 | partition +0.807 ns, top +0.545 ns | +0.061, +0.508 ns |
 | Hold at slow and fast, 50 ps uncertainty | slack >= 0 | partition +0.045 ns, top +0.166 ns | +0.066, +0.147 ns |
 | Clock slew, skew at port registers | sign-off's limits (port skew at most 0.5 ns) | both levels within sign-off's limits | 72.3 ps, 0.307 ns; top 73.0 ps, 0.832 ns (its own limit) |
@@ -120,15 +120,17 @@ signoff` took 55.1 minutes from a fresh clone at c791e23 (runs/make_signoff_4.rs
 ## Power
 
 ```
-make power-whole power-tables-2.0
+make power-whole power-tables-3.0
 ```
 
 Sign-off's own configurations `cfr_stage` and `cfr_top` measure the mainline's power in the workload window and hold
-release 3.0's targets as goals. The release 2.0 figures below come from release 2.0's layouts. `make power-whole` adds the whole-run figure (`signoff/cfr_*-whole.toml`), and `make
-power-tables-2.0` splits both by kind and by unit beside release 1.1's tables. `make power-estimate` estimates a
-placed or clock-tree database of either release in the window before routing, and `make power-recover` runs the
-recovery stage on a routed partition. `make power power-tables` repeat release 1.1's baseline. doc/power.rst gives
-the figures, the measures' savings against their estimates and what was not measured.
+release 3.0's targets as goals. `make power-whole` adds the whole-run figure (`signoff/cfr_*-whole.toml`), and `make
+power-tables-3.0` splits both by kind and by unit beside release 2.0's tables (doc/power_tables/release_3_0). In
+release 3.0's release run's checkout (runs/make_signoff_5.rst) the whole run read 28.05 mW a partition and 125.90 mW
+at the top, 13.69 mW of it the top's own logic (release 2.0: 29.09, 130.48 and 14.14 mW). `make power-estimate`
+estimates a placed or clock-tree database in the window before routing, and `make power-recover` runs the recovery
+stage on a routed partition. `make power power-tables` repeat release 1.1's baseline. doc/power.rst gives the figures
+of every release, the measures' savings against their estimates and what was not measured.
 
 ## Layout of the repository
 
