@@ -871,4 +871,15 @@ HANDOFF_FILES := cfr_top.gds:$(TOP_FINAL)/cfr_top.gds cfr_top.v:$(TOP_FINAL)/cfr
 handoff:
 	$(call handoff_recipe,3.0,$(HANDOFF),$(HANDOFF_FILES),$(HANDOFF_DOCS),layouts of release 3.0 built by make signoff in this checkout,$(SIGNOFF_RUN)/history.txt $(SIGNOFF_OUT))
 
+# The manifest must refuse a hand-off whose partition view is not the one that the top's sign-off read
+.PHONY: handoff-fail
+handoff-fail:
+	@test -s $(HANDOFF)/manifest.txt || { echo "handoff-fail: no hand-off in $(HANDOFF); run make handoff first"; exit 1; }
+	rm -rf $(HANDOFF)-bad && cp -r $(HANDOFF) $(HANDOFF)-bad
+	echo "/* changed after sign-off */" >> $(HANDOFF)-bad/cfr_stage/cfr_stage_slow.lib
+	! python3 scripts/flow/handoff_manifest.py $(HANDOFF)-bad $(SIGNOFF_RUN)/history.txt $(SIGNOFF_OUT) > $(HANDOFF)-bad.log
+	grep "^handoff: cfr_stage/cfr_stage_slow.lib is not the view that .*cfr_top/report.json read" $(HANDOFF)-bad.log
+	rm -rf $(HANDOFF)-bad
+	@echo "== hand-off refused as expected"
+
 include $(sort $(wildcard mk/*.mk))

@@ -9,21 +9,20 @@ register ring and scan come in on the south edge. The function and the ports are
 specification and the Alloa-CFR interface specification. This guide gives what you need to place the block, connect
 it and time it.
 
-This guide is written for release 2.0, the low-power revision, which keeps release 1.1's function, pins, pin
-order, outlines, latency and hand-off views. Its section `Release 2.0`_ lists what changes for you against release
-1.1. The layout figures elsewhere in this guide were read from release 1.0's databases, whose outline, pins, supply
-pins, blockages, macro places and spare plan release 1.1 and release 2.0 both keep; a figure that the layout moves is
-given for release 2.0 in that section. Take the figures that bind you from the views of the hand-off that you receive.
+This guide is written for release 3.0, the area revision. It keeps release 2.0's function, pins, pin order and
+edges, latency, memories, supply pins and hand-off views, on smaller outlines, so a floorplan made for release 2.0
+must be redone. The section `Release 3.0`_ lists what changes for you against release 2.0. Every layout figure in
+this guide is release 3.0's, read from the files of its release run (``make signoff`` from a fresh clone at commit
+1357b12), which built the layouts of its hand-off. Take the figures that bind you from the views of the hand-off that
+you receive.
 
 Hand-off views
 --------------
 
-Run ``make handoff`` in a checkout where ``make signoff`` has built release 2.0 and signed it off. It reads the final
+Run ``make handoff`` in a checkout where ``make signoff`` has built release 3.0 and signed it off. It reads the final
 results and views under ``build/flow`` and never reruns a flow stage, and copies everything into ``build/handoff``.
 It stops with a ``handoff:`` line naming the file when an input is missing. It also refuses the hand-off when its
-guides differ from the commit, and when a level's sign-off report judged another GDS than the one handed off. ``make
-handoff-1.1`` writes release 1.1's hand-off in the same form from the release's tree, after ``make signoff-1.1``,
-and compares the release's files with the digests of the release run first.
+guides differ from the commit, and when a level's sign-off report judged another GDS than the one handed off.
 
 .. table:: ``build/handoff``
 
@@ -58,9 +57,10 @@ and compares the release's files with the digests of the release run first.
    ``manifest.md5``                    MD5 sum of every other file
    ==================================  =======================================================================
 
-Check a copy of the hand-off with ``md5sum -c manifest.md5`` in its folder. ``origin.txt`` also says whether the
-partition's views and layout were checked against the checksums that the top's flow recorded when it read them. The
-hand-off is refused when they differ.
+Check a copy of the hand-off with ``md5sum -c manifest.md5`` in its folder. ``manifest.txt`` names for each level the
+GDS that its sign-off judged, and says that the partition's LEF, Liberty views and GDS in the hand-off are those that
+the top's sign-off read. ``make handoff`` refuses the hand-off when either differs (``make handoff-fail`` shows the
+refusal on a copy with one Liberty view changed).
 
 For placement and routing at the chip level you need ``cfr_top.lef`` and one Liberty view for each corner. The
 partition's views are needed only where you read ``cfr_top.v``, for timing with ``cfr_top.spef`` or for LVS, since
@@ -77,31 +77,9 @@ Release 1.1 and ECO 1
 ---------------------
 
 Release 1.1 is release 1.0 with ECO 1, a metal-only change of the partition that drops a qualified peak whose
-computed error is zero in both I and Q (the Alloa-CFR ECO 1 document). ``make handoff`` writes its hand-off with the
-files of the table above. Against release 1.0's hand-off, these files change:
-
-.. table:: What ECO 1 changes in the hand-off
-
-   ======================================  ==========================================================================
-   File                                    In release 1.1
-   ======================================  ==========================================================================
-   ``cfr_top.gds``                         new: release 1.0's top layout with the ECO partition's layout merged in
-   ``cfr_top.lef``                         rewritten from release 1.0's top database, which ECO 1 leaves as it is
-   ``cfr_top_*.lib``, ``cfr_top_*.sdc``    rewritten on the ECO partition's Liberty views
-   ``cfr_top.v``, ``cfr_top.spef``         release 1.0's
-   ``cfr_stage/cfr_stage.lef``             byte for byte release 1.0's (the ECO's build compares them)
-   ``cfr_stage/cfr_stage.gds``, ``.v``,    new: the ECO's layout, netlist, parasitics and views
-   ``.spef``, ``_*.lib``, ``_*.sdc``
-   ``cfr_stage/cfr_stage_spares.txt``      the partition's 318 spare gates left, without the 32 that ECO 1 used
-   ``cfr_stage/eco1_changes.txt``          the ECO's change list: spares used with their places and connections,
-                                           tie pins cut, nets added and rerouted, cells added, removed, resized or
-                                           moved
-   ``docs/eco1.rst``                       the ECO 1 document
-   ======================================  ==========================================================================
-
-Outline, pins, supply pins, blockages and every cell's place are those of release 1.0, so a floorplan built on
-release 1.0 takes release 1.1 unchanged. Swap the GDS, the netlists you read, the SPEF and the Liberty views. The
-interface changes only in what ``PEAK_COUNT`` and ``OVERFLOW_COUNT`` count (Alloa-CFR interface specification,
+computed error is zero in both I and Q (the Alloa-CFR ECO 1 document). Its outline, pins, supply pins, blockages and
+cell places were those of release 1.0, and its hand-off added the ECO's change list and the ECO 1 document. The
+interface changed only in what ``PEAK_COUNT`` and ``OVERFLOW_COUNT`` count (Alloa-CFR interface specification,
 registers of the top).
 
 Release 2.0
@@ -110,10 +88,9 @@ Release 2.0
 Release 2.0 gates the error former of each stage and the clipper's for slots that cannot become peaks, stops each
 allocator's registers while it is idle, and builds the clock trees for their loads (the Alloa-CFR specification,
 section on error path clock gating). Function, pins, pin order, outlines, supply pins, macro places, the spare plan and
-the views handed off are those of release 1.1. The layout is new, so every file of the hand-off changes, and you take
-all of them together.
+the views handed off were those of release 1.1, on a new layout.
 
-.. table:: What changes for the integrator in release 2.0
+.. table:: What changed for the integrator in release 2.0
 
    ================================  ===========================  ===========================================
    Item                              Release 1.1                  Release 2.0
@@ -133,12 +110,9 @@ all of them together.
    clock tree cells (partition)      1,209 ``sg13g2_buf_16``      1,058 (216 ``buf_4``, 842 ``buf_8``)
    ================================  ===========================  ===========================================
 
-The insertion delays of the other corners and the reference pins that the plain SDC files name in the section
-`Clocks and modes`_ are release 1.1's; read release 2.0's from the views of the hand-off. The section `Open items`_
-gives the read-back figures of both releases. The interface, its registers and their reset values are unchanged; only what ``PEAK_COUNT`` and
-``OVERFLOW_COUNT`` count changed, at release 1.1. A stage's error path is held open while the stage is disabled and in
-the first cycle after it is enabled, so a workload that toggles a stage's enable often draws a little more than one
-that leaves it on.
+A stage's error path is held open while the stage is disabled and in the first cycle after it is enabled, so a
+workload that toggles a stage's enable often draws a little more than one that leaves it on. Release 3.0 keeps this
+behaviour.
 
 Release 3.0
 -----------
@@ -147,11 +121,13 @@ Release 3.0 does release 2.0's work on less silicon: its multipliers are radix-4
 folded, and each allocator forms its complex product with three multipliers (the Alloa-CFR specification, sections
 Multipliers and squarers and Allocator). Function, latency, pins, pin order and edges, memories, supply pins, timing
 targets and the views handed off are release 2.0's. The outlines are derived again from the smaller synthesis at the
-same 52% starting utilisation, so release 3.0 is not a physical drop-in: the block is 132.3 um lower and 28.3 um
-narrower, every partition is 132.3 um lower, and the pins on the west and east edges stand closer together. Take
-every file of its hand-off together, LEF and GDS included.
+same 52% starting utilisation, so release 3.0 is not a physical drop-in. The block is 132.3 um lower and 28.3 um
+narrower, and every partition is 132.3 um lower. The west and east pins keep their order and their 1.68 um pitch
+but stand 65.94 um lower, level with the partitions' pins, and the south pin groups have moved by 3.36 to 13.92 um
+along the edge. The supply stripes keep their layer, width and pitch, with 13 of each net instead of 15 and 14. Take
+every file of the hand-off together, LEF and GDS included.
 
-.. table:: What changes for the integrator in release 3.0 (development build, figures of sign-off's runs)
+.. table:: What changes for the integrator in release 3.0 (release run, ``make signoff`` at commit 1357b12)
 
    ================================  ===========================  ===========================================
    Item                              Release 2.0                  Release 3.0
@@ -159,44 +135,53 @@ every file of its hand-off together, LEF and GDS included.
    block outline                     7,607.04 x 1,130.22 um       7,578.72 x 997.92 um
    partition outline                 1,659.36 x 1,024.38 um       1,659.36 x 892.08 um
    west and east zones               286.08 and 543.84 um         293.28 and 508.32 um
-   partitions' lower left x          296.16, 1,995.36, 3,694.56,  303.36, 2,002.56, 3,701.76, 5,400.96
-                                     5,393.76 um                  (y 94.50 um, R0)
+   partitions' lower left x          296.16, 1,995.36, 3,694.56,  303.36, 2,002.56, 3,701.76, 5,400.96 um
+                                     5,393.76 um                  (y 94.50 um, R0 in both releases)
+   west and east pins, y             411.92 to 605.32 um          345.98 to 539.38 um
+   ``clk`` and ``ring_clk`` pins,    3,805.82 and 3,810.62 um     3,791.90 and 3,796.70 um
+   lower left x
+   TopMetal2 supply stripes          15 ``VSS`` and 14 ``VDD``,   13 ``VSS`` and 13 ``VDD``, 7,558.56 um long
+                                     7,586.88 um long
+   spare gates                       top 224, each partition 350  top 168, each partition 252
    power in the workload window      181.15 mW (20.18 own)        165.32 mW (19.41 own)
+   power over the whole workload     130.48 mW (14.14 own)        125.90 mW (13.69 own)
    partition power, window           40.24 mW                     36.48 mW
    partition's ``clk`` insertion     0.791 to 1.900 ns            0.904 to 2.031 ns
    delay, slow view
    partition's ``ring_clk``          0.976 to 1.201 ns            1.032 to 1.198 ns
    insertion delay, slow view
-   top's ``clk`` insertion delay,    1.191 to 3.886 ns            1.119 to 3.500 ns
+   top's ``clk`` insertion delay,    1.191 to 3.886 ns            1.119 to 3.499 ns
    slow view
-   top's ``ring_clk`` insertion      1.241 to 2.799 ns            1.356 to 2.829 ns
+   top's ``ring_clk`` insertion      1.241 to 2.799 ns            1.356 to 2.826 ns
    delay, slow view
    ================================  ===========================  ===========================================
 
-These figures come from the development build's layouts that passed sign-off (the run record Release 3.0: first
-layouts); the release run of release 3.0 and its hand-off are still to come, and their figures replace these. The
-sections below give release 2.0's placement and pin positions.
+Release 3.0's figures are those of its release run. The outlines, placements, pins and stripes were read from its
+final databases and ``cfr_top.lef``, the spare gates from its spare lists, the insertion delays from its slow Liberty
+views, the power in the workload window from its sign-off reports and the power over the whole workload from ``make
+power-whole`` on the same layouts, both at the typical corner. The sections below give
+release 3.0's figures in full.
 
 Outline and placement
 ---------------------
 
-The block is a rectangle of 7,607.04 x 1,130.22 um (LEF class ``BLOCK``, origin at its lower left corner). Its pin
+The block is a rectangle of 7,578.72 x 997.92 um (LEF class ``BLOCK``, origin at its lower left corner). Its pin
 sides assume that it stands with the west edge toward the upconverter, the east edge toward the predistorter and the
 south edge toward the clock and test sources. The north edge has no pins.
 
-.. table:: Partitions inside the block (final database of ``make signoff`` at commit a01d674)
+.. table:: Partitions inside the block (final database of ``make signoff`` at commit 1357b12)
 
    ============  ==========  ========  ===========  ========================
    Instance      x (um)      y (um)    Orientation  Size (um)
    ============  ==========  ========  ===========  ========================
-   ``u_stage0``  296.16      94.50     R0           1,659.36 x 1,024.38
-   ``u_stage1``  1,995.36    94.50     R0           1,659.36 x 1,024.38
-   ``u_stage2``  3,694.56    94.50     R0           1,659.36 x 1,024.38
-   ``u_stage3``  5,393.76    94.50     R0           1,659.36 x 1,024.38
+   ``u_stage0``  303.36      94.50     R0           1,659.36 x 892.08
+   ``u_stage1``  2,002.56    94.50     R0           1,659.36 x 892.08
+   ``u_stage2``  3,701.76    94.50     R0           1,659.36 x 892.08
+   ``u_stage3``  5,400.96    94.50     R0           1,659.36 x 892.08
    ============  ==========  ========  ===========  ========================
 
 The channels between the partitions are 39.84 um wide. The core leaves a margin of 10.08 um at the west and east
-edges and 11.34 um at the south and north edges. The west zone is 286.08 um wide and the east zone 543.84 um, and the
+edges and 11.34 um at the south and north edges. The west zone is 293.28 um wide and the east zone 508.32 um, and the
 south strip below the partitions is 83.16 um tall. The strip holds each partition's two event stations under the
 middle of that partition. The five hop stations of the sample chain stand in the west zone, in the three channels
 and in the east zone.
@@ -210,34 +195,34 @@ pitch of 1.68 um. The south pins are on Metal4, 0.2 um wide, at a pitch of 4.8 u
 of the same name, so that each bus runs straight through the row, and each partition's scan ports stand below its
 own scan pins.
 
-.. table:: Signal pins of ``cfr_top.lef`` (views of this hand-off, extent of each group along its edge)
+.. table:: Signal pins of ``cfr_top.lef`` (release run at commit 1357b12, extent of each group along its edge)
 
    ============================================  =====  =====  ======  =====================================
    Pins                                          Dir    Edge   Layer   Position (um)
    ============================================  =====  =====  ======  =====================================
-   ``smp_in_q[15:0]``                            in     west   Metal3  y 411.92 to 437.32
-   ``smp_in_i[15:0]``                            in     west   Metal3  y 438.80 to 464.20
-   ``smp_in_valid``                              in     west   Metal3  y 465.68 to 465.88
-   ``obs_out[71:0]``                             out    west   Metal3  y 485.84 to 605.32
-   ``smp_out_q[15:0]``                           out    east   Metal3  y 411.92 to 437.32
-   ``smp_out_i[15:0]``                           out    east   Metal3  y 438.80 to 464.20
-   ``smp_out_valid``                             out    east   Metal3  y 465.68 to 465.88
-   ``obs_in[71:0]``                              in     east   Metal3  y 485.84 to 605.32
-   ``ring_in_valid``, ``ring_in_first``,         in     south  Metal4  x 119.42 to 162.82
+   ``smp_in_q[15:0]``                            in     west   Metal3  y 345.98 to 371.38
+   ``smp_in_i[15:0]``                            in     west   Metal3  y 372.86 to 398.26
+   ``smp_in_valid``                              in     west   Metal3  y 399.74 to 399.94
+   ``obs_out[71:0]``                             out    west   Metal3  y 419.90 to 539.38
+   ``smp_out_q[15:0]``                           out    east   Metal3  y 345.98 to 371.38
+   ``smp_out_i[15:0]``                           out    east   Metal3  y 372.86 to 398.26
+   ``smp_out_valid``                             out    east   Metal3  y 399.74 to 399.94
+   ``obs_in[71:0]``                              in     east   Metal3  y 419.90 to 539.38
+   ``ring_in_valid``, ``ring_in_first``,         in     south  Metal4  x 122.78 to 166.18
    ``ring_in_data[7:0]``
-   ``scan_in[16]``, ``scan_in[17]``,             in,    south  Metal4  x 167.42 to 177.22
+   ``scan_in[16]``, ``scan_in[17]``,             in,    south  Metal4  x 170.78 to 180.58
    ``scan_out[17]``                              out
-   ``scan_in[3:0]``, ``scan_out[3:0]``           in,    south  Metal4  x 1,089.98 to 1,162.18
+   ``scan_in[3:0]``, ``scan_out[3:0]``           in,    south  Metal4  x 1,097.18 to 1,169.38
                                                  out
-   ``scan_in[7:4]``, ``scan_out[7:4]``           in,    south  Metal4  x 2,789.18 to 2,861.38
+   ``scan_in[7:4]``, ``scan_out[7:4]``           in,    south  Metal4  x 2,796.38 to 2,868.58
                                                  out
-   ``scan_en``, ``scan_mode``, ``rst_n``,        in     south  Metal4  x 3,791.42 to 3,815.62
+   ``scan_en``, ``scan_mode``, ``rst_n``,        in     south  Metal4  x 3,777.50 to 3,801.70
    ``clk``, ``ring_clk``, ``ring_rst_n``
-   ``scan_in[11:8]``, ``scan_out[11:8]``         in,    south  Metal4  x 4,488.38 to 4,560.58
+   ``scan_in[11:8]``, ``scan_out[11:8]``         in,    south  Metal4  x 4,495.58 to 4,567.78
                                                  out
-   ``scan_in[15:12]``, ``scan_out[15:12]``       in,    south  Metal4  x 6,187.58 to 6,259.78
+   ``scan_in[15:12]``, ``scan_out[15:12]``       in,    south  Metal4  x 6,194.78 to 6,266.98
                                                  out
-   ``ring_out_valid``, ``ring_out_first``,       out    south  Metal4  x 7,305.98 to 7,354.18
+   ``ring_out_valid``, ``ring_out_first``,       out    south  Metal4  x 7,295.42 to 7,343.62
    ``ring_out_data[7:0]``, ``scan_out[16]``
    ============================================  =====  =====  ======  =====================================
 
@@ -248,8 +233,8 @@ Power
 -----
 
 The supplies are ``VDD`` and ``VSS``, each a set of horizontal TopMetal2 stripes across the block, 4.0 um tall and
-7,586.88 um long (x = 10.08 to 7,596.96 um), at a pitch of 75.6 um for each net. ``VSS`` has 15 stripes from
-y = 29.34 um, ``VDD`` 14 stripes from y = 67.14 um, so the two nets alternate every 37.8 um. The top's grid
+7,558.56 um long (x = 10.08 to 7,568.64 um), at a pitch of 75.6 um for each net. ``VSS`` has 13 stripes from
+y = 29.34 um, ``VDD`` 13 stripes from y = 67.14 um, so the two nets alternate every 37.8 um. The top's grid
 (``flow/cfr_top/pdn.tcl``) joins them through TopMetal1 stripes (2.2 um wide, at a pitch of 75.6 um) to the
 standard cell rails outside the partitions, and directly to the partitions' own TopMetal1 supply pins. The SRAMs'
 array supply (``VDDARRAY``) is joined to ``VDD`` inside the partitions.
@@ -272,28 +257,29 @@ Each level carries groups of spare gates for functional fixes in metal alone. A 
 holding 6 inputs and the other 8, and their outputs are left open. The groups stand on a regular grid over each
 region that holds logic.
 
-.. table:: Spare groups (spare lists of this hand-off)
+.. table:: Spare groups (spare lists of the release run at commit 1357b12)
 
    ============================  ======  ======  =====  =========
    Region                        Grid    Groups  Gates  Tie cells
    ============================  ======  ======  =====  =========
-   top west zone                 2 x 5   10      70     20
-   top east zone                 3 x 6   18      126    36
+   top west zone                 2 x 4   8       56     16
+   top east zone                 3 x 4   12      84     24
    top south strip               4 x 1   4       28     8
-   each partition's logic band   10 x 5  50      350    100
+   each partition's logic band   9 x 4   36      252    72
    ============================  ======  ======  =====  =========
 
-The top thus carries 32 groups (224 gates) and each partition 50 groups (350 gates), 1,624 spare gates in the whole
-block. The cells are named ``spare_<region>_<column>_<row>_<cell>``, with the region ``west``, ``east`` or ``strip``
-in the top and ``band`` in the partition (for example ``spare_east_0_1_nand2``). ``cfr_top_spares.txt`` gives their
-positions in the block, and ``cfr_stage/cfr_stage_spares.txt`` in the partition's own frame, so add the partition's
-position from `Outline and placement`_ to place a partition's spare in the block. The cells are fixed and marked
-dont_touch. A fix cuts a spare's input from its tie net and wires the spare in on the level's existing routing layers.
+The grid is given in columns by rows. The top thus carries 24 groups (168 gates) and each partition 36 groups (252
+gates), 1,176 spare gates in the whole block. The cells are named ``spare_<region>_<column>_<row>_<cell>``, with the
+region ``west``, ``east`` or ``strip`` in the top and ``band`` in the partition (for example
+``spare_east_0_1_nand2``). ``cfr_top_spares.txt`` gives their positions in the block, and
+``cfr_stage/cfr_stage_spares.txt`` in the partition's own frame, so add the partition's position from `Outline and
+placement`_ to place a partition's spare in the block. The cells are fixed and marked dont_touch. A fix cuts a
+spare's input from its tie net and wires the spare in on the level's existing routing layers.
 
 Layers
 ------
 
-.. table:: Layers (final databases of ``make signoff`` at commit a01d674 and the LEF written from them)
+.. table:: Layers (final databases of ``make signoff`` at commit 1357b12 and the LEF written from them)
 
    ==========  ==============================================================  ============================
    Layer       Used in the block for                                           Obstructed in ``cfr_top.lef``
@@ -309,7 +295,7 @@ Layers
 
 The top routes its own signals on Metal2 to Metal5 (``flow/cfr_top/settings.tcl``) and the partitions theirs on
 Metal2 to TopMetal1. The LEF is written with ``write_abstract_lef -bloat_occupied_layers``, which obstructs every
-layer that the block uses over the whole block, from x = 0 to 7,607.04 um and from y = 0 to 1,119.51 um. Only a strip
+layer that the block uses over the whole block, from x = 0 to 7,578.72 um and from y = 0 to 987.21 um. Only a strip
 of 10.71 um along the north edge is left open. You therefore cannot route over the block on any layer, nor drop
 TopMetal2 straps between its supply stripes.
 
@@ -321,8 +307,8 @@ Clocks and modes
    ============  =======================  ================================  ================================
    Clock         Function mode            Scan shift mode                   Pin
    ============  =======================  ================================  ================================
-   ``clk``       8.138 ns (122.88 MHz)    40.0 ns, from the tester          south, x = 3,805.82 to 3,806.02
-   ``ring_clk``  20.0 ns, asynchronous    40.0 ns, from the tester          south, x = 3,810.62 to 3,810.82
+   ``clk``       8.138 ns (122.88 MHz)    40.0 ns, from the tester          south, x = 3,791.90 to 3,792.10
+   ``ring_clk``  20.0 ns, asynchronous    40.0 ns, from the tester          south, x = 3,796.70 to 3,796.90
                  to ``clk``
    ============  =======================  ================================  ================================
 
@@ -337,23 +323,24 @@ each with its reason in ``sdc/cfr_top.sdc``.
 
 Note that the port budgets count from the mean clock arrival at the block's registers. The SDC therefore names one
 register clock pin inside the block with ``-reference_pin``, the register nearest that mean at the slow and fast
-corners. In both SDC files of this hand-off that is ``u_input_gain.out_i[3]$_DFF_PN0_/CLK`` for ``clk`` and
-``u_ring_node.gen_fifo[4].entry_word[2]$_DFF_P_/CLK`` for ``ring_clk``. The partition's SDC files name
-``gen_alloc[1].u_alloc.sum_q[27]$_DFF_PN0_/CLK`` and ``u_ring_node.frame_count[3]$_DFFE_PN0P_/CLK`` in the same way.
+corners. In both SDC files of release 3.0's release run that is ``u_clipper.u_error_form.factor[11]$_DFF_PN0_/CLK``
+for ``clk`` and ``u_ring_node.gen_fifo[8].entry_word[2]$_DFF_P_/CLK`` for ``ring_clk``. The partition's SDC files
+name ``u_error.u_mult_a.p[30]$_DFF_PN0_/CLK`` and ``u_ring_node.slot_word[33]$_DFFE_PP_/CLK`` in the same way.
 These names change with the layout, so use the SDC only with the netlist and SPEF of the same hand-off.
 
 The Liberty views give the clock tree's insertion delay at each clock pin as the earliest and latest arrival at the
-block's registers, for the rising and the falling edge. The table gives the smaller of the two earliest figures and
-the larger of the two latest. At all three corners the earliest ``ring_clk`` figure is that of the falling edge, and
-the rising edge arrives no earlier than 1.948 ns (slow), 0.906 ns (fast) and 1.274 ns (typical).
+block's registers, for the rising and the falling edge (the ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs of the clock pin). The table gives the smaller of the two earliest figures and the larger of the two latest. At
+the slow corner the earliest ``ring_clk`` figure is that of the rising edge. At the fast and typical corners it is
+that of the falling edge, and the rising edge arrives no earlier than 0.989 ns (fast) and 1.493 ns (typical).
 
-.. table:: Insertion delay in the Liberty views (ns, views of this hand-off)
+.. table:: Insertion delay in the Liberty views (ns, views of the release run at commit 1357b12)
 
    ============  ==========  ==========  ==========  ==========  ==========  ==========
    Clock         Slow, min   Slow, max   Fast, min   Fast, max   Typ, min    Typ, max
    ============  ==========  ==========  ==========  ==========  ==========  ==========
-   ``clk``       1.217       3.106       0.559       1.429       0.793       2.049
-   ``ring_clk``  1.193       2.386       0.547       1.101       0.786       1.577
+   ``clk``       1.119       3.499       0.491       1.435       0.722       2.171
+   ``ring_clk``  1.356       2.826       0.978       1.159       1.479       1.751
    ============  ==========  ==========  ==========  ==========  ==========  ==========
 
 Boundary budgets
@@ -432,46 +419,51 @@ obstructs every layer over the block, add the fill to the merged GDS with a fill
 Open items
 ----------
 
-Release 2.0 is signed off at both levels, ``cfr_stage`` and ``cfr_top``, by ``signoff run --release`` in ``make
-signoff`` from a fresh clone at commit c791e23, which built the layouts of its hand-off. Release 1.1 is signed off at
-both levels, ``cfr_stage-eco1`` and ``cfr_top-eco1``, by ``signoff run --release`` in ``make signoff`` from a fresh
-clone at commit 21a9b5c and again in its second run at commit 9696565, and again by ``make signoff-1.1`` from a fresh
-clone at commit 77043b8, which rebuilt its layouts to the release run's digests. Release 1.0 is
-signed off on the databases that ``make signoff`` built at commit a01d674, which the runs of release 1.1 rebuilt
-byte for byte. The sign-off configuration's pending list (``signoff/pending``) is empty. A check that fails on a later
-layout is listed there with its figure.
+Release 3.0 is signed off at both levels, ``cfr_stage`` and ``cfr_top``, by ``signoff run --release`` in ``make
+signoff`` from a fresh clone at commit 1357b12, which built the layouts of its hand-off. The sign-off configuration's
+pending list (``signoff/pending``) is empty. A check that fails on a later layout is listed there with its figure.
+
+Release 2.0 was signed off in the same way at commit c791e23. Its rebuild from its own tree (``make signoff-2.0``)
+did not repeat that run, because the mirroring step of detailed placement in the installed OpenROAD depends on the
+process environment. The rebuilt layouts differ from the release run's, and the rebuilt top failed sign-off on one
+pin over the capacitance limit. Release 2.0's release run therefore stands as its sign-off. Release 3.0's flow runs
+the same step, so take release 3.0's layouts from its hand-off rather than from a rebuild. Release 1.1 was last
+signed off by ``make signoff-1.1`` from a fresh clone at commit 77043b8, a target that has since retired, and release
+1.0 on the databases that ``make signoff`` built at commit a01d674.
 
 The project's read-back check (``make handoff-readback``) reads the plain SDC files of both levels back into OpenSTA
 in both modes, with each level's final database and SPEF, and compares them with the level's own constraints in the
-same mode. On the databases and views of this hand-off, all four comparisons gave the same worst setup and hold slack
-as the own constraints (table below, over the slow and fast corners with the flow's nominal extraction), no negative
-slack, no unconstrained endpoint, and the same three worst endpoints of every path group at each corner. The check is
-seen failing on a partition SDC whose sample inputs arrive 3 ns late.
+same mode. In release 3.0's release run all four comparisons gave the same worst setup and hold slack as the own
+constraints (table below, over the slow and fast corners with the flow's nominal extraction), no negative slack, no
+unconstrained endpoint, and the same three worst endpoints of every path group at each corner, with 0 of 51 items
+differing in each. The check is seen failing on a partition SDC whose sample inputs arrive 3 ns late.
 
-.. table:: Worst slack of the plain SDC files read back (ns)
-
-   ==============  =============  ==========  ==========
-   Level           Mode           Setup       Hold
-   ==============  =============  ==========  ==========
-   ``cfr_top``     function       +0.930      +0.053
-   ``cfr_top``     scan shift     +6.457      +0.053
-   ``cfr_stage``   function       +0.495      +0.091
-   ``cfr_stage``   scan shift     +6.455      +0.091
-   ==============  =============  ==========  ==========
-
-The figures above are those of release 1.1 (the release's ``make eco1-readback``, in ``make signoff`` at commit 21a9b5c). Release 1.0's
-partition read +0.493 and +0.090 ns in both modes, and its top the same as release 1.1's. Release 2.0's, from
-``make signoff`` at commit c791e23, again with 0 of 51 items differing in each comparison:
-
-.. table:: Worst slack of release 2.0's plain SDC files read back (ns)
+.. table:: Worst slack of the plain SDC files read back (ns, release run at commit 1357b12)
 
    ==============  =============  ==========  ==========
    Level           Mode           Setup       Hold
    ==============  =============  ==========  ==========
-   ``cfr_top``     function       +0.648      +0.165
-   ``cfr_top``     scan shift     +6.698      +0.150
-   ``cfr_stage``   function       +0.282      +0.062
-   ``cfr_stage``   scan shift     +6.488      +0.062
+   ``cfr_top``     function       +0.668      +0.174
+   ``cfr_top``     scan shift     +6.666      +0.174
+   ``cfr_stage``   function       +0.968      +0.049
+   ``cfr_stage``   scan shift     +6.251      +0.049
    ==============  =============  ==========  ==========
 
-The partition's views and GDS of the same run match the checksums that the top's flow recorded when it read them.
+Earlier releases read back as follows. Release 1.1's figures are from its ``make eco1-readback`` in ``make signoff``
+at commit 21a9b5c. Release 2.0's are from ``make signoff`` at commit c791e23, where 0 of 51 items differed in each
+comparison. Release 1.0's partition read +0.493 and +0.090 ns in both modes, and its top the same as release 1.1's.
+
+.. table:: Worst slack of earlier releases' plain SDC files read back (ns)
+
+   ==============  =============  ===========  ==========  ===========  ==========
+   Level           Mode           1.1, setup   1.1, hold   2.0, setup   2.0, hold
+   ==============  =============  ===========  ==========  ===========  ==========
+   ``cfr_top``     function       +0.930       +0.053      +0.648       +0.165
+   ``cfr_top``     scan shift     +6.457       +0.053      +6.698       +0.150
+   ``cfr_stage``   function       +0.495       +0.091      +0.282       +0.062
+   ``cfr_stage``   scan shift     +6.455       +0.091      +6.488       +0.062
+   ==============  =============  ===========  ==========  ===========  ==========
+
+In release 3.0's release run, the partition's LEF, Liberty views and GDS that the hand-off copies have the MD5 sums
+that the top's flow recorded when it read them, and the SHA-256 sums that the top's sign-off report lists among its
+inputs. ``make handoff`` checks the second of these on every hand-off.

@@ -54,6 +54,21 @@ for level, copy in levels.items():
     kind = "release run" if report["release"] else "whole run"
     verdicts.append(f"{level}{suffix}: SIGNOFF {report['verdict']}, {kind} of signoff {report['version']}, on this {copy}")
 
+# Check that the partition's views handed off are those that the top's sign-off read
+top_report = os.path.join(signoff_dir, "cfr_top" + suffix, "report.json")
+with open(top_report) as handle:
+    top_inputs = json.load(handle)["inputs"]
+views = {"cfr_stage/cfr_stage.lef": "abstract/cfr_stage.lef", "cfr_stage/cfr_stage_slow.lib": "abstract/cfr_stage_slow.lib",
+         "cfr_stage/cfr_stage_fast.lib": "abstract/cfr_stage_fast.lib", "cfr_stage/cfr_stage_typ.lib": "abstract/cfr_stage_typ.lib",
+         "cfr_stage/cfr_stage.gds": "final/cfr_stage.gds"}
+for copy, tail in views.items():
+    read = [digest for path, digest in top_inputs.items() if path.endswith("cfr_stage" + suffix + "/" + tail)]
+    if len(read) != 1:
+        fail(f"{top_report} names no single {tail} of the partition")
+    if read[0] != sha256(os.path.join(handoff, copy)):
+        fail(f"{copy} is not the view that {top_report} read")
+verdicts.append(f"cfr_top{suffix} read this partition's LEF, Liberty views and GDS ({len(views)} files, SHA-256)")
+
 # Write the manifest with a checksum of every file
 lines = [f"commit {commit}" + (f", {len(modified)} tracked files modified" if modified else ""), "",
          "make signoff runs in this build, oldest first:"] + [f"  {line}" for line in summary] + ["", "verdicts:"]
