@@ -71,4 +71,25 @@ Mutants at the release, with the locked testbench alone: the partition 28 of 30 
 28 of 30 and 16 of 20 (bars 26 and 14). The top's control survivors are 90 (release 2.0's, which the lowered-T bench
 catches), 94, 101 and 108 (the verification notes give their reasons).
 
-Not done in this run: ``make handoff``, the whole-run power and the power tables by kind and unit.
+After the release run
+---------------------
+
+These ran later in the release run's checkout, on its build, with the checkout pulled to later commits whose changes
+touch no flow input (documents, the power and hand-off targets of the Makefile, the hand-off's manifest script).
+
+.. table:: Runs on the release run's build
+
+   ================================  ============  ========  ======================================================
+   Command                           Commit        Minutes   Result
+   ================================  ============  ========  ======================================================
+   ``make power-whole``              1357b12       5.5       partition 28.05 mW, top 125.90 mW, own logic 13.69 mW
+   ``make power-tables-3.0``         22da3b0       0.1       PASS at both levels, both spans (tables add up to
+                                                             sign-off's power_mw)
+   ``make handoff``                  0f6c73a       0.5       manifest: SIGNOFF PASS at both levels, partition views
+                                                             those that the top's sign-off read
+   ``make handoff-fail``             0f6c73a       0.1       hand-off with one Liberty view changed refused
+   ``scripts/flow/bus_layers.py``    1357b12       0.0       routed layers of the four buses (the bus plan)
+   ================================  ============  ========  ======================================================
+
+An earlier ``make handoff`` at 1357b12 labelled its hand-off release 2.0 and carried the integration guide of that
+commit; the hand-off at 0f6c73a replaces it.

@@ -10,17 +10,17 @@ four hardened partitions in a row and carries the predistorter's 72-bit observat
 
 **Status: release 3.0, the area revision, signed off: `make signoff` from a fresh clone at commit 1357b12 gave SIGNOFF
 PASS with `--release` at both levels, and every project check passed (runs/make_signoff_5.rst). `make handoff` wrote
-its hand-off in that clone, with the manifest reading SIGNOFF PASS at both levels; its integration guide predates the
-guide's release 3.0 section.** Release 3.0 does release 2.0's work on less silicon: the same function at every port in every
+its hand-off in that clone at commit 0f6c73a, with the current integration guide and a manifest that reads SIGNOFF
+PASS at both levels.** Release 3.0 does release 2.0's work on less silicon: the same function at every port in every
 cycle, latency (1,145 cycles), pins, pin order and edges, memories, timing targets and hand-off views, with radix-4
 Booth multipliers, folded squarers and a complex product of three multipliers in each allocator (doc/spec.rst,
 sections Multipliers and squarers, Allocator and Size). Its RTL is frozen at commit 045fd11, and its outlines, derived
 from that synthesis at 52% starting utilisation, are 1,659.36 x 892.08 um a partition and 7,578.72 x 997.92 um the die.
 The release run built the same layouts as the development build's sign-off runs (runs/release_3_0_first.rst), with
 both final netlists byte-equal, and gave `SIGNOFF PASS cfr_stage: 30 passed` and `SIGNOFF PASS cfr_top: 31 passed`.
-Still open for release 3.0: its whole-run power and power tables by kind and unit, the bus plan's routed layers, and a
-hand-off with the current guide; release 2.0's rebuild from its own tree does not repeat its release run (see Open
-items).
+Its whole-run power, power tables by kind and unit (doc/power.rst) and the buses' routed layers (doc/bus_plan.rst)
+come from the same build. Still open: release 2.0's rebuild from its own tree does not repeat its release run (see
+Open items).
 
 ![release 3.0's routed partition](runs/release_3_0_cfr_stage.png) and the picture above show release 3.0's routed
 levels (development build, the same layouts as the release run's), and runs/release_2_0_cfr_stage.png and
@@ -162,14 +162,13 @@ not been written.
 
 ## Open items and limits of the checks
 
-`signoff/pending` is empty: the partition of release 3.0 passes its sign-off in the development build, and the
-top's sign-off has not run.
+`signoff/pending` is empty: both levels of release 3.0 pass sign-off in its release run, and no limit misstates the
+specification.
 
 - Release 3.0's top closed after four development runs: the clipper's copy of Tc is fixed in the east zone for global
   placement, the repair runs a second round after the antenna repair, and a scripted ECO stage sizes up the buffers
-  of nets that the routed database leaves over a slew or capacitance limit (one buffer of the top). Release 3.0's
-  whole-run power, power tables by kind and unit and the bus plan's release 3.0 slacks and layers are not
-  done; the integration guide's release 3.0 section gives the sign-off runs' figures (runs/release_3_0_first.rst).
+  of nets that the routed database leaves over a slew or capacitance limit (one buffer of the top,
+  runs/release_3_0_first.rst).
 - Release 2.0's rebuild from its own tree does not repeat the release run's layouts, since the installed OpenROAD's
   `optimize_mirroring` depends on the process environment, and the rebuilt top fails sign-off's capacitance limit on
   one pin (runs/release_2_0_rebuild.rst). Release 3.0's flow runs the same step, so its layouts too repeat only in the
@@ -187,9 +186,10 @@ top's sign-off has not run.
   faults of the gating that they catch. The proof shows which gates were open for a flagged slot, not which register
   stands behind which gate, and it replaces the multipliers, allocators, SRAMs and ring node by stand-ins; it does not
   cover the clipper, whose load and clip decision are one comparison.
-- Measure 4 (recovery after routing) is a scripted stage, `make power-recover`, but not part of release 2.0's flow:
-  on release 1.1's partition it saved 0.19 mW of an estimated 0.9 for 0.23 ns of setup slack, and release 2.0's
-  partition has no slack above the margin to give (doc/power.rst).
+- Release 2.0's power measure 4 (recovery after routing) is a scripted stage, `make power-recover`, but part of
+  neither release's flow: on release 1.1's partition it saved 0.19 mW of an estimated 0.9 for 0.23 ns of setup slack,
+  and release 2.0's partition had no slack above the margin to give (doc/power.rst). Release 3.0's partition keeps
+  +0.807 ns and meets its power goal without it; the stage was not tried on it.
 - Power is measured at the typical corner only, without glitches, and sign-off counts every partition copy with
   `u_stage0`'s power, the busiest stage, so the top's figure overstates stages 1 to 3.
 - The router's first pass in a new session lists 957 spacing markers on the routed partition, all on the
