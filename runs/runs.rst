@@ -128,3 +128,9 @@ the top metal layers red). The pictures are of the databases that ``make signoff
 the spare groups drawn larger than they are, in green. In the routed pictures fill cells cover every free row.
 ``cfr_stage_eco1.png`` is the ECO 1 partition of release 1.1 (``make runs/cfr_stage_eco1.png``), with the 32 spare
 gates that ECO 1 used and the routed wires of its new nets in magenta, drawn wider than they are.
+
+Records that read earlier runs without a new layout: ``timing_correlation.rst`` (the flow's timing against
+sign-off's on one database), and ``release_2_0_paths.rst`` and ``release_3_0_paths.rst`` (the worst setup and hold
+path of each level and of flat timing, in each mode and corner, from each release run's reports). Pictures of the
+routed levels of release 2.0 and release 3.0: ``release_2_0_cfr_stage.png``, ``release_2_0_cfr_top.png``,
+``release_3_0_cfr_stage.png`` and ``release_3_0_cfr_top.png``.

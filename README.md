@@ -51,9 +51,9 @@ stated in the flow's settings.
 Release 3.0's figures come from its release run, `make signoff` from a fresh clone at commit 1357b12
 (runs/make_signoff_5.rst), whose figures equal those of the development build's sign-off runs recorded in
 `runs/signoff.csv` (partition run 2 and top run 4 of runs/release_3_0_first.rst, RTL of commit 045fd11, flow of
-commit f0fe253). Release 2.0's figures are from its release
-run (runs/make_signoff_4.rst) and its whole runs at commit 00a8c29 (runs/release_2_0.rst), with the worst path of
-each level, mode and corner in runs/release_2_0_paths.rst.
+commit f0fe253), with the worst path of each level and of flat timing, in each mode and corner, in
+runs/release_3_0_paths.rst. Release 2.0's figures are from its release run (runs/make_signoff_4.rst) and its whole
+runs at commit 00a8c29 (runs/release_2_0.rst), with its worst paths in runs/release_2_0_paths.rst.
 
 | Target | Specification | Release 3.0 | Release 2.0 |
 |---|---|---|---|
