@@ -51,6 +51,31 @@ slow corner::
 Every other check of both levels passed, with the top at +0.663 ns of setup, +0.119 ns of hold and 181.13 mW in the
 workload window (release run: +0.508 ns, +0.147 ns, 181.15 mW).
 
+Whether a fixed environment would repeat the release run was probed afterwards on the same machine. The detailed
+placement stage of the release (``detailed_placement`` and ``optimize_mirroring``, ``openroad -threads 8``) was run
+on the release run's ``9_spares.odb`` from a cleared environment (``env -i``) with one extra variable padded to a
+given number of characters. The logs of these probes stayed on that machine, which was later replaced; the figures
+are those read from them at the time.
+
+.. table:: Detailed placement of release 2.0's partition against the size of the environment
+
+   ===================  ===================  ==================  ====================================================
+   Padding (chars)      Mirrored instances   HPWL after (u)      Note
+   ===================  ===================  ==================  ====================================================
+   0 to 15              14575                1545659.2
+   16 to 47             14576                1545659.2
+   48                   14575                1545674.8           the rebuild's figure
+   120                  14576                1545659.2
+   248                  14575                1545674.8
+   456                  14576                1545642.2           the release run's figure once; run again it gave
+                                                                 1545674.8
+   ===================  ===================  ==================  ====================================================
+
+Runs with address randomisation turned off (``setarch -R``) gave the same figures as without. At a few paddings
+(8 and 24 characters) the stage repeated its result; at 456 it did not, so the result depends on more than the size
+of the environment, and no fixed environment was found that repeats the release run's placement. Release 2.0's
+flow is frozen with its commit, so the rebuild cannot be made deterministic by changing its scripts either.
+
 Open: release 2.0's rebuild does not repeat the release run and its top does not sign off. The release run stands
 as release 2.0's sign-off. Release 3.0's own flow runs the same step, so its layouts also depend on the environment;
 its release run is judged on its own.
