@@ -154,11 +154,13 @@ of every release, the measures' savings against their estimates and what was not
 `make handoff` writes the mainline's hand-off into build/handoff from the final results of `make signoff`: both
 levels' GDS, LEF, Liberty views at three corners, netlists, SPEF and SDC of each mode, both spare lists, the
 integration guide and the bus plan, and a manifest with the commit, the `make signoff` run and each level's verdict.
-doc/integration.rst is the guide for the team that places the engine; its section Release 2.0 says what changes for
+doc/integration.rst is the guide for the team that places the engine; its section Release 3.0 says what changes for
 the integrator. Each Liberty view is written in an OpenROAD session of its own corner, so the fast view holds the fast
-corner's delays. In the clone of the release run, `make handoff` wrote 24 files with their checksums in 2 s, and its
-manifest reads SIGNOFF PASS from the release run at both levels (runs/make_signoff_4.rst). Release 3.0's hand-off has
-not been written.
+corner's delays, and the manifest script refuses a hand-off whose partition views are not those that the top's
+sign-off read (SHA-256 of the partition's LEF, Liberty views and GDS; `make handoff-fail` shows it refusing a changed
+Liberty view). In the clone of release 3.0's release run, `make handoff` at commit 0f6c73a wrote release 3.0's
+hand-off in 0.5 minutes, with a manifest that reads SIGNOFF PASS from the release run at both levels
+(runs/make_signoff_5.rst, section After the release run).
 
 ## Open items and limits of the checks
 
