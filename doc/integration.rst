@@ -73,6 +73,24 @@ arcs include the clock tree's insertion delay but no clock source latency, and n
 you add your own drivers and source latency. The top's views rest on the partition's views, which are themselves
 timing models, so paths through a partition are modelled twice over.
 
+Two simplifications of these views make them read better than the block's own timing, and you should allow for them
+in timing at the chip level:
+
+- Each arc is a single value at zero input slew, not a table of slew. The block's own timing drives every input with
+  a ``sg13g2_buf_4``; a slower edge at a pin lengthens the first gate inside, which the view does not show.
+- The arcs carry no derates. Your derates of cell delays reach the views' clock-to-output arcs, but not their setup
+  and hold arcs, which are checks, so the block's own 5% on its internal data and clock paths is missing there.
+
+Timed alone in the conditions in which its views are written (no input driver, no derates), the top reads 0.085 to
+0.434 ns more setup slack at its inputs than with its own constraints, and 0.081 to 0.157 ns more hold slack at the
+fast corner; at its outputs 0.045 to 0.106 and 0.016 to 0.036 ns (release 3.0's layouts, rebuilt by ``make signoff``
+at commit 394606d with the release run's figures). Meet the boundary budgets below on your side, which the block's
+own sign-off and its flat timing check hold with derates and real slews, and where you time the block through its
+views, keep at least 0.45 ns of extra setup margin and 0.16 ns of extra hold margin at its inputs, for instance with
+``set_timing_derate -cell_check`` or a larger clock uncertainty on those checks. The same holds inside the block:
+the top's sign-off reads the partition's views, and the project's flat timing check, which times every path across
+the partition's edge with derates and real slews, is the check of those paths.
+
 Release 1.1 and ECO 1
 ---------------------
 

@@ -187,9 +187,52 @@ that heads the top's own report. Flat timing reads it 0.094 ns lower than the to
 although its budget starts 0.263 ns earlier (a clock network delay of 3.151 ns against the top's reference register
 at 3.414 ns). Past the top's input buffer, the two readings therefore differ by 0.357 ns in data and capture clock
 together, and flat timing is the worse. The top sees that stretch only as its wire and the view's setup arc at
-``u_stage3/obs_in[55]``, and the flat report gives the capture clock as one figure, so the reports do not show which
-part differs. This was not traced further. Hold agrees with the partition's to
-the ps at both corners.
+``u_stage3/obs_in[55]``, and the flat report gives the capture clock as one figure, so the reports alone do not show
+which part differs; the trace below finds it. Hold agrees with the partition's to the ps at both corners.
+
+Where the 0.357 ns comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The path was traced on the build of ``make signoff`` from a fresh clone at commit 394606d, on a new machine of the
+same kind, whose figures equal the release run's (`make signoff on a new machine`_), by reading sign-off's netlists
+and slow parasitics into OpenSTA: flat with the check's own set-up and ``report_checks -format
+full_clock_expanded``, and the partition alone with its own constraints in ``func``. Inside ``u_stage3`` the bit
+passes one input buffer, ``input6918`` (``sg13g2_buf_1``, 0.222 pF of wire), into ``u_obs.obs_out[55]``, whose
+setup time is 0.620 ns at the 1.41 ns slew that the buffer gives it. The view's setup arc at the pin is 0.030 ns.
+
+.. table:: The stretch past the top's input buffer, slow corner (ns)
+
+   ==========================================  =============  =============  ===============================
+   Part                                        Flat timing    View's arc     Difference (flat worse by)
+   ==========================================  =============  =============  ===============================
+   ``input6918`` and its wire to D             1.360          1.054          0.306
+   capture clock, partition pin to CK          1.592          1.644          -0.052
+   setup time of the register                  0.620          0.620          0
+   setup arc (data - clock + setup)            0.388          0.030          0.358
+   ==========================================  =============  =============  ===============================
+
+The view's arc is the partition's path with no derates and no slew at the pin: timed that way alone, the partition
+gives a data delay of 1.054 ns, a capture clock of 1.644 ns and 0.620 ns of setup, 0.030 ns to the ps. The 0.358 ns
+therefore has two causes, both in how ``write_timing_model`` writes the views (``flow/scripts/abstract.tcl``):
+
+- The arcs are written with no driver at the inputs, so at zero input slew, and are single values, not tables of
+  slew. At the top, ``u_stage3/obs_in[55]`` is driven by the top's input buffer ``input8041`` (``sg13g2_buf_1``)
+  through 0.153 pF, with 0.967 ns of slew. The partition's buffer takes 1.270 ns at that slew against 1.017 ns at
+  zero slew (both derated): 0.253 ns.
+- The arcs carry no derates. A setup arc is a check, which the top's 5% derates of cell and net delays do not touch,
+  so the partition's own data path (late, 1.05) and capture clock (early, 0.95) are timed at the top without them:
+  0.135 ns on this path. The clock's own slew at the partition's pin (0.057 ns at the top, 0.014 ns in the view)
+  moves the capture clock 0.030 ns later in flat timing, in its favour.
+
+How far this reaches was read port by port, on the same build, by timing each level alone twice: with its own
+constraints (a ``sg13g2_buf_4`` at every input and the 5% derates), and in the conditions in which its views are
+written (no driver, no derates). In the second, the partition's inputs read 0.137 to 0.338 ns more setup slack and
+0.024 to 0.085 ns more hold slack (fast corner), its outputs 0.025 to 0.097 and 0.010 to 0.030 ns; the top's inputs
+0.085 to 0.434 ns more setup and 0.081 to 0.157 ns more hold, its outputs 0.045 to 0.106 and 0.016 to 0.036 ns. The
+top's sign-off reads the partition's views, so its figures at the partition pins are optimistic by as much; flat
+timing, which derates every path and takes every slew as it is, is the check of those paths and passed with +0.451 ns
+of setup and +0.045 ns of hold. The hand-off's views of the top are written in the same way, which the integration
+guide states.
 
 .. list-table:: Flat timing, reports under ``checks/flat_timing/``
    :header-rows: 1
@@ -313,8 +356,7 @@ setup at the slow corner and +0.045 and +0.166 ns of hold at the fast one. Every
 within 3 ps of sign-off's (the largest gap is the top's fast setup, +2.465 against +2.467 ns), so the gap that
 release 2.0's enable path showed is not seen here (`Flow timing against sign-off`_).
 
-Not checked: the typical corner's reports, which are not tabled, and the cause of the 0.357 ns difference between
-flat timing and the top on the ``u_stage3`` observation input. Each flat timing log also holds 1,176 pairs of
+Not checked: the typical corner's reports, which are not tabled. Each flat timing log also holds 1,176 pairs of
 warnings that an object and a net named ``NULL`` were not found, written before the count of drivers without
 parasitics (1,304, none with loads). The annotation report lists the 1,304 drivers: the outputs of the 1,176 spare
 gates of the block (168 at the top and 252 in each partition copy), which have no net, and the 128 outputs of the
@@ -325,3 +367,4 @@ missing nets.
 .. _the release run's record: make_signoff_5.rst
 .. _Release 2.0\: worst paths at sign-off: release_2_0_paths.rst
 .. _Flow timing against sign-off: timing_correlation.rst
+.. _make signoff on a new machine: make_signoff_6.rst

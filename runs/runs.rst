@@ -84,6 +84,8 @@ macros over the core.
    `release_3_0_first`_ top 4    sign-off     +0.545    0.000     +0.166  0         0      ECO, 165.32 mW, PASS
    `make_signoff_5`_ 3.0 stage   release      +0.807    0.000     +0.045  0         0      1357b12, fresh clone, 36.477 mW
    `make_signoff_5`_ 3.0 top     release      +0.545    0.000     +0.166  0         0      1357b12, fresh clone, 165.32 mW
+   `make_signoff_6`_ 3.0 stage   release      +0.807    0.000     +0.045  0         0      394606d, new machine, 36.477 mW
+   `make_signoff_6`_ 3.0 top     release      +0.545    0.000     +0.166  0         0      394606d, new machine, 165.32 mW
    ============================  ===========  ========  ========  ======  ========  =====  =================================
 
 .. _stage_grid: stage_grid.rst
@@ -117,6 +119,7 @@ macros over the core.
 .. _measure3_trial: measure3_trial.rst
 .. _release_3_0_first: release_3_0_first.rst
 .. _make_signoff_5: make_signoff_5.rst
+.. _make_signoff_6: make_signoff_6.rst
 
 The partition synthesises to 45,240 cells and the top, with the four partitions as black boxes, to 23,313, ABC
 buffers and ties included (RTL of commit 4db9650). Sign-off figures of the last whole run of each level stand in

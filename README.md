@@ -112,7 +112,10 @@ lowered-T bench on both releases' RTL. Every flow stage runs at a pinned 8 threa
 time (build/signoff_run/summary.txt), fails when any step fails, and only SIGNOFF PASS at both levels counts as signed
 off. From a fresh clone at commit 1357b12 it took 75.3 minutes on the machine of 15 cores and 48 GiB, with CI beside it
 at low priority for 45 minutes (partition flow 14.3, top flow 23.7, function checks 31.6 and the exhaustive check
-75.3 minutes beside them; runs/make_signoff_5.rst). `make signoff-2.0` does the same for release 2.0 in its own tree
+75.3 minutes beside them; runs/make_signoff_5.rst). On a new machine of the same kind it ran again from a fresh
+clone at commit 394606d, whose flow inputs are those of 1357b12, in 76.8 minutes with CI and release 2.0's rebuild
+beside it, and gave SIGNOFF PASS at both levels with every figure equal to the release run's
+(runs/make_signoff_6.rst). `make signoff-2.0` does the same for release 2.0 in its own tree
 (build/signoff_run_2_0); from a fresh clone at commit 33e85c5 it took 104.5 minutes on a machine of 15 cores and 48
 GiB shared with two trial layouts and the exhaustive check, and failed as described above. Release 2.0's own `make
 signoff` took 55.1 minutes from a fresh clone at c791e23 (runs/make_signoff_4.rst).
@@ -173,8 +176,17 @@ specification.
   runs/release_3_0_first.rst).
 - Release 2.0's rebuild from its own tree does not repeat the release run's layouts, since the installed OpenROAD's
   `optimize_mirroring` depends on the process environment, and the rebuilt top fails sign-off's capacitance limit on
-  one pin (runs/release_2_0_rebuild.rst). Release 3.0's flow runs the same step, so its layouts too repeat only in the
-  same environment.
+  one pin (runs/release_2_0_rebuild.rst). Release 3.0's flow runs the same step, so its layouts may differ from
+  run to run too; its second `make signoff`, on a new machine at commit 394606d, gave every figure of the release run
+  (runs/make_signoff_6.rst), but its files were not compared with the release run's, which have no committed digests.
+- The Liberty views of both levels are written by OpenSTA's `write_timing_model` as single values at zero input slew
+  and without derates, so the top's sign-off, which reads the partition's views, times the partition's side of each
+  boundary path without its 5% derates and without the slew at the pin. On release 3.0's layouts the partition's
+  views read 0.137 to 0.338 ns more setup slack at its inputs than its own constraints give (0.358 ns at
+  `u_stage3/obs_in[55]` in the top, whose driver there is weaker), and the top's views up to 0.434 ns more at the
+  top's inputs; flat timing, which derates every path and takes every slew as it is, passes with +0.451 ns of setup
+  and +0.045 ns of hold (runs/release_3_0_paths.rst, section Where the 0.357 ns comes from). The integration guide
+  gives the margin to keep when timing through the views.
 - The flow's timing now reads as sign-off does (capacitance scaled 1.12 and 0.88 at the slow and fast corners, the SDC
   read again on the parasitics), and its final report equals sign-off's on release 2.0's partition and on release
   3.0's trial partition; the repair margins are stated from it in the settings (runs/timing_correlation.rst).
