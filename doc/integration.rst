@@ -83,13 +83,13 @@ in timing at the chip level:
 
 Timed alone in the conditions in which its views are written (no input driver, no derates), the top reads 0.085 to
 0.434 ns more setup slack at its inputs than with its own constraints, and 0.081 to 0.157 ns more hold slack at the
-fast corner; at its outputs 0.045 to 0.106 and 0.016 to 0.036 ns (release 3.0's layouts, rebuilt by ``make signoff``
-at commit 394606d with the release run's figures). Meet the boundary budgets below on your side, which the block's
-own sign-off and its flat timing check hold with derates and real slews, and where you time the block through its
-views, keep at least 0.45 ns of extra setup margin and 0.16 ns of extra hold margin at its inputs, for instance with
-``set_timing_derate -cell_check`` or a larger clock uncertainty on those checks. The same holds inside the block:
-the top's sign-off reads the partition's views, and the project's flat timing check, which times every path across
-the partition's edge with derates and real slews, is the check of those paths.
+fast corner; at its outputs 0.045 to 0.106 and 0.016 to 0.036 ns (``make view-margins`` on release 3.0's layouts,
+rebuilt by ``make signoff`` at commit 394606d with the release run's figures). Meet the boundary budgets below on your
+side, which the block's own sign-off and its flat timing check hold with derates and real slews, and where you time
+the block through its views, keep at least 0.45 ns of extra setup margin and 0.16 ns of extra hold margin at its
+inputs, for instance with ``set_timing_derate -cell_check`` or a larger clock uncertainty on those checks. The same
+holds inside the block: the top's sign-off reads the partition's views, and the project's flat timing check, which
+times every path across the partition's edge with derates and real slews, is the check of those paths.
 
 Release 1.1 and ECO 1
 ---------------------

@@ -195,8 +195,9 @@ Where the 0.357 ns comes from
 
 The path was traced on the build of ``make signoff`` from a fresh clone at commit 394606d, on a new machine of the
 same kind, whose figures equal the release run's (`make signoff on a new machine`_), by reading sign-off's netlists
-and slow parasitics into OpenSTA: flat with the check's own set-up and ``report_checks -format
-full_clock_expanded``, and the partition alone with its own constraints in ``func``. Inside ``u_stage3`` the bit
+and slow parasitics into OpenSTA: flat with the flat timing check's own set-up and ``report_checks -format
+full_clock_expanded`` (a probe run by hand, whose script is not kept), and the partition alone with ``make
+view-margins``, which reports the path from ``obs_in[55]`` with its own constraints and in its views' conditions. Inside ``u_stage3`` the bit
 passes one input buffer, ``input6918`` (``sg13g2_buf_1``, 0.222 pF of wire), into ``u_obs.obs_out[55]``, whose
 setup time is 0.620 ns at the 1.41 ns slew that the buffer gives it. The view's setup arc at the pin is 0.030 ns.
 
@@ -224,7 +225,8 @@ therefore has two causes, both in how ``write_timing_model`` writes the views (`
   0.135 ns on this path. The clock's own slew at the partition's pin (0.057 ns at the top, 0.014 ns in the view)
   moves the capture clock 0.030 ns later in flat timing, in its favour.
 
-How far this reaches was read port by port, on the same build, by timing each level alone twice: with its own
+How far this reaches was read port by port, on the same build, with ``make view-margins``, which times each level
+alone twice on sign-off's netlist and parasitics: with its own
 constraints (a ``sg13g2_buf_4`` at every input and the 5% derates), and in the conditions in which its views are
 written (no driver, no derates). In the second, the partition's inputs read 0.137 to 0.338 ns more setup slack and
 0.024 to 0.085 ns more hold slack (fast corner), its outputs 0.025 to 0.097 and 0.010 to 0.030 ns; the top's inputs

@@ -184,7 +184,7 @@ specification.
   boundary path without its 5% derates and without the slew at the pin. On release 3.0's layouts the partition's
   views read 0.137 to 0.338 ns more setup slack at its inputs than its own constraints give (0.358 ns at
   `u_stage3/obs_in[55]` in the top, whose driver there is weaker), and the top's views up to 0.434 ns more at the
-  top's inputs; flat timing, which derates every path and takes every slew as it is, passes with +0.451 ns of setup
+  top's inputs (`make view-margins`); flat timing, which derates every path and takes every slew as it is, passes with +0.451 ns of setup
   and +0.045 ns of hold (runs/release_3_0_paths.rst, section Where the 0.357 ns comes from). The integration guide
   gives the margin to keep when timing through the views.
 - The flow's timing now reads as sign-off does (capacitance scaled 1.12 and 0.88 at the slow and fast corners, the SDC
