@@ -40,3 +40,5 @@ view-margins-fail:
 	! python3 scripts/flow/view_margins.py tests/cases/view_margins/own.txt tests/cases/view_margins/one_side.txt --names bad
 	python3 scripts/flow/view_margins.py tests/cases/view_margins/own.txt tests/cases/view_margins/view.txt --names good
 	@echo "== view margins failed as expected"
+
+ci: view-margins-fail
