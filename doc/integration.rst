@@ -443,9 +443,9 @@ pending list (``signoff/pending``) is empty. A check that fails on a later layou
 
 Release 2.0 was signed off in the same way at commit c791e23. Its rebuild from its own tree (``make signoff-2.0``)
 did not repeat that run, because the mirroring step of detailed placement in the installed OpenROAD depends on the
-process environment. The rebuilt layouts differ from the release run's, and the rebuilt top failed sign-off on one
-pin over the capacitance limit. Release 2.0's release run therefore stands as its sign-off. Release 3.0's flow runs
-the same step, so take release 3.0's layouts from its hand-off rather than from a rebuild. Release 1.1 was last
+process environment. Two rebuilds gave layouts that differ from the release run's and from each other, and neither
+signed off at both levels. Release 2.0's release run therefore stands as its sign-off. Release 3.0's flow runs the
+same step, so take release 3.0's layouts from its hand-off rather than from a rebuild. Release 1.1 was last
 signed off by ``make signoff-1.1`` from a fresh clone at commit 77043b8, a target that has since retired, and release
 1.0 on the databases that ``make signoff`` built at commit a01d674.
 

@@ -76,6 +76,48 @@ Runs with address randomisation turned off (``setarch -R``) gave the same figure
 of the environment, and no fixed environment was found that repeats the release run's placement. Release 2.0's
 flow is frozen with its commit, so the rebuild cannot be made deterministic by changing its scripts either.
 
-Open: release 2.0's rebuild does not repeat the release run and its top does not sign off. The release run stands
-as release 2.0's sign-off. Release 3.0's own flow runs the same step, so its layouts also depend on the environment;
-its release run is judged on its own.
+Second run, on a new machine
+----------------------------
+
+The machine was replaced by a new one of the same kind, and ``make signoff-2.0`` ran again from a fresh clone at
+commit 3d658d7 (release 2.0's tree and the target unchanged since 33e85c5), beside release 3.0's ``make signoff`` for
+its first 23 minutes.
+
+.. table:: make signoff-2.0 at commit 3d658d7
+
+   ===================  ======  ========  =============================================================
+   Step                 Result  Minutes   Note
+   ===================  ======  ========  =============================================================
+   release-src          pass    0.0
+   stage-flow           pass    17.7
+   stage-layouts        FAIL    0.4       10 of 12 partition files differ from the release run's
+   signoff-cfr_stage    FAIL    11.9      SIGNOFF FAIL: electrical, one SRAM address pin's slew
+   function             pass    18.2
+   top-flow             pass    19.3
+   top-layouts          FAIL    0.1       10 of 12 top files differ
+   signoff-cfr_top      FAIL    9.6       SIGNOFF FAIL: slack, levels, record
+   antenna              pass    15.1
+   checks               FAIL    5.1       flat timing at the slow corner in ``func``: -0.652 ns
+   layouts-damaged      FAIL    0.2       expects 1 file of 24 to differ, found 21
+   ===================  ======  ========  =============================================================
+
+The partition's detailed placement gave a third result: 14,575 instances mirrored and 1,545,659.2 u of HPWL, the
+figure that the probes gave at paddings of 0 to 15 characters. From there the layouts differ again:
+
+- The partition fails ``electrical`` at the slow corner: ``gen_alloc[1].u_alloc.u_sram.u_macro/A_ADDR[1]`` has a
+  slew of 0.618 ns, over its limit of 0.595 ns. Its setup slack is +0.034 ns (release run +0.061), hold +0.066 ns,
+  power 40.24 mW and 36,508 cells, as in the release run.
+- The top misses setup by 0.086 ns on ``u_rst_sync.retimed_n[1]`` to ``u_stage0/rst_n``, and sign-off's ``record``
+  check finds the figure outside the tolerance of the recorded +0.508 ns. It has 22,315 logic cells (release run
+  22,297) and 180.79 mW.
+- Flat timing misses setup by 0.652 ns at the slow corner in ``func``, from the top's reset synchroniser
+  (``u_rst_sync.retimed_n[1]``) to the enable of ``u_stage0``'s clock gate ``gen_alloc[1].u_alloc.u_sum_gate``, the
+  path that was release 2.0's flat worst at +0.143 ns. Flat timing reads it 0.566 ns worse than the top's sign-off,
+  which times the partition's side of it through the partition's views (runs/release_3_0_paths.rst, section Where
+  the 0.357 ns comes from, gives the cause on release 3.0).
+
+Open: release 2.0's rebuild does not repeat the release run, and in two rebuilds from fresh clones neither signed off
+at both levels: the first's top failed on one pin's capacitance, the second's partition on one pin's slew and its
+top on setup. Release 2.0's flow is frozen with its commit, so its rebuild can only repeat the release run by chance,
+and the release run stands as release 2.0's sign-off. Release 3.0's own flow runs the same step; its second ``make
+signoff``, on the new machine, gave every figure of its release run (runs/make_signoff_6.rst).

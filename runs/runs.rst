@@ -74,6 +74,8 @@ macros over the core.
    `make_signoff_4`_ 2.0 top     release      +0.508    0.000     +0.147  0         0      c791e23, fresh clone, 181.152 mW
    `release_2_0_rebuild`_ stage  sign-off     --        --        --      0         --     33e85c5, layouts differ, PASS
    `release_2_0_rebuild`_ top    sign-off     +0.663    0.000     +0.119  0         --     609.5 fF on one pin, FAIL
+   `release_2_0_rebuild`_ stage  sign-off     +0.034    0.000     +0.066  0         --     3d658d7, SRAM pin slew, FAIL
+   `release_2_0_rebuild`_ top    sign-off     -0.086    -0.086    +0.159  0         --     3d658d7, flat -0.652 ns, FAIL
    `measure3_trial`_ A           global rt.   +0.228    0.000     +0.100  0         --     1659 x 915 um, no measure 3
    `measure3_trial`_ B           sign-off     +0.736    0.000     +0.054  0         0      1659 x 892 um, timing only
    `release_3_0_first`_ stage 1  sign-off     +0.827    0.000     +0.045  0         0      port skew 0.502 ns, FAIL

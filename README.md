@@ -33,7 +33,10 @@ rebuilds its layouts with the commit's own Makefile, compares 24 files with the 
 (`runs/release_2_0_layouts.txt`) and signs both levels off with `--release` and the release's own checks. From a fresh
 clone at commit 33e85c5 that rebuild did not repeat the release run: the detailed placement's mirroring in the
 installed OpenROAD depends on the process environment, so the layouts differ from that stage on, the rebuilt partition
-signed off and the rebuilt top failed sign-off on one pin 9.5 fF over the capacitance limit (runs/release_2_0_rebuild.rst).
+signed off and the rebuilt top failed sign-off on one pin 9.5 fF over the capacitance limit. A second rebuild, from a
+fresh clone at commit 3d658d7 on a new machine, gave other layouts again: its partition failed sign-off on one SRAM
+pin's slew (0.618 against 0.595 ns), its top on setup (-0.086 ns) and its flat timing by -0.652 ns
+(runs/release_2_0_rebuild.rst).
 Release 1.1's own sign-off (`make signoff-1.1`) has retired; it last passed at commit 77043b8 (runs/make_signoff_3.rst).
 Release 1.0 is commit e7e65a7.
 
@@ -118,7 +121,8 @@ clone at commit 394606d, whose flow inputs are those of 1357b12, in 76.8 minutes
 beside it, and gave SIGNOFF PASS at both levels with every figure equal to the release run's
 (runs/make_signoff_6.rst). `make signoff-2.0` does the same for release 2.0 in its own tree
 (build/signoff_run_2_0); from a fresh clone at commit 33e85c5 it took 104.5 minutes on a machine of 15 cores and 48
-GiB shared with two trial layouts and the exhaustive check, and failed as described above. Release 2.0's own `make
+GiB shared with two trial layouts and the exhaustive check, and at commit 3d658d7 57.9 minutes on a new machine of the
+same kind beside release 3.0's `make signoff`, and failed both times as described above. Release 2.0's own `make
 signoff` took 55.1 minutes from a fresh clone at c791e23 (runs/make_signoff_4.rst).
 
 ## Power
@@ -176,8 +180,10 @@ specification.
   of nets that the routed database leaves over a slew or capacitance limit (one buffer of the top,
   runs/release_3_0_first.rst).
 - Release 2.0's rebuild from its own tree does not repeat the release run's layouts, since the installed OpenROAD's
-  `optimize_mirroring` depends on the process environment, and the rebuilt top fails sign-off's capacitance limit on
-  one pin (runs/release_2_0_rebuild.rst). Release 3.0's flow runs the same step, so its layouts may differ from
+  `optimize_mirroring` depends on the process environment; of two rebuilds from fresh clones, the first's top failed
+  sign-off's capacitance limit on one pin and the second's partition its slew limit on one pin and its top setup
+  (runs/release_2_0_rebuild.rst). Release 2.0's flow is frozen with its commit, so this stays open while the
+  installed OpenROAD is the one in use; the release run stands as release 2.0's sign-off. Release 3.0's flow runs the same step, so its layouts may differ from
   run to run too; its second `make signoff`, on a new machine at commit 394606d, gave every figure of the release run
   (runs/make_signoff_6.rst), but its files were not compared with the release run's, which have no committed digests.
 - The Liberty views of both levels are written by OpenSTA's `write_timing_model` as single values at zero input slew
