@@ -63,3 +63,26 @@ and size, not the same files.
 
 The build of this run is the one on which the observation input's difference between flat timing and the top was
 traced (runs/release_3_0_paths.rst, section Where the 0.357 ns comes from).
+
+After the run
+-------------
+
+These ran later in this run's checkout, on its build, with the checkout pulled to later commits whose changes touch
+no flow input (documents, records and the new ``make view-margins``).
+
+.. table:: Runs on this build
+
+   ================================  ============  ========  ======================================================
+   Command                           Commit        Minutes   Result
+   ================================  ============  ========  ======================================================
+   ``make handoff``                  2317d83       0.0       manifest: SIGNOFF PASS at both levels, partition views
+                                                             those that the top's sign-off read
+   ``make handoff-fail``             2317d83       0.1       hand-off with one Liberty view changed refused
+   ``make view-margins``             2addcb1       1.3       the views' margins, port by port, at both levels
+   ``make handoff``                  917d9d1       0.0       as at 2317d83, with the integration guide of 917d9d1
+   ``make handoff-fail``             917d9d1       0.1       refused, as at 2317d83
+   ================================  ============  ========  ======================================================
+
+The hand-off written at commit 917d9d1 replaces the earlier ones: its integration guide gives the margins to keep
+when timing through the views, and its manifest names this run (``make signoff at commit 394606d``) as the one that
+built its layouts. The hand-off written at 0f6c73a from the release run's build stayed on the replaced machine.

@@ -9,9 +9,10 @@ four hardened partitions in a row and carries the predistorter's 72-bit observat
 ![cfr_top of release 3.0 routed: four partitions in a row, the top's logic in the west and east zones, stations in the south strip](runs/release_3_0_cfr_top.png)
 
 **Status: release 3.0, the area revision, signed off: `make signoff` from a fresh clone at commit 1357b12 gave SIGNOFF
-PASS with `--release` at both levels, and every project check passed (runs/make_signoff_5.rst). `make handoff` wrote
-its hand-off in that clone at commit 0f6c73a, with the current integration guide and a manifest that reads SIGNOFF
-PASS at both levels.** Release 3.0 does release 2.0's work on less silicon: the same function at every port in every
+PASS with `--release` at both levels, and every project check passed (runs/make_signoff_5.rst). On a new machine
+`make signoff` from a fresh clone at commit 394606d gave the same verdicts and figures (runs/make_signoff_6.rst), and
+`make handoff` wrote release 3.0's hand-off in that clone at commit 917d9d1, with a manifest that reads SIGNOFF PASS
+at both levels.** Release 3.0 does release 2.0's work on less silicon: the same function at every port in every
 cycle, latency (1,145 cycles), pins, pin order and edges, memories, timing targets and hand-off views, with radix-4
 Booth multipliers, folded squarers and a complex product of three multipliers in each allocator (doc/spec.rst,
 sections Multipliers and squarers, Allocator and Size). Its RTL is frozen at commit 045fd11, and its outlines, derived
@@ -166,9 +167,11 @@ doc/integration.rst is the guide for the team that places the engine; its sectio
 the integrator. Each Liberty view is written in an OpenROAD session of its own corner, so the fast view holds the fast
 corner's delays, and the manifest script refuses a hand-off whose partition views are not those that the top's
 sign-off read (SHA-256 of the partition's LEF, Liberty views and GDS; `make handoff-fail` shows it refusing a changed
-Liberty view). In the clone of release 3.0's release run, `make handoff` at commit 0f6c73a wrote release 3.0's
-hand-off in 0.5 minutes, with a manifest that reads SIGNOFF PASS from the release run at both levels
-(runs/make_signoff_5.rst, section After the release run).
+Liberty view). In the clone of release 3.0's second `make signoff` (commit 394606d), `make handoff` at commit
+917d9d1 wrote release 3.0's hand-off in under a minute, with a manifest that reads SIGNOFF PASS from that run at both
+levels (runs/make_signoff_6.rst, section After the run); the hand-off of the release run's own clone, written at
+0f6c73a (runs/make_signoff_5.rst), stayed on the machine that was replaced. `make view-margins` measures, on the same
+build, how much better the Liberty views read than each level's own timing.
 
 ## Open items and limits of the checks
 
