@@ -33,11 +33,12 @@ view-margins:
 	  $(foreach level,cfr_stage cfr_top,$(foreach delay,max min,$(VIEW_MARGINS)/$(level)_$(delay)_own.txt $(VIEW_MARGINS)/$(level)_$(delay)_view.txt)) \
 	  --names cfr_stage_setup cfr_stage_hold cfr_top_setup cfr_top_hold | tee $(VIEW_MARGINS)/summary.txt
 
-# The comparison must fail on an unparsed line and on a port timed on one side only
+# The comparison must fail on an unparsed line, on a port timed on one side only and on a port listed twice
 view-margins-fail:
 	@echo "== view margins on bad inputs, each expected to fail"
 	! python3 scripts/flow/view_margins.py tests/cases/view_margins/own.txt tests/cases/view_margins/unparsed.txt --names bad
 	! python3 scripts/flow/view_margins.py tests/cases/view_margins/own.txt tests/cases/view_margins/one_side.txt --names bad
+	! python3 scripts/flow/view_margins.py tests/cases/view_margins/own.txt tests/cases/view_margins/twice.txt --names bad
 	python3 scripts/flow/view_margins.py tests/cases/view_margins/own.txt tests/cases/view_margins/view.txt --names good
 	@echo "== view margins failed as expected"
 

@@ -5,7 +5,7 @@ Usage: view_margins.py OWN VIEW [OWN VIEW ...] --names NAME [NAME ...]
 
 Each OWN and VIEW file holds lines "port direction slack" written by view_margins.tcl. For every pair it prints, by
 direction, how many ports were compared and the least and most by which the view's conditions read more slack,
-with the port of the most. A port missing from one side, an unparsed line or an empty file fails.
+with the port of the most. A port missing from one side or listed twice, an unparsed line or an empty file fails.
 """
 import argparse
 import sys
@@ -18,6 +18,8 @@ def read(path):
             fields = line.split()
             if len(fields) != 3 or fields[1] not in ("input", "output"):
                 sys.exit(f"FAIL view margins: {path}:{number}: unparsed line {line.rstrip()!r}")
+            if fields[0] in ports:
+                sys.exit(f"FAIL view margins: {path}:{number}: port {fields[0]} listed twice")
             try:
                 ports[fields[0]] = (fields[1], float(fields[2]))
             except ValueError:

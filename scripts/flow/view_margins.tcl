@@ -46,8 +46,14 @@ foreach port [get_ports *] {
   } else {
     set ends [sta::find_timing_paths -to $port -path_delay $path_delay -group_path_count 1 -endpoint_path_count 1]
   }
+  # A port may head paths in more than one group (clk and ring_clk): keep the worst
+  set worst ""
   foreach end $ends {
-    puts $out [format "%s %s %.3f" $name $direction [sta::time_sta_ui [$end slack]]]
+    set slack [sta::time_sta_ui [$end slack]]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  if {$worst ne ""} {
+    puts $out [format "%s %s %.3f" $name $direction $worst]
     incr ports
   }
 }
