@@ -334,11 +334,12 @@ falls by 2.20 mW (34%) and the registers' internal power by 1.15 mW, with 231 fe
 against 3,628 at synthesis, the Alloa-CFR specification, section Size). By unit, the two allocators save 2.81 mW and
 the detector 1.05 mW. The row of the clock tree shared by several units grows by 0.32 mW, but the clock network as a
 whole falls by 0.27 mW (6.39 to 6.12 mW, the tables by kind): the tree, built again on the new outline for 231 fewer
-registers, has 126 clock cells whose sinks lie in more than one unit against 97 in release 2.0 (the tables' notes),
-so power moves from the units' own clock columns, which fall by 0.59 mW (4.80 to 4.21 mW), into the shared row. The SRAMs and the delay line are unchanged. At the top the four
-partitions account for 15.11 mW of the 15.83 mW saved, and the clipper, whose two squarers are folded, for 0.82 mW.
-Over the whole run the partition saves only 1.03 mW, since the allocators, which hold six of its eleven multipliers,
-are idle and stopped for most of the run (1.63 and 1.49 mW there against 7.34 and 6.77 mW in the window).
+registers, has 126 clock cells whose sinks lie in more than one unit against 97 in release 2.0 (the tables' notes), so
+power moves from the units' own clock columns, which fall by 0.59 mW (4.80 to 4.21 mW), into the shared row. The SRAMs
+and the delay line are unchanged. At the top the four partitions account for 15.11 mW of the 15.83 mW saved, and the
+clipper, whose two squarers are folded, for 0.82 mW. Over the whole run the partition saves only 1.03 mW, since the
+allocators, which hold six of its eleven multipliers, are idle and stopped for most of the run (1.63 and 1.49 mW there
+against 7.34 and 6.77 mW in the window).
 
 .. include:: power_tables/release_3_0/cfr_stage_window_compared.rst
 

@@ -80,6 +80,8 @@ no flow input (documents, records and the new ``make view-margins``).
    ``make handoff-fail``             2317d83       0.1       hand-off with one Liberty view changed refused
    ``make view-margins``             2addcb1       1.3       the views' margins, port by port, at both levels
    ``make handoff``                  917d9d1       0.0       as at 2317d83, with the integration guide of 917d9d1
+   ``make view-margins``             f41bad5       1.3       again after the script kept the worst of a port's two
+                                                             paths (``rst_n``): the same summary
    ``make handoff-fail``             917d9d1       0.1       refused, as at 2317d83
    ================================  ============  ========  ======================================================
 

@@ -41,15 +41,6 @@ pin's slew (0.618 against 0.595 ns), its top on setup (-0.086 ns) and its flat t
 Release 1.1's own sign-off (`make signoff-1.1`) has retired; it last passed at commit 77043b8 (runs/make_signoff_3.rst).
 Release 1.0 is commit e7e65a7.
 
-## RTL freeze
-
-The RTL was frozen at commit 6402d51 for release 1.0 and at ce218d0 for release 2.0. It was lifted for release 3.0
-with the specification's size table as its reason (multipliers took about four fifths of a partition's logic), and is
-frozen again at commit 045fd11, after the routed trial partition of measure 3 held +0.736 ns of setup at sign-off
-against release 2.0's +0.061 (runs/measure3_trial.rst). Later RTL changes need a reason from a report, a review or a
-failing test. The floorplan stage derives the outline from the synthesized netlist and stops unless it equals the one
-stated in the flow's settings.
-
 ## Targets and results
 
 Release 3.0's figures come from its release run, `make signoff` from a fresh clone at commit 1357b12
@@ -71,6 +62,15 @@ runs at commit 00a8c29 (runs/release_2_0.rst), with its worst paths in runs/rele
 | Chain latency | at most 1,150 cycles | 1,145 (bench and gate-level runs, both levels) | 1,145 |
 | Function against release 2.0 | every port, every cycle | long side-by-side run passed (148,043,111 cycles, both levels); every multiplier and squarer equal to `*` on every operand pair (`make arith-exhaustive`); allocator product equal on every corner combination | against release 1.1: passed, 148M cycles |
 | Testbench quality | 90% line and branch coverage; 26 of 30 and 14 of 20 mutants | partition 28/30 and 18/20; top 28/30 and 16/20 | see runs/make_signoff_4.rst |
+
+## RTL freeze
+
+The RTL was frozen at commit 6402d51 for release 1.0 and at ce218d0 for release 2.0. It was lifted for release 3.0
+with the specification's size table as its reason (multipliers took about four fifths of a partition's logic), and is
+frozen again at commit 045fd11, after the routed trial partition of measure 3 held +0.736 ns of setup at sign-off
+against release 2.0's +0.061 (runs/measure3_trial.rst). Later RTL changes need a reason from a report, a review or a
+failing test. The floorplan stage derives the outline from the synthesized netlist and stops unless it equals the one
+stated in the flow's settings.
 
 ## Tools
 
@@ -179,24 +179,25 @@ build, how much better the Liberty views read than each level's own timing.
 specification.
 
 - Release 3.0's top closed after four development runs: the clipper's copy of Tc is fixed in the east zone for global
-  placement, the repair runs a second round after the antenna repair, and a scripted ECO stage sizes up the buffers
-  of nets that the routed database leaves over a slew or capacitance limit (one buffer of the top,
+  placement, the repair runs a second round after the antenna repair, and a scripted ECO stage sizes up the buffers of
+  nets that the routed database leaves over a slew or capacitance limit (one buffer of the top,
   runs/release_3_0_first.rst).
 - Release 2.0's rebuild from its own tree does not repeat the release run's layouts, since the installed OpenROAD's
   `optimize_mirroring` depends on the process environment; of two rebuilds from fresh clones, the first's top failed
   sign-off's capacitance limit on one pin and the second's partition its slew limit on one pin and its top setup
-  (runs/release_2_0_rebuild.rst). Release 2.0's flow is frozen with its commit, so this stays open while the
-  installed OpenROAD is the one in use; the release run stands as release 2.0's sign-off. Release 3.0's flow runs the same step, so its layouts may differ from
-  run to run too; its second `make signoff`, on a new machine at commit 394606d, gave every figure of the release run
-  (runs/make_signoff_6.rst), but its files were not compared with the release run's, which have no committed digests.
+  (runs/release_2_0_rebuild.rst). Release 2.0's flow is frozen with its commit, so this stays open while the installed
+  OpenROAD is the one in use; the release run stands as release 2.0's sign-off. Release 3.0's flow runs the same step,
+  so its layouts may differ from run to run too; its second `make signoff`, on a new machine at commit 394606d, gave
+  every figure of the release run (runs/make_signoff_6.rst), but its files were not compared with the release run's,
+  which have no committed digests.
 - The Liberty views of both levels are written by OpenSTA's `write_timing_model` as single values at zero input slew
   and without derates, so the top's sign-off, which reads the partition's views, times the partition's side of each
-  boundary path without its 5% derates and without the slew at the pin. On release 3.0's layouts the partition's
-  views read 0.137 to 0.338 ns more setup slack at its inputs than its own constraints give (0.358 ns at
+  boundary path without its 5% derates and without the slew at the pin. On release 3.0's layouts the partition's views
+  read 0.137 to 0.338 ns more setup slack at its inputs than its own constraints give (0.358 ns at
   `u_stage3/obs_in[55]` in the top, whose driver there is weaker), and the top's views up to 0.434 ns more at the
-  top's inputs (`make view-margins`); flat timing, which derates every path and takes every slew as it is, passes with +0.451 ns of setup
-  and +0.045 ns of hold (runs/release_3_0_paths.rst, section Where the 0.357 ns comes from). The integration guide
-  gives the margin to keep when timing through the views.
+  top's inputs (`make view-margins`); flat timing, which derates every path and takes every slew as it is, passes with
+  +0.451 ns of setup and +0.045 ns of hold (runs/release_3_0_paths.rst, section Where the 0.357 ns comes from). The
+  integration guide gives the margin to keep when timing through the views.
 - The flow's timing now reads as sign-off does (capacitance scaled 1.12 and 0.88 at the slow and fast corners, the SDC
   read again on the parasitics), and its final report equals sign-off's on release 2.0's partition and on release
   3.0's trial partition; the repair margins are stated from it in the settings (runs/timing_correlation.rst).
@@ -216,9 +217,9 @@ specification.
   +0.807 ns and meets its power goal without it; the stage was not tried on it.
 - Power is measured at the typical corner only, without glitches, and sign-off counts every partition copy with
   `u_stage0`'s power, the busiest stage, so the top's figure overstates stages 1 to 3.
-- The router's first pass in a new session lists 957 spacing markers on the routed partition, all on the
-  tapers of the clock nets' non-default rule at pins, which the flow's marker stage checks (runs/drt_markers.rst); a
-  later ECO would reroute those nets.
+- The router's first pass in a new session lists 957 spacing markers on the routed partition, all on the tapers of the
+  clock nets' non-default rule at pins, which the flow's marker stage checks (runs/drt_markers.rst); a later ECO would
+  reroute those nets.
 - The verification notes give the reasons why nine mutants survive.
 - Sign-off leaves the kit's extra DRC rules out of a release of over 10,000 cells, and says so in its notes.
 - IR drop is static, with ideal supplies at each level's pins; DRC runs without the density rules; the SRAMs are black
@@ -227,7 +228,8 @@ specification.
 - The LEF abstract obstructs every layer over the whole block; chip-level routing cannot cross it.
 - The block carries no metal fill; the integrator fills it and checks density (doc/integration.rst).
 - Sign-off's antenna check reads no antenna values from the partition's abstract; `make antenna` reads the top's GDS
-  with a stricter copy of the kit's deck (release 2.0: worst ratio 200.5, none above the 220 that may stand; release 1.1: 200.4).
+  with a stricter copy of the kit's deck (release 2.0: worst ratio 200.5, none above the 220 that may stand; release
+  1.1: 200.4).
 - The testbench locks `ring_clk` to 2.5 `clk` periods for stretches of two tests, and the side-by-side run and the
   lowered-T bench lock it for their directed phases, so those stretches do not exercise an asynchronous ring clock.
 - The top's Liberty views are timing models built on the partition's models.
