@@ -97,8 +97,8 @@ the sampled check of every multiplier and squarer against the `*` operator (`mak
 allocator's three-multiplier product against release 2.0's (`make alloc-product`, `make alloc-product-fail`), the
 short side-by-side run against release 2.0 (`make sidebyside`, `make sidebyside-fail`) and the lowered-T bench on both
 releases' RTL (`make lowered-t`, `make lowered-t-fail`), and shows the comparison of the views' margins failing on
-bad inputs (`make view-margins-fail`). `.ci/run` installs what it needs, fetches the whole history
-in a shallow clone, and calls it. From a fresh clone with an empty HOME it passed at commit 8c9dcd7 in 23 minutes (and at 313ea7b in 22)
+bad inputs (`make view-margins-fail`). `.ci/run` installs what it needs, fetches the whole history in a shallow clone,
+and calls it. From a fresh clone with an empty HOME it passed at commit 8c9dcd7 in 23 minutes (and at 313ea7b in 22)
 on a quiet machine of 15 cores, at 1357b12 in 45 minutes at low priority beside the release run of release 3.0, and at
 c23708a in 12 minutes, before release 3.0's checks were added.
 
