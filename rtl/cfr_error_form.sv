@@ -22,6 +22,7 @@ module cfr_error_form #(
   logic [15:0]  mantissa;
   logic [15:0]  y0;
   logic [16:0]  c3;
+  logic [15:0]  thresh_held;
   logic [15:0]  b_high;
   logic [15:0]  b_low_unused;
   logic [31:0]  a_product;
@@ -78,7 +79,16 @@ module cfr_error_form #(
     .c3(c3)
   );
 
-  // Form B = T m16 and A = T y0
+  // Form B = T m16 and A = T y0. A takes T from a register loaded beside Y0, so that B and A use T of t4 even when
+  // T changes between them.
+  always_ff @(posedge stage_clk[5] or negedge rst_n) begin
+    if (!rst_n) begin
+      thresh_held <= 16'd0;
+    end else begin
+      thresh_held <= thresh;
+    end
+  end
+
   cfr_mult #(
     .A_WIDTH(16),
     .B_WIDTH(16),
@@ -102,7 +112,7 @@ module cfr_error_form #(
     .clk(stage_clk[6]),
     .product_clk(stage_clk[7]),
     .rst_n(rst_n),
-    .a(thresh),
+    .a(thresh_held),
     .b(y0),
     .p(a_product)
   );

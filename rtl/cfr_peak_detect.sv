@@ -23,6 +23,7 @@ module cfr_peak_detect (
   logic [30:0]  power_next_2;
   logic [30:0]  power_next_3;
   logic [30:0]  power_next_4;
+  logic         above_early;
   logic         above;
   logic [1:0]   after_1;
   logic [2:0]   after_2;
@@ -88,18 +89,28 @@ module cfr_peak_detect (
   assign power_next_3 = power_pipe[30:0];
   assign power_next_4 = power;
 
-  // Compare with the threshold and the later samples. P[n] > P[n-k] is the
+  // Compare P with T squared of T at t4, the threshold that the error former reads. power_next_1 holds the slot's
+  // own P at t6, when T squared of t4 stands, and the result waits one cycle for the window.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      above_early <= 1'b0;
+      above <= 1'b0;
+    end else begin
+      above_early <= {1'b0, power_next_1} > thresh_square;
+      above <= above_early;
+    end
+  end
+
+  // Compare with the later samples. P[n] > P[n-k] is the
   // inverse of P[n-k] >= P[n], which was compared k cycles earlier, so the
   // earlier half of the window reuses those results.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      above <= 1'b0;
       after_1 <= 2'd0;
       after_2 <= 3'd0;
       after_3 <= 4'd0;
       after_4 <= 5'd0;
     end else begin
-      above <= {1'b0, power_now} > thresh_square;
       after_1 <= {after_1[0], power_now >= power_next_1};
       after_2 <= {after_2[1:0], power_now >= power_next_2};
       after_3 <= {after_3[2:0], power_now >= power_next_3};

@@ -1,11 +1,13 @@
 #!/bin/bash
 # Lowered threshold bench on one RTL folder
-# Usage: scripts/lowered_t/run.sh RTL_DIR [OUT_DIR [DESIGN_FILE]]
+# Usage: scripts/lowered_t/run.sh RTL_DIR [OUT_DIR [DESIGN_FILE [RULE]]]
+# RULE is one (the mainline's single threshold for a peak, the default) or mixed (release 2.0's reads of T)
 set -o pipefail
 
 rtl=$1
 out=${2:-build/lowered_t/$(echo "${rtl%/}" | tr '/.' '__')}
 design=${3:-designs/cfr_top.json}
+rule=${4:-one}
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 threads=${LOWERED_T_THREADS:-4}
 assertions=${LOWERED_T_ASSERT:-1}
@@ -17,7 +19,8 @@ fail() {
   exit 1
 }
 
-[ -n "$rtl" ] || fail "usage: scripts/lowered_t/run.sh RTL_DIR [OUT_DIR [DESIGN_FILE]]"
+[ -n "$rtl" ] || fail "usage: scripts/lowered_t/run.sh RTL_DIR [OUT_DIR [DESIGN_FILE [RULE]]]"
+[ "$rule" = one ] || [ "$rule" = mixed ] || fail "RULE is one or mixed, not $rule"
 [ -d "$rtl" ] || fail "no folder $rtl"
 command -v verilator > /dev/null || fail "no verilator"
 command -v python3 > /dev/null || fail "no python3"
@@ -49,10 +52,11 @@ verilator --binary --timing -j "$threads" --top-module lowered_t_tb -Mdir "$out/
 echo "lowered-T: built in $(( $(date +%s) - start )) s"
 
 # Run, with the clk period that sign-off adds
+echo "lowered-T: threshold rule $rule"
 start=$(date +%s)
-timeout 600 "$out/obj/Vlowered_t_tb" +period_ns=8.138 +verilator+quiet > "$out/run.log" 2>&1
+timeout 600 "$out/obj/Vlowered_t_tb" +threshold_rule=$rule +period_ns=8.138 +verilator+quiet > "$out/run.log" 2>&1
 status=$?
-grep "offset\|search\|served\|in force\|compared\|BENCH\|%Error\|Assertion" "$out/run.log" | head -60
+grep "rule\|offset\|search\|served\|in force\|compared\|BENCH\|%Error\|Assertion" "$out/run.log" | head -60
 echo "lowered-T: ran in $(( $(date +%s) - start )) s, exit $status"
 [ $status -eq 0 ] || fail "the simulation exited with $status, see $out/run.log"
 

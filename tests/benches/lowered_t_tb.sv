@@ -181,8 +181,7 @@ module lowered_t_tb;
   endtask
 
   // Error former and allocator arithmetic of the specification
-  // t_b is T of the slot's t4 (B = T m16) and t_a is T of its t5 (A = T y0); both are T of one cycle unless a
-  // threshold load falls between them.
+  // t_b is the T that forms B = T m16 and t_a the T that forms A = T y0.
 
   function automatic logic [31:0] error_of(input logic [15:0] x_i, input logic [15:0] x_q, input logic [15:0] t_b,
                                            input logic [15:0] t_a);
@@ -622,8 +621,10 @@ module lowered_t_tb;
   endtask
 
   // One offset: the test sample's t0 is w + offset
-  // Release 1.1 flags the sample when T of its t5 is T_NEW (offset >= -5) and forms e from T of t4 (B) and of t5
-  // (A), so at offset -5 its error mixes both thresholds. Either way the sample keeps its own e.
+  // The mainline qualifies the sample and forms B and A with T of its t4, so it is judged with T_NEW from offset -4
+  // on and with T_OLD alone before. Releases 1.1 and 2.0 (+threshold_rule=mixed) flag it with T of its t5 and form
+  // B with T of t4 and A with T of t5, so at offset -5 their error mixes both thresholds. Either way the sample keeps
+  // its own e.
   task automatic run_offset(input int busy, input int load_cycle, input int offset);
     logic [7:0]  status;
     logic [32:0] unused;
@@ -635,7 +636,7 @@ module lowered_t_tb;
     int          slot;
     int          distance;
     t_b = (offset + 4 >= 0) ? T_NEW : T_OLD;
-    t_a = (offset + 5 >= 0) ? T_NEW : T_OLD;
+    t_a = mixed_rule ? ((offset + 5 >= 0) ? T_NEW : T_OLD) : t_b;
     flagged = longint'(TEST_I) * longint'(TEST_I) > longint'(t_a) * longint'(t_a);
     error = error_of(TEST_I, 16'd0, t_b, t_a);
     expected = flagged ? cancelled(TEST_I, 16'd0, error) : {1'b1, TEST_I, 16'd0};
@@ -652,10 +653,14 @@ module lowered_t_tb;
     trial(T_NEW, busy, slot, TEST_I, 1, expected, status, unused);
     if (status != ST_DONE) fail($sformatf("offset %0d: the enable was refused, so it was not served in w", offset));
     check_counters($sformatf("offset %0d", offset));
-    note($sformatf("offset %0d: T at t1 %0d, t4 %0d, t5 %0d: %s, e = (%0d, %0d), output %s", offset,
-                   (offset + 1 >= 0) ? T_NEW : T_OLD, t_b, t_a, flagged ? "peak" : "no peak", $signed(error[31:16]),
-                   $signed(error[15:0]), slot_text(expected)));
+    note($sformatf("offset %0d: T at t1 %0d, B from %0d, A and threshold test from %0d: %s, e = (%0d, %0d), output %s",
+                   offset, (offset + 1 >= 0) ? T_NEW : T_OLD, t_b, t_a, flagged ? "peak" : "no peak",
+                   $signed(error[31:16]), $signed(error[15:0]), slot_text(expected)));
   endtask
+
+  // Threshold rule: one T for every use (default), or release 2.0's mixed reads
+  bit    mixed_rule = 0;
+  string threshold_rule = "one";
 
   // Watchdog
   initial begin : watchdog
@@ -670,6 +675,11 @@ module lowered_t_tb;
     int          busy;
     logic [31:0] example;
     note($sformatf("clk period %0.3f ns", clk_period_ns));
+    void'($value$plusargs("threshold_rule=%s", threshold_rule));
+    mixed_rule = (threshold_rule == "mixed");
+    if (threshold_rule != "one" && !mixed_rule) fail($sformatf("unknown threshold rule %s", threshold_rule));
+    note($sformatf("threshold rule: %s", mixed_rule ? "mixed, B with T of t4, A and the threshold test with t5" :
+                                                      "one, T of t4 for B, A and the threshold test"));
     ring_in_valid = 1'b0;
     ring_in_first = 1'b0;
     ring_in_data = 8'h00;
