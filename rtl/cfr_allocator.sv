@@ -76,9 +76,9 @@ module cfr_allocator (
   logic [17:0]  rounded_i;
   logic [17:0]  rounded_q;
 
-  // Clock the counter, slot pointers, address and controls only while a grant, a pulse or a table access is in
-  // progress, and in the cycle after an access, so that mem_enable and read_last return to 0. The counter then stands
-  // still between pulses, which the stamps do not see, since a tap's index is the count since its own grant.
+  // Clock the counter, slot pointers and read_last only while a grant, a pulse or a table access is in progress,
+  // and in the cycle after an access, so that read_last returns to 0. The counter then stands still between pulses,
+  // which the stamps do not see, since a tap's index is the count since its own grant.
   assign active = grant | busy | tbl_we | tbl_re | mem_enable | read_last;
 
   cfr_clock_gate u_control_gate (
@@ -189,35 +189,35 @@ module cfr_allocator (
   assign queue_full = &occupied;
   assign busy = |occupied;
 
-  // Register the SRAM address and controls. Taps and table accesses never meet,
-  // because the table is accessed only while no slot is occupied.
+  // Mark the cycle after a macro read
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
-      address <= 9'd0;
-      mem_enable <= 1'b0;
-      mem_write <= 1'b0;
       read_last <= 1'b0;
     end else begin
-      address <= fire ? (fire_head ? head_tap : 9'd0) : tbl_addr;
-      mem_enable <= fire | tbl_we | tbl_re;
-      mem_write <= ~fire & tbl_we;
       read_last <= mem_enable & ~mem_write;
     end
   end
 
+  // Register the SRAM address and controls. Taps and table accesses never meet, because the table is accessed only
+  // while no slot is occupied. These registers have no reset and load at every edge, so the macro's pins move only
+  // at an edge. rst_n reaches them only through the tap, table read or table write that it clears, which can
+  // withdraw an access but not move it: a table write takes its address and data from the posted write's fields,
+  // which rst_n does not clear, so a write that meets the reset changes no word but its own.
+  always_ff @(posedge clk) begin
+    address <= fire ? (fire_head ? head_tap : 9'd0) : tbl_addr;
+    mem_enable <= fire | tbl_we | tbl_re;
+    mem_write <= ~fire & tbl_we;
+  end
+
   cfr_clock_gate u_wdata_gate (
     .clk(clk),
-    .enable(tbl_we | ~rst_n),
+    .enable(tbl_we),
     .test_enable(scan_en),
     .gated_clk(wdata_clk)
   );
 
-  always_ff @(posedge wdata_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wdata <= 32'd0;
-    end else begin
-      wdata <= tbl_wdata;
-    end
+  always_ff @(posedge wdata_clk) begin
+    wdata <= tbl_wdata;
   end
 
   cfr_sram_sp512x32 u_sram (

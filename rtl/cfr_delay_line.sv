@@ -20,7 +20,11 @@ module cfr_delay_line (
 
   // Step both addresses from one counter. The read address trails the write
   // address by 274, which with the write and read registers gives 277 cycles.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The address and data registers have no asynchronous clear, so that rst_n
+  // never moves the macro's pins between edges. rst_n clears the counter at an
+  // edge instead, and a counter that takes a mixed value at the edge where rst_n
+  // falls only reaches words that the fill flag hides.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_addr <= 9'd0;
       read_addr <= 9'd238;
@@ -32,12 +36,8 @@ module cfr_delay_line (
 
   // Register the word for port A. An empty slot arrives with I = 0, so setting
   // bit 15 alone writes the empty-slot code 0x8000.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_data <= 32'd0;
-    end else begin
-      write_data <= {in_i[15] | ~in_valid, in_i[14:0], in_q};
-    end
+  always_ff @(posedge clk) begin
+    write_data <= {in_i[15] | ~in_valid, in_i[14:0], in_q};
   end
 
   cfr_sram_dp512x32 u_sram (
@@ -60,8 +60,8 @@ module cfr_delay_line (
   end
 
   // Hold the output empty for 277 cycles after reset. The first write after
-  // reset stores the data register's reset value, which is not the empty code,
-  // so the flag opens only with the read after that word.
+  // reset stores the word that the data register took during the reset, so the
+  // flag opens only with the read after that word.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       filled <= 1'b0;

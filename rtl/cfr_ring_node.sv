@@ -98,10 +98,12 @@ module cfr_ring_node (
   logic        req_seen_low;
   logic        clk_ready;
   logic        ack;
+  logic        ack_previous;
   logic        access_open;
   logic        start;
   logic        stale;
   logic        respond;
+  logic        refuse_answer;
   logic        capture_gated_clk;
   logic        response_gated_clk;
   logic [1:0]  response_code;
@@ -398,10 +400,11 @@ module cfr_ring_node (
     end
   end
 
-  // Keep the acknowledge and the answer out of rst_n, so that a transfer that the clk side has answered completes
-  // with that answer across a clk reset. The acknowledge still falls with the request.
+  // Keep the acknowledge and the answer out of rst_n, so that a transfer that the clk side answered before the last
+  // edge completes with that answer across a clk reset. The acknowledge still falls with the request.
   always_ff @(posedge clk) begin
     ack <= req_sync & (ack | respond);
+    ack_previous <= ack;
   end
 
   // Sample the held fields once the request is seen
@@ -433,8 +436,19 @@ module cfr_ring_node (
   );
 
   always_ff @(posedge response_gated_clk) begin
-    response_code <= stale ? 2'b00 : {acc_status == STATUS_ERROR, acc_status == STATUS_DONE};
     response_data <= acc_rdata;
+  end
+
+  // Turn the answer given at the last edge into refused while rst_n is low. If rst_n falls inside that edge's setup
+  // window, ack can rise while the code and data load a mix of the answer and of the state that rst_n clears, and
+  // the access itself is cleared by the reset or never applied. The ring side samples the code at least two
+  // ring_clk cycles after ack rises, long after this edge, and a code that loads here only turns bits to 0.
+  assign refuse_answer = ~rst_n & ~ack_previous;
+
+  always_ff @(posedge clk) begin
+    if (respond | refuse_answer) begin
+      response_code <= (respond & ~stale) ? {acc_status == STATUS_ERROR, acc_status == STATUS_DONE} : 2'b00;
+    end
   end
 
 `ifndef SYNTHESIS

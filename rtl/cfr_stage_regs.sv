@@ -166,26 +166,23 @@ module cfr_stage_regs (
 
   assign read_done = read_wait[2];
 
-  // Hold the posted write; a table read borrows its address register
+  // Hold the posted write; a table read borrows its address register. These fields have no reset, because the
+  // allocators' SRAM pins take a table write's address and data from them, and rst_n must not move them under a
+  // write that it meets. They are used only while post_pending or tbl_re is set, which rst_n clears, and they load
+  // again in the edge that sets either.
   assign post_load = accept_post | read_start;
 
   cfr_clock_gate u_post_gate (
     .clk         (clk),
-    .enable      (post_load | ~rst_n),
+    .enable      (post_load),
     .test_enable (scan_en),
     .gated_clk   (post_gated_clk)
   );
 
-  always_ff @(posedge post_gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      post_target <= TARGET_THRESH;
-      tbl_addr <= 9'd0;
-      tbl_wdata <= 32'h0000_0000;
-    end else begin
-      post_target <= target;
-      tbl_addr <= acc_addr[8:0];
-      tbl_wdata <= acc_wdata;
-    end
+  always_ff @(posedge post_gated_clk) begin
+    post_target <= target;
+    tbl_addr <= acc_addr[8:0];
+    tbl_wdata <= acc_wdata;
   end
 
   // Apply the posted write to the register in force. These gates also open during reset, so that simulators that
