@@ -83,17 +83,25 @@ if {$mode ne "shift"} {
   set_output_delay {*}$at_clk -max 5.0 [get_ports obs_out*]
 }
 
-# Func budgets: events, reset and test ports on clk
+# Func budgets: events and reset on clk
 if {$mode ne "shift"} {
-  set_output_delay {*}$at_clk -max 4.0 [get_ports {evt_* scan_out[0] scan_out[1] scan_out[2]}]
+  set_output_delay {*}$at_clk -max 4.0 [get_ports evt_*]
   set_input_delay {*}$at_clk -max 3.0 [get_ports rst_n]
-  set_input_delay {*}$at_clk -max 4.0 [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2]}]
 }
 
-# Func budgets: register ring, node to node, where the two budgets share the period
+# Func budgets: test ports on clk, which face the top's own test pins (4.4 ns) through the top's port buffers and
+# hold delay cells, with the partition's registers clocked up to 0.4 ns before the top's
+if {$mode ne "shift"} {
+  set_output_delay {*}$at_clk -max 5.5 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+  set_input_delay {*}$at_clk -max 5.5 [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2]}]
+}
+
+# Func budgets: register ring, node to node. Stage 3's ring outputs drive the top's ring pins (10.0 ns) across the
+# east zone, so the outputs' budget exceeds the inputs'.
 if {$mode ne "shift"} {
   set_input_delay {*}$at_ring -max 10.0 [get_ports {ring_in_* scan_in[3]}]
-  set_output_delay {*}$at_ring -max 10.0 $ring_outputs
+  set_output_delay {*}$at_ring -max 11.0 [get_ports ring_out_*]
+  set_output_delay {*}$at_ring -max 10.0 [get_ports {scan_out[3]}]
   set_input_delay {*}$at_ring -max 8.0 [get_ports ring_rst_n]
 }
 

@@ -2,9 +2,9 @@
 
 # Floorplan. The outline and zone widths in um are derived from the partition's outline and the synthesized area of
 # the frozen RTL, and stated here so that a change of either stops the flow instead of moving the outline.
-set die_box {0 0 7578.72 997.92}
-set core_box {10.08 11.34 7568.64 986.58}
-set west_zone_width 293.28
+set die_box {0 0 7577.28 1005.48}
+set core_box {10.08 11.34 7567.20 994.14}
+set west_zone_width 291.84
 set east_zone_width 508.32
 set stage_count 4
 set channel_width 39.84
@@ -29,6 +29,10 @@ set stage_orientation R0
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set supply_pin_layer TopMetal2
+
+# Port buffers sized up from buffer_ports' own choice. Each observation input buffer drives the east zone's width of
+# wire to stage 3's pins, which a sg13g2_buf_1 left 0.37 ns past the partition's budget.
+set port_buffer_masters {obs_in* sg13g2_buf_8}
 
 # Pins by edge
 set pin_edges {

@@ -29,6 +29,24 @@ puts "Capture registers moved to their SRAM pins: $moved"
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports
+
+# Size up the input buffers that the settings name, each of which drives a long wire to a partition's pins
+if {[info exists port_buffer_masters]} {
+  dict for {pattern master_name} $port_buffer_masters {
+    set master [[ord::get_db] findMaster $master_name]
+    set sized 0
+    set ports [get_ports $pattern]
+    foreach port $ports {
+      foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        [$iterm getInst] swapMaster $master
+        incr sized
+      }
+    }
+    if {$sized != [llength $ports]} { error "$pattern: $sized input buffers for [llength $ports] ports" }
+    puts "Input buffers of $pattern sized to $master_name: $sized"
+  }
+}
 repair_design
 detailed_placement
 report_placement repair_design
