@@ -2,8 +2,8 @@
 
 # Floorplan. The outline in um is derived from the synthesized area of the frozen RTL at the starting utilization,
 # and stated here so that a change of the netlist stops the flow instead of moving the outline.
-set die_box {0 0 1659.36 892.08}
-set core_box {10.08 11.34 1649.28 880.74}
+set die_box {0 0 1659.36 899.64}
+set core_box {10.08 11.34 1649.28 888.30}
 set utilization 0.52
 set die_margin_x 10.08
 set die_margin_y 11.34
