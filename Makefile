@@ -196,14 +196,14 @@ runs/%_routed.png: scripts/flow/layout_boxes.tcl scripts/flow/layout_png.py
 	PICTURE_DB=$(RELEASE_FLOW)/$*/final/$*.odb PICTURE_BOXES=$(RELEASE_FLOW)/$*/reports/layout_boxes_routed.txt $(OPENROAD) scripts/flow/layout_boxes.tcl | tail -1
 	klayout -zz -r scripts/flow/layout_png.py -rd boxes_file=$(RELEASE_FLOW)/$*/reports/layout_boxes_routed.txt -rd png_file=$@ -rd pic_width=$(if $(filter cfr_top,$*),2000,1200)
 
-# Layout pictures of release 3.0's routed levels (release 2.0's, made the same way, are kept beside them)
-runs/release_3_0_%.png: scripts/flow/layout_boxes.tcl scripts/flow/layout_png.py
+# Layout pictures of release 3.1's routed levels (release 2.0's and 3.0's, made the same way, are kept beside them)
+runs/release_3_1_%.png: scripts/flow/layout_boxes.tcl scripts/flow/layout_png.py
 	@mkdir -p $(FLOW)/$*/reports
 	PICTURE_DB=$(FLOW)/$*/final/$*.odb PICTURE_BOXES=$(FLOW)/$*/reports/layout_boxes_routed.txt $(OPENROAD) scripts/flow/layout_boxes.tcl | tail -1
 	klayout -zz -r scripts/flow/layout_png.py -rd boxes_file=$(FLOW)/$*/reports/layout_boxes_routed.txt -rd png_file=$@ -rd pic_width=$(if $(filter cfr_top,$*),2000,1200)
 
 .PHONY: flow place abstract pictures
-pictures: runs/cfr_stage_routed.png runs/cfr_top_routed.png runs/release_3_0_cfr_stage.png runs/release_3_0_cfr_top.png
+pictures: runs/cfr_stage_routed.png runs/cfr_top_routed.png runs/release_3_1_cfr_stage.png runs/release_3_1_cfr_top.png
 
 place: cfr_stage-place cfr_top-place
 flow: cfr_stage-final cfr_top-final
@@ -222,8 +222,8 @@ flow-checks: $(FLOW)/cfr_stage/10_detail_place.odb
 	set -o pipefail; DESIGN=cfr_stage PROJECT_DIR=$(PROJECT_DIR) CHECK_DB=$(FLOW)/cfr_stage/10_detail_place.odb \
 	  $(OPENROAD) scripts/flow/check_floorplan.tcl | grep -v '^\[INFO ODB'
 
-# The checks must fail on bad inputs: constraints without budgets, a name that matches nothing, a moved SRAM, a
-# moved spare, a die taller than the stated outline
+# The checks must fail on bad inputs: constraints without budgets, names that match nothing (a port, and one of each
+# kind of lookup), a moved SRAM, a moved spare, a die taller than the stated outline
 .PHONY: flow-check-fails
 flow-check-fails: $(FLOW)/cfr_stage/10_detail_place.odb
 	@mkdir -p $(FLOW)/scratch
@@ -232,10 +232,16 @@ flow-check-fails: $(FLOW)/cfr_stage/10_detail_place.odb
 	  STAGE_DB=10_detail_place CHECK_MODE=func CHECK_SDC=tests/cases/flow/clocks_only.sdc \
 	  $(OPENROAD) flow/scripts/checks.tcl > $(FLOW)/scratch/clocks_only.log 2>&1
 	grep -m3 -A3 'FAIL constraints' $(FLOW)/scratch/clocks_only.log
-	DESIGN=cfr_stage BUILD_DIR=$(PROJECT_DIR)/$(FLOW)/cfr_stage PROJECT_DIR=$(PROJECT_DIR) FLOW_DIR=$(PROJECT_DIR)/flow \
+	! DESIGN=cfr_stage BUILD_DIR=$(PROJECT_DIR)/$(FLOW)/cfr_stage PROJECT_DIR=$(PROJECT_DIR) FLOW_DIR=$(PROJECT_DIR)/flow \
 	  STAGE_DB=10_detail_place CHECK_MODE=func CHECK_SDC=tests/cases/flow/unmatched_name.sdc \
-	  $(OPENROAD) flow/scripts/checks.tcl > $(FLOW)/scratch/unmatched_name.log 2>&1 || true
-	grep -E 'WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(FLOW)/scratch/unmatched_name.log
+	  $(OPENROAD) flow/scripts/checks.tcl > $(FLOW)/scratch/unmatched_name.log 2>&1
+	grep -E '^FAIL constraint matches nothing: tests/cases/flow/unmatched_name.sdc:4: .*smp_in_valid_q' $(FLOW)/scratch/unmatched_name.log
+	! DESIGN=cfr_stage BUILD_DIR=$(PROJECT_DIR)/$(FLOW)/cfr_stage PROJECT_DIR=$(PROJECT_DIR) FLOW_DIR=$(PROJECT_DIR)/flow \
+	  STAGE_DB=10_detail_place CHECK_MODE=func CHECK_SDC=tests/cases/flow/unmatched_kinds.sdc \
+	  $(OPENROAD) flow/scripts/checks.tcl > $(FLOW)/scratch/unmatched_kinds.log 2>&1
+	for line in 5 6 7 8 9 10; do \
+	  grep -E "^FAIL constraint matches nothing: tests/cases/flow/unmatched_kinds.sdc:$$line: " $(FLOW)/scratch/unmatched_kinds.log \
+	  || exit 1; done
 	CHECK_SOURCE=$(FLOW)/cfr_stage/10_detail_place.odb CHECK_DB=$(FLOW)/scratch/moved_macro.odb \
 	  $(OPENROAD) tests/cases/flow/moved_macro.tcl | grep -v '^\[INFO ODB'
 	! DESIGN=cfr_stage PROJECT_DIR=$(PROJECT_DIR) CHECK_DB=$(FLOW)/scratch/moved_macro.odb \
@@ -286,8 +292,8 @@ fourstate:
 
 # The test command of the README
 .PHONY: ci
-ci: model bench bench-mutants fourstate ci-flow release-src release-layouts-fail proof proof-fail arith arith-fail sidebyside \
-  sidebyside-fail lowered-t lowered-t-fail
+ci: model bench bench-mutants fourstate ci-flow reset-crossings release-src release-layouts-fail proof proof-fail arith \
+  arith-fail sidebyside sidebyside-fail lowered-t lowered-t-fail thresh-apply thresh-apply-fail
 
 # =============================================================================
 # Housekeeping
@@ -445,7 +451,7 @@ size-fail:
 	  --out $(SIZE)/bad_gated.txt
 
 # =============================================================================
-# Release 3.0, the mainline, built and signed off: make signoff
+# Release 3.1, the mainline, built and signed off: make signoff
 # =============================================================================
 
 SIGNOFF_RUN := build/signoff_run
@@ -851,7 +857,7 @@ handoff-readback-fail: $(STAGE_VIEWS)/cfr_stage_func.sdc
 top-views: $(TOP_VIEWS)
 
 # =============================================================================
-# Release 3.0's hand-off for chip integration: make handoff
+# Release 3.1's hand-off for chip integration: make handoff
 # =============================================================================
 
 # The mainline's final results and views, which make signoff built and signed off. The final results are read, never
@@ -869,7 +875,7 @@ HANDOFF_FILES := cfr_top.gds:$(TOP_FINAL)/cfr_top.gds cfr_top.v:$(TOP_FINAL)/cfr
 
 .PHONY: handoff
 handoff:
-	$(call handoff_recipe,3.0,$(HANDOFF),$(HANDOFF_FILES),$(HANDOFF_DOCS),layouts of release 3.0 built by make signoff in this checkout,$(SIGNOFF_RUN)/history.txt $(SIGNOFF_OUT))
+	$(call handoff_recipe,3.1,$(HANDOFF),$(HANDOFF_FILES),$(HANDOFF_DOCS),layouts of release 3.1 built by make signoff in this checkout,$(SIGNOFF_RUN)/history.txt $(SIGNOFF_OUT))
 
 # The manifest must refuse a hand-off whose partition view is not the one that the top's sign-off read
 .PHONY: handoff-fail

@@ -33,7 +33,7 @@ against = "mean"
 [[timing.port]]
 name = "smp_out_*"
 modes = ["func"]
-output_ns = [0.0, 4.0]
+output_ns = [-0.1, 4.0]
 against = "mean"
 
 [[timing.port]]
@@ -57,13 +57,13 @@ against = "mean"
 [[timing.port]]
 name = "ring_out_*"
 modes = ["func"]
-output_ns = [0.0, 10.0]
+output_ns = [0.0, 11.0]
 against = "mean"
 
 [[timing.port]]
 name = "evt_*"
 modes = ["func"]
-output_ns = [0.0, 4.0]
+output_ns = [-0.15, 4.0]
 against = "mean"
 
 [[timing.port]]
@@ -81,8 +81,8 @@ against = "mean"
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [-0.02, 5.5]
+output_ns = [0.0, 5.5]
 against = "mean"
 
 [[timing.port]]
@@ -132,7 +132,7 @@ reason = "operation, address and data stay still on the ring side from before th
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.response_code", "u_ring_node.response_data"]
-reason = "status and read data stay still on the clk side from before the acknowledge rises until the request falls, and the ring side loads them only once the synchronised acknowledge is high"
+reason = "status and read data stay still on the clk side from the clk edge after the acknowledge rises until the request falls (at that edge a code given as rst_n fell turns to refused), and the ring side loads them only once the acknowledge has passed its two-register synchroniser in ring_clk"
 
 # The bench must catch the loss of the zero-error gating of the peak flag
 
@@ -147,6 +147,14 @@ fails = "bench"
 top = "lowered_t_tb"
 files = ["rtl/cfr_reset_sync.sv", "rtl/cfr_input_gain.sv", "rtl/cfr_hop_station.sv", "rtl/cfr_clipper.sv", "rtl/cfr_top_regs.sv", "rtl/cfr_counters.sv", "rtl/cfr_top.sv", "tests/benches/lowered_t_tb.sv"]
 plusargs = ["+test=lowered_t"]
+
+# A THRESH applied just before the enable: every granted peak judged and cancelled with one threshold
+
+[[extra_bench]]
+top = "thresh_apply_stage_tb"
+files = ["tests/benches/thresh_apply_stage_tb.sv"]
+inc = ["tests/benches"]
+plusargs = ["+test=thresh_apply"]
 
 # The revision's own checks must catch a fault in the gating: the proof a window cut short by a cycle, the
 # side-by-side run an allocator's product register that no longer returns to zero

@@ -56,7 +56,7 @@ reason = "operation, address and data stay still on the ring side from before th
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.response_code", "u_ring_node.response_data"]
-reason = "status and read data stay still on the clk side from before the acknowledge rises until the request falls, and the ring side loads them only once the synchronised acknowledge is high"
+reason = "status and read data stay still on the clk side from the clk edge after the acknowledge rises until the request falls (at that edge a code given as rst_n fell turns to refused), and the ring side loads them only once the acknowledge has passed its two-register synchroniser in ring_clk"
 
 # Resets: each pin clears its synchroniser and retiming registers at once and is released through cfr_sync
 
@@ -87,6 +87,14 @@ fails = "bench"
 top = "lowered_t_tb"
 files = ["tests/benches/lowered_t_tb.sv"]
 plusargs = ["+test=lowered_t"]
+
+# A THRESH applied just before the enable: every granted peak judged and cancelled with one threshold
+
+[[extra_bench]]
+top = "thresh_apply_top_tb"
+files = ["tests/benches/thresh_apply_top_tb.sv"]
+inc = ["tests/benches"]
+plusargs = ["+test=thresh_apply"]
 
 # Power in the workload window, where samples flow
 

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Build release 3.0 at both levels and sign it off
+# Build release 3.1 at both levels and sign it off
 # Usage: scripts/flow/make_signoff.sh OUT_DIR (SIGNOFF_CORES threads for every flow stage, SIGNOFF_ARGS for signoff)
 set -o pipefail
 
@@ -23,7 +23,7 @@ step signoff-cfr_stage make --no-print-directory signoff-stage SIGNOFF_ARGS="$SI
 stage=$!
 step top-flow make --no-print-directory NUM_CORES=$cores cfr_top-final top-views &
 top=$!
-step function make --no-print-directory -k fourstate proof sidebyside-long lowered-t &
+step function make --no-print-directory -k fourstate proof sidebyside-long lowered-t thresh-apply reset-crossings &
 function=$!
 wait $stage $top $function
 
@@ -34,7 +34,7 @@ stage=$!
 step antenna make --no-print-directory antenna &
 top=$!
 wait $stage $top
-step checks make --no-print-directory -k checks handoff-readback CHECK_THREADS=4
+step checks make --no-print-directory -k checks port-budgets port-budgets-fail handoff-readback CHECK_THREADS=4
 wait $arith
 
 finish
