@@ -24,8 +24,17 @@ SRAM_MODELS = ["RM_IHPSG13_1P_512x32_c2_bm_bist.v", "RM_IHPSG13_1P_core_behavior
 GATE_MODEL = "scripts/checks/sg13g2_slgcp_1.v"
 HEADERS = ["tests/benches/sidebyside_common.svh"]
 
-# Runs of each mode: level, seeds, clk cycles of each seed. The simulated clk rate is about 100,000 cycles a
-# second at the partition and 25,000 at the top on one core.
+# The reference is a copy of release 2.0's RTL with these patches, which bring it to the mainline's rules, so that
+# the run compares every port and differs from release 2.0 in these cases alone. Release 2.0 forms a peak's error
+# from T of t4 for B and of t5 for A and the threshold test, where the mainline qualifies and cancels every granted
+# peak with T of t4. Release 2.0 clears the SRAM address and controls as rst_n falls and completes a transfer
+# answered at the last clk edge before it with that answer, where the mainline completes a table write already at
+# the macro pins and answers such a transfer refused.
+REFERENCE_PATCHES = ["tests/cases/sidebyside/reference/one_threshold.patch",
+                     "tests/cases/sidebyside/reference/reset_assertion.patch"]
+
+# Runs of each mode: level, seeds, clk cycles of each seed. The simulated clk rate is about 80,000 cycles a
+# second at the partition and 7,500 to 8,000 at the top on one core.
 RUNS = {
     "short": [("cfr_stage", [1], 100000), ("cfr_top", [1], 120000)],
     "long": [("cfr_stage", [11, 12, 13, 14], 25000000), ("cfr_top", [21, 22, 23, 24, 25, 26], 8000000)],
@@ -54,7 +63,7 @@ def build_level(level, rtl, release, out, jobs):
     models = [os.path.join(sram, name) for name in SRAM_MODELS] + [GATE_MODEL]
     mainline = [os.path.join(rtl, os.path.basename(path)) for path in design_files(settings["design"])]
     released = [os.path.join(release, os.path.basename(path))
-                for path in design_files(os.path.join(options.release_root, settings["release"]))]
+                for path in design_files(os.path.join(reference, settings["release"]))]
     sources = models + mainline + released + [settings["bench"]]
     for path in sources + HEADERS:
         if not os.path.isfile(path):
@@ -145,10 +154,30 @@ if shutil.which("verilator") is None:
     fail("no verilator on the PATH")
 os.makedirs(options.build, exist_ok=True)
 
-# Rename the release's modules under the prefix that the benches instantiate
+# Copy release 2.0's RTL and design files and apply the reference patches
+if shutil.which("patch") is None:
+    fail("no patch on the PATH")
+reference = os.path.join(options.build, "reference")
+if os.path.isdir(reference):
+    shutil.rmtree(reference)
+for folder in ("rtl", "designs"):
+    if not os.path.isdir(os.path.join(options.release_root, folder)):
+        fail(f"no folder {os.path.join(options.release_root, folder)}; run make release-src first")
+    shutil.copytree(os.path.join(options.release_root, folder), os.path.join(reference, folder))
+for patch in REFERENCE_PATCHES:
+    if not os.path.isfile(patch):
+        fail(f"missing {patch}")
+    result = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "-d", reference, "-i", os.path.abspath(patch)],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        print(result.stdout + result.stderr)
+        fail(f"{patch} does not apply to {options.release_root}")
+    note(f"reference: release 2.0's RTL with {patch}")
+
+# Rename the reference's modules under the prefix that the benches instantiate
 release = os.path.join(options.build, "release")
 rename = [sys.executable, "scripts/sidebyside/rename.py", "--design",
-          os.path.join(options.release_root, LEVELS["cfr_top"]["release"]), "--root", options.release_root,
+          os.path.join(reference, LEVELS["cfr_top"]["release"]), "--root", reference,
           "--against", LEVELS["cfr_top"]["design"], "--prefix", "r20_", "--out", release]
 if subprocess.run(rename).returncode != 0:
     fail("renaming release 2.0's modules failed")
@@ -161,7 +190,7 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
                                  max(1, options.jobs // len(runs))) for level, _, _ in runs}
     binaries = {level: future.result() for level, future in builds.items()}
 
-rates = {"cfr_stage": 40000, "cfr_top": 10000}
+rates = {"cfr_stage": 40000, "cfr_top": 5000}
 jobs = [(level, seed, cycles) for level, seeds, cycles in runs for seed in seeds]
 note(f"{options.mode} run: " + ", ".join(f"{level} seeds {' '.join(map(str, seeds))} at {cycles} clk cycles"
                                           for level, seeds, cycles in runs))

@@ -656,9 +656,33 @@
     end
   end
 
+  // Slots that meet an enabled arbiter at t14 with B and A formed from two values of T (t4 and t5 on the two sides of
+  // a threshold load) and a power above the lower one, read from the release's registers: the window in which
+  // release 2.0 can grant a peak with an error of two thresholds
+  logic [15:0] thresh_history[0:STAGES-1][0:15];
+  logic [30:0] power_history[0:STAGES-1][0:15];
+  longint      window_slots = 0;
+  longint      window_slots_above_both = 0;
+
   function automatic void watch_stages();
-    int offset;
+    int          offset;
+    logic [15:0] thresh_b;
+    logic [15:0] thresh_a;
+    logic [30:0] power;
+    longint      lower;
+    longint      higher;
     for (int s = 0; s < STAGES; s++) begin
+      thresh_history[s][int'(clk_cycle % 16)] = probe_thresh[s];
+      power_history[s][int'(clk_cycle % 16)] = probe_power[s];
+      if (probe_enable[s] && clk_cycle >= 16) begin
+        thresh_b = thresh_history[s][int'((clk_cycle - 10) % 16)];
+        thresh_a = thresh_history[s][int'((clk_cycle - 9) % 16)];
+        power = power_history[s][int'((clk_cycle - 11) % 16)];
+        lower = longint'((thresh_b < thresh_a) ? thresh_b : thresh_a);
+        higher = longint'((thresh_b < thresh_a) ? thresh_a : thresh_b);
+        if (thresh_b != thresh_a && longint'(power) > lower * lower) window_slots = window_slots + 1;
+        if (thresh_b != thresh_a && longint'(power) > higher * higher) window_slots_above_both = window_slots_above_both + 1;
+      end
       if (probe_apply[s]) posted_applies = posted_applies + 1;
       if (probe_thresh_apply[s]) begin
         threshold_loads = threshold_loads + 1;
@@ -1001,6 +1025,12 @@
     wait_clk(12);
     wait_ring(6);
     @(negedge clk);
+
+    // Load the start contents again before the reset ends. The allocators' SRAM address and controls have no reset,
+    // so the first clk edges of the reset can write words from the random start state, which the tables, undefined
+    // until software writes them, may hold at power-up anyway. At the top such a write can come at the second edge,
+    // since a retimed reset that starts low acts only at the first.
+    load_memories();
     rst_n = 1'b1;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
@@ -1056,6 +1086,8 @@
     end
     note($sformatf("replies: not executed %0d, done %0d, refused %0d, error %0d; %0d packets cut short", replies[0],
                    replies[1], replies[2], replies[3], partial_packets));
+    note($sformatf("slots at an enabled arbiter with B and A from two thresholds: %0d above the lower, %0d above both",
+                   window_slots, window_slots_above_both));
     if (mismatches > 0) begin
       $display("SIDEBYSIDE FAIL: %s: %0d port mismatches in %0d clk and %0d ring_clk cycles", LEVEL_NAME, mismatches,
                compared_clk, compared_ring);
@@ -1072,10 +1104,10 @@
     end else if (compared_clk < cycles_target / 2) begin
       $display("SIDEBYSIDE FAIL: %s: only %0d clk cycles compared", LEVEL_NAME, compared_clk);
     end else begin
-      $display("SIDEBYSIDE PASS %s seed %0d: %0d clk cycles, %0d ring_clk cycles, %0d packets, %0d ring writes done (%0d T, %0d table), %0d table reads, %0d threshold loads, %0d posted writes applied, %0d trials, enables at offsets 0-%0d:%s, %0d peaks, %0d overflows, %0d workload slots, resets: %0d rst_n alone, %0d ring_rst_n alone, %0d both",
+      $display("SIDEBYSIDE PASS %s seed %0d: %0d clk cycles, %0d ring_clk cycles, %0d packets, %0d ring writes done (%0d T, %0d table), %0d table reads, %0d threshold loads, %0d posted writes applied, %0d trials, enables at offsets 0-%0d:%s, %0d peaks, %0d overflows, %0d workload slots, resets: %0d rst_n alone, %0d ring_rst_n alone, %0d both, %0d slots in the window of two thresholds (%0d above both)",
                LEVEL_NAME, seed, compared_clk, compared_ring, packets_sent, writes_done, thresh_writes_done,
                table_writes_done, table_reads_done, threshold_loads, posted_applies, trials, OFFSETS - 1, offsets_text(),
-               peaks, overflows, workload_slots, resets_clk, resets_ring, resets_both);
+               peaks, overflows, workload_slots, resets_clk, resets_ring, resets_both, window_slots, window_slots_above_both);
     end
     $finish;
   endtask

@@ -115,6 +115,7 @@ module sidebyside_stage_tb;
   logic [STAGES-1:0] probe_enable;
   logic [STAGES-1:0] probe_peak;
   logic [STAGES-1:0] probe_overflow;
+  logic [30:0]       probe_power[0:STAGES-1];
 
   assign probe_thresh[0] = release_dut.u_regs.thresh;
   assign probe_clip_thresh = 16'd32767;
@@ -123,6 +124,7 @@ module sidebyside_stage_tb;
   assign probe_enable_request[0] = release_dut.u_regs.acc_valid & release_dut.u_regs.acc_write &
                                    (release_dut.u_regs.acc_addr == 16'h0000) & release_dut.u_regs.acc_wdata[0];
   assign probe_enable[0] = release_dut.u_regs.enable;
+  assign probe_power[0] = release_dut.u_detect.power;
   assign probe_peak[0] = release_evt_peak;
   assign probe_overflow[0] = release_evt_overflow;
 
@@ -156,28 +158,33 @@ module sidebyside_stage_tb;
   endfunction
 
   // Give both designs the same random SRAM contents, since the SRAMs have no reset
+  logic [31:0] start_words[0:2][0:511];
+  logic [31:0] start_outputs[0:2];
+
   task automatic equalize_memories();
-    logic [31:0] word;
     for (int address = 0; address < 512; address++) begin
-      word = draw();
-      dut.u_delay.u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address] = word;
-      release_dut.u_delay.u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address] = word;
-      word = draw();
-      dut.gen_alloc[0].u_alloc.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = word;
-      release_dut.gen_alloc[0].u_alloc.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = word;
-      word = draw();
-      dut.gen_alloc[1].u_alloc.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = word;
-      release_dut.gen_alloc[1].u_alloc.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = word;
+      for (int m = 0; m < 3; m++) start_words[m][address] = draw();
     end
-    word = draw();
-    dut.u_delay.u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.dr_b_r = word;
-    release_dut.u_delay.u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.dr_b_r = word;
-    word = draw();
-    dut.gen_alloc[0].u_alloc.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.dr_r = word;
-    release_dut.gen_alloc[0].u_alloc.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.dr_r = word;
-    word = draw();
-    dut.gen_alloc[1].u_alloc.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.dr_r = word;
-    release_dut.gen_alloc[1].u_alloc.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.dr_r = word;
+    for (int m = 0; m < 3; m++) start_outputs[m] = draw();
+    load_memories();
+  endtask
+
+  // Load the drawn contents into both designs
+  task automatic load_memories();
+    for (int address = 0; address < 512; address++) begin
+      dut.u_delay.u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address] = start_words[0][address];
+      release_dut.u_delay.u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address] = start_words[0][address];
+      dut.gen_alloc[0].u_alloc.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = start_words[1][address];
+      release_dut.gen_alloc[0].u_alloc.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = start_words[1][address];
+      dut.gen_alloc[1].u_alloc.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = start_words[2][address];
+      release_dut.gen_alloc[1].u_alloc.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = start_words[2][address];
+    end
+    dut.u_delay.u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.dr_b_r = start_outputs[0];
+    release_dut.u_delay.u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.dr_b_r = start_outputs[0];
+    dut.gen_alloc[0].u_alloc.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.dr_r = start_outputs[1];
+    release_dut.gen_alloc[0].u_alloc.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.dr_r = start_outputs[1];
+    dut.gen_alloc[1].u_alloc.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.dr_r = start_outputs[2];
+    release_dut.gen_alloc[1].u_alloc.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.dr_r = start_outputs[2];
   endtask
 
   initial run_bench();

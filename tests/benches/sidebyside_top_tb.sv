@@ -107,6 +107,7 @@ module sidebyside_top_tb;
   logic [STAGES-1:0] probe_enable;
   logic [STAGES-1:0] probe_peak;
   logic [STAGES-1:0] probe_overflow;
+  logic [30:0]       probe_power[0:STAGES-1];
 
   assign probe_clip_thresh = release_dut.u_top_regs.clip_thresh;
   assign probe_peak = release_dut.evt_peak;
@@ -118,7 +119,8 @@ module sidebyside_top_tb;
   assign probe_thresh_apply[index] = release_dut.stage.u_regs.post_apply & (release_dut.stage.u_regs.post_target == 2'd0); \
   assign probe_enable_request[index] = release_dut.stage.u_regs.acc_valid & release_dut.stage.u_regs.acc_write & \
                                        (release_dut.stage.u_regs.acc_addr == 16'h0000) & release_dut.stage.u_regs.acc_wdata[0]; \
-  assign probe_enable[index] = release_dut.stage.u_regs.enable;
+  assign probe_enable[index] = release_dut.stage.u_regs.enable; \
+  assign probe_power[index] = release_dut.stage.u_detect.power;
 
   `SIDEBYSIDE_STAGE_PROBES(0, u_stage0)
   `SIDEBYSIDE_STAGE_PROBES(1, u_stage1)
@@ -201,36 +203,43 @@ module sidebyside_top_tb;
   endfunction
 
   // Give both designs the same random SRAM contents, since the SRAMs have no reset
-`define SIDEBYSIDE_SRAM_2P(stage) stage.u_delay.u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist
-`define SIDEBYSIDE_SRAM_1P(stage, index) stage.gen_alloc[index].u_alloc.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist
-`define SIDEBYSIDE_EQUALIZE(stage) \
-    for (int address = 0; address < 512; address++) begin \
-      word = draw(); \
-      dut.`SIDEBYSIDE_SRAM_2P(stage).mem_arr[address] = word; \
-      release_dut.`SIDEBYSIDE_SRAM_2P(stage).mem_arr[address] = word; \
-      word = draw(); \
-      dut.`SIDEBYSIDE_SRAM_1P(stage, 0).memory[address] = word; \
-      release_dut.`SIDEBYSIDE_SRAM_1P(stage, 0).memory[address] = word; \
-      word = draw(); \
-      dut.`SIDEBYSIDE_SRAM_1P(stage, 1).memory[address] = word; \
-      release_dut.`SIDEBYSIDE_SRAM_1P(stage, 1).memory[address] = word; \
-    end \
-    word = draw(); \
-    dut.`SIDEBYSIDE_SRAM_2P(stage).dr_b_r = word; \
-    release_dut.`SIDEBYSIDE_SRAM_2P(stage).dr_b_r = word; \
-    word = draw(); \
-    dut.`SIDEBYSIDE_SRAM_1P(stage, 0).dr_r = word; \
-    release_dut.`SIDEBYSIDE_SRAM_1P(stage, 0).dr_r = word; \
-    word = draw(); \
-    dut.`SIDEBYSIDE_SRAM_1P(stage, 1).dr_r = word; \
-    release_dut.`SIDEBYSIDE_SRAM_1P(stage, 1).dr_r = word;
+  logic [31:0] start_words[0:STAGES-1][0:2][0:511];
+  logic [31:0] start_outputs[0:STAGES-1][0:2];
 
   task automatic equalize_memories();
-    logic [31:0] word;
-    `SIDEBYSIDE_EQUALIZE(u_stage0)
-    `SIDEBYSIDE_EQUALIZE(u_stage1)
-    `SIDEBYSIDE_EQUALIZE(u_stage2)
-    `SIDEBYSIDE_EQUALIZE(u_stage3)
+    for (int s = 0; s < STAGES; s++) begin
+      for (int address = 0; address < 512; address++) begin
+        for (int m = 0; m < 3; m++) start_words[s][m][address] = draw();
+      end
+      for (int m = 0; m < 3; m++) start_outputs[s][m] = draw();
+    end
+    load_memories();
+  endtask
+
+`define SIDEBYSIDE_SRAM_2P(stage) stage.u_delay.u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist
+`define SIDEBYSIDE_SRAM_1P(stage, index) stage.gen_alloc[index].u_alloc.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist
+`define SIDEBYSIDE_LOAD(stage, index) \
+    for (int address = 0; address < 512; address++) begin \
+      dut.`SIDEBYSIDE_SRAM_2P(stage).mem_arr[address] = start_words[index][0][address]; \
+      release_dut.`SIDEBYSIDE_SRAM_2P(stage).mem_arr[address] = start_words[index][0][address]; \
+      dut.`SIDEBYSIDE_SRAM_1P(stage, 0).memory[address] = start_words[index][1][address]; \
+      release_dut.`SIDEBYSIDE_SRAM_1P(stage, 0).memory[address] = start_words[index][1][address]; \
+      dut.`SIDEBYSIDE_SRAM_1P(stage, 1).memory[address] = start_words[index][2][address]; \
+      release_dut.`SIDEBYSIDE_SRAM_1P(stage, 1).memory[address] = start_words[index][2][address]; \
+    end \
+    dut.`SIDEBYSIDE_SRAM_2P(stage).dr_b_r = start_outputs[index][0]; \
+    release_dut.`SIDEBYSIDE_SRAM_2P(stage).dr_b_r = start_outputs[index][0]; \
+    dut.`SIDEBYSIDE_SRAM_1P(stage, 0).dr_r = start_outputs[index][1]; \
+    release_dut.`SIDEBYSIDE_SRAM_1P(stage, 0).dr_r = start_outputs[index][1]; \
+    dut.`SIDEBYSIDE_SRAM_1P(stage, 1).dr_r = start_outputs[index][2]; \
+    release_dut.`SIDEBYSIDE_SRAM_1P(stage, 1).dr_r = start_outputs[index][2];
+
+  // Load the drawn contents into both designs
+  task automatic load_memories();
+    `SIDEBYSIDE_LOAD(u_stage0, 0)
+    `SIDEBYSIDE_LOAD(u_stage1, 1)
+    `SIDEBYSIDE_LOAD(u_stage2, 2)
+    `SIDEBYSIDE_LOAD(u_stage3, 3)
   endtask
 
   initial run_bench();
