@@ -117,6 +117,29 @@ It reports the worst setup and hold slack over all paths, with the endpoint, and
 partition pins, and it fails on any negative slack. The figures of the run in ``make signoff`` at commit a01d674,
 which read sign-off's views of both levels, are in the bus plan. That run passes in both modes at both corners.
 
+Port budgets
+------------
+
+``make port-budgets`` holds every pin of the four partition copies to the partition's one set of port budgets, in
+function mode. Run it on the same exports as flat timing. ``scripts/checks/port_budgets.sh`` times the partition
+alone with its own constraints, and the top with its four copies flat as flat timing links them, each at the slow
+corner for setup and at the fast corner for hold, in single-threaded ``sta`` sessions
+(``scripts/checks/port_budgets.tcl``). Both count from the mean clock arrival at the registers of the partition or
+of the copy, which the check takes from the helper that anchors the budgets in the constraints (``at_mean_arrival``).
+
+Each pin is compared where the partition's own timing goes on unchanged: at the output of the first cell behind an
+input, and at the input of the cell that drives an output. An input misses when that cell switches later in the
+copy than in the partition's own timing at its budget, with the assumed ``sg13g2_buf_4`` driver. An output misses
+when its driving cell must switch earlier there. A weak driver, a slow edge or a load over 15 fF thus counts
+through the delay it adds inside the partition. ``scripts/checks/port_budgets.py`` gives each pin's figure as the
+external delay that the budget would have to allow (setup) or leaves (hold). It prints one ``FAIL`` line for each
+pin that misses, with the arrival and edge at the pin, the top's driver and its load, or the load beyond the pin.
+The worst margins of each port group and copy, and the groups loaded over 15 fF, go to
+``build/checks/port_budgets/summary.txt``. The check also fails on a missing pin, file or budget, on an unread line,
+and on a pin that is not timed. ``scan_en`` (held low in function mode) and ``scan_mode`` (which drives nothing in
+the partition) are listed as not timed. ``make port-budgets-fail`` shows it failing in all four copies on
+``tests/cases/port_budgets/tight_samples.sdc``, the partition's constraints with sample input budgets of 0.3 ns.
+
 Other checks
 ------------
 
@@ -147,6 +170,47 @@ bad input.
 The floorplan check in CI (``scripts/flow/check_floorplan.tcl``) also holds the spare cells to their grid: every
 group complete, fixed and dont_touch, in one row within 30 um of its grid point, inputs tied by its own tie cells and
 outputs open. ``make flow-check-fails`` shows it failing on a spare moved out of its group.
+
+Reset crossings
+---------------
+
+Each reset asserts in every destination as soon as its pin falls, so a register that it clears can change in the
+middle of a cycle. ``make reset-crossings`` lists every path along which that change reaches a register or an SRAM
+pin that the same reset does not clear. ``scripts/checks/reset_crossings.py`` reads the flow's synthesized netlists,
+``build/flow/cfr_stage/synth.v`` alone and ``build/flow/cfr_top/synth.v`` with the partition's netlist linked into
+its four instances, so that the top's resets are followed into the partitions. Run it after ``make cfr_stage-synth
+cfr_top-synth``, or name other netlists with ``RESET_CROSSINGS_STAGE`` and ``RESET_CROSSINGS_TOP``.
+
+The pin roles come from the typical Liberty files of the cells and SRAMs: the clear and preset pins, the data pins
+(a scan flop's ``SCD`` and ``SCE`` included), the clock pin, and a clock gate's ``GATE`` and ``SCE``. The sources are
+the level's ``rst_n`` and ``ring_rst_n``. A register that drives clear pins, such as a retiming register of
+``cfr_reset_sync``, is counted with the pin that clears it. A source clears a register when it reaches the
+register's clear pin through logic or through another register that it clears. A crossing runs from the source,
+directly or through the output of a register that it clears, through logic, to one of the endpoints below.
+
+.. table:: Kinds of crossing
+
+   ==========  =================================================================================================
+   Kind        Endpoint
+   ==========  =================================================================================================
+   ``D``       a data pin of a register that the source does not clear
+   ``enable``  the clock of such a register, through the enable of its clock gate
+   ``clock``   the clock of such a register, through logic alone
+   ``macro``   any input pin of an SRAM macro
+   ==========  =================================================================================================
+
+A register cleared by the same source is no crossing, so the first register of a reset synchroniser is not listed.
+The report (``build/checks/reset_crossings/report.txt``) has one line per crossing with its source, the register
+that it passes, its endpoint and kind, grouped and counted by these with the bit indices folded.
+
+Every crossing must match an entry of ``scripts/checks/reset_crossings.allow``. An entry line gives the level, source,
+passed register, ``->``, endpoint and kind, where ``*`` stands for any text, and the indented lines under one or more
+entry lines give their reason. A ``static`` entry names a port that reaches clear pins without being a reset, such as
+the top's ``scan_mode``. The check fails on a crossing that no entry matches, on an entry that matches nothing, on a
+netlist or Liberty line that it cannot read, on an unknown cell or pin, and on a missing file. ``make
+reset-crossings-fail`` shows it passing on the small netlist in ``tests/cases/reset_crossings`` with a complete
+list, and failing on it with one crossing left out and a stale entry, on an unparsed line, on an unknown cell and
+on a missing netlist.
 
 Checks of release 1.1
 ---------------------
@@ -196,3 +260,9 @@ What is not covered
 - The shift simulation has no delays, so it shows the chains' connections and clocking, not shift timing, which
   flat timing covers in ``shift``.
 - The scan shift check exercises shift only. Capture and the test patterns themselves are not simulated.
+- The reset crossing check is structural. It lists a path even where the logic holds the endpoint still (a path
+  through a gate whose other input stays at 0), and the reasons in its list must say why such a path does no harm.
+  It reads the synthesized netlists, before scan insertion, buffering and the ECOs of the layout.
+- An entry of the reset crossing list matches by names alone, so it still matches when the logic that its reason
+  relies on (such as ``refuse_answer`` in the ring node, or the one-hot encoding of ``slot_state`` that synthesis
+  chooses) is changed or removed. The reasons are to be read again after every change to those units.

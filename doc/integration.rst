@@ -44,7 +44,7 @@ guides differ from the commit, and when a level's sign-off report judged another
    ``cfr_stage/cfr_stage.spef``        parasitics of the partition
    ``cfr_stage/cfr_stage.gds``         layout of the partition alone
    ``cfr_stage/cfr_stage_func.sdc``    constraints of the partition in function mode, written plainly, with
-                                       the one set of port budgets that all four placements meet
+                                       the partition's one set of port budgets for all four placements
    ``cfr_stage/cfr_stage_shift.sdc``   constraints of the partition in scan shift mode, in the same form
    ``cfr_top_spares.txt``              every spare cell of the top: instance, master, x and y of the lower left
                                        corner (um) and orientation

@@ -45,10 +45,12 @@ Ports of the partition
 ``cfr_stage`` has the same sample, observation, ring, clock, reset and scan ports as the top, with four scan chains
 (bits 0 to 2 on ``clk``, bit 3 on ``ring_clk``), and two event outputs, ``evt_peak`` and ``evt_overflow``, one-cycle
 pulses on ``clk`` from registers, for each qualified peak whose computed error is not zero and for each such peak
-that found no free allocator. Its ``rst_n`` and ``ring_rst_n`` are synchronous to their clocks. The sample and
-ring inputs and ``obs_out`` are on its west edge, the sample and ring outputs and ``obs_in`` on its east edge, and the
-clocks, resets, scan ports and events on its south edge. It has one parameter, ALLOCATORS (1 to 3, default 2), which
-the top never overrides.
+that found no free allocator. Its ``rst_n`` and ``ring_rst_n`` are synchronous to their clocks. Each reset input may
+fall at any time and rises just after an edge of its clock. It must stay low for at least six cycles of that clock,
+and the partition captures its first sample or ring byte at the first rising edge at which the input is high. The
+sample and ring inputs and ``obs_out`` are on its west edge, the sample and ring outputs and ``obs_in`` on its east
+edge, and the clocks, resets, scan ports and events on its south edge. It has one parameter, ALLOCATORS (1 to 3,
+default 2), which the top never overrides.
 
 Sample stream
 -------------
@@ -56,7 +58,8 @@ Sample stream
 A sample is presented on ``smp_in_*`` and captured at a rising edge of ``clk``. There is no back-pressure: every
 cycle is a slot, and a slot with ``smp_in_valid`` low is empty. ``smp_out_*`` shows the processed slot 1,145 cycles
 after its capture, with the same valid bit. I and Q of an empty output slot are zero. A valid output I is never
-0x8000. The chain latency does not depend on the data, the configuration or any earlier traffic.
+0x8000. ``smp_in_*`` may carry -32,768, which the input gain saturates to -32,767. A partition's input never carries
+a valid I of -32,768. The chain latency does not depend on the data, the configuration or any earlier traffic.
 
 ``obs_out`` shows the value that ``obs_in`` had at the rising edge four cycles earlier.
 
@@ -87,8 +90,8 @@ Every packet has nine bytes.
    8       status       sent as 0x00; set by the executing node
    ======  ===========  ========================================================================================
 
-Each node passes on every packet that is not its own with the hop count decremented by one (mod 256), so a packet
-leaves ``ring_out_*`` with hop count (sent hop count - 5) mod 256. The executing node sends the packet on once it is
+Every node, the executing one included, decrements the hop count of each packet it sends on, so every packet leaves
+``ring_out_*`` with hop count (sent hop count - 5) mod 256. The executing node sends the packet on once it is
 done, with the status set, and for a read that completed with the register value in bytes 4 to 7.
 
 .. table:: Status
@@ -106,8 +109,8 @@ done, with the status set, and for a read that completed with the register value
 A refused or erroneous packet has no effect and keeps the data bytes it was sent with. Where two outcomes apply, a
 busy slot or a clk side in reset gives refused whatever the rest of the packet holds; otherwise a value out of range
 or an unknown address gives error before any write rule is looked at. Range checks apply to the whole 32-bit data
-word (``THRESH`` = 0x00010005 is an error); ``CTRL``, ``CLIP_CTRL`` and ``GAIN`` take their fields and ignore the
-other bits.
+word (``THRESH`` = 0x00010005 is an error); ``CTRL``, ``CLIP_CTRL`` and ``GAIN`` take their fields, ignore the
+other bits, and read them as 0.
 
 Slot and spacing
 ~~~~~~~~~~~~~~~~
@@ -123,9 +126,9 @@ leave a node out of the order in which the packets arrived, while execution keep
 Packets whose first bytes are at least 64 ``ring_clk`` cycles apart, each sent with no idle cycle between its bytes,
 are never refused for a busy slot. A posted write
 (see below) can still be refused if another posted write of the same stage waits. Once a stage is disabled and its
-allocators are idle, a posted write is applied within four ``clk`` cycles of its crossing, so a table load at the
-64-cycle spacing is never refused. Packets sent closer than that may be refused, and software sends every refused
-packet again.
+allocators are idle, a posted write is applied within four ``clk`` cycles of the cycle in which the clk side takes
+the request, so a table load at the 64-cycle spacing is never refused. Packets sent closer than that may be refused,
+and software sends every refused packet again.
 
 Ordering
 ~~~~~~~~
@@ -185,8 +188,8 @@ Write rules and outcomes:
 
 - ``THRESH``, ``WINDOW``, ``HALFLEN`` and ``TABLE`` writes are accepted only while ``CTRL.enable`` is 0 and no posted
   write waits; otherwise they are refused. A value out of range is an error. An accepted write is posted into the
-  holding register and applied once both allocators' queues are empty; the packet's status is done as soon as it is
-  posted. A table write goes to both pulse copies in the same cycle, so a table write never meets an allocator read.
+  holding register and applied once every allocator's queue is empty; the packet's status is done as soon as it is
+  posted. A table write goes to every pulse copy in the same cycle, so a table write never meets an allocator read.
 - A write that sets ``CTRL.enable`` while a posted write waits is refused, so the stage never runs on a configuration
   that is still waiting. A write that clears it is accepted at any time. Enabling or disabling changes which peaks are
   granted from the next cycle on; queued pulses always finish with the C and table they started with.
@@ -207,12 +210,15 @@ Resets
                                                with the pin high   chain holds empty slots), the configuration (stages and
                                                                    clipper disabled, reset values above), posted writes,
                                                                    queued pulses, counters and the observation stations. The
-                                                                   SRAM contents stay, and so do the crossing's acknowledge
-                                                                   and answer registers. A ring transfer that the clk side
-                                                                   had answered before the reset completes with that
-                                                                   answer; one that it sees during or right after the reset
-                                                                   is answered refused and has no effect. A posted write
-                                                                   answered done but not yet applied is lost.
+                                                                   SRAM contents stay, but for the word of a table write
+                                                                   that is being applied as the pin falls, which may take
+                                                                   any value. The crossing's acknowledge and answer
+                                                                   registers stay too. A ring transfer that the clk side
+                                                                   answered two or more ``clk`` edges before the pin falls
+                                                                   completes with that answer; one answered at the last
+                                                                   edge before it falls, or seen during or right after the
+                                                                   reset, is answered refused and has no effect. A posted
+                                                                   write answered done but not yet applied is lost.
    ``ring_rst_n``  4 ``ring_clk`` cycles       3rd ``ring_clk``    clears every ring-domain register except the held address
                                                edge with the pin   and data, the forward buffer's storage and the ring side's
                                                                    synchronisers: partial packets, forward buffers and slots are
@@ -222,10 +228,10 @@ Resets
                                                                    already performed stays; the sample stream is untouched.
    ==============  ==========================  ==================  ==========================================================
 
-The reset is asserted in every destination as soon as the pin falls, and released in all destinations at the same
-edge. The minimum lengths cover the handshake: a ring reset of four ``ring_clk`` cycles (80 ns) outlasts the clk side's
-three-cycle response to the falling request, so every synchroniser reads settled values when the ring domain leaves
-reset.
+The pin may fall at any point of a clock cycle. The reset is asserted in every destination as soon as the pin falls,
+and released in all destinations at the same edge. The minimum lengths cover the handshake: a ring reset of four
+``ring_clk`` cycles (80 ns) outlasts the clk side's three-cycle response to the falling request, so every synchroniser
+reads settled values when the ring domain leaves reset.
 
 First transfer after a reset: the input register captures its first sample at the fourth rising edge of ``clk`` at
 which ``rst_n`` is high, and node 0 captures its first ring byte at the fourth rising edge of ``ring_clk`` at which

@@ -135,10 +135,10 @@ takes two cycles (see multipliers and squarers): operands from registers at *t*,
    t1, t2      squarers: carry-save rows, then I² and Q²
    t3          P = I² + Q²
    t4          normaliser: s, idx, m16 (see the reciprocal square root)
-   t5          table: Y0 and the table index; B = T x m16 first cycle
-   t6          B; A = T x Y0 first cycle; C3 from the index of t5
-   t7          A; D = (B >> 16) x C3 first cycle
-   t8          D; A delayed; window comparisons of P[n] against P[n-4] to P[n+4] and T²
+   t5          table: Y0 and the table index; B = T x m16 first cycle; T of t4 held for A
+   t6          B; A = T x Y0 first cycle, from the held T; C3 from the index of t5
+   t7          A; D = (B >> 16) x C3 first cycle; P[n] > T² with T² of T at t4
+   t8          D; A delayed; window comparisons of P[n] against P[n-4] to P[n+4]; threshold test of t7
    t9          K = A + (A >> 1) - D, clamped at 0; qualified-peak flag q
    t10         f = 65,536 - min(K >> (15 - s), 65,535)
    t11, t12    error multiplier: carry-save rows, then I x f and Q x f
@@ -176,6 +176,12 @@ all of these hold:
 The earlier sample wins a tie. W is the window register (1 to 4). The comparisons always use P[n - 4] to P[n + 4], so
 the decision is taken at one fixed depth whatever W is. After a reset the history holds P = 0.
 
+Each slot is qualified and cancelled with one threshold, the T that the register holds at the slot's t4. B reads T
+at t4, and the error former holds that T beside Y0 for A a cycle later. T² of t4 is ready at t6, where the detector
+compares it with P[n] and registers the result for the window decision at t8. A posted ``THRESH`` write that applies
+in cycle *w* (T new from *w* on) therefore gives the old T to every slot whose t4 comes before *w* and the new T to
+the rest.
+
 Reciprocal square root and error former
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -211,7 +217,8 @@ or in Q alone, is a peak.
 
 ``cfr_alloc_arbiter`` sees the qualified-peak flag and e at t14. Allocator *a* is free when both hold:
 
-- its last grant was decided at least 2C + 1 cycles before (an age counter, reset to 511 and saturating there);
+- its last grant was decided at least 2C + 1 cycles before, with C as it stands in that cycle (an age counter, reset
+  to 511 and saturating there);
 - fewer than three of its queue entries are occupied.
 
 When the stage is enabled, a qualified peak goes to the lowest-numbered free allocator, using the flags as they stand
@@ -259,9 +266,8 @@ in every cycle. The SRAM itself is selected only in the cycles that read or writ
    =============================================  ======================  =====================================================
    Registers                                      Clock gate              Enable
    =============================================  ======================  =====================================================
-   ``now``, ``address``, ``mem_enable``,          ``u_control_gate``      ``active``: a grant, an occupied entry, a table write
-   ``mem_write``, ``read_last``, ``write_slot``,                          or read, or ``mem_enable`` or ``read_last`` set
-   ``head_slot``, ``valid``, ``linger``
+   ``now``, ``read_last``, ``write_slot``,        ``u_control_gate``      ``active``: a grant, an occupied entry, a table write
+   ``head_slot``, ``valid``, ``linger``                                   or read, or ``mem_enable`` or ``read_last`` set
    queue entry *s*: ``stamp``, ``error``          ``gen_slot[s].u_gate``  a grant written to entry *s*
    ``wdata``                                      ``u_wdata_gate``        a table write
    ``tap`` (capture register, *f* + 3)            ``u_tap_gate``          ``read_last``: the cycle after any macro read, table
@@ -276,16 +282,18 @@ in every cycle. The SRAM itself is selected only in the cycles that read or writ
    ``product_i``, ``product_q`` (*f* + 7)         ``u_output_gate``       ``product_valid[2]`` or ``product_last``
    ``tap_valid``, ``product_valid``,              none                    every cycle, so that they clear
    ``product_last``
+   ``address``, ``mem_enable``, ``mem_write``     none                    every cycle, with no reset (see clocks, resets and
+                                                                          modes)
    =============================================  ======================  =====================================================
 
-``mem_enable`` and ``read_last`` are part of ``active`` so that both return to 0 after the last access. ``now`` stands
-still while the allocator is idle, which no tap sees, because a tap's index is the count since its own grant and the
-counter runs in every cycle from a grant until the entry is free. The macro changes DOUT only on a read (a write does
+``mem_enable`` and ``read_last`` are part of ``active`` so that ``read_last`` returns to 0 after the last access.
+``now`` stands still while the allocator is idle, which no tap sees, because a tap's index is the count since its own
+grant and the counter runs in every cycle from a grant until the entry is free. The macro changes DOUT only on a read (a write does
 not pass through), so the capture register holds what it would have loaded in any other cycle. The output register
 loads once more after the last tap (``product_last`` is ``product_valid[2]`` one cycle later), so the product returns
 to zero and holds zero until the next tap. The error and product stages of a cycle with no tap hold stale values,
-which the valid bits keep away from the product. Every gate is open while ``rst_n`` is low and takes ``scan_en`` on
-its test enable.
+which the valid bits keep away from the product. Every gate but ``u_wdata_gate`` is open while ``rst_n`` is low, and
+every gate takes ``scan_en`` on its test enable.
 
 Canceller
 ~~~~~~~~~
@@ -310,8 +318,8 @@ Stage control
 ~~~~~~~~~~~~~
 
 T, W, C and the pulse table are written only while the stage is disabled (``CTRL.enable`` = 0). Such a write is posted
-into one clk-side holding register, which is applied once both allocators' queues are empty, so queued pulses finish
-with the C and table they started with. A table write goes to both pulse copies in the same cycle. While a posted
+into one clk-side holding register, which is applied once every allocator's queue is empty, so queued pulses finish
+with the C and table they started with. A table write goes to every pulse copy in the same cycle. While a posted
 write waits, another write of T, W, C or the table, and any write that sets ``enable``, is refused. Clearing
 ``enable`` is accepted at any time. A disabled stage grants no new peaks, lets queued pulses finish, and passes
 samples with the same latency. Every stage leaves reset disabled, since its pulse copies keep whatever they held.
@@ -328,11 +336,11 @@ exactly when the slot it takes is flagged.
 
 .. table:: Error former stages and their clocks
 
-   =================  =================  ===============================================================
+   =================  =================  ===========================================================================
    Gated clock        Enable             Registers
-   =================  =================  ===============================================================
+   =================  =================  ===========================================================================
    ``stage_clk[4]``   ``load``           normaliser (s, m16), sample at t4
-   ``stage_clk[5]``   ``load_pipe[4]``   Y0, table index, carry-save rows of B, s at t5, sample at t5
+   ``stage_clk[5]``   ``load_pipe[4]``   Y0, table index, carry-save rows of B, T held for A, s at t5, sample at t5
    ``stage_clk[6]``   ``load_pipe[5]``   B, carry-save rows of A, C3, s at t6, sample at t6
    ``stage_clk[7]``   ``load_pipe[6]``   A, carry-save rows of D, s at t7, sample at t7
    ``stage_clk[8]``   ``load_pipe[7]``   D, ``a_scaled``, s at t8, sample at t8
@@ -341,27 +349,29 @@ exactly when the slot it takes is flagged.
    ``stage_clk[11]``  ``load_pipe[10]``  carry-save rows of I x f and Q x f
    ``stage_clk[12]``  ``load_pipe[11]``  I x f, Q x f
    ``stage_clk[13]``  ``load_pipe[12]``  e
-   =================  =================  ===============================================================
+   =================  =================  ===========================================================================
 
 The sample's stages at t1 to t3 stay on ``clk``. Every gate is open while ``rst_n`` is low and takes ``scan_en`` on
 its test enable. A held register keeps the values of the last slot that loaded it, so e of a slot that did not load
 is stale, not zero, and it is never used: the arbiter reads e only with the peak flag, and so does the test that
 clears the flag of a peak whose e is zero.
 
-Every slot that the stage can flag must therefore have loaded its own e. The candidate test uses T of t1, the error
-former T of t4 and t5, and the detector's threshold test T of t5, so while T is constant a flagged slot was a
-candidate. A threshold load in cycle *w* (T new from *w* on) gives different values of T to the slots whose t3 falls
-in *w* - 2 to *w* + 1, and after a lowered T such a slot can be flagged without having been a candidate. T loads only
-while the stage is disabled, and an enable write is refused while a posted write waits, so the stage is disabled from
-the posted write's acceptance through cycle *w*, and the first enabled cycle is *w* + 1 at the earliest. The error
-path is therefore held open while the stage is disabled and for ``OPEN_CYCLES`` cycles after it is enabled:
+Every slot that the stage can flag must therefore have loaded its own e. The candidate test uses T of t1, while the
+threshold test and the error former use T of t4 (see the peak detector), so while T is constant a flagged slot was a
+candidate. A threshold load in cycle *w* (T new from *w* on) gives the candidate test the old T and the threshold
+test the new T for the slots whose t3 falls in *w* - 1 to *w* + 1, and after a lowered T such a slot can be flagged
+without having been a candidate. T loads only while the stage is disabled, and an enable write is refused while a
+posted write waits, so the stage is disabled from the posted write's acceptance through cycle *w*, and the first
+enabled cycle is *w* + 1 at the earliest. The error path is therefore held open while the stage is disabled and for
+``OPEN_CYCLES`` cycles after it is enabled:
 
 ``load = candidate | ~enable | (open_count != 0)``
 
 ``open_count`` is loaded with ``OPEN_CYCLES`` while the stage is disabled (and by reset) and counts down to zero while
-it is enabled. ``OPEN_CYCLES`` is 1 in ``cfr_stage``, which covers the slot whose t3 is the first enabled cycle. The
-formal proof of the gating (see the verification notes) passes with 1 and finds a flagged slot that never loaded with 0.
-While the stage runs, the window is closed, so it costs nothing in operation.
+it is enabled. The slots whose t3 falls in *w* - 1 and *w* load because the stage is still disabled, so only the
+slot whose t3 is *w* + 1 needs the window, and ``OPEN_CYCLES`` is 1 in ``cfr_stage``. The formal proof of the gating
+(see the verification notes) passes with 1 and finds a flagged slot that never loaded with 0. While the stage runs,
+the window is closed, so it costs nothing in operation.
 
 Thresholds from stage to stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -412,6 +422,20 @@ decision at t13 is the same comparison, so every clipped slot has loaded its own
 is needed. The sample's stages inside the clipper's error former stay on ``clk`` (``SAMPLE_GATED`` = 0), because
 synthesis merges them with the clipper's own sample delay. Gated, they would be 224 registers of their own.
 
+A clipped slot is judged and clipped with one Tc, because Tc changes only while the clipper is disabled and the
+ring cannot enable it again before every slot that met the change has passed the clip decision. Tc changes by a
+``CLIP_T`` write, which is refused while the clipper is enabled, or by a reset. The clipper's error former reads Tc
+at t4, as a stage's does, but the comparison at t3 reads Tc² from the serial squarer, which builds the new square
+over 16 cycles. For a ``CLIP_T`` write served in cycle *a* (Tc new from *a* + 1), the squarer holds a partial square
+from *a* + 3 to *a* + 18, so the slots whose t3 falls there are compared with a Tc² that is not that of their Tc, and
+they reach the clip decision at t13, in *a* + 13 to *a* + 28. A ``CLIP_CTRL`` write served in cycle *b* enables the
+clipper from *b* + 1, so every clipped slot has one Tc as long as *b* >= *a* + 28. Node 0 serves one access at a
+time and starts the next only after it has sent the last packet on (9 bytes), taken the whole next packet (9 bytes)
+and crossed both ways, which is at least 21 ``ring_clk`` cycles and three ``clk`` cycles after *a*. At the 20 ns
+``ring_clk`` period that gives *b* >= *a* + 55. After a reset of ``rst_n`` the squarer restarts in the same way, and
+an enable can be served sooner, but the chain then carries only empty slots, which are zero and never clipped, until
+the first sample after the reset reaches the clipper, more than 1,100 cycles later.
+
 Counters
 ~~~~~~~~
 
@@ -427,9 +451,10 @@ nodes of stages 0 to 3, to ``ring_out_*``. Each node is a ``cfr_ring_node``: a d
 slot, a serialiser, and the crossing of the slot's access into the ``clk`` domain. The packet format, the status
 codes and the accepted spacing are in the interface specification.
 
-Each node decrements the hop count of every packet it passes on and executes the packet whose hop count arrives at
-zero, so node *k* (node 0 the top, node *k* + 1 stage *k*) executes hop count *k* and the four partitions stay
-identical with no strap. A node that cannot take a packet for itself passes it on with its status set to refused.
+Each node decrements the hop count of every packet it sends on, its own included, and executes the packet whose hop
+count arrives at zero, so node *k* (node 0 the top, node *k* + 1 stage *k*) executes hop count *k* and the four
+partitions stay identical with no strap. A node that cannot take a packet for itself passes it on with its status set
+to refused.
 
 The slot's access crosses into the ``clk`` domain by a four-phase handshake. The ring side holds operation, address
 and write data in ring-domain registers with no reset and raises ``req``; the clk side synchronises it in a
@@ -460,6 +485,49 @@ scan mode every destination's reset comes straight from the pin and shifted data
 function mode every partition and the top assert reset as soon as the pin falls and leave it at the same edge, the
 third rising edge at which the pin is high. A partition's ``rst_n`` and ``ring_rst_n`` are therefore synchronous
 inputs, timed as such.
+
+Each reset clears its registers as soon as the pin falls, at any point of a clock cycle. No SRAM pin is driven by a
+register that a reset clears, so the macros' pins move only at clock edges. A reset reaches a register that it does
+not clear asynchronously, directly or through registers that it clears and logic, only in the crossings below, each
+of which is safe whichever value the register takes at the edge where the pin falls. The names are those of the RTL and of the
+synthesized netlists. At the top, ring node 0 has the same crossings as a partition's node, with ``u_top_regs`` and
+``u_counters`` in place of the stage registers.
+
+.. table:: Reset crossings
+
+   ==============  =============================================  ================================================================
+   Reset           Reaches                                        Why either value is safe
+   ==============  =============================================  ================================================================
+   ``rst_n``       ``u_ring_node.u_ready_sync.meta``              first register of a synchroniser, which samples ``clk_ready``
+   ``ring_rst_n``  ``u_ring_node.u_req_sync.meta``                first register of a synchroniser, which samples ``req``
+   ``rst_n``       ``u_ring_node.ack``, ``response_code`` and     the answer loaded at the edge where the pin falls may mix the
+                   ``response_data``, from ``req_seen_low``,      old answer and the cleared state. While ``rst_n`` is low, the
+                   ``access_open``, ``acc_valid`` and the         code loaded at the previous edge turns to refused
+                   register blocks                                (``refuse_answer``), at least two ``ring_clk`` cycles before the
+                                                                  ring side samples it, and that access was cleared by the reset
+                                                                  or never applied
+   ``rst_n``       ``u_regs.post_target``, ``tbl_addr`` and       used only while ``post_pending`` or ``tbl_re`` is set, which
+                   ``tbl_wdata``, from the captured access        ``rst_n`` clears, and loaded again in the edge that sets either
+   ``rst_n``       ``gen_alloc[a].u_alloc.mem_enable``,           the reset can only withdraw a tap, a table read or a table
+                   ``mem_write`` and ``address``, from the        write. No tap fires while a table write is applied, and the
+                   queue, the arbiter and ``tbl_we``, ``tbl_re``  write's address comes from ``tbl_addr``, so it goes to its own
+                                                                  word or nowhere
+   ``rst_n``       ``gen_alloc[a].u_alloc.wdata`` (clock gate),   only the word of the table write being applied can take a
+                   from ``tbl_we``                                wrong value
+   ``rst_n``       ``u_delay.write_addr`` and ``read_addr``       the counter clears at an edge, and a value loaded at the edge
+                   (synchronous clear), and ``write_data``,       where the pin falls reaches only words that the fill flag, which
+                   from the input register                        ``rst_n`` clears, hides until they have been written again
+   ``ring_rst_n``  ``u_ring_node.slot_word`` (clock gate and      the next capture rewrites it before ``req`` rises. The clk side
+                   data), from the ring side's frame and slot     reads it after a ring reset only while ``req`` was up and
+                                                                  unanswered, and then each term of ``slot_load`` is 0 before and
+                                                                  after the clear
+   ``ring_rst_n``  ``u_ring_node.gen_fifo[k].entry_word``         the count and pointers are cleared, so no entry is read before
+                   (clock gate and data)                          it is loaded again
+   ``rst_n``       at the top, the partitions' ``smp_in_*``,      behind each pin, the partition's input register is cleared by
+                   from the hop stations                          the same pin through its own retiming register
+   ``ring_rst_n``  at the top, stage 0's ``ring_in_*``, from      behind each pin, stage 0's input register is cleared by the
+                   node 0's output register                       same pin through its own retiming register
+   ==============  =============================================  ================================================================
 
 The modes are ``func`` (``scan_en`` = 0, ``scan_mode`` = 0) and ``shift`` (both 1). Every flip-flop is a scan flop.
 Each partition has three chains on ``clk`` and one on ``ring_clk``, and the top one on each clock, each chain on its
@@ -551,9 +619,10 @@ against release 2.0's ``cfr_mult`` (Yosys and ABC to the typical library, flip-f
                                                                             cells within synthesis noise
    ===================================  ==================================  ==========================================
 
-The outline follows from the cell area at the starting utilisation (section Floorplan): 1,659.36 x 892.08 um
-(1,480,282 um²) a partition against release 2.0's 1,659.36 x 1,024.38 um (1,699,815 um²), and a die of
-7,578.72 x 997.92 um (7,562,956 um²) against 7,607.04 x 1,130.22 um (8,597,629 um²).
+The outline follows from the cell area at the starting utilisation (section Floorplan): 1,659.36 x 899.64 um
+(1,492,827 um²) a partition against release 2.0's 1,659.36 x 1,024.38 um (1,699,815 um²), and a die of
+7,577.28 x 1,005.48 um (7,618,803 um²) against 7,607.04 x 1,130.22 um (8,597,629 um²). Release 3.0's outlines, before
+the repairs of release 3.1 added their registers, were 1,659.36 x 892.08 um and 7,578.72 x 997.92 um.
 
 Release 2.0's sizes follow, from the same synthesis settings.
 
@@ -664,16 +733,16 @@ The SRAM row is 416.64 + 416.64 + 685.49 = 1,518.8 um of macros, and with 20 um 
 side the partition's core is 1,639.2 um wide. The macros' area is 2 x 79,720 + 150,650 = 310,090 um². At the starting
 utilisation of 52% (cells, counted at their scan size, and macros over the core) the core is
 (cell area + 310,090) / 0.52, rounded up to whole rows of 3.78 um, which the floorplan stage derives from the
-synthesized netlist. Release 3.0's 429,771 um² of cells give 1,639.2 x 869.4 um (51.9%) and a partition outline of
-1,659.36 x 892.08 um, 1,480,282 um² against the goal of 1,550,000 um².
+synthesized netlist. Release 3.1's 434,277 um² of cells give 1,639.2 x 876.96 um (51.8%) and a partition outline of
+1,659.36 x 899.64 um, 1,492,827 um² against the goal of 1,550,000 um².
 
-The die's core is as high as a partition and the south strip (80 um), rounded up to whole rows: 975.24 um. Each zone
+The die's core is as high as a partition and the south strip (80 um), rounded up to whole rows: 982.8 um. Each zone
 is as wide as the area of its units' cells (flops at their scan size) at 38% utilisation over that height, rounded up
-to the 0.48 um site: 108,572 um² gives a west zone of 293.28 um and 188,371 um² an east zone of 508.32 um. With the
-four partitions and three channels of 39.84 um the core is 7,558.56 um wide, and with the margins for the power rings
-the die is 7,578.72 x 997.92 um, 7,562,956 um² against the goal of 7,950,000 um². The outlines were fixed at the RTL
-freeze of commit 045fd11 and stand in the flow's settings; the floorplan stage derives them again and stops unless
-they are the stated ones. Release 2.0's outlines, those of release 1.0's RTL, were 1,659.36 x 1,024.38 um and
+to the 0.48 um site: 108,837 um² gives a west zone of 291.84 um and 189,795 um² an east zone of 508.32 um. With the
+four partitions and three channels of 39.84 um the core is 7,557.12 um wide, and with the margins for the power rings
+the die is 7,577.28 x 1,005.48 um, 7,618,803 um² against the goal of 7,950,000 um². The outlines were derived from
+the repaired RTL of release 3.1 and stand in the flow's settings; the floorplan stage derives them again and stops
+unless they are the stated ones. Release 2.0's outlines, those of release 1.0's RTL, were 1,659.36 x 1,024.38 um and
 7,607.04 x 1,130.22 um.
 
 Port budgets
@@ -683,24 +752,49 @@ Budgets count from the mean clock arrival at the registers. The top's are the sp
 sample inputs, 3.7 ns on sample outputs, 4.4 ns on the observation bus and 10 ns on the ring, with a ``sg13g2_buf_4``
 driver and 15 fF on every port. The partition has one set of budgets, which holds in all four placements.
 
-.. table:: Partition port budgets (maximum external delay; the minimum is 0)
+.. table:: Partition port budgets (external delay in function mode)
 
-   ======================================  ==========  ========  =========================================================
-   Ports                                   Clock       Budget    Reason
-   ======================================  ==========  ========  =========================================================
-   ``smp_in_*``                            clk         4.0 ns    a hop station less than 100 um away drives it
-   ``smp_out_*``                           clk         4.0 ns    a hop station less than 100 um away captures it
-   ``obs_in``                              clk         5.0 ns    stage 3's comes from the top pin (4.4 ns) and under
-                                                                 0.6 ns of east-zone wire
-   ``obs_out``                             clk         5.0 ns    stage 0's drives the top pin (4.4 ns) through the west zone
-   ``ring_in_*``, ``ring_out_*``           ring_clk    10.0 ns   node to node with no station, so the two budgets add
-                                                                 up to the 20 ns period
-   ``evt_peak``, ``evt_overflow``          clk         4.0 ns    event station under the partition
-   ``rst_n``                               clk         3.0 ns    retiming register in the south strip
-   ``ring_rst_n``                          ring_clk    8.0 ns    retiming register in the south strip
-   scan ports                              shift       12.0 ns   tester timing, as at the top
-   ======================================  ==========  ========  =========================================================
+   ======================================  ==========  =======  ========  ==================================================
+   Ports                                   Clock       Maximum  Minimum   Reason
+   ======================================  ==========  =======  ========  ==================================================
+   ``smp_in_*``                            clk         4.0 ns   0         a hop station less than 100 um away drives it
+   ``smp_out_*``                           clk         4.0 ns   -0.1 ns   a hop station less than 100 um away captures it
+   ``obs_in``                              clk         5.0 ns   0         stage 3's comes from the top pin (4.4 ns) through
+                                                                          a ``sg13g2_buf_8`` across the east zone
+   ``obs_out``                             clk         5.0 ns   0         stage 0's drives the top pin (4.4 ns) through the
+                                                                          west zone
+   ``ring_in_*``                           ring_clk    10.0 ns  0         node to node with no station
+   ``ring_out_*``                          ring_clk    11.0 ns  0         stage 3's drives the top's ring pins (10.0 ns)
+                                                                          across the east zone
+   ``evt_peak``, ``evt_overflow``          clk         4.0 ns   -0.15 ns  event station under the partition
+   ``rst_n``                               clk         3.0 ns   0         retiming register in the south strip
+   ``ring_rst_n``                          ring_clk    8.0 ns   0         retiming register in the south strip
+   scan ports of chains 0 to 2             clk         5.5 ns   -0.02 ns  the top's test pins (4.4 ns) through the top's
+                                                                          port buffers and hold delay cells (the minimum
+                                                                          on inputs)
+   ``scan_in[3]``, ``scan_out[3]``         ring_clk    10.0 ns  -0.02 ns  as the ring (the minimum on the input)
+   ======================================  ==========  =======  ========  ==================================================
+
+In shift mode every port has a maximum of 12.0 ns and a minimum of 0, the tester's timing, as at the top.
+
+Where a partition pin faces a pin or a register of the top, its budget is the top's part plus what lies between the
+two. The top's clock tree aligns each partition's latest register with the top's registers, so a partition's mean
+register clock comes before the top's, by 0.2 to 0.4 ns at the slow corner. An input loses that much and an output
+gains it. Stage 3's ``obs_in`` therefore has about 5.0 - 4.4 - 0.21 = 0.39 ns for the top's input buffer and about
+520 um of east-zone wire (0.14 pF). A ``sg13g2_buf_1`` there takes about 0.8 ns and leaves an edge of 0.87 ns at the
+pin, which slows the partition's own input buffer by about 0.25 ns more, so the top's flow sizes these 72 buffers to
+``sg13g2_buf_8`` once it has buffered the ports (``flow/cfr_top/settings.tcl``). Between the partition's pin and the
+top's, the test ports and stage 3's ring outputs take up to 0.95 ns in the top's port buffers, its hold delay cells,
+the wire and the partition's output buffer under the heavier load, so their maximum budgets exceed the top's by more
+than that. For hold the same skew works the other way: the hop and event stations, clocked later than the
+partition's mean register clock and close to its pins, capture up to 0.1 ns after the data could change, so the
+partition holds its sample outputs 0.1 ns and its event outputs 0.15 ns past its own clock, and its test inputs accept
+data 0.02 ns early.
+
+The port budget check (the Alloa-CFR project checks, section Port budgets) holds the top's arrivals, slews and loads
+at every pin of the four copies to this set. @@PORT_BUDGET_FIGURES@@
 
 Between two partitions the observation bus has 8.138 - 0.25 = 7.89 ns for the sending partition's inside (at most
 8.138 - 0.25 - 5.0 = 2.89 ns), the channel, and the receiving partition's inside (at most 2.89 ns), which leaves
-2.1 ns for the channel.
+2.1 ns for the channel. On the ring the insides take at most 20.0 - 0.25 - 11.0 = 8.75 ns and 9.75 ns, which leaves
+1.25 ns for the wire between two nodes.

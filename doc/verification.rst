@@ -62,7 +62,8 @@ its tests loads a threshold close to an enable, so three checks of the revision'
                           flagged in ``peak_pipe[3]`` passed every gate of the error former from t4 to t13 open,
                           over any sequence of register writes and resets of ``rst_n``. A cover reaches a slot that
                           only the open window loads. An undecided proof fails.
-   ``make sidebyside``    Release 2.0's RTL, taken from its commit and with every module renamed, simulated beside
+   ``make sidebyside``    Release 2.0's RTL, taken from its commit, brought to the repaired rules by the patches
+                          in ``tests/cases/sidebyside/reference`` and with every module renamed, simulated beside
                           the mainline's at both levels on the same stimulus, with every output port compared at every
                           edge of ``clk`` and ``ring_clk``, valid or not. ``make sidebyside-long`` runs more seeds for
                           longer, outside CI.
@@ -80,9 +81,10 @@ accesses on the register block's interface in the way that the real node does (a
 open, ``acc_valid`` lasts one cycle and the fields stay until ``acc_done``). ``scan_en`` is held low. Clock gates are
 read through the project's cell model, each gated register becoming a register with its gate's enable. The proof
 shows which gates were open, not which register stands behind which gate; that is left to the side-by-side run. It
-does not cover the clipper, whose load and clip decision are the same comparison. With ``OPEN_CYCLES`` at 0 it finds
-a counterexample: T written while disabled, the stage enabled in the first cycle that allows it, and the slot whose t3
-is that cycle flagged against the new T without having been a candidate.
+does not cover the clipper, whose load and clip decision are the same comparison, and it does not show which T a
+slot's error is formed from. With ``OPEN_CYCLES`` at 0 it finds a counterexample: T written while disabled, the stage
+enabled in the first cycle that allows it, and the slot whose t3 is that cycle flagged against the new T without
+having been a candidate.
 
 The side-by-side run drives random samples of mixed amplitudes, ring writes of T (lowered and raised), W, C (51 and
 255 among them), the pulse table (writes and reads), the enable, Tc and the clipper's enable, posted writes, resets of
@@ -90,15 +92,33 @@ The side-by-side run drives random samples of mixed amplitudes, ring writes of T
 periods of ``clk``, a directed phase moves the end of a pulse so that the enable write is served in each cycle from 0
 to 16 after a posted write applies, and puts slots between the old and the new T around the load. Release 2.0 was
 checked against release 1.1 this way, and release 3.0 is checked against release 2.0 with the same stimulus, seeds
-and lengths.
+and lengths. Both designs start from the same random SRAM contents, which the bench loads again before the opening
+reset ends, because the allocators' SRAM address and controls have no reset and the first edges of that reset can
+write words from the random start state.
+
+The reference is release 2.0's RTL with two patches that bring it to the repaired rules, so the run compares every
+port in every cycle and the function differs from release 2.0's in these cases alone:
+
+- Threshold window. Release 2.0 forms B with T of t4 and A and the threshold test with T of t5, so a peak granted
+  just after a posted T applies can be cancelled with an error of two thresholds. The mainline uses T of t4 for all
+  three (``one_threshold.patch``).
+- Falling ``rst_n``. Release 2.0 clears the allocators' SRAM address and controls as the pin falls, so a table write
+  already at the macro pins is dropped, and a ring transfer that the ``clk`` side answered at the last edge before the
+  fall completes with that answer. The mainline completes the table write and answers that transfer refused
+  (``reset_assertion.patch``, which also carries the mainline's change to the stage registers and the delay line,
+  unseen at the ports). The interface specification (section Resets) allows either outcome of the table write.
 
 The lowered-T bench locks ``ring_clk`` as the testbench does, finds at the ports the cycle in which the enable is
 served and the last pulse position at which it is still accepted after the posted T, so that T loads in cycle *w* and
 the stage is enabled from *w* + 1, and then places one sample x = (11,000, 0) between the new T (10,000) and the old
 (12,000) at each t0 from *w* - 8 to *w* + 4. The pulse table has only its centre tap, so each output is checked
 exactly against the bench's own model of the error former, with ``PEAK_COUNT`` and ``OVERFLOW_COUNT`` read after
-every trial. At *w* - 5 the error former forms B with the old T and A with the new, and release 1.1 outputs 8,981;
-the bench expects exactly that.
+every trial. Each sample is judged and cancelled with T of its t4, so the samples from *w* - 8 to *w* - 5 are no
+peaks and leave as (11,000, 0), and those from *w* - 4 on leave as (10,000, 0) with e = (1,000, 0). The samples at
+*w* - 4 to *w* - 2 fail their candidate test against the old T, and the one at *w* - 2, whose t3 is the first enabled
+cycle, is loaded by the open window alone. Release 2.0 forms B with T of t4 and A and the threshold test with T of t5,
+so its sample at *w* - 5 is a peak whose error mixes both thresholds and leaves as (8,981, 0). Its run of the bench
+passes ``+threshold_rule=mixed`` (the fourth argument of ``scripts/lowered_t/run.sh``) and expects exactly that.
 
 Each check is seen to fail on bad inputs (``make proof-fail``, ``make sidebyside-fail``, ``make lowered-t-fail``),
 and ``cfr_stage`` lists two faults of the gating that sign-off plants: a window cut by a cycle, which the proof
