@@ -145,7 +145,8 @@ set_false_path -hold -to $sync_first_stages
 set_max_delay -ignore_clock_latency 8.138 -from $ring_held -to [get_clocks clk]
 set_false_path -hold -from $ring_held -to [get_clocks clk]
 
-# The clk side holds status and read data still from before it raises the acknowledge until the request falls,
-# and the ring side samples them only after the synchronised acknowledge: the same bound in the other direction.
+# The clk side holds status and read data still from the edge after it raises the acknowledge until the request
+# falls (at that edge a code given as rst_n fell turns to refused), and the ring side samples them only after the
+# synchronised acknowledge: the same bound in the other direction.
 set_max_delay -ignore_clock_latency 8.138 -from $clk_held -to [get_clocks ring_clk]
 set_false_path -hold -from $clk_held -to [get_clocks ring_clk]
