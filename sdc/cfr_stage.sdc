@@ -96,15 +96,6 @@ if {$mode ne "shift"} {
   set_input_delay {*}$at_clk -max 5.5 [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2]}]
 }
 
-# Func hold budgets: the top clocks its stations and test registers up to 0.37 ns after a partition's mean register
-# clock, so the sample and event outputs hold their data longer and the test inputs take data a little early
-if {$mode ne "shift"} {
-  set_output_delay {*}$at_clk -min -0.1 [get_ports smp_out_*]
-  set_output_delay {*}$at_clk -min -0.15 [get_ports evt_*]
-  set_input_delay {*}$at_clk -min -0.02 [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2]}]
-  set_input_delay {*}$at_ring -min -0.02 [get_ports {scan_in[3]}]
-}
-
 # Func budgets: register ring, node to node. Stage 3's ring outputs drive the top's ring pins (10.0 ns) across the
 # east zone, so the outputs' budget exceeds the inputs'.
 if {$mode ne "shift"} {

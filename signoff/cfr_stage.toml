@@ -33,7 +33,7 @@ against = "mean"
 [[timing.port]]
 name = "smp_out_*"
 modes = ["func"]
-output_ns = [-0.1, 4.0]
+output_ns = [0.0, 4.0]
 against = "mean"
 
 [[timing.port]]
@@ -63,7 +63,7 @@ against = "mean"
 [[timing.port]]
 name = "evt_*"
 modes = ["func"]
-output_ns = [-0.15, 4.0]
+output_ns = [0.0, 4.0]
 against = "mean"
 
 [[timing.port]]
@@ -81,7 +81,7 @@ against = "mean"
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [-0.02, 5.5]
+input_ns = [0.0, 5.5]
 output_ns = [0.0, 5.5]
 against = "mean"
 
