@@ -752,47 +752,47 @@ Budgets count from the mean clock arrival at the registers. The top's are the sp
 sample inputs, 3.7 ns on sample outputs, 4.4 ns on the observation bus and 10 ns on the ring, with a ``sg13g2_buf_4``
 driver and 15 fF on every port. The partition has one set of budgets, which holds in all four placements.
 
-.. table:: Partition port budgets (external delay in function mode)
+.. table:: Partition port budgets (maximum external delay in function mode; the minimum is 0)
 
-   ======================================  ==========  =======  ========  ==================================================
-   Ports                                   Clock       Maximum  Minimum   Reason
-   ======================================  ==========  =======  ========  ==================================================
-   ``smp_in_*``                            clk         4.0 ns   0         a hop station less than 100 um away drives it
-   ``smp_out_*``                           clk         4.0 ns   -0.1 ns   a hop station less than 100 um away captures it
-   ``obs_in``                              clk         5.0 ns   0         stage 3's comes from the top pin (4.4 ns) through
-                                                                          a ``sg13g2_buf_8`` across the east zone
-   ``obs_out``                             clk         5.0 ns   0         stage 0's drives the top pin (4.4 ns) through the
-                                                                          west zone
-   ``ring_in_*``                           ring_clk    10.0 ns  0         node to node with no station
-   ``ring_out_*``                          ring_clk    11.0 ns  0         stage 3's drives the top's ring pins (10.0 ns)
-                                                                          across the east zone
-   ``evt_peak``, ``evt_overflow``          clk         4.0 ns   -0.15 ns  event station under the partition
-   ``rst_n``                               clk         3.0 ns   0         retiming register in the south strip
-   ``ring_rst_n``                          ring_clk    8.0 ns   0         retiming register in the south strip
-   scan ports of chains 0 to 2             clk         5.5 ns   -0.02 ns  the top's test pins (4.4 ns) through the top's
-                                                                          port buffers and hold delay cells (the minimum
-                                                                          on inputs)
-   ``scan_in[3]``, ``scan_out[3]``         ring_clk    10.0 ns  -0.02 ns  as the ring (the minimum on the input)
-   ======================================  ==========  =======  ========  ==================================================
+   ======================================  ==========  ========  =========================================================
+   Ports                                   Clock       Budget    Reason
+   ======================================  ==========  ========  =========================================================
+   ``smp_in_*``                            clk         4.0 ns    a hop station less than 100 um away drives it
+   ``smp_out_*``                           clk         4.0 ns    a hop station less than 100 um away captures it
+   ``obs_in``                              clk         5.0 ns    stage 3's comes from the top pin (4.4 ns) through a
+                                                                 ``sg13g2_buf_8`` across the east zone
+   ``obs_out``                             clk         5.0 ns    stage 0's drives the top pin (4.4 ns) through the west zone
+   ``ring_in_*``                           ring_clk    10.0 ns   node to node with no station
+   ``ring_out_*``                          ring_clk    11.0 ns   stage 3's drives the top's ring pins (10.0 ns) across
+                                                                 the east zone
+   ``evt_peak``, ``evt_overflow``          clk         4.0 ns    event station under the partition
+   ``rst_n``                               clk         3.0 ns    retiming register in the south strip
+   ``ring_rst_n``                          ring_clk    8.0 ns    retiming register in the south strip
+   scan ports of chains 0 to 2             clk         5.5 ns    the top's test pins (4.4 ns) through the top's port
+                                                                 buffers and hold delay cells
+   ``scan_in[3]``, ``scan_out[3]``         ring_clk    10.0 ns   as the ring
+   ======================================  ==========  ========  =========================================================
 
-In shift mode every port has a maximum of 12.0 ns and a minimum of 0, the tester's timing, as at the top.
+In shift mode every port has 12.0 ns, the tester's timing, as at the top.
 
-Where a partition pin faces a pin or a register of the top, its budget is the top's part plus what lies between the
-two. The top's clock tree aligns each partition's latest register with the top's registers, so a partition's mean
-register clock comes before the top's, by 0.2 to 0.4 ns at the slow corner. An input loses that much and an output
-gains it. Stage 3's ``obs_in`` therefore has about 5.0 - 4.4 - 0.21 = 0.39 ns for the top's input buffer and about
-520 um of east-zone wire (0.14 pF). A ``sg13g2_buf_1`` there takes about 0.8 ns and leaves an edge of 0.87 ns at the
-pin, which slows the partition's own input buffer by about 0.25 ns more, so the top's flow sizes these 72 buffers to
-``sg13g2_buf_8`` once it has buffered the ports (``flow/cfr_top/settings.tcl``). Between the partition's pin and the
-top's, the test ports and stage 3's ring outputs take up to 0.95 ns in the top's port buffers, its hold delay cells,
-the wire and the partition's output buffer under the heavier load, so their maximum budgets exceed the top's by more
-than that. For hold the same skew works the other way: the hop and event stations, clocked later than the
-partition's mean register clock and close to its pins, capture up to 0.1 ns after the data could change, so the
-partition holds its sample outputs 0.1 ns and its event outputs 0.15 ns past its own clock, and its test inputs accept
-data 0.02 ns early.
+Where a partition pin faces a pin of the top, its budget is the top's plus what lies between the two. The top's clock
+tree aligns each partition's latest register with the top's registers, so a partition's mean register clock comes
+before the top's, by 0.2 to 0.4 ns at the slow corner. An input loses that much and an output gains it. Stage 3's
+``obs_in`` therefore has about 5.0 - 4.4 - 0.21 = 0.39 ns for the top's input buffer and about 520 um of east-zone
+wire (0.14 pF). A ``sg13g2_buf_1`` there takes about 0.8 ns and leaves an edge of 0.87 ns at the pin, which slows the
+partition's own input buffer by about 0.25 ns more, so the top's flow sizes these 72 buffers to ``sg13g2_buf_8`` once
+it has buffered the ports (``flow/cfr_top/settings.tcl``). Between the partition's pin and the top's, the test ports
+and stage 3's ring outputs take up to 0.95 ns in the top's port buffers, its hold delay cells, the wire and the
+partition's output buffer under the heavier load, so their budgets exceed the top's by more than that.
 
 The port budget check (the Alloa-CFR project checks, section Port budgets) holds the top's arrivals, slews and loads
-at every pin of the four copies to this set. @@PORT_BUDGET_FIGURES@@
+at every pin of the four copies to this set. On release 3.1's development layout every pin meets its maximum, stage
+3's ``obs_in`` with 4.670 ns of its 5.0 ns. For hold the same skew works the other way, and the minimum of 0 is not
+met on 8 pins: the event outputs of stages 0 and 1 (by up to 0.102 ns) and three sample outputs of stage 1 (by up to
+0.066 ns), whose hop and event stations the top clocks later than the partition's mean register clock, and stage 0's
+``scan_in[3]`` (by 0.002 ns). Negative minimums of -0.1 and -0.15 ns on those outputs were tried and moved the top's
+skew in the next layout so that other pins missed them, so they are open, with the flat paths themselves meeting
+hold (the sign-off pending list).
 
 Between two partitions the observation bus has 8.138 - 0.25 = 7.89 ns for the sending partition's inside (at most
 8.138 - 0.25 - 5.0 = 2.89 ns), the channel, and the receiving partition's inside (at most 2.89 ns), which leaves
