@@ -9,17 +9,18 @@ register ring and scan come in on the south edge. The function and the ports are
 specification and the Alloa-CFR interface specification. This guide gives what you need to place the block, connect
 it and time it.
 
-This guide is written for release 3.0, the area revision. It keeps release 2.0's function, pins, pin order and
-edges, latency, memories, supply pins and hand-off views, on smaller outlines, so a floorplan made for release 2.0
-must be redone. The section `Release 3.0`_ lists what changes for you against release 2.0. Every layout figure in
-this guide is release 3.0's, read from the files of its release run (``make signoff`` from a fresh clone at commit
-1357b12), which built the layouts of its hand-off. Take the figures that bind you from the views of the hand-off that
-you receive.
+This guide is written for release 3.1, the repair of release 3.0. It mends two faults of release 3.0's function, in
+the threshold with which a peak is cancelled and in what a falling ``rst_n`` does, and keeps its pins, pin order and
+edges, latency, memories, supply pins and hand-off views. The registers that the repairs add make the outlines a
+little larger, so a floorplan made for release 3.0 must be redone. The section `Release 3.1`_ lists what changes for
+you against release 3.0. Every layout figure in this guide is release 3.1's, read from the files of its development
+build (run 1 of the run record Release 3.1, whose flow inputs are those of commit f4cf23f). Take the figures that bind you from
+the views of the hand-off that you receive.
 
 Hand-off views
 --------------
 
-Run ``make handoff`` in a checkout where ``make signoff`` has built release 3.0 and signed it off. It reads the final
+Run ``make handoff`` in a checkout where ``make signoff`` has built release 3.1 and signed it off. It reads the final
 results and views under ``build/flow`` and never reruns a flow stage, and copies everything into ``build/handoff``.
 It stops with a ``handoff:`` line naming the file when an input is missing. It also refuses the hand-off when its
 guides differ from the commit, and when a level's sign-off report judged another GDS than the one handed off.
@@ -81,10 +82,10 @@ in timing at the chip level:
 - The arcs carry no derates. Your derates of cell delays reach the views' clock-to-output arcs, but not their setup
   and hold arcs, which are checks, so the block's own 5% on its internal data and clock paths is missing there.
 
-Timed alone in the conditions in which its views are written (no input driver, no derates), the top reads 0.085 to
-0.434 ns more setup slack at its inputs than with its own constraints, and 0.081 to 0.157 ns more hold slack at the
-fast corner; at its outputs 0.045 to 0.106 and 0.016 to 0.036 ns (``make view-margins`` on release 3.0's layouts,
-rebuilt by ``make signoff`` at commit 394606d with the release run's figures). Meet the boundary budgets below on your
+Timed alone in the conditions in which its views are written (no input driver, no derates), the top reads 0.058 to
+0.423 ns more setup slack at its inputs than with its own constraints, and 0.079 to 0.154 ns more hold slack at the
+fast corner; at its outputs 0.045 to 0.126 and 0.017 to 0.041 ns (``make view-margins`` on the development build's
+sign-off netlists and parasitics). Meet the boundary budgets below on your
 side, which the block's own sign-off and its flat timing check hold with derates and real slews, and where you time
 the block through its views, keep at least 0.45 ns of extra setup margin and 0.16 ns of extra hold margin at its
 inputs, for instance with ``set_timing_derate -cell_check`` or a larger clock uncertainty on those checks. The same
@@ -129,8 +130,8 @@ the views handed off were those of release 1.1, on a new layout.
    ================================  ===========================  ===========================================
 
 A stage's error path is held open while the stage is disabled and in the first cycle after it is enabled, so a
-workload that toggles a stage's enable often draws a little more than one that leaves it on. Release 3.0 keeps this
-behaviour.
+workload that toggles a stage's enable often draws a little more than one that leaves it on. Releases 3.0 and 3.1 keep
+this behaviour.
 
 Release 3.0
 -----------
@@ -177,29 +178,99 @@ every file of the hand-off together, LEF and GDS included.
 Release 3.0's figures are those of its release run. The outlines, placements, pins and stripes were read from its
 final databases and ``cfr_top.lef``, the spare gates from its spare lists, the insertion delays from its slow Liberty
 views, the power in the workload window from its sign-off reports and the power over the whole workload from ``make
-power-whole`` on the same layouts, both at the typical corner. The sections below give
-release 3.0's figures in full.
+power-whole`` on the same layouts, both at the typical corner.
+
+Release 3.1
+-----------
+
+Release 3.1 repairs two faults of release 3.0's function. Its pins, pin order and edges, latency (1,145 cycles),
+memories, supply pins, timing targets and the views handed off are release 3.0's. The function changes in two cases:
+
+- Each slot is qualified and cancelled with one threshold, the T that the stage's ``THRESH`` register holds at the
+  slot's t4 (the Alloa-CFR specification, section Peak detector). In release 3.0 a slot in the window of a posted
+  ``THRESH`` write that applied just before the stage was enabled could be cancelled with an error formed from two
+  thresholds.
+- When ``rst_n`` falls, a ring transfer that the clk side answered at the last ``clk`` edge before the fall is
+  answered refused and has no effect, and a pulse-table write already at the SRAM's pins completes. That table word
+  may take any value if the pin falls inside the macro's setup and hold window (the Alloa-CFR interface
+  specification, section Resets). Software sends a refused packet again as usual. If ``rst_n`` can fall while
+  software loads a pulse table, load the table again after the reset.
+
+The registers that the repairs add make each partition two rows taller and the block 7.56 um taller and 1.44 um
+narrower, with a west zone 1.44 um narrower (the Alloa-CFR specification, section Floorplan), so release 3.1 is not a
+physical drop-in for release 3.0. The west and east pins keep their order and their 1.68 um pitch but stand 3.78 um
+higher, level with the partitions' pins, and the south pin groups have moved west by 0.48 to 1.44 um. The supply
+stripes keep their number, layer, width and pitch and are 1.44 um shorter. The spare plan is unchanged. Take every
+file of the hand-off together, LEF and GDS included.
+
+The top's flow now sizes the buffers behind the ``obs_in`` pins to ``sg13g2_buf_8``, so that stage 3's observation
+inputs meet the partition's budget. The repair at global route sized one of them further, that of ``obs_in[21]``, to
+``sg13g2_buf_16``. The slow view gives these pins 12.3 fF (``obs_in[21]`` 18.6 fF), against 3.0 fF at the sample
+inputs, so allow for the load on your side of the observation bus. The partition's port budgets, which the hand-off's
+``cfr_stage/cfr_stage_func.sdc`` holds, are derived again from the top's pins and clock skew (the Alloa-CFR
+specification, section Port budgets). They matter to you only where you time a partition alone with that file. The
+block's own budgets (`Boundary budgets`_) are unchanged.
+
+.. table:: What changes for the integrator in release 3.1 (release 3.0: release run at commit 1357b12; release 3.1:
+   development build (run 1, flow inputs of commit f4cf23f))
+
+   ================================  ===========================  ===========================================
+   Item                              Release 3.0                  Release 3.1
+   ================================  ===========================  ===========================================
+   block outline                     7,578.72 x 997.92 um         7,577.28 x 1,005.48 um
+   partition outline                 1,659.36 x 892.08 um         1,659.36 x 899.64 um
+   west and east zones               293.28 and 508.32 um         291.84 and 508.32 um
+   partitions' lower left x          303.36, 2,002.56, 3,701.76,  301.92, 2,001.12, 3,700.32, 5,399.52 um
+                                     5,400.96 um                  (y 94.50 um, R0 in both releases)
+   west and east pins, y             345.98 to 539.38 um          349.76 to 543.16 um
+   ``clk`` and ``ring_clk`` pins,    3,791.90 and 3,796.70 um     3,790.94 and 3,795.74 um
+   lower left x
+   TopMetal2 supply stripes          13 ``VSS`` and 13 ``VDD``,   13 ``VSS`` and 13 ``VDD``, 7,557.12 um long
+                                     7,558.56 um long
+   ``obs_in`` port buffers           ``sg13g2_buf_1``             ``sg13g2_buf_8``, ``obs_in[21]``
+                                                                  ``sg13g2_buf_16``
+   partition's test port budgets     4.0 ns                       5.5 ns
+   (chains 0 to 2)
+   partition's ring output budgets   10.0 ns                      11.0 ns
+   power in the workload window      165.32 mW (19.41 own)        @@TODO-power-window@@
+   power over the whole workload     125.90 mW (13.69 own)        not measured
+   partition power, window           36.48 mW                     36.66 mW
+   partition's ``clk`` insertion     0.904 to 2.031 ns            0.831 to 1.885 ns
+   delay, slow view
+   partition's ``ring_clk``          1.032 to 1.198 ns            0.915 to 1.143 ns
+   insertion delay, slow view
+   top's ``clk`` insertion delay,    1.119 to 3.499 ns            1.161 to 3.475 ns
+   slow view
+   top's ``ring_clk`` insertion      1.356 to 2.826 ns            2.280 to 2.715 ns (see `Clocks and modes`_)
+   delay, slow view
+   ================================  ===========================  ===========================================
+
+Release 3.1's figures are those of its development build (run 1, flow inputs of commit f4cf23f). The outlines, placements, pins and
+stripes were read from its final databases and ``cfr_top.lef``, the port buffers from the top's final database, the
+budgets from the partition's plain SDC, the insertion delays from its slow Liberty views and the partition's power
+in the workload window from its sign-off report, at the typical corner. The block's power needs the top's sign-off
+report and ``make power-whole`` on the release run's layouts. The sections below give release 3.1's figures in full.
 
 Outline and placement
 ---------------------
 
-The block is a rectangle of 7,578.72 x 997.92 um (LEF class ``BLOCK``, origin at its lower left corner). Its pin
+The block is a rectangle of 7,577.28 x 1,005.48 um (LEF class ``BLOCK``, origin at its lower left corner). Its pin
 sides assume that it stands with the west edge toward the upconverter, the east edge toward the predistorter and the
 south edge toward the clock and test sources. The north edge has no pins.
 
-.. table:: Partitions inside the block (final database of ``make signoff`` at commit 1357b12)
+.. table:: Partitions inside the block (final database of the development build (run 1, flow inputs of commit f4cf23f))
 
    ============  ==========  ========  ===========  ========================
    Instance      x (um)      y (um)    Orientation  Size (um)
    ============  ==========  ========  ===========  ========================
-   ``u_stage0``  303.36      94.50     R0           1,659.36 x 892.08
-   ``u_stage1``  2,002.56    94.50     R0           1,659.36 x 892.08
-   ``u_stage2``  3,701.76    94.50     R0           1,659.36 x 892.08
-   ``u_stage3``  5,400.96    94.50     R0           1,659.36 x 892.08
+   ``u_stage0``  301.92      94.50     R0           1,659.36 x 899.64
+   ``u_stage1``  2,001.12    94.50     R0           1,659.36 x 899.64
+   ``u_stage2``  3,700.32    94.50     R0           1,659.36 x 899.64
+   ``u_stage3``  5,399.52    94.50     R0           1,659.36 x 899.64
    ============  ==========  ========  ===========  ========================
 
 The channels between the partitions are 39.84 um wide. The core leaves a margin of 10.08 um at the west and east
-edges and 11.34 um at the south and north edges. The west zone is 293.28 um wide and the east zone 508.32 um, and the
+edges and 11.34 um at the south and north edges. The west zone is 291.84 um wide and the east zone 508.32 um, and the
 south strip below the partitions is 83.16 um tall. The strip holds each partition's two event stations under the
 middle of that partition. The five hop stations of the sample chain stand in the west zone, in the three channels
 and in the east zone.
@@ -213,34 +284,35 @@ pitch of 1.68 um. The south pins are on Metal4, 0.2 um wide, at a pitch of 4.8 u
 of the same name, so that each bus runs straight through the row, and each partition's scan ports stand below its
 own scan pins.
 
-.. table:: Signal pins of ``cfr_top.lef`` (release run at commit 1357b12, extent of each group along its edge)
+.. table:: Signal pins of ``cfr_top.lef`` (development build (run 1, flow inputs of commit f4cf23f), extent of each group along its
+   edge)
 
    ============================================  =====  =====  ======  =====================================
    Pins                                          Dir    Edge   Layer   Position (um)
    ============================================  =====  =====  ======  =====================================
-   ``smp_in_q[15:0]``                            in     west   Metal3  y 345.98 to 371.38
-   ``smp_in_i[15:0]``                            in     west   Metal3  y 372.86 to 398.26
-   ``smp_in_valid``                              in     west   Metal3  y 399.74 to 399.94
-   ``obs_out[71:0]``                             out    west   Metal3  y 419.90 to 539.38
-   ``smp_out_q[15:0]``                           out    east   Metal3  y 345.98 to 371.38
-   ``smp_out_i[15:0]``                           out    east   Metal3  y 372.86 to 398.26
-   ``smp_out_valid``                             out    east   Metal3  y 399.74 to 399.94
-   ``obs_in[71:0]``                              in     east   Metal3  y 419.90 to 539.38
-   ``ring_in_valid``, ``ring_in_first``,         in     south  Metal4  x 122.78 to 166.18
+   ``smp_in_q[15:0]``                            in     west   Metal3  y 349.76 to 375.16
+   ``smp_in_i[15:0]``                            in     west   Metal3  y 376.64 to 402.04
+   ``smp_in_valid``                              in     west   Metal3  y 403.52 to 403.72
+   ``obs_out[71:0]``                             out    west   Metal3  y 423.68 to 543.16
+   ``smp_out_q[15:0]``                           out    east   Metal3  y 349.76 to 375.16
+   ``smp_out_i[15:0]``                           out    east   Metal3  y 376.64 to 402.04
+   ``smp_out_valid``                             out    east   Metal3  y 403.52 to 403.72
+   ``obs_in[71:0]``                              in     east   Metal3  y 423.68 to 543.16
+   ``ring_in_valid``, ``ring_in_first``,         in     south  Metal4  x 122.30 to 165.70
    ``ring_in_data[7:0]``
-   ``scan_in[16]``, ``scan_in[17]``,             in,    south  Metal4  x 170.78 to 180.58
+   ``scan_in[16]``, ``scan_in[17]``,             in,    south  Metal4  x 170.30 to 180.10
    ``scan_out[17]``                              out
-   ``scan_in[3:0]``, ``scan_out[3:0]``           in,    south  Metal4  x 1,097.18 to 1,169.38
+   ``scan_in[3:0]``, ``scan_out[3:0]``           in,    south  Metal4  x 1,095.74 to 1,167.94
                                                  out
-   ``scan_in[7:4]``, ``scan_out[7:4]``           in,    south  Metal4  x 2,796.38 to 2,868.58
+   ``scan_in[7:4]``, ``scan_out[7:4]``           in,    south  Metal4  x 2,794.94 to 2,867.14
                                                  out
-   ``scan_en``, ``scan_mode``, ``rst_n``,        in     south  Metal4  x 3,777.50 to 3,801.70
+   ``scan_en``, ``scan_mode``, ``rst_n``,        in     south  Metal4  x 3,776.54 to 3,800.74
    ``clk``, ``ring_clk``, ``ring_rst_n``
-   ``scan_in[11:8]``, ``scan_out[11:8]``         in,    south  Metal4  x 4,495.58 to 4,567.78
+   ``scan_in[11:8]``, ``scan_out[11:8]``         in,    south  Metal4  x 4,494.14 to 4,566.34
                                                  out
-   ``scan_in[15:12]``, ``scan_out[15:12]``       in,    south  Metal4  x 6,194.78 to 6,266.98
+   ``scan_in[15:12]``, ``scan_out[15:12]``       in,    south  Metal4  x 6,193.34 to 6,265.54
                                                  out
-   ``ring_out_valid``, ``ring_out_first``,       out    south  Metal4  x 7,295.42 to 7,343.62
+   ``ring_out_valid``, ``ring_out_first``,       out    south  Metal4  x 7,293.98 to 7,342.18
    ``ring_out_data[7:0]``, ``scan_out[16]``
    ============================================  =====  =====  ======  =====================================
 
@@ -251,7 +323,7 @@ Power
 -----
 
 The supplies are ``VDD`` and ``VSS``, each a set of horizontal TopMetal2 stripes across the block, 4.0 um tall and
-7,558.56 um long (x = 10.08 to 7,568.64 um), at a pitch of 75.6 um for each net. ``VSS`` has 13 stripes from
+7,557.12 um long (x = 10.08 to 7,567.20 um), at a pitch of 75.6 um for each net. ``VSS`` has 13 stripes from
 y = 29.34 um, ``VDD`` 13 stripes from y = 67.14 um, so the two nets alternate every 37.8 um. The top's grid
 (``flow/cfr_top/pdn.tcl``) joins them through TopMetal1 stripes (2.2 um wide, at a pitch of 75.6 um) to the
 standard cell rails outside the partitions, and directly to the partitions' own TopMetal1 supply pins. The SRAMs'
@@ -275,7 +347,7 @@ Each level carries groups of spare gates for functional fixes in metal alone. A 
 holding 6 inputs and the other 8, and their outputs are left open. The groups stand on a regular grid over each
 region that holds logic.
 
-.. table:: Spare groups (spare lists of the release run at commit 1357b12)
+.. table:: Spare groups (spare lists of the development build (run 1, flow inputs of commit f4cf23f))
 
    ============================  ======  ======  =====  =========
    Region                        Grid    Groups  Gates  Tie cells
@@ -297,7 +369,7 @@ spare's input from its tie net and wires the spare in on the level's existing ro
 Layers
 ------
 
-.. table:: Layers (final databases of ``make signoff`` at commit 1357b12 and the LEF written from them)
+.. table:: Layers (final databases of the development build (run 1, flow inputs of commit f4cf23f) and the LEF written from them)
 
    ==========  ==============================================================  ============================
    Layer       Used in the block for                                           Obstructed in ``cfr_top.lef``
@@ -313,7 +385,7 @@ Layers
 
 The top routes its own signals on Metal2 to Metal5 (``flow/cfr_top/settings.tcl``) and the partitions theirs on
 Metal2 to TopMetal1. The LEF is written with ``write_abstract_lef -bloat_occupied_layers``, which obstructs every
-layer that the block uses over the whole block, from x = 0 to 7,578.72 um and from y = 0 to 987.21 um. Only a strip
+layer that the block uses over the whole block, from x = 0 to 7,577.28 um and from y = 0 to 994.77 um. Only a strip
 of 10.71 um along the north edge is left open. You therefore cannot route over the block on any layer, nor drop
 TopMetal2 straps between its supply stripes.
 
@@ -325,8 +397,8 @@ Clocks and modes
    ============  =======================  ================================  ================================
    Clock         Function mode            Scan shift mode                   Pin
    ============  =======================  ================================  ================================
-   ``clk``       8.138 ns (122.88 MHz)    40.0 ns, from the tester          south, x = 3,791.90 to 3,792.10
-   ``ring_clk``  20.0 ns, asynchronous    40.0 ns, from the tester          south, x = 3,796.70 to 3,796.90
+   ``clk``       8.138 ns (122.88 MHz)    40.0 ns, from the tester          south, x = 3,790.94 to 3,791.14
+   ``ring_clk``  20.0 ns, asynchronous    40.0 ns, from the tester          south, x = 3,795.74 to 3,795.94
                  to ``clk``
    ============  =======================  ================================  ================================
 
@@ -341,25 +413,28 @@ each with its reason in ``sdc/cfr_top.sdc``.
 
 Note that the port budgets count from the mean clock arrival at the block's registers. The SDC therefore names one
 register clock pin inside the block with ``-reference_pin``, the register nearest that mean at the slow and fast
-corners. In both SDC files of release 3.0's release run that is ``u_clipper.u_error_form.factor[11]$_DFF_PN0_/CLK``
-for ``clk`` and ``u_ring_node.gen_fifo[8].entry_word[2]$_DFF_P_/CLK`` for ``ring_clk``. The partition's SDC files
-name ``u_error.u_mult_a.p[30]$_DFF_PN0_/CLK`` and ``u_ring_node.slot_word[33]$_DFFE_PP_/CLK`` in the same way.
-These names change with the layout, so use the SDC only with the netlist and SPEF of the same hand-off.
+corners. In both SDC files of the development build that is ``u_top_regs.clip_thresh[1]$_DFF_PN1_/CLK`` for ``clk``
+and ``u_ring_node.gen_fifo[8].entry_word[2]$_DFF_P_/CLK`` for ``ring_clk``. The partition's SDC files name
+``gen_alloc[1].u_alloc.read_error[8]$_DFF_PN0_/CLK`` and ``u_ring_node.gen_fifo[2].entry_word[1]$_DFF_P_/CLK`` in the
+same way. These names change with the layout, so use the SDC only with the netlist and SPEF of the same hand-off.
 
-The Liberty views give the clock tree's insertion delay at each clock pin as the earliest and latest arrival at the
-block's registers, for the rising and the falling edge (the ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs of the clock pin). The table gives the smaller of the two earliest figures and the larger of the two latest. At
-the slow corner the earliest ``ring_clk`` figure is that of the rising edge. At the fast and typical corners it is
-that of the falling edge, and the rising edge arrives no earlier than 0.989 ns (fast) and 1.493 ns (typical).
+The Liberty views give the clock tree's insertion delay at each clock pin as an earliest and a latest arrival, for
+the rising and the falling edge (the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock pin). The
+table gives the smaller of the two earliest figures and the larger of the two latest.
 
-.. table:: Insertion delay in the Liberty views (ns, views of the release run at commit 1357b12)
+.. table:: Insertion delay in the Liberty views (ns, views of the development build (run 1, flow inputs of commit f4cf23f))
 
    ============  ==========  ==========  ==========  ==========  ==========  ==========
    Clock         Slow, min   Slow, max   Fast, min   Fast, max   Typ, min    Typ, max
    ============  ==========  ==========  ==========  ==========  ==========  ==========
-   ``clk``       1.119       3.499       0.491       1.435       0.722       2.171
-   ``ring_clk``  1.356       2.826       0.978       1.159       1.479       1.751
+   ``clk``       1.161       3.475       0.500       1.446       0.736       2.175
+   ``ring_clk``  2.280       2.715       0.953       0.670       1.437       0.985
    ============  ==========  ==========  ==========  ==========  ==========  ==========
+
+Note that these arcs do not all span the same registers. The views count a partition's clock pin as a register,
+without the partition's own insertion delay, in some figures and not in others, so the fast and typical ``ring_clk``
+maximums lie below their minimums. Where your flow balances the chip's clock tree against these arcs, take the
+block's clock arrival from its own timing with ``cfr_top.spef`` rather than from the views.
 
 Boundary budgets
 ----------------
@@ -437,51 +512,44 @@ obstructs every layer over the block, add the fill to the merged GDS with a fill
 Open items
 ----------
 
-Release 3.0 is signed off at both levels, ``cfr_stage`` and ``cfr_top``, by ``signoff run --release`` in ``make
-signoff`` from a fresh clone at commit 1357b12, which built the layouts of its hand-off. The sign-off configuration's
-pending list (``signoff/pending``) is empty. A check that fails on a later layout is listed there with its figure.
+Release 3.1 is not signed off yet. Its development build passed sign-off at both levels (run 1 of the run record
+Release 3.1), but ``make signoff`` from a fresh clone has not run on it, and no hand-off of release 3.1 has been
+written. One project check is open in the pending list (``signoff/pending``): the port budget check finds hold at the
+fast corner 0.002 to 0.102 ns short of the partition's minimum of 0 on 8 of the 968 partition pins, at the event
+outputs of stages 0 and 1, three sample outputs of stage 1 and stage 0's ``scan_in[3]``. The paths themselves meet
+hold in the block's own timing and in flat timing.
 
-Release 2.0 was signed off in the same way at commit c791e23. Its rebuild from its own tree (``make signoff-2.0``)
-did not repeat that run, because the mirroring step of detailed placement in the installed OpenROAD depends on the
-process environment. Two rebuilds gave layouts that differ from the release run's and from each other, and neither
-signed off at both levels. Release 2.0's release run therefore stands as its sign-off. Release 3.0's flow runs the
-same step, so take release 3.0's layouts from its hand-off rather than from a rebuild. Release 1.1 was last
+Release 3.0 was signed off in the same way at commit 1357b12, and release 2.0 at commit c791e23. Release 2.0's
+rebuild from its own tree (``make signoff-2.0``) did not repeat its release run, because the mirroring step of
+detailed placement in the installed OpenROAD depends on the process environment. Two rebuilds gave layouts that
+differ from the release run's and from each other, and neither signed off at both levels. Release 2.0's release run
+therefore stands as its sign-off. Releases 3.0 and 3.1 run the same step, so take a release's layouts from its
+hand-off rather than from a rebuild. Release 1.1 was last
 signed off by ``make signoff-1.1`` from a fresh clone at commit 77043b8, a target that has since retired, and release
 1.0 on the databases that ``make signoff`` built at commit a01d674.
 
 The project's read-back check (``make handoff-readback``) reads the plain SDC files of both levels back into OpenSTA
 in both modes, with each level's final database and SPEF, and compares them with the level's own constraints in the
-same mode. In release 3.0's release run all four comparisons gave the same worst setup and hold slack as the own
-constraints (table below, over the slow and fast corners with the flow's nominal extraction), no negative slack, no
-unconstrained endpoint, and the same three worst endpoints of every path group at each corner, with 0 of 51 items
-differing in each. The check is seen failing on a partition SDC whose sample inputs arrive 3 ns late.
-
-.. table:: Worst slack of the plain SDC files read back (ns, release run at commit 1357b12)
-
-   ==============  =============  ==========  ==========
-   Level           Mode           Setup       Hold
-   ==============  =============  ==========  ==========
-   ``cfr_top``     function       +0.668      +0.174
-   ``cfr_top``     scan shift     +6.666      +0.174
-   ``cfr_stage``   function       +0.968      +0.049
-   ``cfr_stage``   scan shift     +6.251      +0.049
-   ==============  =============  ==========  ==========
+same mode. It has not run on release 3.1's layouts. The check is seen failing on a partition SDC whose sample
+inputs arrive 3 ns late.
 
 Earlier releases read back as follows. Release 1.1's figures are from its ``make eco1-readback`` in ``make signoff``
-at commit 21a9b5c. Release 2.0's are from ``make signoff`` at commit c791e23, where 0 of 51 items differed in each
-comparison. Release 1.0's partition read +0.493 and +0.090 ns in both modes, and its top the same as release 1.1's.
+at commit 21a9b5c. Release 2.0's are from ``make signoff`` at commit c791e23 and release 3.0's from its release run at
+commit 1357b12. In both, 0 of 51 items differed in each comparison, and release 3.0's four comparisons also gave no
+negative slack, no unconstrained endpoint and the same three worst endpoints of every path group at each corner.
+Release 1.0's partition read +0.493 and +0.090 ns in both modes, and its top the same as release 1.1's.
 
 .. table:: Worst slack of earlier releases' plain SDC files read back (ns)
 
-   ==============  =============  ===========  ==========  ===========  ==========
-   Level           Mode           1.1, setup   1.1, hold   2.0, setup   2.0, hold
-   ==============  =============  ===========  ==========  ===========  ==========
-   ``cfr_top``     function       +0.930       +0.053      +0.648       +0.165
-   ``cfr_top``     scan shift     +6.457       +0.053      +6.698       +0.150
-   ``cfr_stage``   function       +0.495       +0.091      +0.282       +0.062
-   ``cfr_stage``   scan shift     +6.455       +0.091      +6.488       +0.062
-   ==============  =============  ===========  ==========  ===========  ==========
+   ==============  =============  ==========  =========  ==========  =========  ==========  =========
+   Level           Mode           1.1, setup  1.1, hold  2.0, setup  2.0, hold  3.0, setup  3.0, hold
+   ==============  =============  ==========  =========  ==========  =========  ==========  =========
+   ``cfr_top``     function       +0.930      +0.053     +0.648      +0.165     +0.668      +0.174
+   ``cfr_top``     scan shift     +6.457      +0.053     +6.698      +0.150     +6.666      +0.174
+   ``cfr_stage``   function       +0.495      +0.091     +0.282      +0.062     +0.968      +0.049
+   ``cfr_stage``   scan shift     +6.455      +0.091     +6.488      +0.062     +6.251      +0.049
+   ==============  =============  ==========  =========  ==========  =========  ==========  =========
 
-In release 3.0's release run, the partition's LEF, Liberty views and GDS that the hand-off copies have the MD5 sums
-that the top's flow recorded when it read them, and the SHA-256 sums that the top's sign-off report lists among its
-inputs. ``make handoff`` checks the second of these on every hand-off.
+``make handoff`` checks on every hand-off that the partition's LEF, Liberty views and GDS that it copies have the
+SHA-256 sums that the top's sign-off report lists among its inputs. In the development build they also have the MD5
+sums that the top's flow recorded when it read them.

@@ -159,6 +159,34 @@ In the development build at commit 045fd11, ``make arith-exhaustive`` passed eve
 layout runs: 509 and 564 s for the two 16 x 16 sets, 1,039 to 1,156 s for the three sets of 2^33 pairs, and well under
 a second for each squarer, 72 minutes in all.
 
+Checks of the repair
+--------------------
+
+Release 3.1 adds a test for each of its two mends, and each was seen failing on release 3.0's RTL.
+
+.. table:: Checks of release 3.1's mends
+
+   ===========================  ===========================================================================================
+   Check                        What it shows
+   ===========================  ===========================================================================================
+   ``make thresh-apply``        At ``cfr_stage`` and at stage 2 of ``cfr_top`` (an extra bench of each sign-off
+                                configuration): C = 255, W = 1, a table with only its centre tap, one large peak that keeps
+                                the queue busy, T lowered while disabled, peaks of 6,000 to 15,000 every other slot, and the
+                                enable resent until it is served, from w + 1 to w + 14 after the apply, for steps of 20,000
+                                to 5,000 and 7,087 to 6,847. Every output must be that of the old T alone or the new T alone,
+                                and the grants and events must fit one cycle of T. ``make thresh-apply-fail`` runs both
+                                benches on release 3.0's RTL, where they must fail on an output sample.
+   ``make reset-crossings``     Every path in the synthesized netlists from ``rst_n`` or ``ring_rst_n`` through a register
+                                that it clears, and logic or a clock gate, to the D or enable of a register that it does not
+                                clear or to an SRAM pin, held to the list of crossings that may remain, each with its reason
+                                (the Alloa-CFR project checks, section Reset crossings). On release 3.0's netlists it fails,
+                                690 of its unlisted crossings at SRAM pins.
+   ===========================  ===========================================================================================
+
+A zero-delay simulation cannot show a reset that falls inside a setup or hold window, so the second mend has a
+structural check and no bench. The side-by-side run's long seeds meet both of release 3.1's reset cases, and its
+short run in CI meets neither.
+
 Mutants
 -------
 
