@@ -232,7 +232,7 @@ block's own budgets (`Boundary budgets`_) are unchanged.
    partition's test port budgets     4.0 ns                       5.5 ns
    (chains 0 to 2)
    partition's ring output budgets   10.0 ns                      11.0 ns
-   power in the workload window      165.32 mW (19.41 own)        @@TODO-power-window@@
+   power in the workload window      165.32 mW (19.41 own)        about 165.9 mW (19.29 own)
    power over the whole workload     125.90 mW (13.69 own)        not measured
    partition power, window           36.48 mW                     36.66 mW
    partition's ``clk`` insertion     0.904 to 2.031 ns            0.831 to 1.885 ns

@@ -790,9 +790,8 @@ at every pin of the four copies to this set. On release 3.1's development layout
 3's ``obs_in`` with 4.670 ns of its 5.0 ns. For hold the same skew works the other way, and the minimum of 0 is not
 met on 8 pins: the event outputs of stages 0 and 1 (by up to 0.102 ns) and three sample outputs of stage 1 (by up to
 0.066 ns), whose hop and event stations the top clocks later than the partition's mean register clock, and stage 0's
-``scan_in[3]`` (by 0.002 ns). Negative minimums of -0.1 and -0.15 ns on those outputs were tried and moved the top's
-skew in the next layout so that other pins missed them, so they are open, with the flat paths themselves meeting
-hold (the sign-off pending list).
+``scan_in[3]`` (by 0.002 ns). These misses are open (the sign-off pending list). The paths themselves meet hold in
+the top's own timing and in flat timing.
 
 Between two partitions the observation bus has 8.138 - 0.25 = 7.89 ns for the sending partition's inside (at most
 8.138 - 0.25 - 5.0 = 2.89 ns), the channel, and the receiving partition's inside (at most 2.89 ns), which leaves

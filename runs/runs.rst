@@ -88,6 +88,11 @@ macros over the core.
    `make_signoff_5`_ 3.0 top     release      +0.545    0.000     +0.166  0         0      1357b12, fresh clone, 165.32 mW
    `make_signoff_6`_ 3.0 stage   release      +0.807    0.000     +0.045  0         0      394606d, new machine, 36.477 mW
    `make_signoff_6`_ 3.0 top     release      +0.545    0.000     +0.166  0         0      394606d, new machine, 165.32 mW
+   `release_3_1`_ 3.0 rebuild    port check   --        --        --      --        --     f1a3797, 88 pins over budget
+   `release_3_1`_ stage 1        sign-off     +0.291    0.000     +0.080  0         0      1659 x 900 um, 36.657 mW
+   `release_3_1`_ top 1          sign-off     +0.606    0.000     +0.137  0         --     unfinished at landing, see record
+   `release_3_1`_ stage 2        sign-off     +0.292    0.000     +0.079  0         0      hold minimums; faults failed
+   `release_3_1`_ top 2          final        +0.598    0.000     +0.018  0         0      flat shift hold -0.096, given up
    ============================  ===========  ========  ========  ======  ========  =====  =================================
 
 .. _stage_grid: stage_grid.rst
@@ -122,6 +127,7 @@ macros over the core.
 .. _release_3_0_first: release_3_0_first.rst
 .. _make_signoff_5: make_signoff_5.rst
 .. _make_signoff_6: make_signoff_6.rst
+.. _release_3_1: release_3_1.rst
 
 The partition synthesises to 45,240 cells and the top, with the four partitions as black boxes, to 23,313, ABC
 buffers and ties included (RTL of commit 4db9650). Sign-off figures of the last whole run of each level stand in
@@ -138,4 +144,5 @@ Records that read earlier runs without a new layout: ``timing_correlation.rst`` 
 sign-off's on one database), and ``release_2_0_paths.rst`` and ``release_3_0_paths.rst`` (the worst setup and hold
 path of each level and of flat timing, in each mode and corner, from each release run's reports). Pictures of the
 routed levels of release 2.0 and release 3.0: ``release_2_0_cfr_stage.png``, ``release_2_0_cfr_top.png``,
-``release_3_0_cfr_stage.png`` and ``release_3_0_cfr_top.png``.
+``release_3_0_cfr_stage.png`` and ``release_3_0_cfr_top.png``, and of release 3.1's development run 1
+(``make pictures`` in its build): ``release_3_1_cfr_stage.png`` and ``release_3_1_cfr_top.png``.

@@ -4,19 +4,19 @@ cfr_stage,bench_obs_latency_cycles,4
 cfr_stage,bench_samples_per_kcycle,1000
 cfr_stage,bench_workload_end_ns,238574
 cfr_stage,bench_workload_start_ns,180363
-cfr_stage,cell_area_um2,480999
-cfr_stage,core_area_um2,1.42512e+06
-cfr_stage,die_area_um2,1.48028e+06
+cfr_stage,cell_area_um2,487459
+cfr_stage,core_area_um2,1.43751e+06
+cfr_stage,die_area_um2,1.49283e+06
 cfr_stage,excepted_endpoints,348
 cfr_stage,exceptions,7
-cfr_stage,hold_slack_ns,0.044875
+cfr_stage,hold_slack_ns,0.079914
 cfr_stage,max_delays_ns,8.138
 cfr_stage,period_ns,8.138
-cfr_stage,power_mw,36.4768
-cfr_stage,setup_slack_ns,0.806915
-cfr_stage,synth_cells,30945
-cfr_stage,timed_endpoints,20646
-cfr_stage,wire_length_um,1.43662e+06
+cfr_stage,power_mw,36.6567
+cfr_stage,setup_slack_ns,0.291266
+cfr_stage,synth_cells,31196
+cfr_stage,timed_endpoints,20578
+cfr_stage,wire_length_um,1.48261e+06
 cfr_stage-eco1,bench_chain_latency_cycles,1145
 cfr_stage-eco1,bench_obs_latency_cycles,4
 cfr_stage-eco1,bench_samples_per_kcycle,1000

@@ -6,71 +6,82 @@ waveform's peaks in four identical stage partitions, each with a 512-word look-a
 allocators, clips what is left, and hands the sample to the predistorter exactly 1,145 cycles later. The top joins the
 four hardened partitions in a row and carries the predistorter's 72-bit observation bus through them.
 
-![cfr_top of release 3.0 routed: four partitions in a row, the top's logic in the west and east zones, stations in the south strip](runs/release_3_0_cfr_top.png)
+![cfr_top of release 3.1 routed: four partitions in a row, the top's logic in the west and east zones, stations in the south strip](runs/release_3_1_cfr_top.png)
 
-**Status: release 3.0, the area revision, signed off: `make signoff` from a fresh clone at commit 1357b12 gave SIGNOFF
-PASS with `--release` at both levels, and every project check passed (runs/make_signoff_5.rst). On a new machine
-`make signoff` from a fresh clone at commit 394606d gave the same verdicts and figures (runs/make_signoff_6.rst), and
-`make handoff` wrote release 3.0's hand-off in that clone at commit 917d9d1, with a manifest that reads SIGNOFF PASS
-at both levels.** Release 3.0 does release 2.0's work on less silicon: the same function at every port in every
-cycle, latency (1,145 cycles), pins, pin order and edges, memories, timing targets and hand-off views, with radix-4
-Booth multipliers, folded squarers and a complex product of three multipliers in each allocator (doc/spec.rst,
-sections Multipliers and squarers, Allocator and Size). Its RTL is frozen at commit 045fd11, and its outlines, derived
-from that synthesis at 52% starting utilisation, are 1,659.36 x 892.08 um a partition and 7,578.72 x 997.92 um the die.
-The release run built the same layouts as the development build's sign-off runs (runs/release_3_0_first.rst), with
-both final netlists byte-equal, and gave `SIGNOFF PASS cfr_stage: 30 passed` and `SIGNOFF PASS cfr_top: 31 passed`.
-Its whole-run power, power tables by kind and unit (doc/power.rst) and the buses' routed layers (doc/bus_plan.rst)
-come from the same build. Still open: release 2.0's rebuild from its own tree does not repeat its release run (see
-Open items).
+**Status: release 3.1, the repair of release 3.0, is built and passes sign-off at the partition (SIGNOFF PASS) and in every top-level check that had finished when this
+revision landed in the development build, but it is
+not signed off: `make signoff` from a fresh clone has not run on it, and the port budget check misses hold on 8
+partition pins by up to 0.102 ns (`signoff/pending`). Release 3.0 stays the signed-off release.**
 
-![release 3.0's routed partition](runs/release_3_0_cfr_stage.png) and the picture above show release 3.0's routed
-levels (development build, the same layouts as the release run's), and runs/release_2_0_cfr_stage.png and
-runs/release_2_0_cfr_top.png release 2.0's.
+Release 3.1 mends two faults of release 3.0 and restores two of its targets, on one new layout:
 
-Release 2.0 (the low-power revision) was signed off by `make signoff` from a fresh clone at commit c791e23: SIGNOFF
-PASS with `--release` at both levels and every project check passing, in 55.1 minutes (runs/make_signoff_4.rst). Its
-sources are frozen: `make release-src` extracts that commit's tree into `build/release-2.0`, where `make signoff-2.0`
-rebuilds its layouts with the commit's own Makefile, compares 24 files with the release run's digests
-(`runs/release_2_0_layouts.txt`) and signs both levels off with `--release` and the release's own checks. From a fresh
-clone at commit 33e85c5 that rebuild did not repeat the release run: the detailed placement's mirroring in the
-installed OpenROAD depends on the process environment, so the layouts differ from that stage on, the rebuilt partition
-signed off and the rebuilt top failed sign-off on one pin 9.5 fF over the capacitance limit. A second rebuild, from a
-fresh clone at commit 3d658d7 on a new machine, gave other layouts again: its partition failed sign-off on one SRAM
-pin's slew (0.618 against 0.595 ns), its top on setup (-0.086 ns) and its flat timing by -0.652 ns
-(runs/release_2_0_rebuild.rst).
-Release 1.1's own sign-off (`make signoff-1.1`) has retired; it last passed at commit 77043b8 (runs/make_signoff_3.rst).
-Release 1.0 is commit e7e65a7.
+- Every granted peak is qualified and cancelled with one threshold, the T of its t4, also when a posted `THRESH`
+  applies just before the stage is enabled again (release 3.0 could cancel such a peak with an error formed from
+  both thresholds). The Alloa-CFR specification, sections Peak detector and Error path clock gating.
+- The asynchronous assertion of `rst_n` no longer reaches an SRAM pin, and a ring transfer answered as the pin falls
+  is answered refused. The reset crossings that remain are listed with their reasons (the specification, section
+  Clocks, resets and modes, and `make reset-crossings`).
+- Stage 3's observation inputs meet the partition's one set of port budgets: the top drives them through
+  `sg13g2_buf_8` port buffers, and the budgets of the test ports and the ring outputs were derived again from the
+  top's pins. A new check holds every partition pin of the four copies to the budgets (`make port-budgets`); its
+  maximums are met everywhere, and hold misses the minimum of 0 on 8 pins, which stays open.
+- The flow's constraint check fails on every constraint that matches nothing.
+
+Release 3.1 keeps release 3.0's pins, pin order and edges, latency (1,145 cycles), memories and hand-off views. Its
+function differs from release 2.0's and 3.0's only in those two cases of the mend, and its outlines are two rows
+taller: 1,659.36 x 899.64 um a partition and 7,577.28 x 1,005.48 um the die (the specification, section Floorplan).
+runs/release_3_1.rst records the faults, the tests that were seen failing on release 3.0, and the runs.
+
+![release 3.1's routed partition](runs/release_3_1_cfr_stage.png) and the picture above show release 3.1's routed
+levels (development run 1, runs/release_3_1.rst). runs/release_3_0_cfr_stage.png, runs/release_3_0_cfr_top.png,
+runs/release_2_0_cfr_stage.png and runs/release_2_0_cfr_top.png show the earlier releases'.
+
+Release 3.0 (the area revision) was signed off by `make signoff` from a fresh clone at commit 1357b12
+(runs/make_signoff_5.rst), and again, with the same figures, at 394606d on a new machine (runs/make_signoff_6.rst).
+Release 2.0 (the low-power revision) was signed off by `make signoff` from a fresh clone at commit c791e23
+(runs/make_signoff_4.rst). Its sources are frozen: `make release-src` extracts that commit's tree into
+`build/release-2.0`, where `make signoff-2.0` rebuilds its layouts with the commit's own Makefile, compares 24 files
+with the release run's digests (`runs/release_2_0_layouts.txt`) and signs both levels off with `--release`. Two such
+rebuilds, from fresh clones at commits 33e85c5 and 3d658d7, did not repeat the release run: the detailed placement's
+mirroring in the installed OpenROAD depends on the process environment, so the layouts differ from that stage on, and
+neither rebuild signed off at both levels (runs/release_2_0_rebuild.rst). Release 1.1's own sign-off (`make
+signoff-1.1`) has retired; it last passed at commit 77043b8 (runs/make_signoff_3.rst). Release 1.0 is commit e7e65a7.
 
 ## Targets and results
 
-Release 3.0's figures come from its release run, `make signoff` from a fresh clone at commit 1357b12
-(runs/make_signoff_5.rst), whose figures equal those of the development build's sign-off runs recorded in
-`runs/signoff.csv` (partition run 2 and top run 4 of runs/release_3_0_first.rst, RTL of commit 045fd11, flow of
-commit f0fe253), with the worst path of each level and of flat timing, in each mode and corner, in
-runs/release_3_0_paths.rst. Release 2.0's figures are from its release run (runs/make_signoff_4.rst) and its whole
-runs at commit 00a8c29 (runs/release_2_0.rst), with its worst paths in runs/release_2_0_paths.rst.
+Release 3.1's figures come from run 1 of its development build (runs/release_3_1.rst), whose flow inputs are those
+of commit f4cf23f; `runs/signoff.csv` holds its partition's recorded figures, while the top's rows are still release
+3.0's because the top's recording run had not finished. No release run has been made. Release 3.0's figures are from its release run at commit 1357b12
+(runs/make_signoff_5.rst), with its worst paths in runs/release_3_0_paths.rst.
 
-| Target | Specification | Release 3.0 | Release 2.0 |
+| Target | Specification | Release 3.1 | Release 3.0 |
 |---|---|---|---|
-| Logic cells (sign-off `size`) | release 3.0: at most 29,000 a partition, 18,500 at the top | partition 24,498; top 16,109 | 36,508; 22,297 |
-| Die outline | release 3.0: at most 1,550,000 um² a partition, 7,950,000 um² the die | 1,480,282 um² and 7,562,956 um² | 1,699,815 and 8,597,629 um² |
-| Power in the workload window, typical corner | release 3.0: partition 41.0 mW, top 185.0, top's own logic 20.6 | partition 36.48 mW, top 165.32 mW, own logic 19.41 mW (whole run 28.05, 125.90 and 13.69 mW) | 40.24, 181.15 and 20.18 mW (whole run 29.09, 130.48 and 14.14) |
-| Main clock setup at slow (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | 8.138 ns, slack >= 0 | partition +0.807 ns, top +0.545 ns | +0.061, +0.508 ns |
-| Hold at slow and fast, 50 ps uncertainty | slack >= 0 | partition +0.045 ns, top +0.166 ns | +0.066, +0.147 ns |
-| Clock slew, skew at port registers | sign-off's limits (port skew at most 0.5 ns) | both levels within sign-off's limits | 72.3 ps, 0.307 ns; top 73.0 ps, 0.832 ns (its own limit) |
-| Static IR drop, DRC, LVS | 3% per rail and 1.5% a level; none; match | passed at both levels | passed at both levels |
+| Logic cells (sign-off `size`) | at most 29,000 a partition, 18,500 at the top | partition 24,712; top not read (its sign-off report was unfinished) | 24,498; 16,109 |
+| Die outline | at most 1,550,000 um² a partition, 7,950,000 um² the die | 1,492,827 um² and 7,618,803 um² | 1,480,282 and 7,562,956 um² |
+| Partition's starting utilisation; channels | 52%; at most 40 um | 51.8%; 39.84 um | 51.9%; 39.84 um |
+| Power in the workload window, typical corner | partition 41.0 mW, top 185.0, top's own logic 20.6 | partition 36.66 mW, top about 165.9 mW, own logic 19.29 mW (summed from the top sign-off's instance table; the power check passed) | 36.48, 165.32 and 19.41 mW |
+| Main clock, 122.88 MHz (8.138 ns): setup at slow (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | slack >= 0 | partition +0.291 ns, top +0.606 ns | +0.807, +0.545 ns |
+| Hold at slow and fast, 50 ps uncertainty | slack >= 0 | partition +0.080 ns, top +0.137 ns | +0.045, +0.166 ns |
+| Ring clock, 50 MHz, asynchronous to `clk` | slack >= 0 in every mode and corner | passed sign-off's slack check at both levels in every mode and corner; ring paths through the partitions' pins in flat timing +7.144 ns setup, +0.338 ns hold | passed sign-off's slack check |
+| Scan shift, 25 MHz (40 ns), both clocks | slack >= 0 | flat +6.427 ns setup, +0.080 ns hold | flat +6.184 ns setup |
+| Flat timing across the hierarchy (deliverable 1's acceptance) | every target above met | func +0.762 ns setup (slow), +0.080 ns hold (fast); shift +6.427 and +0.080 ns | func +0.451 ns setup (slow), +0.045 ns hold (fast); shift +6.184 ns |
+| Top port budgets | 3.3 ns sample inputs, 3.7 ns sample outputs, 4.4 ns observation bus, 10 ns ring; `sg13g2_buf_4` driver, 15 fF | held in sign-off's port timing at the top | held |
+| Partition port budgets, one set in all four placements | the specification's Port budgets | every maximum met (stage 3's `obs_in` 4.670 of 5.0 ns); hold 0.002 to 0.102 ns under the minimum of 0 on 8 of 968 pins (pending) | 88 pins over (rebuild at f1a3797, runs/release_3_1.rst) |
+| Hop of the sample chain | at most 2 cycles | every hop 1 station, 2 cycles (`make hops`) | the same |
+| Observation stations | exactly 4 | 4 registers on each of the 72 bits (`make hops`) | the same |
+| Clock slew, skew at port registers | sign-off's limits (port skew at most 0.5 ns) | both levels within sign-off's limits | the same |
+| Static IR drop, DRC, LVS | 3% per rail and 1.5% a level; none; match | partition passed; top IR drop and LVS passed, DRC unfinished at landing | passed at both levels |
 | Chain latency | at most 1,150 cycles | 1,145 (bench and gate-level runs, both levels) | 1,145 |
-| Function against release 2.0 | every port, every cycle | long side-by-side run passed (148,043,111 cycles, both levels); every multiplier and squarer equal to `*` on every operand pair (`make arith-exhaustive`); allocator product equal on every corner combination | against release 1.1: passed, 148M cycles |
-| Testbench quality | 90% line and branch coverage; 26 of 30 and 14 of 20 mutants | partition 28/30 and 18/20; top 28/30 and 16/20 | see runs/make_signoff_4.rst |
+| Function against release 2.0 | every port, every cycle | long side-by-side run passed (148,043,558 cycles, both levels) against release 2.0 brought to release 3.1's two rules; every multiplier and squarer equal to `*` on every operand pair (`make arith-exhaustive` in release 3.0's release run; the multiplier and squarer RTL is unchanged, and the check was not run again) | passed (148,043,111 cycles) |
+| Testbench quality | 90% line and branch coverage; 26 of 30 and 14 of 20 mutants | partition 28/30 and 18/20; top 29/30 and 16/20 | partition 28/30 and 18/20; top 28/30 and 16/20 |
 
 ## RTL freeze
 
-The RTL was frozen at commit 6402d51 for release 1.0 and at ce218d0 for release 2.0. It was lifted for release 3.0
-with the specification's size table as its reason (multipliers took about four fifths of a partition's logic), and is
-frozen again at commit 045fd11, after the routed trial partition of measure 3 held +0.736 ns of setup at sign-off
-against release 2.0's +0.061 (runs/measure3_trial.rst). Later RTL changes need a reason from a report, a review or a
-failing test. The floorplan stage derives the outline from the synthesized netlist and stops unless it equals the one
-stated in the flow's settings.
+The RTL was frozen at commit 6402d51 for release 1.0, at ce218d0 for release 2.0 and at 045fd11 for release 3.0. For
+release 3.1 it changed for two faults, each with a test that fails on release 3.0's RTL (the threshold-apply benches
+and the reset crossing check), and has stood since commit 3274b99. Later RTL changes need a reason from a
+report, a review or a failing test. The floorplan stage derives the outline from the synthesized netlist and stops
+unless it equals the one stated in the flow's settings.
 
 ## Tools
 
@@ -96,11 +107,12 @@ revisions' own checks, each beside its bad inputs: the proof of the clock gating
 the sampled check of every multiplier and squarer against the `*` operator (`make arith`, `make arith-fail`), the
 allocator's three-multiplier product against release 2.0's (`make alloc-product`, `make alloc-product-fail`), the
 short side-by-side run against release 2.0 (`make sidebyside`, `make sidebyside-fail`) and the lowered-T bench on both
-releases' RTL (`make lowered-t`, `make lowered-t-fail`), and shows the comparison of the views' margins failing on
-bad inputs (`make view-margins-fail`). `.ci/run` installs what it needs, fetches the whole history in a shallow clone,
-and calls it. From a fresh clone with an empty HOME it passed at commit 8c9dcd7 in 23 minutes (and at 313ea7b in 22)
-on a quiet machine of 15 cores, at 1357b12 in 45 minutes at low priority beside the release run of release 3.0, and at
-c23708a in 12 minutes, before release 3.0's checks were added.
+releases' RTL (`make lowered-t`, `make lowered-t-fail`), the threshold-apply benches on release 3.1's RTL and on
+release 3.0's, where they must fail (`make thresh-apply`, `make thresh-apply-fail`), and the reset crossing check on
+the synthesized netlists of both levels and on its bad inputs (`make reset-crossings`, `make reset-crossings-fail`),
+and shows the comparison of the views' margins failing on bad inputs (`make view-margins-fail`). `.ci/run` installs
+what it needs, fetches the whole history in a shallow clone, and calls it. At release 3.1's checks (commit f4cf23f) a dry run of CI from a fresh clone with an empty HOME was still running at low priority beside the development runs when this revision landed. Before release 3.1's checks were
+added it passed at commit 8c9dcd7 in 23 minutes on a quiet machine of 15 cores.
 
 ## Sign-off from a clean checkout
 
@@ -108,19 +120,17 @@ c23708a in 12 minutes, before release 3.0's checks were added.
 make signoff
 ```
 
-It builds release 3.0's partition to GDS with its abstract, signs it off, builds the top to GDS with its views, signs
+It builds release 3.1's partition to GDS with its abstract, signs it off, builds the top to GDS with its views, signs
 it off, and runs the project's checks: the stricter antenna deck on the top's GDS (`make antenna`), scan shift
-through every chain, hops and stations, flat timing at both corners in both modes (`make checks`), the plain SDC
-read-back (`make handoff-readback`), the four-state simulation, the proof, the exhaustive check of every multiplier and
-squarer (`make arith-exhaustive`, beside the whole build), the long side-by-side run against release 2.0 and the
-lowered-T bench on both releases' RTL. Every flow stage runs at a pinned 8 threads. It prints each step's result and
-time (build/signoff_run/summary.txt), fails when any step fails, and only SIGNOFF PASS at both levels counts as signed
-off. From a fresh clone at commit 1357b12 it took 75.3 minutes on the machine of 15 cores and 48 GiB, with CI beside it
-at low priority for 45 minutes (partition flow 14.3, top flow 23.7, function checks 31.6 and the exhaustive check
-75.3 minutes beside them; runs/make_signoff_5.rst). On a new machine of the same kind it ran again from a fresh
-clone at commit 394606d, whose flow inputs are those of 1357b12, in 76.8 minutes with CI and release 2.0's rebuild
-beside it, and gave SIGNOFF PASS at both levels with every figure equal to the release run's
-(runs/make_signoff_6.rst). `make signoff-2.0` does the same for release 2.0 in its own tree
+through every chain, hops and stations, flat timing at both corners in both modes (`make checks`), the port budgets
+of the four partition copies and their bad input (`make port-budgets`, `make port-budgets-fail`), the plain SDC
+read-back (`make handoff-readback`), the four-state simulation, the proof, the reset crossings, the exhaustive check of
+every multiplier and squarer (`make arith-exhaustive`, beside the whole build), the long side-by-side run against
+release 2.0, the lowered-T bench on both releases' RTL and the threshold-apply benches. Every flow stage runs at a
+pinned 8 threads. It prints each step's result and time (build/signoff_run/summary.txt), fails when any step fails,
+and only SIGNOFF PASS at both levels counts as signed off. It has not yet run on release 3.1. Release 3.0's release run, from a fresh clone
+at commit 1357b12, took 75.3 minutes (runs/make_signoff_5.rst), and its second run at 394606d on a new machine
+gave every figure again (runs/make_signoff_6.rst). `make signoff-2.0` does the same for release 2.0 in its own tree
 (build/signoff_run_2_0); from a fresh clone at commit 33e85c5 it took 104.5 minutes on a machine of 15 cores and 48
 GiB shared with two trial layouts and the exhaustive check, and at commit 3d658d7 57.9 minutes on a new machine of the
 same kind beside release 3.0's `make signoff`, and failed both times as described above. Release 2.0's own `make
@@ -133,7 +143,8 @@ make power-whole power-tables-3.0
 ```
 
 Sign-off's own configurations `cfr_stage` and `cfr_top` measure the mainline's power in the workload window and hold
-release 3.0's targets as goals. `make power-whole` adds the whole-run figure (`signoff/cfr_*-whole.toml`), and `make
+release 3.0's targets as goals, which release 3.1 keeps (its figures are in the table of targets). The whole-run
+figures and tables below are release 3.0's and were not measured again for release 3.1. `make power-whole` adds the whole-run figure (`signoff/cfr_*-whole.toml`), and `make
 power-tables-3.0` splits both by kind and by unit beside release 2.0's tables (doc/power_tables/release_3_0). In
 release 3.0's release run's checkout (runs/make_signoff_5.rst) the whole run read 28.05 mW a partition and 125.90 mW
 at the top, 13.69 mW of it the top's own logic (release 2.0: 29.09, 130.48 and 14.14 mW). `make power-estimate`
@@ -163,25 +174,34 @@ of every release, the measures' savings against their estimates and what was not
 `make handoff` writes the mainline's hand-off into build/handoff from the final results of `make signoff`: both
 levels' GDS, LEF, Liberty views at three corners, netlists, SPEF and SDC of each mode, both spare lists, the
 integration guide and the bus plan, and a manifest with the commit, the `make signoff` run and each level's verdict.
-doc/integration.rst is the guide for the team that places the engine; its section Release 3.0 says what changes for
-the integrator. Each Liberty view is written in an OpenROAD session of its own corner, so the fast view holds the fast
+doc/integration.rst is the guide for the team that places the engine; its section Release 3.1 says what changes for
+the integrator against release 3.0. Each Liberty view is written in an OpenROAD session of its own corner, so the fast view holds the fast
 corner's delays, and the manifest script refuses a hand-off whose partition views are not those that the top's
 sign-off read (SHA-256 of the partition's LEF, Liberty views and GDS; `make handoff-fail` shows it refusing a changed
-Liberty view). In the clone of release 3.0's second `make signoff` (commit 394606d), `make handoff` at commit
-917d9d1 wrote release 3.0's hand-off in under a minute, with a manifest that reads SIGNOFF PASS from that run at both
-levels (runs/make_signoff_6.rst, section After the run); the hand-off of the release run's own clone, written at
-0f6c73a (runs/make_signoff_5.rst), stayed on the machine that was replaced. `make view-margins` measures, on the same
+Liberty view). No hand-off of release 3.1 has been written, since it has no release run yet. Release 3.0's hand-off was written by `make handoff` at commit 917d9d1 in the clone of its
+second `make signoff` (runs/make_signoff_6.rst, section After the run). `make view-margins` measures, on the same
 build, how much better the Liberty views read than each level's own timing.
 
 ## Open items and limits of the checks
 
-`signoff/pending` is empty: both levels of release 3.0 pass sign-off in its release run, and no limit misstates the
-specification.
+`signoff/pending` holds one row of the project's own, the port budget check's 8 hold misses on release 3.1's
+development layout (runs/release_3_1.rst, section Port budgets). No limit misstates the specification.
 
+- Release 3.1's reset crossings are judged on the synthesized netlists and by name: a group on the list admits any
+  new path into the same register. Two of the listed crossings rest on logic rather than structure: a ring answer
+  given as `rst_n` falls is corrected at the next edge, which assumes that a metastable `ack` resolves within a `clk`
+  cycle, and the ring side's held fields load nothing across a ring reset only because synthesis encodes the slot
+  state one-hot. A table word written as `rst_n` falls may take any value (the interface specification, Resets). No
+  simulation drives a reset inside a setup or hold window.
+- The port budget check reads the flat netlists with the platform's nominal extraction, and reports loads above the
+  partition's assumed 15 fF without failing on them (stage 0's `obs_out` up to 76 fF and stage 3's `ring_out_*` up to
+  89 fF on the first layout); their delay is counted in the arrivals it judges.
+- The short side-by-side run in CI reaches neither reset case of release 3.1's rules; only the long run does, and the
+  table-write case was seen once in its 148 million cycles.
 - Release 3.0's top closed after four development runs: the clipper's copy of Tc is fixed in the east zone for global
   placement, the repair runs a second round after the antenna repair, and a scripted ECO stage sizes up the buffers of
   nets that the routed database leaves over a slew or capacitance limit (one buffer of the top,
-  runs/release_3_0_first.rst).
+  runs/release_3_0_first.rst). Release 3.1's flow keeps these stages.
 - Release 2.0's rebuild from its own tree does not repeat the release run's layouts, since the installed OpenROAD's
   `optimize_mirroring` depends on the process environment; of two rebuilds from fresh clones, the first's top failed
   sign-off's capacitance limit on one pin and the second's partition its slew limit on one pin and its top setup
