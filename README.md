@@ -111,7 +111,8 @@ releases' RTL (`make lowered-t`, `make lowered-t-fail`), the threshold-apply ben
 release 3.0's, where they must fail (`make thresh-apply`, `make thresh-apply-fail`), and the reset crossing check on
 the synthesized netlists of both levels and on its bad inputs (`make reset-crossings`, `make reset-crossings-fail`),
 and shows the comparison of the views' margins failing on bad inputs (`make view-margins-fail`). `.ci/run` installs
-what it needs, fetches the whole history in a shallow clone, and calls it. At release 3.1's checks (commit f4cf23f) a dry run of CI from a fresh clone with an empty HOME was still running at low priority beside the development runs when this revision landed. Before release 3.1's checks were
+what it needs, fetches the whole history in a shallow clone, and calls it. From a fresh clone with an empty HOME it passed at commit f4cf23f, whose code is that of release 3.1's
+latest commit, in 65 minutes at low priority beside two sign-off runs and a layout. Before release 3.1's checks were
 added it passed at commit 8c9dcd7 in 23 minutes on a quiet machine of 15 cores.
 
 ## Sign-off from a clean checkout
