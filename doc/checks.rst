@@ -125,7 +125,7 @@ function mode. Run it on the same exports as flat timing. ``scripts/checks/port_
 alone with its own constraints, and the top with its four copies flat as flat timing links them, each at the slow
 corner for setup and at the fast corner for hold, in single-threaded ``sta`` sessions
 (``scripts/checks/port_budgets.tcl``). Both count from the mean clock arrival at the registers of the partition or
-of the copy, which the check takes from the helper that anchors the budgets in the constraints (``at_mean_arrival``).
+of the copy, which the check takes from the procedure that anchors the budgets in the constraints (``at_mean_arrival``).
 
 Each pin is compared where the partition's own timing goes on unchanged: at the output of the first cell behind an
 input, and at the input of the cell that drives an output. An input misses when that cell switches later in the

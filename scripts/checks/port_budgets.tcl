@@ -139,7 +139,7 @@ if {$level eq "cfr_stage"} {
   foreach clock {clk ring_clk} {
     lassign [mean_arrival $latencies $clock ""] mean count
     if {abs($mean - [mean_clock_arrival $clock]) > 0.001} {
-      error "the mean arrival of $clock reads $mean ns here and [mean_clock_arrival $clock] ns in sign-off's helper"
+      error "the mean arrival of $clock reads $mean ns here and [mean_clock_arrival $clock] ns in sign-off's procedure"
     }
     puts $out "reference $clock [ns $mean] $count"
   }
