@@ -187,6 +187,13 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(FLOW)/cfr_stage/sums/abstract_$(corner
 $(FLOW)/cfr_stage/abstract/cfr_stage_%.lib: $(FLOW)/cfr_stage/sums/abstract_%.sum
 	$(call run_stage,cfr_stage,abstract,VIEW=$*)
 
+# The partition's port budgets at the slow and fast corners, written with each view, whose hold side the top's ECO
+# stage meets
+STAGE_BUDGETS := $(FLOW)/cfr_stage/abstract/cfr_stage_slow.budgets $(FLOW)/cfr_stage/abstract/cfr_stage_fast.budgets
+$(FLOW)/cfr_stage/abstract/cfr_stage_%.budgets: $(FLOW)/cfr_stage/abstract/cfr_stage_%.lib
+	@test -s $@ || { echo "$@ was not written with its view"; exit 1; }
+$(FLOW)/cfr_top/sums/13_eco.sum: flow/scripts/budget_hold.tcl $(STAGE_BUDGETS)
+
 # Layout pictures of release 1.0's placed and routed levels, which release 1.1 keeps, for the run records
 runs/%_placed.png: $(RELEASE_FLOW)/%/10_detail_place.odb scripts/flow/layout_boxes.tcl scripts/flow/layout_png.py
 	PICTURE_DB=$< PICTURE_BOXES=$(RELEASE_FLOW)/$*/reports/layout_boxes.txt $(OPENROAD) scripts/flow/layout_boxes.tcl | tail -1

@@ -87,6 +87,17 @@ set hold_margin 0.2
 # Setup at global route: a partition's rst_n pin lost 0.30 ns, as the estimate clocked that partition 0.30 ns late
 set route_setup_margin 0.35
 
+# Hold side of the partitions' port budgets, met in the ECO stage by delay cells on the top's side of each pin
+# (flow/scripts/budget_hold.tcl): the hold margin in ns to reach at the fast corner, the setup margin in ns at the slow
+# corner below which a pin is left short, the cell, and its smallest delay at the fast corner in its Liberty table,
+# which sets how many cells a pin gets. The margins are counted through the views, which read hold within 0.013 ns
+# below the port budget check's flat timing on the outputs that release 3.1's first routed top missed, and setup up to
+# 0.45 ns above it; the floor leaves a pin at least 0.55 ns of setup.
+set budget_hold_target 0.05
+set budget_hold_setup_floor 1.0
+set budget_hold_cell sg13g2_dlygate4sd1_1
+set budget_hold_cell_delay 0.078
+
 # Global routing capacity left to the router on each layer, lowest where the cells' pins crowd Metal2 and Metal3
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 

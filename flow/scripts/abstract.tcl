@@ -38,3 +38,38 @@ sta::unset_path_exceptions -from [get_ports {scan_en scan_mode}]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$::env(VIEW) -cell_name $design $build/abstract/${design}_$::env(VIEW).lib
 puts "Saved $build/abstract/${design}_$::env(VIEW).lib"
+
+# For the top's flow, the partition's port budgets at this corner: each clock's mean arrival at the partition's
+# registers, from which the budgets count, and each port's clock, minimum and maximum delay as the constraints give them
+if {$design ne "cfr_stage"} exit
+set budget_file $build/abstract/${design}_$::env(VIEW).budgets
+write_sdc -no_timestamp $budget_file.sdc
+set delays {}
+foreach line [split [exec cat $budget_file.sdc] \n] {
+  if {![regexp {^set_(input|output)_delay } $line]} continue
+  if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) .*\[get_ports \{([^\}]+)\}\]$} \
+          $line -> direction value clock side ports]} {
+    error "abstract: unparsed line of the written constraints: $line"
+  }
+  foreach port $ports {
+    if {[dict exists $delays $port clock] && [dict get $delays $port clock] ne $clock} {
+      error "abstract: $port has budgets on two clocks"
+    }
+    dict set delays $port direction $direction
+    dict set delays $port clock $clock
+    dict set delays $port $side $value
+  }
+}
+file delete $budget_file.sdc
+if {![dict size $delays]} { error "abstract: the constraints give no port budget" }
+set out [open $budget_file w]
+puts $out "# Port budgets of $design at the $::env(VIEW) corner for the top's flow, written by flow/scripts/abstract.tcl"
+puts $out "# reference CLOCK NS: mean clock arrival at the registers; port NAME DIRECTION CLOCK MIN_NS MAX_NS"
+foreach clock {clk ring_clk} { puts $out [format "reference %s %.4f" $clock [mean_clock_arrival $clock]] }
+dict for {port entry} $delays {
+  set min [expr {[dict exists $entry min] ? [dict get $entry min] : "-"}]
+  set max [expr {[dict exists $entry max] ? [dict get $entry max] : "-"}]
+  puts $out "port $port [dict get $entry direction] [dict get $entry clock] $min $max"
+}
+close $out
+puts "Saved $budget_file"

@@ -47,13 +47,17 @@ foreach name $drivers {
 }
 puts "eco: [llength $drivers] drivers over a limit, [expr {[llength $resized] / 2}] sized up"
 
-# Keep the database as it is when no cell changes
-if {![llength $resized]} {
-  save_stage 13_eco
-  exit
+# The partitions' port budgets, where a level asks for their hold side to be met
+set partition_budgets {}
+if {[info exists budget_hold_target]} {
+  source $::env(FLOW_DIR)/scripts/budget_hold.tcl
+  foreach corner {slow fast} {
+    dict set partition_budgets $corner [budget_read $abstract_dir/cfr_stage_$corner.budgets]
+  }
 }
 
-# Swap the masters, legalise the swapped cells alone and route their nets again
+# Swap the masters and put in the budgets' delay cells, then legalise the new and swapped cells alone and route their
+# nets again. The database stays as it is when no cell changes.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 global_route -start_incremental
@@ -63,6 +67,15 @@ foreach {inst master} $resized {
   $inst swapMaster [$db findMaster $master]
 }
 set swapped [lmap {inst master} $resized { set inst }]
+if {[dict size $partition_budgets]} {
+  lappend swapped {*}[budget_hold $partition_budgets $budget_hold_target $budget_hold_setup_floor $budget_hold_cell \
+    $budget_hold_cell_delay $build/reports/budget_hold.txt]
+}
+if {![llength $swapped]} {
+  global_route -end_incremental
+  save_stage 13_eco
+  exit
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {$inst ni $swapped && [$inst getPlacementStatus] eq "PLACED"} {
