@@ -40,21 +40,21 @@ cfr_top,bench_obs_latency_cycles,4
 cfr_top,bench_samples_per_kcycle,1000
 cfr_top,bench_workload_end_ns,238574
 cfr_top,bench_workload_start_ns,180363
-cfr_top,cell_area_um2,387383
+cfr_top,cell_area_um2,388443
 cfr_top,chain_latency_spread,0
-cfr_top,core_area_um2,7.37141e+06
-cfr_top,die_area_um2,7.56296e+06
+cfr_top,core_area_um2,7.42714e+06
+cfr_top,die_area_um2,7.6188e+06
 cfr_top,excepted_endpoints,380
 cfr_top,exceptions,11
-cfr_top,hold_slack_ns,0.166429
+cfr_top,hold_slack_ns,0.13704
 cfr_top,max_delays_ns,28.138
-cfr_top,own_power_mw,19.4106
+cfr_top,own_power_mw,19.3076
 cfr_top,period_ns,8.138
-cfr_top,power_mw,165.318
-cfr_top,setup_slack_ns,0.544519
-cfr_top,synth_cells,17173
-cfr_top,timed_endpoints,16862
-cfr_top,wire_length_um,1.17499e+06
+cfr_top,power_mw,165.935
+cfr_top,setup_slack_ns,0.60411
+cfr_top,synth_cells,17260
+cfr_top,timed_endpoints,16962
+cfr_top,wire_length_um,1.15982e+06
 cfr_top-eco1,bench_chain_latency_cycles,1145
 cfr_top-eco1,bench_obs_latency_cycles,4
 cfr_top-eco1,bench_samples_per_kcycle,1000
