@@ -126,6 +126,8 @@ alone with its own constraints, and the top with its four copies flat as flat ti
 corner for setup and at the fast corner for hold, in single-threaded ``sta`` sessions
 (``scripts/checks/port_budgets.tcl``). Both count from the mean clock arrival at the registers of the partition or
 of the copy, which the check takes from the procedure that anchors the budgets in the constraints (``at_mean_arrival``).
+The top's flow aims at the same hold minimums in its ECO stage (the specification, section Port budgets), counting
+through the partition's views rather than flat; the check judges the result flat, and shares no code with that step.
 
 Each pin is compared where the partition's own timing goes on unchanged: at the output of the first cell behind an
 input, and at the input of the cell that drives an output. An input misses when that cell switches later in the

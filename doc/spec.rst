@@ -786,12 +786,15 @@ and stage 3's ring outputs take up to 0.95 ns in the top's port buffers, its hol
 partition's output buffer under the heavier load, so their budgets exceed the top's by more than that.
 
 The port budget check (the Alloa-CFR project checks, section Port budgets) holds the top's arrivals, slews and loads
-at every pin of the four copies to this set. On release 3.1's development layout every pin meets its maximum, stage
-3's ``obs_in`` with 4.670 ns of its 5.0 ns. For hold the same skew works the other way, and the minimum of 0 is not
-met on 8 pins: the event outputs of stages 0 and 1 (by up to 0.102 ns) and three sample outputs of stage 1 (by up to
-0.066 ns), whose hop and event stations the top clocks later than the partition's mean register clock, and stage 0's
-``scan_in[3]`` (by 0.002 ns). These misses are open (the sign-off pending list). The paths themselves meet hold in
-the top's own timing and in flat timing.
+at every pin of the four copies to this set. For hold the same skew works the other way: the top clocks its event
+and hop stations up to 0.37 ns after a partition's mean register clock, so an output that changed at its minimum of
+0 could reach them inside their hold window, although the partition's own registers leave more. The top's flow
+therefore meets the hold side of the budgets itself. The partition's abstract step writes, beside each corner's view,
+each clock's mean register arrival and each port's budgets; the top's ECO stage counts every partition pin through
+the views from those, on the routed and extracted top, and puts ``sg13g2_dlygate4sd1_1`` delay cells on the top's
+side of each pin under 0.05 ns at the fast corner, unless that pin has under 1.0 ns of setup margin
+(``flow/scripts/budget_hold.tcl``). On release 3.1's development layout every pin meets both ends of its budget:
+stage 3's ``obs_in`` uses 4.670 ns of its 5.0 ns, and the least hold margin is 0.005 ns, at stage 3's ``scan_in[2]``.
 
 Between two partitions the observation bus has 8.138 - 0.25 = 7.89 ns for the sending partition's inside (at most
 8.138 - 0.25 - 5.0 = 2.89 ns), the channel, and the receiving partition's inside (at most 2.89 ns), which leaves
