@@ -124,8 +124,32 @@ missed the new minimum, and flat timing lost hold on the top's own reset synchro
    FAIL flat timing shift slow: hold slack -0.096 ns is negative
      (rst_n to u_rst_sync.retimed_n[1], removal, the register's clock 0.69 ns after the mean)
 
-The minimums went back to 0, so the flow inputs are run 1's again, and the 8 hold misses of run 1 stand in the
-pending list. The hold of each path itself is met: flat timing reads +0.080 ns at the fast corner on run 1.
+The minimums went back to 0. Run 3 then met them on the top's side instead. The partition's abstract step now
+writes, beside each corner's view, each clock's mean register arrival and each port's budgets, and the top's ECO stage
+counts every partition pin through the views from those, on the routed top with its extracted parasitics, and puts
+``sg13g2_dlygate4sd1_1`` delay cells on the top's side of each pin under 0.05 ns, unless its setup margin is under
+1.0 ns (``flow/scripts/budget_hold.tcl``). Before it was tried in a flow run, the count was compared with the check
+on run 1's final top: it read -0.105 and -0.104 ns at ``u_stage1/evt_*``, where the check read -0.102, and -0.079 to
+-0.076 ns at the three sample outputs, where it read -0.066 to -0.056. On the scan inputs it read up to 0.1 ns lower
+than the check, since the flow's mode times the top's test ports otherwise. At global route the same count read up to
+0.07 ns higher than on the routed top, which is why the step stands in the ECO stage. In run 3 it put 26 cells on 15
+pins (two on each ``evt_*`` output of stages 0 and 1, on each of the three sample outputs and on each ``scan_in[3]``,
+one on each ``evt_*`` output of stage 3 and on ``scan_out[2]`` of stages 0 and 1), and left 148 pins at 0.004 to
+0.05 ns by its count, because their setup margins, as counted through the views, were under 1.0 ns. The port budget
+check then passed on all 968 pins:
+
+.. table:: Least hold margins against the minimum of 0 in run 3 (fast corner, ``make port-budgets``)
+
+   ======================================  ==============  ===================================================
+   Pins                                    Hold (ns)       Run 1 (ns)
+   ======================================  ==============  ===================================================
+   ``u_stage3/scan_in[2]``                 +0.005          +0.005
+   ``u_stage3/obs_in[39]``                 +0.010          +0.010
+   ``u_stage1`` ``evt_*``                  +0.072          -0.102
+   ``u_stage0`` ``evt_*``                  +0.080          -0.086
+   ``u_stage1/smp_out_q``, least           +0.124          -0.066
+   ``u_stage0/scan_in``, least             +0.085          -0.002
+   ======================================  ==============  ===================================================
 
 Constraints that match nothing
 ------------------------------
@@ -146,7 +170,7 @@ Layout runs
 The outlines were derived again from the repaired RTL: the partition's 434,277 um² of cells need two more rows,
 1,659.36 x 899.64 um, and the die is 7,577.28 x 1,005.48 um.
 
-Run 1 was built in the development build and run 2 in a clone of commit 563b4b2, both at 8 threads.
+Runs 1 and 3 were built in the development build and run 2 in a clone of commit 563b4b2, all at 8 threads.
 
 .. table:: Development runs of release 3.1 (setup and hold at sign-off where it ran, else the flow's final report)
 
@@ -157,6 +181,7 @@ Run 1 was built in the development build and run 2 in a clone of commit 563b4b2,
    1, top                           +0.606        +0.137      165.9 mW   every finished check passed (below)
    2 (hold minimums), partition     +0.292        +0.079      36.65 mW   28 passed; ``faults`` failed (below)
    2, top                           +0.598        +0.018      --         flow's final report; sign-off stopped
+   3 (budget hold), top             +0.604        +0.137      165.93 mW  SIGNOFF PASS, 31 passed, recorded
    ===============================  ============  ==========  =========  ======================================
 
 Run 1's flow inputs are those of commit f4cf23f, apart from two comments in the SDC files, and its RTL that of
@@ -173,7 +198,21 @@ Run 1's top sign-off (``make signoff-top SIGNOFF_ARGS=--record``) had passed eve
 ``mutants`` (29 of 30 and 16 of 20) when this record was written, and was still running the kit's extra DRC rules,
 ``faults`` and ``record``, so its report, its logic cell count and its recorded figures were not yet written. Its
 power check passed; the top's own logic reads 19.29 mW summed from the check's instance table, and each partition
-counts with 36.66 mW. Its setup and hold are read from its timing reports.
+counts with 36.66 mW. Its setup and hold are read from its timing reports. That run was stopped with the session
+that made it; run 3's top sign-off took its place.
+
+Run 3 kept run 1's partition: the partition's flow was run again in the development build on the same inputs (its
+constraints' comments had changed), gave the same slow and fast Liberty views, byte for byte, and added the budget
+files beside them. The top was built again from synthesis with the ECO stage's new step (flow inputs of commit
+6625317, apart from comments in the top's settings and ``flow/scripts/budget_hold.tcl``). Up to the ECO stage it
+repeated run 1's top: the step's count of all 968 pins equalled, line for line, the one taken on run 1's final
+database before the step was tried. The step put in 26 delay cells (above); the ECO's detailed route left no marker
+and no antenna net. The top's sign-off (``make signoff-top SIGNOFF_ARGS=--record``) passed, 31 checks, and its figures
+are those of ``runs/signoff.csv``: setup +0.604 ns, hold +0.137 ns, 165.93 mW (own logic 19.31 mW), 16,202 logic
+cells, 7,618,803 um², mutants 29 of 30 and 17 of 20. The kit's extra DRC rules took 1,809 s of it. On run 3 the
+project's checks passed: port budgets on all 968 pins, flat timing (function +0.762 ns setup at the slow corner and
++0.080 ns hold at the fast one, shift +6.427 and +0.080 ns; hold through the event pins +0.374 ns, through the sample
+chain's +0.268 ns), the reset crossings (56,723, all listed), scan shift at both levels, and hops and stations.
 
 Run 2's partition sign-off failed ``faults``: its clean run of the side-by-side bench failed at the top, because that
 commit's bench did not yet load the SRAM words again before the opening reset ended (the unreset macro pins write once

@@ -90,9 +90,10 @@ macros over the core.
    `make_signoff_6`_ 3.0 top     release      +0.545    0.000     +0.166  0         0      394606d, new machine, 165.32 mW
    `release_3_1`_ 3.0 rebuild    port check   --        --        --      --        --     f1a3797, 88 pins over budget
    `release_3_1`_ stage 1        sign-off     +0.291    0.000     +0.080  0         0      1659 x 900 um, 36.657 mW
-   `release_3_1`_ top 1          sign-off     +0.606    0.000     +0.137  0         --     unfinished at landing, see record
+   `release_3_1`_ top 1          sign-off     +0.606    0.000     +0.137  0         --     stopped in DRC, see record
    `release_3_1`_ stage 2        sign-off     +0.292    0.000     +0.079  0         0      hold minimums; faults failed
    `release_3_1`_ top 2          final        +0.598    0.000     +0.018  0         0      flat shift hold -0.096, given up
+   `release_3_1`_ top 3          sign-off     +0.604    0.000     +0.137  0         0      7577 x 1005 um, budget hold cells
    ============================  ===========  ========  ========  ======  ========  =====  =================================
 
 .. _stage_grid: stage_grid.rst

@@ -8,10 +8,9 @@ four hardened partitions in a row and carries the predistorter's 72-bit observat
 
 ![cfr_top of release 3.1 routed: four partitions in a row, the top's logic in the west and east zones, stations in the south strip](runs/release_3_1_cfr_top.png)
 
-**Status: release 3.1, the repair of release 3.0, is built and passes sign-off at the partition (SIGNOFF PASS) and in every top-level check that had finished when this
-revision landed in the development build, but it is
-not signed off: `make signoff` from a fresh clone has not run on it, and the port budget check misses hold on 8
-partition pins by up to 0.102 ns (`signoff/pending`). Release 3.0 stays the signed-off release.**
+**Status: release 3.1, the repair of release 3.0, passes sign-off at both levels (SIGNOFF PASS) and every project
+check in its development build (run 3), but it is not signed off: `make signoff` from a fresh clone has not finished
+on it. Release 3.0 stays the signed-off release.**
 
 Release 3.1 mends two faults of release 3.0 and restores two of its targets, on one new layout:
 
@@ -23,8 +22,9 @@ Release 3.1 mends two faults of release 3.0 and restores two of its targets, on 
   Clocks, resets and modes, and `make reset-crossings`).
 - Stage 3's observation inputs meet the partition's one set of port budgets: the top drives them through
   `sg13g2_buf_8` port buffers, and the budgets of the test ports and the ring outputs were derived again from the
-  top's pins. A new check holds every partition pin of the four copies to the budgets (`make port-budgets`); its
-  maximums are met everywhere, and hold misses the minimum of 0 on 8 pins, which stays open.
+  top's pins. The top's ECO stage meets the budgets' hold side with delay cells on its side of the pins that
+  fall short. A new check holds every partition pin of the four copies to the budgets (`make port-budgets`), and all
+  968 meet them.
 - The flow's constraint check fails on every constraint that matches nothing.
 
 Release 3.1 keeps release 3.0's pins, pin order and edges, latency (1,145 cycles), memories and hand-off views. Its
@@ -33,7 +33,7 @@ taller: 1,659.36 x 899.64 um a partition and 7,577.28 x 1,005.48 um the die (the
 runs/release_3_1.rst records the faults, the tests that were seen failing on release 3.0, and the runs.
 
 ![release 3.1's routed partition](runs/release_3_1_cfr_stage.png) and the picture above show release 3.1's routed
-levels (development run 1, runs/release_3_1.rst). runs/release_3_0_cfr_stage.png, runs/release_3_0_cfr_top.png,
+levels (development runs 1 and 3, runs/release_3_1.rst). runs/release_3_0_cfr_stage.png, runs/release_3_0_cfr_top.png,
 runs/release_2_0_cfr_stage.png and runs/release_2_0_cfr_top.png show the earlier releases'.
 
 Release 3.0 (the area revision) was signed off by `make signoff` from a fresh clone at commit 1357b12
@@ -49,31 +49,31 @@ signoff-1.1`) has retired; it last passed at commit 77043b8 (runs/make_signoff_3
 
 ## Targets and results
 
-Release 3.1's figures come from run 1 of its development build (runs/release_3_1.rst), whose flow inputs are those
-of commit f4cf23f; `runs/signoff.csv` holds its partition's recorded figures, while the top's rows are still release
-3.0's because the top's recording run had not finished. No release run has been made. Release 3.0's figures are from its release run at commit 1357b12
+Release 3.1's figures come from its development build (runs/release_3_1.rst): the partition's from run 1 (flow
+inputs of commit f4cf23f), which run 3 repeated, and the top's and the checks' from run 3 (flow inputs of commit
+6625317); `runs/signoff.csv` holds both levels' recorded figures. No release run has finished. Release 3.0's figures are from its release run at commit 1357b12
 (runs/make_signoff_5.rst), with its worst paths in runs/release_3_0_paths.rst.
 
 | Target | Specification | Release 3.1 | Release 3.0 |
 |---|---|---|---|
-| Logic cells (sign-off `size`) | at most 29,000 a partition, 18,500 at the top | partition 24,712; top not read (its sign-off report was unfinished) | 24,498; 16,109 |
+| Logic cells (sign-off `size`) | at most 29,000 a partition, 18,500 at the top | partition 24,712; top 16,202 | 24,498; 16,109 |
 | Die outline | at most 1,550,000 um² a partition, 7,950,000 um² the die | 1,492,827 um² and 7,618,803 um² | 1,480,282 and 7,562,956 um² |
 | Partition's starting utilisation; channels | 52%; at most 40 um | 51.8%; 39.84 um | 51.9%; 39.84 um |
-| Power in the workload window, typical corner | partition 41.0 mW, top 185.0, top's own logic 20.6 | partition 36.66 mW, top about 165.9 mW, own logic 19.29 mW (summed from the top sign-off's instance table; the power check passed) | 36.48, 165.32 and 19.41 mW |
-| Main clock, 122.88 MHz (8.138 ns): setup at slow (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | slack >= 0 | partition +0.291 ns, top +0.606 ns | +0.807, +0.545 ns |
+| Power in the workload window, typical corner | partition 41.0 mW, top 185.0, top's own logic 20.6 | partition 36.66 mW, top 165.93 mW, own logic 19.31 mW | 36.48, 165.32 and 19.41 mW |
+| Main clock, 122.88 MHz (8.138 ns): setup at slow (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | slack >= 0 | partition +0.291 ns, top +0.604 ns | +0.807, +0.545 ns |
 | Hold at slow and fast, 50 ps uncertainty | slack >= 0 | partition +0.080 ns, top +0.137 ns | +0.045, +0.166 ns |
 | Ring clock, 50 MHz, asynchronous to `clk` | slack >= 0 in every mode and corner | passed sign-off's slack check at both levels in every mode and corner; ring paths through the partitions' pins in flat timing +7.144 ns setup, +0.338 ns hold | passed sign-off's slack check |
 | Scan shift, 25 MHz (40 ns), both clocks | slack >= 0 | flat +6.427 ns setup, +0.080 ns hold | flat +6.184 ns setup |
 | Flat timing across the hierarchy (deliverable 1's acceptance) | every target above met | func +0.762 ns setup (slow), +0.080 ns hold (fast); shift +6.427 and +0.080 ns | func +0.451 ns setup (slow), +0.045 ns hold (fast); shift +6.184 ns |
 | Top port budgets | 3.3 ns sample inputs, 3.7 ns sample outputs, 4.4 ns observation bus, 10 ns ring; `sg13g2_buf_4` driver, 15 fF | held in sign-off's port timing at the top | held |
-| Partition port budgets, one set in all four placements | the specification's Port budgets | every maximum met (stage 3's `obs_in` 4.670 of 5.0 ns); hold 0.002 to 0.102 ns under the minimum of 0 on 8 of 968 pins (pending) | 88 pins over (rebuild at f1a3797, runs/release_3_1.rst) |
+| Partition port budgets, one set in all four placements | the specification's Port budgets | all 968 pins met (stage 3's `obs_in` 4.670 of 5.0 ns; least hold margin +0.005 ns, stage 3's `scan_in[2]`) | 88 pins over (rebuild at f1a3797, runs/release_3_1.rst) |
 | Hop of the sample chain | at most 2 cycles | every hop 1 station, 2 cycles (`make hops`) | the same |
 | Observation stations | exactly 4 | 4 registers on each of the 72 bits (`make hops`) | the same |
 | Clock slew, skew at port registers | sign-off's limits (port skew at most 0.5 ns) | both levels within sign-off's limits | the same |
-| Static IR drop, DRC, LVS | 3% per rail and 1.5% a level; none; match | partition passed; top IR drop and LVS passed, DRC unfinished at landing | passed at both levels |
+| Static IR drop, DRC, LVS | 3% per rail and 1.5% a level; none; match | passed at both levels | passed at both levels |
 | Chain latency | at most 1,150 cycles | 1,145 (bench and gate-level runs, both levels) | 1,145 |
 | Function against release 2.0 | every port, every cycle | long side-by-side run passed (148,043,558 cycles, both levels) against release 2.0 brought to release 3.1's two rules; every multiplier and squarer equal to `*` on every operand pair (`make arith-exhaustive` in release 3.0's release run; the multiplier and squarer RTL is unchanged, and the check was not run again) | passed (148,043,111 cycles) |
-| Testbench quality | 90% line and branch coverage; 26 of 30 and 14 of 20 mutants | partition 28/30 and 18/20; top 29/30 and 16/20 | partition 28/30 and 18/20; top 28/30 and 16/20 |
+| Testbench quality | 90% line and branch coverage; 26 of 30 and 14 of 20 mutants | partition 28/30 and 18/20; top 29/30 and 17/20 | partition 28/30 and 18/20; top 28/30 and 16/20 |
 
 ## RTL freeze
 
@@ -185,8 +185,7 @@ build, how much better the Liberty views read than each level's own timing.
 
 ## Open items and limits of the checks
 
-`signoff/pending` holds one row of the project's own, the port budget check's 8 hold misses on release 3.1's
-development layout (runs/release_3_1.rst, section Port budgets). No limit misstates the specification.
+`signoff/pending` is empty, and no limit misstates the specification.
 
 - Release 3.1's reset crossings are judged on the synthesized netlists and by name: a group on the list admits any
   new path into the same register. Two of the listed crossings rest on logic rather than structure: a ring answer
@@ -196,13 +195,18 @@ development layout (runs/release_3_1.rst, section Port budgets). No limit missta
   simulation drives a reset inside a setup or hold window.
 - The port budget check reads the flat netlists with the platform's nominal extraction, and reports loads above the
   partition's assumed 15 fF without failing on them (stage 0's `obs_out` up to 76 fF and stage 3's `ring_out_*` up to
-  89 fF on the first layout); their delay is counted in the arrivals it judges.
+  89 fF on the first layout); their delay is counted in the arrivals it judges. The top's ECO stage, which meets the
+  budgets' hold side, counts through the partition's views in the flow's mode instead: on run 3 its hold margins read
+  up to 0.013 ns below the check's on the event and sample outputs and up to 0.1 ns below on the scan inputs, and its
+  setup margins up to 0.45 ns above, so it leaves pins of under 1.0 ns of setup alone (148 pins it left between
+  0.004 and 0.05 ns of hold margin by its own count).
 - The short side-by-side run in CI reaches neither reset case of release 3.1's rules; only the long run does, and the
   table-write case was seen once in its 148 million cycles.
 - Release 3.0's top closed after four development runs: the clipper's copy of Tc is fixed in the east zone for global
   placement, the repair runs a second round after the antenna repair, and a scripted ECO stage sizes up the buffers of
   nets that the routed database leaves over a slew or capacitance limit (one buffer of the top,
-  runs/release_3_0_first.rst). Release 3.1's flow keeps these stages.
+  runs/release_3_0_first.rst). Release 3.1's flow keeps these stages, and its ECO stage also puts delay cells on the
+  top's side of partition pins short of the budgets' hold side (26 cells on 15 pins in run 3).
 - Release 2.0's rebuild from its own tree does not repeat the release run's layouts, since the installed OpenROAD's
   `optimize_mirroring` depends on the process environment; of two rebuilds from fresh clones, the first's top failed
   sign-off's capacitance limit on one pin and the second's partition its slew limit on one pin and its top setup
