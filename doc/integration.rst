@@ -13,9 +13,9 @@ This guide is written for release 3.1, the repair of release 3.0. It mends two f
 the threshold with which a peak is cancelled and in what a falling ``rst_n`` does, and keeps its pins, pin order and
 edges, latency, memories, supply pins and hand-off views. The registers that the repairs add make the outlines a
 little larger, so a floorplan made for release 3.0 must be redone. The section `Release 3.1`_ lists what changes for
-you against release 3.0. Every layout figure in this guide is release 3.1's, read from the files of its development
-build (run 1 of the run record Release 3.1, whose flow inputs are those of commit f4cf23f). Take the figures that bind you from
-the views of the hand-off that you receive.
+you against release 3.0. Every layout figure in this guide is release 3.1's, read from the files of its release run, ``make signoff`` from a
+fresh clone of commit 71ea725 (the run record make signoff from a fresh clone: the release run of release 3.1). Take
+the figures that bind you from the views of the hand-off that you receive.
 
 Hand-off views
 --------------
@@ -82,9 +82,9 @@ in timing at the chip level:
 - The arcs carry no derates. Your derates of cell delays reach the views' clock-to-output arcs, but not their setup
   and hold arcs, which are checks, so the block's own 5% on its internal data and clock paths is missing there.
 
-Timed alone in the conditions in which its views are written (no input driver, no derates), the top reads 0.058 to
-0.423 ns more setup slack at its inputs than with its own constraints, and 0.079 to 0.154 ns more hold slack at the
-fast corner; at its outputs 0.045 to 0.126 and 0.017 to 0.041 ns (``make view-margins`` on the development build's
+Timed alone in the conditions in which its views are written (no input driver, no derates), the top reads 0.067 to
+0.435 ns more setup slack at its inputs than with its own constraints, and 0.081 to 0.151 ns more hold slack at the
+fast corner; at its outputs 0.042 to 0.136 and 0.016 to 0.044 ns (``make view-margins`` on the release run's
 sign-off netlists and parasitics). Meet the boundary budgets below on your
 side, which the block's own sign-off and its flat timing check hold with derates and real slews, and where you time
 the block through its views, keep at least 0.45 ns of extra setup margin and 0.16 ns of extra hold margin at its
@@ -205,14 +205,14 @@ file of the hand-off together, LEF and GDS included.
 
 The top's flow now sizes the buffers behind the ``obs_in`` pins to ``sg13g2_buf_8``, so that stage 3's observation
 inputs meet the partition's budget. The repair at global route sized one of them further, that of ``obs_in[21]``, to
-``sg13g2_buf_16``. The slow view gives these pins 12.3 fF (``obs_in[21]`` 18.6 fF), against 3.0 fF at the sample
-inputs, so allow for the load on your side of the observation bus. The partition's port budgets, which the hand-off's
+``sg13g2_buf_16``. The slow view gives these pins 9.8 to 19.6 fF (the most at ``obs_in[21]``), against 2.9 to 5.2 fF at the
+sample inputs, so allow for the load on your side of the observation bus. The partition's port budgets, which the hand-off's
 ``cfr_stage/cfr_stage_func.sdc`` holds, are derived again from the top's pins and clock skew (the Alloa-CFR
 specification, section Port budgets). They matter to you only where you time a partition alone with that file. The
 block's own budgets (`Boundary budgets`_) are unchanged.
 
 .. table:: What changes for the integrator in release 3.1 (release 3.0: release run at commit 1357b12; release 3.1:
-   development build (run 1, flow inputs of commit f4cf23f))
+   release run at commit 71ea725)
 
    ================================  ===========================  ===========================================
    Item                              Release 3.0                  Release 3.1
@@ -232,24 +232,25 @@ block's own budgets (`Boundary budgets`_) are unchanged.
    partition's test port budgets     4.0 ns                       5.5 ns
    (chains 0 to 2)
    partition's ring output budgets   10.0 ns                      11.0 ns
-   power in the workload window      165.32 mW (19.41 own)        about 165.9 mW (19.29 own)
-   power over the whole workload     125.90 mW (13.69 own)        not measured
+   power in the workload window      165.32 mW (19.41 own)        165.93 mW (19.31 own)
+   power over the whole workload     125.90 mW (13.69 own)        126.97 mW (13.69 own)
    partition power, window           36.48 mW                     36.66 mW
    partition's ``clk`` insertion     0.904 to 2.031 ns            0.831 to 1.885 ns
    delay, slow view
    partition's ``ring_clk``          1.032 to 1.198 ns            0.915 to 1.143 ns
    insertion delay, slow view
-   top's ``clk`` insertion delay,    1.119 to 3.499 ns            1.161 to 3.475 ns
+   top's ``clk`` insertion delay,    1.119 to 3.499 ns            1.161 to 3.474 ns
    slow view
-   top's ``ring_clk`` insertion      1.356 to 2.826 ns            2.280 to 2.715 ns (see `Clocks and modes`_)
+   top's ``ring_clk`` insertion      1.356 to 2.826 ns            2.281 to 2.720 ns (see `Clocks and modes`_)
    delay, slow view
    ================================  ===========================  ===========================================
 
-Release 3.1's figures are those of its development build (run 1, flow inputs of commit f4cf23f). The outlines, placements, pins and
-stripes were read from its final databases and ``cfr_top.lef``, the port buffers from the top's final database, the
-budgets from the partition's plain SDC, the insertion delays from its slow Liberty views and the partition's power
-in the workload window from its sign-off report, at the typical corner. The block's power needs the top's sign-off
-report and ``make power-whole`` on the release run's layouts. The sections below give release 3.1's figures in full.
+Release 3.1's figures are those of its release run at commit 71ea725. The outlines, placements, pins and stripes
+were read from the development build's final databases and ``cfr_top.lef``, whose layouts the release run built
+again (its LEF and final DEF files are byte-equal to them), the port buffers from the top's final database, the
+budgets from the partition's plain SDC, the insertion delays from the release run's slow Liberty views, the power in
+the workload window from the release run's sign-off reports and the power over the whole workload from ``make
+power-whole`` on its build, at the typical corner. The sections below give release 3.1's figures in full.
 
 Outline and placement
 ---------------------
@@ -258,7 +259,7 @@ The block is a rectangle of 7,577.28 x 1,005.48 um (LEF class ``BLOCK``, origin 
 sides assume that it stands with the west edge toward the upconverter, the east edge toward the predistorter and the
 south edge toward the clock and test sources. The north edge has no pins.
 
-.. table:: Partitions inside the block (final database of the development build (run 1, flow inputs of commit f4cf23f))
+.. table:: Partitions inside the block (final database of the release run at commit 71ea725)
 
    ============  ==========  ========  ===========  ========================
    Instance      x (um)      y (um)    Orientation  Size (um)
@@ -284,7 +285,7 @@ pitch of 1.68 um. The south pins are on Metal4, 0.2 um wide, at a pitch of 4.8 u
 of the same name, so that each bus runs straight through the row, and each partition's scan ports stand below its
 own scan pins.
 
-.. table:: Signal pins of ``cfr_top.lef`` (development build (run 1, flow inputs of commit f4cf23f), extent of each group along its
+.. table:: Signal pins of ``cfr_top.lef`` (release run at commit 71ea725, extent of each group along its
    edge)
 
    ============================================  =====  =====  ======  =====================================
@@ -347,7 +348,7 @@ Each level carries groups of spare gates for functional fixes in metal alone. A 
 holding 6 inputs and the other 8, and their outputs are left open. The groups stand on a regular grid over each
 region that holds logic.
 
-.. table:: Spare groups (spare lists of the development build (run 1, flow inputs of commit f4cf23f))
+.. table:: Spare groups (spare lists of the release run at commit 71ea725)
 
    ============================  ======  ======  =====  =========
    Region                        Grid    Groups  Gates  Tie cells
@@ -369,7 +370,7 @@ spare's input from its tie net and wires the spare in on the level's existing ro
 Layers
 ------
 
-.. table:: Layers (final databases of the development build (run 1, flow inputs of commit f4cf23f) and the LEF written from them)
+.. table:: Layers (final databases of the release run at commit 71ea725 and the LEF written from them)
 
    ==========  ==============================================================  ============================
    Layer       Used in the block for                                           Obstructed in ``cfr_top.lef``
@@ -413,8 +414,8 @@ each with its reason in ``sdc/cfr_top.sdc``.
 
 Note that the port budgets count from the mean clock arrival at the block's registers. The SDC therefore names one
 register clock pin inside the block with ``-reference_pin``, the register nearest that mean at the slow and fast
-corners. In both SDC files of the development build that is ``u_top_regs.clip_thresh[1]$_DFF_PN1_/CLK`` for ``clk``
-and ``u_ring_node.gen_fifo[8].entry_word[2]$_DFF_P_/CLK`` for ``ring_clk``. The partition's SDC files name
+corners. In both SDC files of the release run that is ``u_hop2.out_i[5]$_DFF_PN0_/CLK`` for ``clk`` and
+``u_ring_rst_sync.retimed_n[3]$_DFF_PN0_/CLK`` for ``ring_clk``. The partition's SDC files name
 ``gen_alloc[1].u_alloc.read_error[8]$_DFF_PN0_/CLK`` and ``u_ring_node.gen_fifo[2].entry_word[1]$_DFF_P_/CLK`` in the
 same way. These names change with the layout, so use the SDC only with the netlist and SPEF of the same hand-off.
 
@@ -422,13 +423,13 @@ The Liberty views give the clock tree's insertion delay at each clock pin as an 
 the rising and the falling edge (the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock pin). The
 table gives the smaller of the two earliest figures and the larger of the two latest.
 
-.. table:: Insertion delay in the Liberty views (ns, views of the development build (run 1, flow inputs of commit f4cf23f))
+.. table:: Insertion delay in the Liberty views (ns, views of the release run at commit 71ea725)
 
    ============  ==========  ==========  ==========  ==========  ==========  ==========
    Clock         Slow, min   Slow, max   Fast, min   Fast, max   Typ, min    Typ, max
    ============  ==========  ==========  ==========  ==========  ==========  ==========
-   ``clk``       1.161       3.475       0.500       1.446       0.736       2.175
-   ``ring_clk``  2.280       2.715       0.953       0.670       1.437       0.985
+   ``clk``       1.161       3.474       0.500       1.444       0.736       2.173
+   ``ring_clk``  2.281       2.720       0.953       0.670       1.438       0.985
    ============  ==========  ==========  ==========  ==========  ==========  ==========
 
 Note that these arcs do not all span the same registers. The views count a partition's clock pin as a register,
@@ -512,12 +513,10 @@ obstructs every layer over the block, add the fill to the merged GDS with a fill
 Open items
 ----------
 
-Release 3.1 is not signed off yet. Its development build passed sign-off at both levels (run 1 of the run record
-Release 3.1), but ``make signoff`` from a fresh clone has not run on it, and no hand-off of release 3.1 has been
-written. One project check is open in the pending list (``signoff/pending``): the port budget check finds hold at the
-fast corner 0.002 to 0.102 ns short of the partition's minimum of 0 on 8 of the 968 partition pins, at the event
-outputs of stages 0 and 1, three sample outputs of stage 1 and stage 0's ``scan_in[3]``. The paths themselves meet
-hold in the block's own timing and in flat timing.
+Release 3.1 was signed off by ``make signoff`` from a fresh clone at commit 71ea725: SIGNOFF PASS at both levels,
+and every project check passed, the port budget check on all 968 partition pins. The sign-off pending list is
+empty. Its hand-off is written by ``make handoff`` in the release run's checkout (the run record make signoff from a
+fresh clone: the release run of release 3.1, section After the release run).
 
 Release 3.0 was signed off in the same way at commit 1357b12, and release 2.0 at commit c791e23. Release 2.0's
 rebuild from its own tree (``make signoff-2.0``) did not repeat its release run, because the mirroring step of
@@ -530,8 +529,10 @@ signed off by ``make signoff-1.1`` from a fresh clone at commit 77043b8, a targe
 
 The project's read-back check (``make handoff-readback``) reads the plain SDC files of both levels back into OpenSTA
 in both modes, with each level's final database and SPEF, and compares them with the level's own constraints in the
-same mode. It has not run on release 3.1's layouts. The check is seen failing on a partition SDC whose sample
-inputs arrive 3 ns late.
+same mode. On release 3.1's release run 0 of 51 items differed in each of the four comparisons: the partition read
++0.445 ns of setup at the slow corner and +0.078 ns of hold at the fast one in function mode (+6.567 and +0.078 ns in
+scan shift), and the top +0.675 and +0.134 ns (+6.427 and +0.134 ns in scan shift). The check is seen failing on a
+partition SDC whose sample inputs arrive 3 ns late.
 
 Earlier releases read back as follows. Release 1.1's figures are from its ``make eco1-readback`` in ``make signoff``
 at commit 21a9b5c. Release 2.0's are from ``make signoff`` at commit c791e23 and release 3.0's from its release run at

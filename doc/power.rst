@@ -353,3 +353,25 @@ The tables of release 2.0 that these compare with were written by the same recip
 2.0's own runs, and stay in ``doc/power_tables/release_2_0``. The top counts every partition copy with ``u_stage0``'s
 power, as for the earlier releases, so what is said under release 2.0 about stages 1 to 3, glitch power and corners
 holds for release 3.0 too.
+
+Release 3.1
+-----------
+
+Release 3.1, the repair of release 3.0, has no power measure either and keeps release 3.0's goals. Its window figures
+come from sign-off's runs in its release run, ``make signoff`` from a fresh clone at commit 71ea725
+(runs/make_signoff_7.rst), and its whole-run figures from ``make power-whole`` on the same layouts in that checkout.
+The tables by kind and by unit were not made for release 3.1.
+
+.. table:: Power of release 3.1 against release 3.0 and the goals (mW, typical corner)
+
+   ===============================  ============  ============  ============  ============  ============  ============
+   Level                            Release 3.0   Release 3.1   Change        Goal          Whole run,    Whole run,
+                                    window        window                                    release 3.0   release 3.1
+   ===============================  ============  ============  ============  ============  ============  ============
+   partition (``cfr_stage``)        36.48         36.66         +0.5%         41.0          28.05         28.32
+   top's own logic                  19.41         19.31         -0.5%         20.6          13.69         13.69
+   top (``cfr_top``)                165.32        165.93        +0.4%         185.0         125.90        126.97
+   ===============================  ============  ============  ============  ============  ============  ============
+
+The partition draws 0.18 mW more in the window and has 214 more logic cells (24,712 against 24,498); where within the
+partition the power goes was not measured.

@@ -219,8 +219,14 @@ commit's bench did not yet load the SRAM words again before the opening reset en
 from their random start); the bench was mended before run 1's sign-off was repeated. Run 2's top sign-off was stopped
 when run 2 was given up.
 
-No release run was made: ``make signoff`` from a fresh clone of release 3.1 has not run, so release 3.1 is not signed
-off, and its files have no digests yet.
+Release run
+-----------
+
+``make signoff`` from a fresh clone of commit 71ea725 signed release 3.1 off at both levels and passed every project
+check (runs/make_signoff_7.rst). It built run 3's layouts again: both levels' final netlists and DEF files are
+byte-equal to the development build's, and every sign-off figure equals the recorded one. Flat timing there reads
+sign-off's parasitics rather than the platform's nominal extraction that the development build's check read: +0.598 ns
+of setup at the slow corner and +0.082 ns of hold at the fast one in function mode, +6.378 and +0.082 ns in shift.
 
 
 What was not checked

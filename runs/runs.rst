@@ -94,6 +94,8 @@ macros over the core.
    `release_3_1`_ stage 2        sign-off     +0.292    0.000     +0.079  0         0      hold minimums; faults failed
    `release_3_1`_ top 2          final        +0.598    0.000     +0.018  0         0      flat shift hold -0.096, given up
    `release_3_1`_ top 3          sign-off     +0.604    0.000     +0.137  0         0      7577 x 1005 um, budget hold cells
+   `make_signoff_7`_ 3.1 stage   release      +0.291    0.000     +0.080  0         0      71ea725, 36.657 mW
+   `make_signoff_7`_ 3.1 top     release      +0.604    0.000     +0.137  0         0      71ea725, 165.93 mW
    ============================  ===========  ========  ========  ======  ========  =====  =================================
 
 .. _stage_grid: stage_grid.rst
@@ -128,6 +130,7 @@ macros over the core.
 .. _release_3_0_first: release_3_0_first.rst
 .. _make_signoff_5: make_signoff_5.rst
 .. _make_signoff_6: make_signoff_6.rst
+.. _make_signoff_7: make_signoff_7.rst
 .. _release_3_1: release_3_1.rst
 
 The partition synthesises to 45,240 cells and the top, with the four partitions as black boxes, to 23,313, ABC
@@ -145,5 +148,6 @@ Records that read earlier runs without a new layout: ``timing_correlation.rst`` 
 sign-off's on one database), and ``release_2_0_paths.rst`` and ``release_3_0_paths.rst`` (the worst setup and hold
 path of each level and of flat timing, in each mode and corner, from each release run's reports). Pictures of the
 routed levels of release 2.0 and release 3.0: ``release_2_0_cfr_stage.png``, ``release_2_0_cfr_top.png``,
-``release_3_0_cfr_stage.png`` and ``release_3_0_cfr_top.png``, and of release 3.1's development run 1
-(``make pictures`` in its build): ``release_3_1_cfr_stage.png`` and ``release_3_1_cfr_top.png``.
+``release_3_0_cfr_stage.png`` and ``release_3_0_cfr_top.png``, and of release 3.1 (``make pictures`` in its development
+build, the partition from run 1 and the top from run 3, whose layouts its release run built again):
+``release_3_1_cfr_stage.png`` and ``release_3_1_cfr_top.png``.

@@ -8,9 +8,9 @@ four hardened partitions in a row and carries the predistorter's 72-bit observat
 
 ![cfr_top of release 3.1 routed: four partitions in a row, the top's logic in the west and east zones, stations in the south strip](runs/release_3_1_cfr_top.png)
 
-**Status: release 3.1, the repair of release 3.0, passes sign-off at both levels (SIGNOFF PASS) and every project
-check in its development build (run 3), but it is not signed off: `make signoff` from a fresh clone has not finished
-on it. Release 3.0 stays the signed-off release.**
+**Status: release 3.1, the repair of release 3.0, is signed off: `make signoff` from a fresh clone of commit 71ea725
+gave SIGNOFF PASS at both levels and passed every project check (runs/make_signoff_7.rst). The pending list is
+empty.**
 
 Release 3.1 mends two faults of release 3.0 and restores two of its targets, on one new layout:
 
@@ -36,6 +36,7 @@ runs/release_3_1.rst records the faults, the tests that were seen failing on rel
 levels (development runs 1 and 3, runs/release_3_1.rst). runs/release_3_0_cfr_stage.png, runs/release_3_0_cfr_top.png,
 runs/release_2_0_cfr_stage.png and runs/release_2_0_cfr_top.png show the earlier releases'.
 
+Release 3.1 was signed off by `make signoff` from a fresh clone at commit 71ea725 (runs/make_signoff_7.rst).
 Release 3.0 (the area revision) was signed off by `make signoff` from a fresh clone at commit 1357b12
 (runs/make_signoff_5.rst), and again, with the same figures, at 394606d on a new machine (runs/make_signoff_6.rst).
 Release 2.0 (the low-power revision) was signed off by `make signoff` from a fresh clone at commit c791e23
@@ -49,9 +50,9 @@ signoff-1.1`) has retired; it last passed at commit 77043b8 (runs/make_signoff_3
 
 ## Targets and results
 
-Release 3.1's figures come from its development build (runs/release_3_1.rst): the partition's from run 1 (flow
-inputs of commit f4cf23f), which run 3 repeated, and the top's and the checks' from run 3 (flow inputs of commit
-6625317); `runs/signoff.csv` holds both levels' recorded figures. No release run has finished. Release 3.0's figures are from its release run at commit 1357b12
+Release 3.1's figures come from its release run, `make signoff` from a fresh clone of commit 71ea725
+(runs/make_signoff_7.rst), which built the layouts of its development build's run 3 again (runs/release_3_1.rst) and
+gave every figure that `runs/signoff.csv` records from the development runs. Release 3.0's figures are from its release run at commit 1357b12
 (runs/make_signoff_5.rst), with its worst paths in runs/release_3_0_paths.rst.
 
 | Target | Specification | Release 3.1 | Release 3.0 |
@@ -62,9 +63,9 @@ inputs of commit f4cf23f), which run 3 repeated, and the top's and the checks' f
 | Power in the workload window, typical corner | partition 41.0 mW, top 185.0, top's own logic 20.6 | partition 36.66 mW, top 165.93 mW, own logic 19.31 mW | 36.48, 165.32 and 19.41 mW |
 | Main clock, 122.88 MHz (8.138 ns): setup at slow (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | slack >= 0 | partition +0.291 ns, top +0.604 ns | +0.807, +0.545 ns |
 | Hold at slow and fast, 50 ps uncertainty | slack >= 0 | partition +0.080 ns, top +0.137 ns | +0.045, +0.166 ns |
-| Ring clock, 50 MHz, asynchronous to `clk` | slack >= 0 in every mode and corner | passed sign-off's slack check at both levels in every mode and corner; ring paths through the partitions' pins in flat timing +7.144 ns setup, +0.338 ns hold | passed sign-off's slack check |
-| Scan shift, 25 MHz (40 ns), both clocks | slack >= 0 | flat +6.427 ns setup, +0.080 ns hold | flat +6.184 ns setup |
-| Flat timing across the hierarchy (deliverable 1's acceptance) | every target above met | func +0.762 ns setup (slow), +0.080 ns hold (fast); shift +6.427 and +0.080 ns | func +0.451 ns setup (slow), +0.045 ns hold (fast); shift +6.184 ns |
+| Ring clock, 50 MHz, asynchronous to `clk` | slack >= 0 in every mode and corner | passed sign-off's slack check at both levels in every mode and corner; ring paths through the partitions' pins in flat timing +6.929 ns setup, +0.334 ns hold | passed sign-off's slack check |
+| Scan shift, 25 MHz (40 ns), both clocks | slack >= 0 | flat +6.378 ns setup, +0.082 ns hold | flat +6.184 ns setup |
+| Flat timing across the hierarchy (deliverable 1's acceptance) | every target above met | func +0.598 ns setup (slow), +0.082 ns hold (fast); shift +6.378 and +0.082 ns | func +0.451 ns setup (slow), +0.045 ns hold (fast); shift +6.184 ns |
 | Top port budgets | 3.3 ns sample inputs, 3.7 ns sample outputs, 4.4 ns observation bus, 10 ns ring; `sg13g2_buf_4` driver, 15 fF | held in sign-off's port timing at the top | held |
 | Partition port budgets, one set in all four placements | the specification's Port budgets | all 968 pins met (stage 3's `obs_in` 4.670 of 5.0 ns; least hold margin +0.005 ns, stage 3's `scan_in[2]`) | 88 pins over (rebuild at f1a3797, runs/release_3_1.rst) |
 | Hop of the sample chain | at most 2 cycles | every hop 1 station, 2 cycles (`make hops`) | the same |
@@ -72,8 +73,8 @@ inputs of commit f4cf23f), which run 3 repeated, and the top's and the checks' f
 | Clock slew, skew at port registers | sign-off's limits (port skew at most 0.5 ns) | both levels within sign-off's limits | the same |
 | Static IR drop, DRC, LVS | 3% per rail and 1.5% a level; none; match | passed at both levels | passed at both levels |
 | Chain latency | at most 1,150 cycles | 1,145 (bench and gate-level runs, both levels) | 1,145 |
-| Function against release 2.0 | every port, every cycle | long side-by-side run passed (148,043,558 cycles, both levels) against release 2.0 brought to release 3.1's two rules; every multiplier and squarer equal to `*` on every operand pair (`make arith-exhaustive` in release 3.0's release run; the multiplier and squarer RTL is unchanged, and the check was not run again) | passed (148,043,111 cycles) |
-| Testbench quality | 90% line and branch coverage; 26 of 30 and 14 of 20 mutants | partition 28/30 and 18/20; top 29/30 and 17/20 | partition 28/30 and 18/20; top 28/30 and 16/20 |
+| Function against release 2.0 | every port, every cycle | long side-by-side run passed (148,043,558 cycles, both levels) against release 2.0 brought to release 3.1's two rules; every multiplier and squarer equal to `*` on every operand pair (`make arith-exhaustive`) | passed (148,043,111 cycles) |
+| Testbench quality | 90% line and branch coverage; 26 of 30 and 14 of 20 mutants | partition 28/30 and 18/20; top 29/30 and 16/20 | partition 28/30 and 18/20; top 28/30 and 16/20 |
 
 ## RTL freeze
 
@@ -111,8 +112,8 @@ releases' RTL (`make lowered-t`, `make lowered-t-fail`), the threshold-apply ben
 release 3.0's, where they must fail (`make thresh-apply`, `make thresh-apply-fail`), and the reset crossing check on
 the synthesized netlists of both levels and on its bad inputs (`make reset-crossings`, `make reset-crossings-fail`),
 and shows the comparison of the views' margins failing on bad inputs (`make view-margins-fail`). `.ci/run` installs
-what it needs, fetches the whole history in a shallow clone, and calls it. From a fresh clone with an empty HOME it passed at commit f4cf23f, whose code is that of release 3.1's
-latest commit, in 65 minutes at low priority beside two sign-off runs and a layout. Before release 3.1's checks were
+what it needs, fetches the whole history in a shallow clone, and calls it. From a fresh clone with an empty HOME it passed at commit 71ea725, whose code is that of release 3.1's
+latest commit, in 85 minutes at low priority beside release 3.1's release run. Before release 3.1's checks were
 added it passed at commit 8c9dcd7 in 23 minutes on a quiet machine of 15 cores.
 
 ## Sign-off from a clean checkout
@@ -129,8 +130,9 @@ read-back (`make handoff-readback`), the four-state simulation, the proof, the r
 every multiplier and squarer (`make arith-exhaustive`, beside the whole build), the long side-by-side run against
 release 2.0, the lowered-T bench on both releases' RTL and the threshold-apply benches. Every flow stage runs at a
 pinned 8 threads. It prints each step's result and time (build/signoff_run/summary.txt), fails when any step fails,
-and only SIGNOFF PASS at both levels counts as signed off. It has not yet run on release 3.1. Release 3.0's release run, from a fresh clone
-at commit 1357b12, took 75.3 minutes (runs/make_signoff_5.rst), and its second run at 394606d on a new machine
+and only SIGNOFF PASS at both levels counts as signed off. Release 3.1's release run, from a fresh clone at commit 71ea725, took 132.6
+minutes beside the CI run, the exhaustive check setting its length (runs/make_signoff_7.rst). Release 3.0's release
+run, from a fresh clone at commit 1357b12, took 75.3 minutes (runs/make_signoff_5.rst), and its second run at 394606d on a new machine
 gave every figure again (runs/make_signoff_6.rst). `make signoff-2.0` does the same for release 2.0 in its own tree
 (build/signoff_run_2_0); from a fresh clone at commit 33e85c5 it took 104.5 minutes on a machine of 15 cores and 48
 GiB shared with two trial layouts and the exhaustive check, and at commit 3d658d7 57.9 minutes on a new machine of the
@@ -144,8 +146,10 @@ make power-whole power-tables-3.0
 ```
 
 Sign-off's own configurations `cfr_stage` and `cfr_top` measure the mainline's power in the workload window and hold
-release 3.0's targets as goals, which release 3.1 keeps (its figures are in the table of targets). The whole-run
-figures and tables below are release 3.0's and were not measured again for release 3.1. `make power-whole` adds the whole-run figure (`signoff/cfr_*-whole.toml`), and `make
+release 3.0's targets as goals, which release 3.1 keeps (its figures are in the table of targets). On release 3.1's
+release run's build `make power-whole` read 28.32 mW a partition and 126.97 mW at the top over the whole run, 13.69 mW
+of it the top's own logic (runs/make_signoff_7.rst); the tables below are release 3.0's and were not made again.
+`make power-whole` adds the whole-run figure (`signoff/cfr_*-whole.toml`), and `make
 power-tables-3.0` splits both by kind and by unit beside release 2.0's tables (doc/power_tables/release_3_0). In
 release 3.0's release run's checkout (runs/make_signoff_5.rst) the whole run read 28.05 mW a partition and 125.90 mW
 at the top, 13.69 mW of it the top's own logic (release 2.0: 29.09, 130.48 and 14.14 mW). `make power-estimate`
@@ -211,17 +215,19 @@ build, how much better the Liberty views read than each level's own timing.
   `optimize_mirroring` depends on the process environment; of two rebuilds from fresh clones, the first's top failed
   sign-off's capacitance limit on one pin and the second's partition its slew limit on one pin and its top setup
   (runs/release_2_0_rebuild.rst). Release 2.0's flow is frozen with its commit, so this stays open while the installed
-  OpenROAD is the one in use; the release run stands as release 2.0's sign-off. Release 3.0's flow runs the same step,
-  so its layouts may differ from run to run too; its second `make signoff`, on a new machine at commit 394606d, gave
+  OpenROAD is the one in use; the release run stands as release 2.0's sign-off. Releases 3.0 and 3.1 run the same
+  step, so their layouts may differ from run to run too, although release 3.1's release run built its development
+  run's final netlists and DEF files byte for byte (runs/make_signoff_7.rst); its second `make signoff`, on a new machine at commit 394606d, gave
   every figure of the release run (runs/make_signoff_6.rst), but its files were not compared with the release run's,
   which have no committed digests.
 - The Liberty views of both levels are written by OpenSTA's `write_timing_model` as single values at zero input slew
   and without derates, so the top's sign-off, which reads the partition's views, times the partition's side of each
-  boundary path without its 5% derates and without the slew at the pin. On release 3.0's layouts the partition's views
-  read 0.137 to 0.338 ns more setup slack at its inputs than its own constraints give (0.358 ns at
-  `u_stage3/obs_in[55]` in the top, whose driver there is weaker), and the top's views up to 0.434 ns more at the
-  top's inputs (`make view-margins`); flat timing, which derates every path and takes every slew as it is, passes with
-  +0.451 ns of setup and +0.045 ns of hold (runs/release_3_0_paths.rst, section Where the 0.357 ns comes from). The
+  boundary path without its 5% derates and without the slew at the pin. On release 3.1's layouts the partition's views
+  read 0.133 to 0.356 ns more setup slack at its inputs than its own constraints give, and the top's views up to
+  0.435 ns more at the top's inputs (`make view-margins` on the release run's build; on release 3.0's layouts 0.137 to
+  0.338 and 0.434 ns, and 0.358 ns at `u_stage3/obs_in[55]` in the top, whose driver there was weaker); flat timing, which derates every path and takes every slew as it is, passes with
+  +0.598 ns of setup and +0.082 ns of hold on release 3.1 (release 3.0: +0.451 and +0.045 ns,
+  runs/release_3_0_paths.rst, section Where the 0.357 ns comes from). The
   integration guide gives the margin to keep when timing through the views.
 - The flow's timing now reads as sign-off does (capacitance scaled 1.12 and 0.88 at the slow and fast corners, the SDC
   read again on the parasitics), and its final report equals sign-off's on release 2.0's partition and on release
