@@ -87,7 +87,8 @@ notes give their reasons). The top's development run 3 without ``--release`` cau
 After the release run
 ---------------------
 
-These ran in the release run's checkout, on its build.
+These ran in the release run's checkout, on its build, the last two with the checkout pulled to commit 9d3c0d2, whose
+changes since 71ea725 touch only documents and records.
 
 .. table:: Runs on the release run's build
 
@@ -102,4 +103,8 @@ These ran in the release run's checkout, on its build.
    ``make power-whole``              71ea725       13.1      partition 28.32 mW, top 126.97 mW, own logic 13.69 mW
                                                              (summed from the top's instance table), beside the
                                                              end of the exhaustive check
+   ``make handoff``                  9d3c0d2       0.0       manifest: SIGNOFF PASS at both levels, the release
+                                                             run's steps, partition views those that the top's
+                                                             sign-off read
+   ``make handoff-fail``             9d3c0d2       0.0       hand-off with one Liberty view changed refused
    ================================  ============  ========  ======================================================

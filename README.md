@@ -183,8 +183,9 @@ doc/integration.rst is the guide for the team that places the engine; its sectio
 the integrator against release 3.0. Each Liberty view is written in an OpenROAD session of its own corner, so the fast view holds the fast
 corner's delays, and the manifest script refuses a hand-off whose partition views are not those that the top's
 sign-off read (SHA-256 of the partition's LEF, Liberty views and GDS; `make handoff-fail` shows it refusing a changed
-Liberty view). No hand-off of release 3.1 has been written, since it has no release run yet. Release 3.0's hand-off was written by `make handoff` at commit 917d9d1 in the clone of its
-second `make signoff` (runs/make_signoff_6.rst, section After the run). `make view-margins` measures, on the same
+Liberty view). Release 3.1's hand-off was written by `make handoff` at commit 9d3c0d2 in the checkout of its release run,
+whose later commits change only documents and records (runs/make_signoff_7.rst, section After the release run), and
+release 3.0's at commit 917d9d1 in the clone of its second `make signoff` (runs/make_signoff_6.rst). `make view-margins` measures, on the same
 build, how much better the Liberty views read than each level's own timing.
 
 ## Open items and limits of the checks
