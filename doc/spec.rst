@@ -793,7 +793,7 @@ therefore meets the hold side of the budgets itself. The partition's abstract st
 each clock's mean register arrival and each port's budgets; the top's ECO stage counts every partition pin through
 the views from those, on the routed and extracted top, and puts ``sg13g2_dlygate4sd1_1`` delay cells on the top's
 side of each pin under 0.05 ns at the fast corner, unless that pin has under 1.0 ns of setup margin
-(``flow/scripts/budget_hold.tcl``). On release 3.1's development layout every pin meets both ends of its budget:
+(``flow/scripts/budget_hold.tcl``). In release 3.1's release run every pin meets both ends of its budget:
 stage 3's ``obs_in`` uses 4.670 ns of its 5.0 ns, and the least hold margin is 0.005 ns, at stage 3's ``scan_in[2]``.
 
 Between two partitions the observation bus has 8.138 - 0.25 = 7.89 ns for the sending partition's inside (at most
