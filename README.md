@@ -218,7 +218,8 @@ build, how much better the Liberty views read than each level's own timing.
   (runs/release_2_0_rebuild.rst). Release 2.0's flow is frozen with its commit, so this stays open while the installed
   OpenROAD is the one in use; the release run stands as release 2.0's sign-off. Releases 3.0 and 3.1 run the same
   step, so their layouts may differ from run to run too, although release 3.1's release run built its development
-  run's final netlists and DEF files byte for byte (runs/make_signoff_7.rst); its second `make signoff`, on a new machine at commit 394606d, gave
+  run's final netlists and DEF files byte for byte (runs/make_signoff_7.rst); release 3.0's second `make signoff`, on a
+  new machine at commit 394606d, gave
   every figure of the release run (runs/make_signoff_6.rst), but its files were not compared with the release run's,
   which have no committed digests.
 - The Liberty views of both levels are written by OpenSTA's `write_timing_model` as single values at zero input slew
